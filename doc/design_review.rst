@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below is a failing
+case that they worked through, with the fix taken into the plan and the
+interface note, and the test or run that covers it. Bench runs are named by their
+``+test`` argument. A second reading of the plan later added the cases marked R2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Ways 0 and 1 share a 64-bit SRAM word with no write mask. Loading way 1 of
+       a set after way 0 wiped way 0, so a weak row went back to relaxed refresh.
+     - serious
+     - Every table write is a read-modify-write over two slots of its bank. The
+       merged word is written in the slot after the read, so no lookup falls in
+       between.
+     - ``config``: all four ways of one set written back to back with lookups
+       between; ``migration_pipeline`` model
+   * - 2
+     - The commit waited for a free slot, which never comes at rated load, so
+       every later MIGRATE was refused.
+     - serious
+     - COMMIT is a host packet and an ordinary two-slot table write.
+     - ``migration``: COMMIT at workload rate reaches DONE with latency 9 kept
+   * - 3
+     - Reads of ``R`` moved to ``S`` while a mirrored write was still
+       unretired, so a read could return old data.
+     - serious
+     - Reads stay on ``R`` until DONE. After COMMIT the migration register keeps
+       the old translation until nothing to ``R`` is granted or outstanding.
+     - ``migration``: read of ``R`` after an unretired mirrored write;
+       ``migration_messages`` model
+   * - 4
+     - The copy read raced writes in S3 to S6, and a hot burst starved the
+       copy.
+     - serious
+     - New writes to the burst being copied are held at their ports until its
+       copy write completes, and the copy read waits until no such write is
+       granted or outstanding. No dirty marking.
+     - ``migration``: writes to that burst in every cycle around the hold, and
+       one write every 20 cycles throughout; both models
+   * - 5
+     - MIGRATE of a row already remapped made two ways for one row, and MIGRATE
+       into a full set never committed.
+     - serious
+     - MIGRATE reads ``R``'s set in its own slot and is refused on an active
+       migration, a parity error, a hit, a full set or no spare; otherwise it
+       reserves a way.
+     - ``config``: each refusal and its code
+   * - 6
+     - After a reset, traffic reached weak rows before the host reloaded the
+       table, and late completions of an aborted copy could be taken by a new
+       migration.
+     - serious
+     - Port 0 takes CONFIG only and ports 1 to 7 stay closed until ENABLE. The
+       host maps ``R`` to ``S`` exactly when its COMMIT was accepted, and starts
+       no MIGRATE until old copy commands have been answered.
+     - ``reset``: in mid-traffic, mid-copy and between COMMIT and DONE, each with
+       an access in the first open cycle
+   * - 7
+     - The credit loop stalled a bank at 29 outstanding with depth 32, and the
+       die measured 7.3 lookups a cycle.
+     - serious
+     - Tracker and credit pool have ``TRACKER_DEPTH + 6`` entries, and the stall
+       rule is stated in edges.
+     - ``tracker_full``: exactly ``TRACKER_DEPTH`` and ``TRACKER_DEPTH + 1``
+       outstanding; ``workload`` figures
+   * - 8
+     - Eight lookups a cycle need a conflict-free spread. Uniform random banks
+       with in-order ports saturate near five.
+     - serious
+     - Ports stay in order. The workload sends each cycle's eight requests to
+       eight banks chosen with the documented hash. The random run reports its
+       own figure.
+     - ``workload`` and ``random`` figures, runs/
+   * - 9
+     - The centre channel and bands were too narrow for their wires, and the end
+       ports' horizontal legs could not run over the partitions.
+     - serious
+     - S1 and S2 in the middle of the channel, S7 at each channel's eighth,
+       channel 64 um, bands 14 um, die 466 x 364 um.
+     - net count at every cut and the congestion map at the first global route
+       of the top, runs/
+   * - 10
+     - The loser's hold path crossed the die and back in one cycle.
+     - minor
+     - The queue is at S1 and S0 is a plain register driven by queue credit.
+     - placed timing of ``rru_top``, runs/
+   * - 11
+     - Identical partitions had no bank index for ``mig_in``.
+     - minor
+     - The hub decodes the bank from ``mig_in_tag`` and drives one valid per
+       bank.
+     - ``migration``: two banks migrating at once
+   * - 12
+     - A handshake at the first edge of a reset was accepted and then lost.
+     - minor
+     - A transfer needs ``rst_n`` high as well as valid and ready.
+     - ``reset``: ``rst_n`` asserted with ``req_valid`` high on every port
+   * - 13
+     - The kit's 256x64 model ORs each write into the old word, so the sweep
+       cleared nothing in simulation.
+     - minor
+     - The project's own overwrite models of both SRAMs in every simulation.
+     - ``config``: overwrite of a valid way with a different entry
+   * - 14
+     - The S4 to S5 budget of 420 ps was too low for 32-bit parity at SS.
+     - minor
+     - Budget corrected to about 650 ps.
+     - placed timing of ``rru_bank``, runs/
+   * - 15
+     - Utilization was taken over the outline, not the core.
+     - minor
+     - The core is sized to 53%.
+     - utilization script on the placed and routed ``rru_bank``
+   * - R2-1
+     - COMMIT changed the translation while the DRAM row ``R`` was open, so a
+       WRITE after the COMMIT went to ``S`` while the open row was ``R``; holding
+       every request to ``R`` instead hung the port behind its PRECHARGE.
+     - serious
+     - The decoder retires an ACTIVATE only after its PRECHARGE, so an open row
+       is outstanding. After COMMIT only new ACTIVATEs of ``R`` are held, other
+       requests keep the mirrored old translation, and DONE waits until nothing
+       to ``R`` is outstanding.
+     - ``migration``: ACTIVATE outstanding, COMMIT, WRITE, PRECHARGE, ACTIVATE
+       held until DONE, read back
+   * - R2-2
+     - With queues at each channel's eighth and arbiters in front of each
+       column, the arbitration loop crossed about 750 um of wire in one cycle.
+     - serious
+     - Queues and arbiters together in the middle of the centre channel. S0 to
+       S1 and S2 to S3 each carry one long wire.
+     - placed timing of ``rru_top``, runs/
+   * - R2-3
+     - Free-list entries had no channel or DRAM bank, so a migration could copy
+       over a live spare row of another DRAM bank.
+     - serious
+     - Entries carry channel and DRAM bank, and MIGRATE takes only a matching
+       one, else NO_SPARE.
+     - ``config``: MIGRATE with only another bank's spare on the list
+   * - R2-4
+     - A READ waiting on port 0 through a reset either blocked the CONFIG
+       packets behind it or reached a weak row.
+     - serious
+     - Before ENABLE, port 0 accepts every request and answers non-CONFIG ones
+       with ``error`` and code NOT_ENABLED.
+     - ``reset``: READ held on port 0 through reset, then CONFIG behind it
+   * - R2-5
+     - The hold reached the ports a cycle after it was set, so a write granted
+       in that cycle escaped the copy's check and was lost.
+     - serious
+     - The bank checks for matching requests only ``HOLD_SETTLE`` cycles after
+       setting the hold, after every earlier grant is in its S3.
+     - ``migration``: a write in each cycle around the hold;
+       ``migration_pipeline`` model with S1 and the hold registers

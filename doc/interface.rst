@@ -1,0 +1,548 @@
+Interface of rru_top
+====================
+
+rru_top is the weak-row remap and refresh unit of one HBM3 base-die quadrant. It
+takes the requests of eight pseudo-channel command decoders, translates the row of
+each one through a remap table, and sends it on to that channel's sequencer nine
+cycles later. It also schedules refresh for each channel, runs row migrations over
+a 128-bit bus to the channel data path, and carries a 512-bit pass-through bus.
+This note gives what is seen at the ports, fully enough to build a testbench and a
+reference model from. The floorplan, pipeline and budgets are in the plan.
+
+Clock, reset and cycle numbering
+--------------------------------
+
+There is one clock, ``clk``, and one reset, ``rst_n``, which is active low and
+synchronous. Every port is sampled and driven on the rising edge of ``clk``.
+Edges are numbered, and "at edge e" means "sampled at the rising edge e".
+
+A transfer on a valid/ready port happens at an edge where valid, ready and
+``rst_n`` are all high. Because ``rst_n`` is part of the condition, nothing is
+accepted at the first edge of a reset, whatever ``req_ready`` shows.
+
+Ports
+-----
+
+Channel fields are packed into one vector per port, with channel ``c`` at bits
+``[W*c+W-1 : W*c]`` for a field of width ``W``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.0 GHz in functional mode, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 16, 16
+     - scan shift; ``scan_en`` is held low in functional mode
+   * - ``req_valid``, ``req_ready``
+     - in, out
+     - 8, 8
+     - request handshake per channel
+   * - ``req_data``
+     - in
+     - 8 x 40
+     - request (see below)
+   * - ``ret_valid``, ``ret_tag``
+     - in
+     - 8, 8 x 12
+     - retire of one outstanding request of that channel, no back-pressure
+   * - ``xreq_valid``, ``xreq_data``
+     - out
+     - 8, 8 x 58
+     - translated request per channel, no back-pressure
+   * - ``ref_valid``, ``ref_data``
+     - out
+     - 8, 8 x 6
+     - refresh command per channel, no back-pressure
+   * - ``mig_out_valid``, ``mig_out_ready``
+     - out, in
+     - 1, 1
+     - migration command handshake
+   * - ``mig_out_cmd``, ``mig_out_data``
+     - out
+     - 33, 128
+     - migration command and write data
+   * - ``mig_in_valid``, ``mig_in_tag``, ``mig_in_data``
+     - in
+     - 1, 10, 128
+     - copy read data and write completions, no back-pressure
+   * - ``pt_in``, ``pt_out``
+     - in, out
+     - 512, 512
+     - pass-through bus, one register stage
+
+Request format
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``req_data`` (one channel)
+     - Field
+   * - 39:37
+     - ``op``: 0 READ, 1 WRITE, 2 ACTIVATE, 3 PRECHARGE, 4 CONFIG, 5 to 7 illegal
+   * - 36:32
+     - ``bank``: DRAM bank
+   * - 31:17
+     - ``row``
+   * - 16:12
+     - ``burst``: one of 32 bursts of 256 bits in the 1 KB row
+   * - 11:0
+     - ``tag``
+
+The row key of a request is ``{channel, bank, row}``, 23 bits. A PRECHARGE
+carries the row that it closes.
+
+Translated request format
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``xreq_data`` (one channel)
+     - Field
+   * - 57:55
+     - ``op``, as in the request
+   * - 54:50
+     - ``bank``, as in the request
+   * - 49:35
+     - ``row``: the translated row
+   * - 34:30
+     - ``burst``, as in the request
+   * - 29:18
+     - ``tag``, as in the request
+   * - 17
+     - ``mirror``: a WRITE must also be written to ``mirror_row``
+   * - 16:2
+     - ``mirror_row``
+   * - 1
+     - ``remapped``: ``row`` came from the remap table
+   * - 0
+     - ``error``: the request was refused and must not be executed
+
+For a CONFIG, ``bank`` and ``tag`` are copied from the request, ``burst`` holds
+the response code, ``row`` and ``mirror_row`` hold the results given with each
+command below, and ``error`` is set exactly when the code is not OK. For a refused
+non-CONFIG request, ``row`` is the request's own row, ``mirror`` and ``remapped``
+are 0, ``mirror_row[4:0]`` holds the code and ``mirror_row[14:5]`` is 0. Every
+field that this section gives no value is 0.
+
+Hash
+----
+
+Each request goes to one of eight remap banks. Its bank number, its set in that
+bank's table and its stored tag come from the row key ``{ch[2:0], bank[4:0],
+row[14:0]}``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Definition
+   * - remap bank (3 bits)
+     - ``row[2:0] ^ ch[2:0] ^ bank[2:0]``
+   * - set (8 bits)
+     - ``row[10:3] ^ {bank[4:0], ch[2:0]}``
+   * - stored tag (12 bits)
+     - ``{ch[2:0], bank[4:0], row[14:11]}``
+
+The map is invertible, so a set and a stored tag in a given bank name exactly one
+row key. A CONFIG is routed to a bank by its payload, as given below.
+
+Translation
+-----------
+
+Each remap bank holds a table of 256 sets of four ways. A way holds a valid bit,
+a stored tag and a spare index ``s`` (8 bits). The spare row of index ``s`` is
+``{7'h7f, s}``, so the spare region is the top 256 rows of every DRAM bank, and a
+remapped row always moves to a spare row in its own channel and DRAM bank.
+
+A non-CONFIG request is translated as follows, in this order:
+
+1. A refused request (illegal op, or before ENABLE as below) keeps its row and
+   has ``error`` set.
+2. If the request's row key equals the row ``R`` of the bank's active migration
+   (states COPY, COPIED and DRAIN below), the row stays ``R``. A WRITE to a
+   burst that has been copied is mirrored: ``mirror`` is 1 and ``mirror_row``
+   is the spare row ``S``.
+3. If any way of the set has a parity error, the row stays, ``error`` is set and
+   the code is PARITY.
+4. If a valid way holds the request's stored tag, ``row`` is that way's spare row
+   and ``remapped`` is 1. If two ways hold it, the lower-numbered way is used.
+5. Otherwise the row stays.
+
+Latency, throughput and order
+-----------------------------
+
+A request accepted at edge ``a`` on channel ``c`` is on ``xreq`` of channel ``c``
+at edge ``a + 9`` when it meets no contention. This holds for every port and
+bank, CONFIG and refused requests included. Contention is one of: another port's
+head winning the same bank in that cycle, the bank having no credit, a hold key
+matching the request, the second slot of a table write, or older requests of the
+same port still waiting. A request that meets contention waits at the head of
+its port and keeps the fixed latency from the cycle it is granted, so its ``xreq``
+appears at ``g + 7`` for a grant at edge ``g``.
+
+Requests of one port leave on ``xreq`` in the order in which they were accepted.
+Requests of different ports leave in any order. Every accepted request, CONFIG
+included, gives exactly one ``xreq_valid`` on its own channel.
+
+Each bank accepts one request a cycle. When a cycle's eight heads go to eight
+different banks and no other contention applies, all eight are granted in that
+cycle, so the unit sustains eight lookups a cycle.
+
+Arbitration
+~~~~~~~~~~~
+
+A request accepted at edge ``a`` behind an empty queue is arbitrated in the cycle
+that ends at edge ``a + 2``, and is granted at that edge if it wins. Each bank has
+a round-robin arbiter over the eight port heads, so a head that is eligible in
+every cycle is granted within eight cycles. The order between ports that compete
+for one bank is otherwise free.
+
+Credits and the stall rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has ``TRACKER_DEPTH + 6`` credits (``TRACKER_DEPTH`` is 48 in package
+``rru_pkg``). A non-CONFIG request takes one credit at its grant. A retire
+sampled at edge ``r`` gives its credit back so that a grant at edge ``r + 6``
+can use it. A CONFIG takes no credit. A head is granted only while its bank has a
+credit.
+
+As a consequence, with at most one retire to a bank in any cycle, a bank never
+stalls while at most ``TRACKER_DEPTH`` requests to it are outstanding (accepted
+and not yet retired at the pin). With retires held back, a bank grants exactly
+``TRACKER_DEPTH + 6`` non-CONFIG requests, and the next one waits until a retire
+has been sampled six edges before its grant.
+
+Retire
+~~~~~~
+
+Every non-CONFIG request, refused ones included, is outstanding from its
+acceptance until it is retired, and must be retired exactly once by
+``ret_valid``/``ret_tag`` on its own channel, no earlier than the edge after the
+one at which its ``xreq`` was sampled. A channel never has two outstanding
+requests with one tag, and may reuse a tag from the edge after its retire. A
+retire that matches no outstanding request is ignored. A CONFIG is never retired.
+
+The decoder retires an ACTIVATE only after the PRECHARGE that closes its row has
+been accepted, so an open row always has an outstanding ACTIVATE. A retired WRITE
+must be visible to every copy read issued on the migration bus after the retire.
+
+Reset
+-----
+
+There is one clock domain, so a reset is a reset of the whole unit apart from the
+pass-through station.
+
+- At the first edge at which ``rst_n`` is low, nothing is accepted. From the edge
+  after it, ``req_ready`` is low on every port, and ``xreq_valid``,
+  ``ref_valid`` and ``mig_out_valid`` are low. They stay low while ``rst_n`` is
+  low.
+- Every request in flight is discarded and never appears on ``xreq``. The
+  trackers, credits, migrations, free lists, hold keys, refresh settings and the
+  enable are cleared. Retires sampled during reset or for discarded requests are
+  ignored.
+- When ``rst_n`` returns high, each bank clears its table by writing zeros to all
+  256 sets, one set a cycle. ``req_ready`` stays low on every port until every
+  bank has finished, which is at most 300 edges after the first edge with
+  ``rst_n`` high.
+- Then port 0 opens and ports 1 to 7 stay closed. Port 0 executes CONFIG and
+  answers every other request with ``error`` and code NOT_ENABLED. Ports 1 to 7
+  open, and port 0 translates again, after an ENABLE. This keeps traffic away
+  from weak rows until the host has reloaded the table.
+- Refresh pauses during reset and restarts at the standard rate in both regions,
+  with the default interval.
+- Copy reads or completions on ``mig_in`` that arrive after a reset are ignored.
+  The host must start no MIGRATE after a reset until the channel data path has
+  answered every migration command issued before it.
+- The pass-through station has no reset and keeps running.
+
+ENABLE takes effect for every request accepted on port 0 after the ENABLE. Ports
+1 to 7 raise ``req_ready`` at most four edges after the edge that accepted the
+ENABLE.
+
+Configuration
+-------------
+
+CONFIG is accepted on port 0 only. A CONFIG accepted on ports 1 to 7 is answered
+with code WRONG_PORT and has no effect. The payload ``p[36:0]`` is
+``req_data[36:0]``, and the command is ``p[36:34]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cmd
+     - Name
+     - Routed to
+     - Fields
+     - Result (``row``, ``mirror_row``)
+   * - 0
+     - TABLE_WRITE
+     - bank ``p[33:31]``
+     - set ``p[30:23]``, way ``p[22:21]``, bad parity ``p[20]``, stored tag
+       ``p[19:8]``, spare index ``p[7:0]``
+     - 0, 0
+   * - 1
+     - FREE_PUSH
+     - bank ``p[33:31]``
+     - channel ``p[30:28]``, DRAM bank ``p[27:23]``, spare index ``p[7:0]``
+     - free-list count after the push, 0
+   * - 2
+     - MIGRATE
+     - bank by the hash of its row key
+     - channel ``p[30:28]``, DRAM bank ``p[27:23]``, row ``p[22:8]``
+     - spare row ``S``, 0
+   * - 3
+     - COMMIT
+     - bank ``p[33:31]``
+     - none
+     - 0, 0
+   * - 4
+     - STATUS
+     - bank ``p[33:31]``
+     - none
+     - status word, spare row ``S`` of the last migration
+   * - 5
+     - REFRESH
+     - bank 0
+     - relaxed enable ``p[33]``, standard interval ``p[32:17]``, relaxed
+       interval ``p[16:1]``
+     - 0, 0
+   * - 6
+     - ENABLE
+     - bank 0
+     - none
+     - 0, 0
+   * - 7
+     - reserved
+     - bank 0
+     - none
+     - 0, 0, code BAD_COMMAND
+
+A CONFIG is executed in its bank's slot order, so a lookup granted to that bank
+after the CONFIG sees its effect and one granted before does not. A TABLE_WRITE
+and a COMMIT each take two slots of their bank: the arbiter grants nothing to that
+bank in the cycle after their grant. A lookup granted right after that reads the
+new entry.
+
+TABLE_WRITE writes way ``p[22:21]`` of the set as valid, with the stored tag and
+spare index given, and with its parity bit inverted when ``p[20]`` is 1, which
+lets a test reach the parity check. The other three ways of the set are kept. It
+is refused with WAY_RESERVED when that way is reserved by an active migration.
+
+FREE_PUSH adds a spare index for one channel and DRAM bank to the bank's free
+list of 16 entries, in the lowest empty slot. It is refused with LIST_FULL when
+all 16 are in use. The host pushes a spare index only where that spare row is
+unused in that channel and DRAM bank.
+
+Response codes
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - OK
+     -
+   * - 1
+     - HIT
+     - MIGRATE of a row that the table already remaps
+   * - 2
+     - BUSY
+     - MIGRATE while a migration is active in the bank
+   * - 3
+     - NO_SPARE
+     - MIGRATE with no free-list entry for the row's channel and DRAM bank
+   * - 4
+     - SET_FULL
+     - MIGRATE into a set with four valid ways
+   * - 5
+     - NOT_COPIED
+     - COMMIT outside state COPIED
+   * - 6
+     - WAY_RESERVED
+     - TABLE_WRITE to the way that a migration reserved
+   * - 7
+     - LIST_FULL
+     - FREE_PUSH into a full free list
+   * - 8
+     - WRONG_PORT
+     - CONFIG on ports 1 to 7
+   * - 9
+     - BAD_COMMAND
+     - reserved command 7
+   * - 10
+     - NOT_ENABLED
+     - non-CONFIG request on port 0 before ENABLE
+   * - 11
+     - PARITY
+     - a way of the set failed parity (lookup or MIGRATE)
+   * - 12
+     - BAD_OP
+     - illegal op 5 to 7
+
+Status word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``row``
+     - Field
+   * - 14:12
+     - migration state: 0 IDLE, 1 COPY, 2 COPIED, 3 DRAIN, 4 DONE
+   * - 11:6
+     - bursts copied, 0 to 32
+   * - 5:1
+     - free-list entries in use, 0 to 16
+   * - 0
+     - a parity error has been seen since reset
+
+Migration
+---------
+
+Each bank runs one migration at a time, which copies a weak row ``R`` into a
+spare row ``S`` under live traffic.
+
+MIGRATE reads ``R``'s set in its own slot and is refused, checked in this order,
+with BUSY when the bank is in COPY, COPIED or DRAIN, PARITY when a way of the set
+fails parity, HIT when a valid way holds ``R``, SET_FULL when all four ways are
+valid, and NO_SPARE when no free-list entry has ``R``'s channel and DRAM bank.
+Otherwise it takes the lowest-numbered free-list entry with that channel and DRAM
+bank, reserves the lowest-numbered invalid way of the set, returns ``S`` and
+enters COPY with no burst copied.
+
+In COPY the bank copies bursts 0 to 31 in turn. For burst ``b``:
+
+1. New WRITEs to burst ``b`` of ``R`` are held at their ports.
+2. Once no WRITE to burst ``b`` of ``R`` is granted or outstanding, the bank
+   sends a copy read of ``R``, burst ``b``.
+3. When both beats of read data have arrived, it sends the two beats of a copy
+   write of ``S``, burst ``b``.
+4. When the write completion arrives, burst ``b`` counts as copied and the hold
+   ends.
+
+After burst 31 the state is COPIED. Until the commit, every request to ``R``
+keeps row ``R``, and a WRITE to a copied burst is mirrored to ``S``.
+
+COMMIT is refused with NOT_COPIED outside COPIED. Otherwise it writes ``R`` to
+``S`` into the reserved way and enters DRAIN. In DRAIN new ACTIVATEs of ``R`` are
+held at their ports, and every other request to ``R`` keeps row ``R``, with every
+WRITE mirrored to ``S``. When no request to ``R`` is granted or outstanding, the
+hold ends, the state is DONE, and requests to ``R`` then read ``S`` from the
+table. A new MIGRATE is accepted in IDLE and DONE. The holds are contention: a
+held request waits, and once granted keeps the fixed latency.
+
+Because both rows hold the row's data from COPIED until DONE, after an unplanned
+reset the host maps ``R`` to ``S`` exactly when its COMMIT was accepted.
+
+Migration bus
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``mig_out_cmd``
+     - Field
+   * - 32
+     - write (1) or copy read (0)
+   * - 31:29
+     - channel
+   * - 28:24
+     - DRAM bank
+   * - 23:9
+     - row (``R`` for a read, ``S`` for a write)
+   * - 8:4
+     - burst
+   * - 3
+     - beat of a write, 0 for a read
+   * - 2:0
+     - source remap bank
+
+``mig_out_valid`` does not wait for ``mig_out_ready``, and once high it stays high
+with the same command and data until the transfer. A copy read is one transfer. A
+copy write is two transfers, beat 0 and then beat 1, with the burst's bits
+``[127:0]`` and ``[255:128]`` on ``mig_out_data``.
+
+The channel data path answers on ``mig_in``, at least one cycle after the
+command's transfer. ``mig_in_tag`` is ``{completion, source bank[2:0],
+burst[4:0], beat}``. A copy read is answered with beat 0 and then beat 1 of read
+data (``completion`` 0). A copy write is answered with one completion
+(``completion`` 1, beat 0, data ignored) after both beats have been written. The
+data path serves the commands of one source bank in order.
+
+Refresh
+-------
+
+Each channel has its own scheduler with two regions: the spare region, which is
+always refreshed at the standard interval, and the rest of the array.
+``ref_data`` is ``{spare, bank[4:0]}``, and each region steps through DRAM banks 0
+to 31 in turn.
+
+- Spare-region commands are exactly one standard interval apart.
+- Commands for the rest are nominally one relaxed interval apart when the relaxed
+  rate is enabled, and one standard interval apart otherwise. When a nominal time
+  falls on a spare-region command, the command goes out one cycle later, and the
+  next nominal time still counts from the nominal one.
+- After reset the standard interval is 122 cycles and the relaxed rate is off.
+  Each region's first command comes at most one standard interval and three
+  cycles after the first edge with ``rst_n`` high.
+- REFRESH sets the standard interval, the relaxed interval and the relaxed enable
+  for all eight channels. Each counter takes the new interval at its next
+  command. An interval below 2 is taken as 2.
+
+Pass-through
+------------
+
+``pt_out`` at edge ``e + 1`` equals ``pt_in`` at edge ``e``. The station has no
+reset, and a reset does not stop it.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two ports, one bank, one cycle
+     - One is granted, the other waits at its head. The order is free, bounded by
+       the round robin.
+   * - A lookup and a table write on one set
+     - Slot order in the bank: the lookup sees the new entry exactly when it was
+       granted after the write.
+   * - A WRITE to the burst being copied
+     - Held at its port until that burst's copy write completes, then mirrored.
+   * - A WRITE to a copied burst, before DONE
+     - Goes to ``R`` and is mirrored to ``S``.
+   * - A READ of ``R`` before DONE
+     - Goes to ``R``.
+   * - An ACTIVATE of ``R`` in DRAIN
+     - Held at its port until DONE, then goes to ``S``.
+   * - A retire and an allocation of one tag
+     - Cannot meet: a retire comes after its ``xreq``, and a tag is reused only
+       after its retire.
+   * - CONFIG during traffic
+     - Slot order in the routed bank, as above.
+   * - Two ways holding one stored tag
+     - The lower-numbered way wins.
+   * - Reset in mid-migration
+     - The migration is lost. ``R`` and ``S`` both hold the data until DONE, so
+       the host maps ``R`` to ``S`` exactly when its COMMIT was accepted.
+   * - Refresh of both regions due in one cycle
+     - The spare-region command goes first, the other one cycle later.

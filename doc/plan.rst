@@ -1,0 +1,398 @@
+walnut-rru plan
+===============
+
+walnut-rru is the weak-row remap and refresh unit of one quadrant of an HBM3 base
+die, built in ASAP7 at 1.0 GHz. The base die carries four of these units, one per
+quadrant of eight pseudo-channels. Rows that fail retention at a relaxed refresh
+interval are found at test and remapped into spare rows that are refreshed at the
+standard rate, so the rest of the array is refreshed at a quarter of that rate.
+
+Every request from a channel command decoder is hashed to one of eight remap
+banks, looked up in that bank's remap table, and sent on to the channel's
+sequencer with its row replaced by a spare row where the row is weak. A row found
+weak later is copied into a spare row under live traffic by the bank's migration
+sequencer. The ports and their behaviour are specified in the interface note
+(doc/interface.rst). This note gives the structure, the floorplan, the clocking
+and the budgets, and derives the main sizes.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+     - Cells (estimate)
+     - SRAMs
+   * - remap-bank partition
+     - ``rru_bank``
+     - 8, ``u_bank0`` to ``u_bank7``
+     - 22,000 at ``TRACKER_DEPTH`` 48
+     - 2 x fakeram_256x64, 1 x fakeram7_64x256
+   * - top
+     - ``rru_top``
+     - 1
+     - 18,000 of its own
+     - none
+
+That is about 194,000 cells and 24 SRAMs as placed, and about 40,000 cells of
+unique logic. The partition is instantiated with no parameter override, so
+anything that differs between the eight copies comes in on pins. The cell counts
+measured at the first synthesis are in the README and runs/.
+
+Pipeline
+--------
+
+A request accepted at edge ``a`` passes nine register stages and is on ``xreq`` at
+edge ``a + 9``. Once granted, a request is never stalled, so every port-bank pair
+has the same latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Captured at
+     - Place
+     - Work
+   * - S0
+     - ``a``
+     - south band, at the channel's eighth
+     - port register; ``req_ready`` from a register fed by queue credit
+   * - S1
+     - ``a + 1``
+     - centre channel, middle
+     - port queue (4 entries), hash, refusal marks
+   * - S2
+     - ``a + 2`` (grant ``g``)
+     - centre channel, middle
+     - round-robin arbiter per bank, credit, hold keys, second slot, multiplexer
+   * - S3
+     - ``g + 1``
+     - partition, at its pin edge
+     - ``lkq`` register, set address to both table SRAMs
+   * - S4
+     - ``g + 2``
+     - partition
+     - table SRAMs read the set
+   * - S5
+     - ``g + 3``
+     - partition
+     - parity and tag compare on four ways, migration-register compare
+   * - S6
+     - ``g + 4``
+     - partition, at its pin edge
+     - translation, mirror, response, tracker entry written, ``lkr`` register
+   * - S7
+     - ``g + 5``
+     - centre channel, at the channel's eighth
+     - return crossbar, an AND-OR bus per channel
+   * - S8
+     - ``g + 6``
+     - north band, at the channel's eighth
+     - ``xreq`` output register
+
+The port queues and all eight arbiters sit together in the middle of the centre
+channel. The arbitration loop (queue head, hold compare, arbiter, pop) is then
+local, and the long wires are each given a stage of their own: S0 to S1 carries a
+request from the south band to the middle, and S2 to S3 carries a slot from the
+middle to its column. A port wins at most once a cycle and every bank has the
+same latency, so no two banks return to one channel in one cycle and the return
+crossbar needs no arbiter.
+
+Partition boundary
+------------------
+
+Every signal pin of ``rru_bank`` is registered right at the pin inside the
+partition, apart from ``mig_grant``, which is the load enable of the partition's
+migration output registers. The top therefore has most of the cycle for its long
+wires on both sides of the boundary.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Dir
+     - Bits
+     - Use
+   * - ``lkq_valid``, ``lkq_data``
+     - in
+     - 1 + 53
+     - slot from the request crossbar: op, channel, DRAM bank, row, burst, tag,
+       set, refusal mark
+   * - ``lkr_valid``, ``lkr_ch``, ``lkr_data``
+     - out
+     - 1 + 3 + 58
+     - result with its channel, in the ``xreq`` format
+   * - ``ret_valid``, ``ret_tag``
+     - in
+     - 8 + 96
+     - all eight retire ports, broadcast
+   * - ``trk_freed``
+     - out
+     - 4
+     - tracker entries freed this cycle
+   * - ``hold_key``
+     - out
+     - 30
+     - valid, ACTIVATE-only, row key and burst that the arbiter must hold back
+   * - ``mig_out_valid``, ``mig_out_cmd``, ``mig_out_data``
+     - out
+     - 1 + 30 + 128
+     - migration command and data to the hub
+   * - ``mig_grant``
+     - in
+     - 1
+     - ready from the hub, at most one bank a cycle
+   * - ``mig_in_valid``, ``mig_in_tag``, ``mig_in_data``
+     - in
+     - 1 + 10 + 128
+     - copy data and completions; the valid is this bank's own, decoded by the hub
+   * - ``bank_ready``
+     - out
+     - 1
+     - the table sweep after reset has finished
+   * - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     -
+     -
+     - clock, reset (registered once in the top), test
+
+Port budgets of the partition are 600 ps of external delay on every signal input
+and output in functional mode, and 3.0 ns in scan shift. The top's side of each
+boundary path is a register, up to about 380 um of buffered wire and a multiplexer
+(S2 to S3) or an AND-OR level (S6 to S7), which at about 0.6 ps a micron for a
+repeated M5 or M7 wire is about 230 ps of wire and 150 ps of logic at SS. The
+partition's side is a pin-to-register path of under 100 ps. One set of budgets
+therefore holds in all eight placements, and flat timing with extracted
+parasitics checks both sides together.
+
+Credits and tracker
+-------------------
+
+A retire sampled at edge ``r`` passes a south-band register (``r``), a centre
+register (``r + 1``) and the partition's pin register (``r + 2``), frees its
+tracker entry at ``r + 3``, and is counted in ``trk_freed``. The top registers
+that count at ``r + 4`` and adds it to the bank's credit counter at ``r + 5``, so a
+grant at ``r + 6`` can use the credit. A credit is taken at the grant, two cycles
+after acceptance.
+
+With at most one retire to a bank per cycle, the credits held at a grant are the
+granted and unretired requests plus the retires of the last five cycles. A pool
+of ``TRACKER_DEPTH + 6`` credits therefore never stalls a bank while at most
+``TRACKER_DEPTH`` requests are outstanding. The tracker has the same number of
+entries, because an entry is freed three cycles before its credit returns. The
+workload retires every request 20 cycles after its ``xreq``, which keeps about 29
+requests outstanding to each bank, well inside 48.
+
+Each tracker entry holds channel, tag, row key, burst and a write bit (42 bits).
+It matches eight retires a cycle and answers the migration sequencer whether a
+request to a row, or a WRITE to one burst of it, is outstanding. At depth 48 the
+54 entries and their 432 tag comparators are the largest part of the partition,
+which is why ``TRACKER_DEPTH`` moves the size most.
+
+Table
+-----
+
+Each bank has two fakeram_256x64, ways 0 and 1 in one and ways 2 and 3 in the
+other. A way is 32 bits: even parity (bit 31), valid, a 12-bit stored tag, an
+8-bit spare index and ten zero bits. The SRAMs have no write mask, so every table
+write is a read-modify-write in two slots. The write reads the set in its own slot
+(S4), and the merged word is written from the SRAM output through the merge
+multiplexer in the next cycle, which the arbiter keeps free. A lookup granted
+after that slot reads the new word, so the pipeline needs no bypass. The path is
+the SRAM's clock-to-output (218 ps in its typical view, 240 ps with the 10%
+derate), a two-way multiplexer and the SRAM's 50 ps setup, well inside a cycle.
+
+After a reset, the table is cleared by a sweep of zeros over all 256 sets, one a
+cycle, and ``bank_ready`` rises when it is done.
+
+The lookup's critical stage is S4 to S5: 240 ps of SRAM read, 30 ps of wire, and
+about 300 ps for the 32-bit parity trees (five XOR levels at about 50 ps at SS),
+the tag compare and the way select, about 650 ps with setup, uncertainty and
+OCV.
+
+Migration
+---------
+
+The migration rules are in the interface note. Each bank holds one migration
+register (``R``, ``S``, the reserved way, the copied bursts and the state), and a
+copy buffer of one fakeram7_64x256, 64 words of 256 bits, that is two 1 KB rows.
+A migration uses one half, and the half alternates from one migration to the
+next. Copy read data arrive as two 128-bit beats, of which the first is kept in a
+register until the second comes, so the buffer is written one whole word at a
+time.
+
+Holds reach the arbiters through one register in the top. When the bank's hold
+register changes at edge ``h``, matching grants are blocked from edge ``h + 3``,
+and every slot granted earlier is in the bank's S3 by ``h + 3``. The bank starts
+its check that no matching request is granted or outstanding only after edge
+``h + 4`` (``HOLD_SETTLE``), so a write granted in the cycle the hold is set is
+always seen.
+
+The free list has 16 entries of channel, DRAM bank and spare index, because a
+translated request leaves on its own channel and carries only one row, so a
+spare must lie in the weak row's own channel and DRAM bank.
+
+Refresh and configuration
+-------------------------
+
+Each channel's refresh scheduler has one interval for the spare region, at the
+standard rate, and one for the rest, four times as long in normal use. After reset
+the relaxed rate is off until a REFRESH packet enables it, because the weak rows
+are not remapped yet. Configuration packets are taken on port 0. Packets for a
+bank go there through the crossbar, and REFRESH and ENABLE are decoded beside
+port 0 and answered through bank 0.
+
+Clocking
+--------
+
+There is one clock, ``clk``: 1.0 GHz in mode ``func`` (``scan_en`` held at 0) and
+100 MHz in mode ``shift`` (``scan_en`` held at 1). There are no asynchronous clocks
+and no crossings. Register groups with a common enable (tracker entries, free-list
+entries, queue entries, configuration) are gated through ``rru_clock_gate``, an
+ICG whose test enable is ``scan_en``.
+
+``clk`` enters on the west edge at the height of the centre channel and runs as a
+trunk along it, with leaf trees in the bands reached through the plain channels.
+Each partition's clock pin is in the middle of its pin edge. The top tree is
+balanced to the partition's insertion delay, so that registers on the two sides
+of every partition boundary are within 30 ps of each other at SS in flat timing.
+The partition's SRAMs are clocked from the register tree, not from a separate
+macro tree.
+
+Scan is full mux-D with SDFH cells, which have no asynchronous reset, so every
+reset is synchronous. Chains are stitched by location after global placement, two
+in each partition and sixteen at the top. Each top chain passes through one
+partition chain, with a lockup latch at each partition boundary.
+
+Reset
+-----
+
+``rst_n`` is synchronous. The port's own value resets the output valids and
+``req_ready`` directly, and a registered copy resets everything else. The top
+opens the ports only after every bank has been seen not ready and then ready
+after the reset, so a stale ``bank_ready`` or a slot granted before the reset can
+never leak out. The pass-through station has no reset.
+
+Floorplan
+---------
+
+First sizes, corrected at trial synthesis (runs/):
+
+- Partition: 3,750 um2 of cells, plus 15% for the tree and repair, plus 2,960 um2
+  of SRAM (2 x 16.72 x 42 um and 33.25 x 46.8 um), at 53% utilization of the core
+  gives a core of 13,700 um2. We take a core of about 102 x 134 um and an outline
+  of about 104 x 136 um, with the pin edge on a 104 um side.
+- Die: two rows of four partitions. Width 4 x 104 + 3 x 10 um plain channels + 2 x
+  10 um sides = 466 um. Height 2 x 136 + 64 um centre channel + 2 x 14 um bands =
+  364 um, 1.28:1.
+
+The north row (``u_bank0`` to ``u_bank3``, west to east) is placed R0 and the south
+row (``u_bank4`` to ``u_bank7``) MX, so every partition's pin edge faces the centre
+channel. The plain channels between columns are 10 um, under the 12 um limit.
+
+Inside a partition (R0, pin edge to the south), the lookup and tracker logic lies
+next to the pin edge. The two table SRAMs are on the east edge with their pins
+facing west into the logic, and the copy buffer is in the north-west corner,
+mirrored so that its pins face east. The free list and the sequencer lie between
+the copy buffer and the pin edge.
+
+At the top, the port queues, hashes and arbiters lie in the middle of the centre
+channel, the return crossbar registers of channel ``c`` in the channel's ``c``-th
+eighth, and the migration hub near the middle of the north side of the centre
+channel. The refresh schedulers and the configuration decoder are in the centre
+channel as well. The pass-through station lies in the centre channel under its
+wires. The south band holds the request and retire registers, and the north band
+the ``xreq``, refresh and migration registers.
+
+Wires and layers
+----------------
+
+Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
+A partition's LEF blocks M1 to M6, so the top routes over it on M7. The crossbar
+runs horizontally on M4 and M6 in the centre channel. The vertical buses between
+the bands and the centre channel, and the pass-through, run on M7 over the
+partitions and on M5 in the plain channels.
+
+The longest wire in one stage is about 380 um: from the south band at channel 0
+or 7 to the middle of the centre channel (S0 to S1), and from the far column's
+pins to a return register at the far end of the channel (S6 to S7). The horizontal
+nets crossing the middle of the centre channel are the return buses (8 x 62, each
+spanning the channel), the retire broadcast (104), the migration buses (about 300
+after the hub's AND-OR), the hold keys and credits (about 130) and half of the
+slot and port buses, about 1,300 in all. M4 and M6 give 36.5 tracks a micron, so
+at 60% use they need about 60 um, which the 64 um channel holds with the top's M6
+straps and the clock trunk. The nets are counted at every cut at the first global
+route of the top (runs/).
+
+On both long edges channel ``c``'s pins lie in the ``c``-th eighth from the west.
+The pass-through bits are spread in sixteen groups of 32, so that each column
+carries 128. The migration pins lie at the middle of the north edge, and ``clk``,
+``rst_n`` and the scan pins on the west edge at the height of the centre channel.
+A partition has all its pins on its pin edge, with ``clk`` in the middle.
+
+Power
+-----
+
+The partition grid has M1 and M2 rails, M5 and M6 straps, supply pins on M6, and
+M5 straps over the SRAMs' M4 supply pins. The top grid is an M8 and M9 mesh fed
+from microbumps on a 55 um checkerboard, with M7 straps down to the partitions'
+M6 pins and to the top's own M6.
+
+The 3% static IR limit is shared, because the drops of the two levels add: 0.75%
+in the partition (4.7 mV of 0.63 V at SS) and 2.25% at the top (14.2 mV). Each
+SRAM counts the assumed 2.5 mW (256x64) or 4 mW (64x256) at full rate. The
+fakeram Liberty carries its own internal power, which is taken out of the
+run-time copy of the view so that it is not counted twice.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - latency
+     - 9 cycles for every port-bank pair
+   * - throughput
+     - 8 lookups a cycle when each cycle's eight requests go to eight banks
+   * - period
+     - 1000 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on the
+       typical-only SRAM views
+   * - longest wire in one stage
+     - about 380 um (S0 to S1 and S6 to S7)
+   * - S4 to S5
+     - about 650 ps with setup, uncertainty and OCV
+   * - partition ports
+     - 600 ps external delay in and out
+   * - SLVT
+     - at most 32% of cells at each level
+   * - utilization
+     - 53% of the partition's core (cells, taps and SRAMs) at the routed layout
+   * - plain channels
+     - at most 12 um
+   * - IR drop
+     - 0.75% partition, 2.25% top
+
+Where this plan differs from the first plan
+-------------------------------------------
+
+- The port queues and arbiters are in the middle of the centre channel, not at
+  each channel's eighth and in front of each column. With a die 466 um wide, the
+  earlier placement needed the arbitration loop to cross the die twice in one
+  cycle.
+- A table write writes its merged word in the slot right after its own, so no
+  lookup can fall between the read and the write, and the bypass of the first
+  plan is not needed.
+- Free-list entries carry channel and DRAM bank, and MIGRATE takes only a
+  matching entry.
+- Before ENABLE, port 0 answers every non-CONFIG request with an error, so a
+  request waiting on port 0 across a reset can neither block the configuration
+  behind it nor reach a weak row.
+- After COMMIT only new ACTIVATEs of ``R`` are held. A row that is open when the
+  COMMIT arrives keeps its old translation until it is closed and drained,
+  because the decoder retires an ACTIVATE only after its PRECHARGE.
+- The bank waits ``HOLD_SETTLE`` cycles after setting a hold before it checks for
+  matching requests, so that a grant made while the hold travels is seen.
