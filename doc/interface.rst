@@ -133,8 +133,8 @@ Translated request format
 
 For a CONFIG, ``bank`` and ``tag`` are copied from the request, ``burst`` holds
 the response code, ``row`` and ``mirror_row`` hold the results given with each
-command below, and ``error`` is set exactly when the code is not OK. For a refused
-non-CONFIG request, ``row`` is the request's own row, ``mirror`` and ``remapped``
+command below, and ``error`` is set exactly when the code is not OK. A refused
+CONFIG returns 0 in ``row`` and ``mirror_row``. For a refused non-CONFIG request, ``row`` is the request's own row, ``mirror`` and ``remapped``
 are 0, ``mirror_row[4:0]`` holds the code and ``mirror_row[14:5]`` is 0. Every
 field that this section gives no value is 0.
 
@@ -214,7 +214,7 @@ for one bank is otherwise free.
 Credits and the stall rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has ``TRACKER_DEPTH + 6`` credits (``TRACKER_DEPTH`` is 48 in package
+Each bank has ``TRACKER_DEPTH + 6`` credits (``TRACKER_DEPTH`` is 64 in package
 ``rru_pkg``). A non-CONFIG request takes one credit at its grant. A retire
 sampled at edge ``r`` gives its credit back so that a grant at edge ``r + 6``
 can use it. A CONFIG takes no credit. A head is granted only while its bank has a
@@ -250,7 +250,9 @@ pass-through station.
   after it, ``req_ready`` is low on every port, and ``xreq_valid``,
   ``ref_valid`` and ``mig_out_valid`` are low. They stay low while ``rst_n`` is
   low.
-- Every request in flight is discarded and never appears on ``xreq``. The
+- ``rst_n`` must be held low for at least four edges.
+- A translated request sampled at the first edge with ``rst_n`` low is valid.
+  Every other request in flight is discarded and never appears on ``xreq``. The
   trackers, credits, migrations, free lists, hold keys, refresh settings and the
   enable are cleared. Retires sampled during reset or for discarded requests are
   ignored.
@@ -313,7 +315,8 @@ with code WRONG_PORT and has no effect. The payload ``p[36:0]`` is
      - STATUS
      - bank ``p[33:31]``
      - none
-     - status word, spare row ``S`` of the last migration
+     - status word, spare row ``S`` of the last migration (0 if no MIGRATE has
+       been accepted since reset)
    * - 5
      - REFRESH
      - bank 0
@@ -394,7 +397,7 @@ Response codes
      - a way of the set failed parity (lookup or MIGRATE)
    * - 12
      - BAD_OP
-     - illegal op 5 to 7
+     - illegal op 5 to 7 (NOT_ENABLED on port 0 before ENABLE)
 
 Status word
 ~~~~~~~~~~~
@@ -477,7 +480,8 @@ Migration bus
 ``mig_out_valid`` does not wait for ``mig_out_ready``, and once high it stays high
 with the same command and data until the transfer. A copy read is one transfer. A
 copy write is two transfers, beat 0 and then beat 1, with the burst's bits
-``[127:0]`` and ``[255:128]`` on ``mig_out_data``.
+``[127:0]`` and ``[255:128]`` on ``mig_out_data``. ``mig_out_data`` has no meaning
+for a copy read.
 
 The channel data path answers on ``mig_in``, at least one cycle after the
 command's transfer. ``mig_in_tag`` is ``{completion, source bank[2:0],

@@ -183,13 +183,20 @@ of ``TRACKER_DEPTH + 6`` credits therefore never stalls a bank while at most
 ``TRACKER_DEPTH`` requests are outstanding. The tracker has the same number of
 entries, because an entry is freed three cycles before its credit returns. The
 workload retires every request 20 cycles after its ``xreq``, which keeps about 29
-requests outstanding to each bank, well inside 48.
+requests outstanding to each bank, well inside 64.
 
 Each tracker entry holds channel, tag, row key, burst and a write bit (42 bits).
 It matches eight retires a cycle and answers the migration sequencer whether a
-request to a row, or a WRITE to one burst of it, is outstanding. At depth 48 the
-54 entries and their 432 tag comparators are the largest part of the partition,
-which is why ``TRACKER_DEPTH`` moves the size most.
+request to a row, or a WRITE to one burst of it, is outstanding. The entries and
+their eight tag comparators each are the largest part of the partition, which is
+why ``TRACKER_DEPTH`` moves the size most.
+
+The requirement plans a depth of 48 and accepts 32 to 64 after trial synthesis.
+At the first synthesis the partition came to 12,850 cells at depth 48 and 15,428
+at depth 64, both under the estimate of 22,000, because the clock-gated entries
+need no enable multiplexers. We set ``TRACKER_DEPTH`` to 64, the depth nearest to
+the estimate, which gives 70 tracker entries and credits per bank. Nothing was
+added or removed to reach a size.
 
 Table
 -----

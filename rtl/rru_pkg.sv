@@ -4,7 +4,7 @@ package rru_pkg;
   // SIZES
   localparam int NUM_CH          = 8;
   localparam int NUM_BANKS       = 8;
-  localparam int TRACKER_DEPTH   = 48;                          // sizing parameter, accepted 32 to 64
+  localparam int TRACKER_DEPTH   = 64;                          // sizing parameter, accepted 32 to 64
   localparam int CREDIT_DELAY    = 6;                           // cycles from a retire at the pin to its credit
   localparam int TRACKER_ENTRIES = TRACKER_DEPTH + CREDIT_DELAY;
   localparam int CREDIT_W        = $clog2(TRACKER_ENTRIES + 1);
