@@ -1,0 +1,80 @@
+{
+  "top": "rru_bank",
+  "files": [
+    "rtl/rru_pkg.sv",
+    "rtl/rru_clock_gate.sv",
+    "rtl/rru_sram_256x64.sv",
+    "rtl/rru_sram_64x256.sv",
+    "rtl/rru_bank_tracker.sv",
+    "rtl/rru_bank_freelist.sv",
+    "rtl/rru_bank_table.sv",
+    "rtl/rru_bank_migseq.sv",
+    "rtl/rru_bank_lookup.sv",
+    "rtl/rru_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rru_tb",
+    "files": [
+      "rtl/rru_req_port.sv",
+      "rtl/rru_hash.sv",
+      "rtl/rru_req_xbar.sv",
+      "rtl/rru_ret_xbar.sv",
+      "rtl/rru_mig_hub.sv",
+      "rtl/rru_refresh.sv",
+      "rtl/rru_cfg.sv",
+      "rtl/rru_pt_station.sv",
+      "rtl/rru_top.sv",
+      "tb/rru_model_pkg.sv",
+      "tb/rru_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=config",
+      "+test=migration",
+      "+test=tracker_full",
+      "+test=parity",
+      "+test=reset",
+      "+test=refresh",
+      "+test=passthrough"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/rru_model_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rru_bank/config.mk",
+    "sdc": [
+      "constraints/rru_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
