@@ -279,7 +279,8 @@ Configuration
 -------------
 
 CONFIG is accepted on port 0 only. A CONFIG accepted on ports 1 to 7 is answered
-with code WRONG_PORT and has no effect. The payload ``p[36:0]`` is
+with code WRONG_PORT and has no effect. It is routed like a non-CONFIG request, by
+the hash of its bank and row fields. The payload ``p[36:0]`` is
 ``req_data[36:0]``, and the command is ``p[36:34]``.
 
 .. list-table::
@@ -438,15 +439,18 @@ In COPY the bank copies bursts 0 to 31 in turn. For burst ``b``:
 3. When both beats of read data have arrived, it sends the two beats of a copy
    write of ``S``, burst ``b``.
 4. When the write completion arrives, burst ``b`` counts as copied and the hold
-   ends.
+   ends. A completion is counted within four edges of being sampled on
+   ``mig_in``, so a STATUS or COMMIT granted in that window may or may not see
+   it.
 
 After burst 31 the state is COPIED. Until the commit, every request to ``R``
 keeps row ``R``, and a WRITE to a copied burst is mirrored to ``S``.
 
 COMMIT is refused with NOT_COPIED outside COPIED. Otherwise it writes ``R`` to
-``S`` into the reserved way and enters DRAIN. In DRAIN new ACTIVATEs of ``R`` are
-held at their ports, and every other request to ``R`` keeps row ``R``, with every
-WRITE mirrored to ``S``. When no request to ``R`` is granted or outstanding, the
+``S`` into the reserved way and enters DRAIN. ACTIVATEs of ``R`` granted from the
+seventh edge after the COMMIT's grant are held at their ports until DONE. Every
+other request to ``R`` in DRAIN, an ACTIVATE granted earlier included, keeps row
+``R``, with every WRITE mirrored to ``S``, and counts toward the drain. When no request to ``R`` is granted or outstanding, the
 hold ends, the state is DONE, and requests to ``R`` then read ``S`` from the
 table. A new MIGRATE is accepted in IDLE and DONE. The holds are contention: a
 held request waits, and once granted keeps the fixed latency.
@@ -537,7 +541,8 @@ Where requests meet
    * - A READ of ``R`` before DONE
      - Goes to ``R``.
    * - An ACTIVATE of ``R`` in DRAIN
-     - Held at its port until DONE, then goes to ``S``.
+     - Held at its port until DONE, then goes to ``S``. One granted within six
+       edges of the COMMIT's grant keeps ``R``.
    * - A retire and an allocation of one tag
      - Cannot meet: a retire comes after its ``xreq``, and a tag is reused only
        after its retire.

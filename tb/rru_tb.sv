@@ -1,0 +1,1480 @@
+`timescale 1ns/1ps
+
+module rru_tb;
+  import rru_pkg::*;
+  import rru_model_pkg::*;
+
+  // CLOCK
+  real  period_ns = 1.0;
+  logic clk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // DESIGN
+  logic                     rst_n = 1'b0;
+  logic                     scan_en = 1'b0;
+  logic [15:0]              scan_in = '0;
+  logic [15:0]              scan_out;
+  logic [NUM_CH-1:0]        req_valid = '0;
+  logic [NUM_CH-1:0]        req_ready;
+  logic [NUM_CH*REQ_W-1:0]  req_data = '0;
+  logic [NUM_CH-1:0]        ret_valid = '0;
+  logic [NUM_CH*TAG_W-1:0]  ret_tag = '0;
+  logic [511:0]             pt_in = '0;
+  logic [511:0]             pt_out;
+  logic [NUM_CH-1:0]        xreq_valid;
+  logic [NUM_CH*XREQ_W-1:0] xreq_data;
+  logic [NUM_CH-1:0]        ref_valid;
+  logic [NUM_CH*REF_W-1:0]  ref_data;
+  logic                     mig_out_valid;
+  logic                     mig_out_ready = 1'b0;
+  logic [MIG_CMD_W-1:0]     mig_out_cmd;
+  logic [MIG_DATA_W-1:0]    mig_out_data;
+  logic                     mig_in_valid = 1'b0;
+  logic [MIG_TAG_W-1:0]     mig_in_tag = '0;
+  logic [MIG_DATA_W-1:0]    mig_in_data = '0;
+
+  rru_top dut (
+    .clk, .rst_n, .scan_en, .scan_in, .scan_out,
+    .req_valid, .req_ready, .req_data, .ret_valid, .ret_tag,
+    .pt_in, .pt_out,
+    .xreq_valid, .xreq_data,
+    .ref_valid, .ref_data,
+    .mig_out_valid, .mig_out_ready, .mig_out_cmd, .mig_out_data,
+    .mig_in_valid, .mig_in_tag, .mig_in_data
+  );
+
+  // BENCH STATE
+  localparam int GEN_NONE = 0, GEN_ROTATE = 1, GEN_RANDOM = 2;
+
+  rru_model         model;
+  rru_refresh_check rchk[NUM_CH];
+  rru_req           sendq[NUM_CH][$];   // waiting to be presented
+  rru_req           drv[NUM_CH];        // on the port now
+  rru_req           sb[NUM_CH][$];      // accepted, xreq not yet seen
+  rru_req           retq[NUM_CH][$];    // xreq seen, not retired
+  rru_req           ret_drv[NUM_CH];    // retire on the port now
+  bit [11:0]        stale_tags[NUM_CH][$];
+  bit [11:0]        discarded_tags[NUM_CH][$];
+  bit               stale_drv[NUM_CH];
+  bit               tag_busy[NUM_CH][4096];
+  int               tag_next[NUM_CH];
+  longint           last_grant[NUM_CH];
+  int unsigned      next_id = 1;
+
+  string            test_name = "workload";
+  int unsigned      seed_value = 1;
+  longint           watchdog_edges = 20000;
+
+  // knobs of the current test
+  int               gen_mode = GEN_NONE;
+  int               ret_min = 20, ret_max = 20;
+  int               steady_n = 0;            // retire at acceptance plus this, when nonzero
+  int               mig_ready_pct = 100;
+  int               remap_pct = 25;
+  longint           skip7_edge = -1;
+  longint           stuck_limit = 600;
+  bit               rst_req = 1'b1;
+  bit               all_valid_at_reset;
+
+  // reset and opening
+  bit               in_reset = 1'b1;
+  bit               reset_seen = 1'b0;
+  longint           reset_first = -1;
+  longint           high_first = -1;
+  longint           port0_open = -1;
+  longint           enable_accept = -1;
+  longint           port_open[NUM_CH];
+  bit               first_cycle_check;
+  int               first_cycle_hits;
+
+  // rows that random traffic migrates and keeps busy, {channel, DRAM bank, row}
+  bit [22:0]        hot_keys[$];
+
+  // remapped rows per port and remap bank, {DRAM bank, row}
+  bit [19:0]        remap_rows[NUM_CH*NUM_BANKS][$];
+
+  // figures
+  longint           win_start = -1, win_end = -1;
+  longint           win_xreqs = 0;
+  longint           lat_min = 1000, lat_max = 0;
+  bit               pair_seen[NUM_CH][NUM_BANKS];
+  longint           lat9_from = -1, lat9_to = -1;
+  bit [22:0]        lat9_skip_key[$];
+  int               lat9_count, lat_over9;
+
+  // migration bus history
+  logic             mo_valid_prev = 1'b0;
+  logic [32:0]      mo_cmd_prev;
+  logic [127:0]     mo_data_prev;
+  bit               mo_took_prev;
+  bit               mi_drv = 1'b0;
+
+  // refresh and pass-through history
+  localparam int HIST = 64;
+  localparam int REF_DELAY = 16;
+  bit               h_rst[HIST];
+  bit [7:0]         h_refv[HIST];
+  bit [47:0]        h_refd[HIST];
+  bit               ref_prev_rst = 1'b0;
+  int               rf_forwarded = 0;
+  logic [511:0]     pt_prev;
+  longint           pt_checks = 0;
+
+  // MONITOR AND DRIVERS, ONCE AN EDGE
+  always @(posedge clk) begin
+    edge_now = edge_now + 1;
+    sample(edge_now);
+    drive(edge_now);
+  end
+
+  function automatic bit [57:0] xreq_of(int c);
+    return xreq_data[c*XREQ_W +: XREQ_W];
+  endfunction
+
+  function automatic void sample(longint e);
+    bit rst = rst_n;
+
+    h_rst[e % HIST] = rst;
+    h_refv[e % HIST] = ref_valid;
+    h_refd[e % HIST] = ref_data;
+
+    // pass-through, which has no reset
+    if (e > 2) begin
+      check(pt_out === pt_prev, "passthrough_one_stage", $sformatf("pt_out at %0d differs from pt_in at %0d", e, e - 1));
+      pt_checks++;
+    end
+    pt_prev = pt_in;
+
+    if (!rst) begin
+      if (!in_reset || reset_first < 0) begin
+        // The first edge of a reset: what is on xreq now left before the reset acted.
+        if (reset_seen) take_xreqs(e);
+        all_valid_at_reset = req_valid == '1;
+        unit_reset(e);
+      end else begin
+        check(req_ready == '0 && xreq_valid == '0 && ref_valid == '0 && mig_out_valid == 1'b0,
+              "outputs_low_in_reset",
+              $sformatf("ready %b xreq %b ref %b mig %b during reset", req_ready, xreq_valid, ref_valid, mig_out_valid));
+      end
+      in_reset = 1;
+      if (mi_drv) model.answer_sent(e);
+      mo_valid_prev = 0;
+    end else begin
+      if (in_reset) begin
+        in_reset = 0;
+        high_first = e;
+      end
+      if (reset_seen) begin
+        check(!$isunknown({req_ready, xreq_valid, ref_valid, mig_out_valid}), "outputs_known",
+              $sformatf("unknown control output at %0d", e));
+        take_mig_out(e);
+        take_xreqs(e);
+        take_retires(e);
+        if (mi_drv) model.answer_sent(e);
+        take_accepts(e);
+        port_checks(e);
+        stuck_check(e);
+      end
+    end
+    refresh_follow(e);
+  endfunction
+
+  function automatic void unit_reset(longint e);
+    reset_first = e;
+    reset_seen = 1;
+    port0_open = -1;
+    enable_accept = -1;
+    for (int c = 0; c < NUM_CH; c++) begin
+      port_open[c] = -1;
+      discarded_tags[c].delete();
+      foreach (sb[c][i]) if (sb[c][i].nc()) discarded_tags[c].push_back(sb[c][i].tag());
+      foreach (retq[c][i]) discarded_tags[c].push_back(retq[c][i].tag());
+      foreach (sb[c][i]) sb[c][i].discarded = 1;
+      sb[c].delete();
+      // the sequencer still executes what it was given
+      foreach (retq[c][i]) model.execute(retq[c][i]);
+      retq[c].delete();
+      ret_drv[c] = null;
+      stale_drv[c] = 0;
+      for (int t = 0; t < 4096; t++) tag_busy[c][t] = 0;
+      last_grant[c] = -100;
+    end
+    // tags of requests still waiting at the ports stay in use
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (drv[c] != null && !drv[c].is_cfg()) tag_busy[c][drv[c].tag()] = 1;
+      foreach (sendq[c][i]) if (!sendq[c][i].is_cfg()) tag_busy[c][sendq[c][i].tag()] = 1;
+    end
+    model.clear();
+  endfunction
+
+  // MIGRATION BUS OUT
+  function automatic void take_mig_out(longint e);
+    if (mo_valid_prev && !mo_took_prev) begin
+      check(mig_out_valid === 1'b1 && mig_out_cmd === mo_cmd_prev && mig_out_data === mo_data_prev,
+            "mig_out_held_until_taken", $sformatf("mig_out changed before its transfer at %0d", e));
+    end
+    mo_took_prev = mig_out_valid && mig_out_ready;
+    mo_valid_prev = mig_out_valid;
+    mo_cmd_prev = mig_out_cmd;
+    mo_data_prev = mig_out_data;
+    if (mig_out_valid && mig_out_ready) model.mig_out(mig_out_cmd, mig_out_data, e);
+  endfunction
+
+  // TRANSLATED REQUESTS
+  function automatic void take_xreqs(longint e);
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (xreq_valid[c] !== 1'b1) continue;
+      if (e >= win_start && e < win_end) win_xreqs++;
+      if (sb[c].size() == 0) begin
+        fail("xreq_matches_request", $sformatf("xreq on channel %0d at %0d with no request waiting: {%s}", c, e, show_x(xreq_of(c))));
+        continue;
+      end
+      begin
+        rru_req q = sb[c].pop_front();
+        longint g = e - GRANT_TO_X;
+        q.xreq_edge = e;
+        q.got = xreq_of(c);
+        check(e - q.accept_edge >= 9, "latency_at_least_9",
+              $sformatf("port %0d xreq at %0d for a request accepted at %0d", c, e, q.accept_edge));
+        q.grant_edge = g;
+        model.grant(q, g, last_grant[c]);
+        last_grant[c] = g;
+        note_latency(q);
+        if (q.nc()) schedule_retire(q, e);
+      end
+    end
+  endfunction
+
+  function automatic void note_latency(rru_req q);
+    longint lat = q.xreq_edge - q.accept_edge;
+    if (q.accept_edge >= win_start && q.accept_edge < win_end) begin
+      if (lat < lat_min) lat_min = lat;
+      if (lat > lat_max) lat_max = lat;
+      pair_seen[q.port][q.bank] = 1;
+    end
+    if (q.accept_edge >= lat9_from && q.accept_edge <= lat9_to) begin
+      bit skip = 0;
+      foreach (lat9_skip_key[i]) if (q.key() == lat9_skip_key[i]) skip = 1;
+      if (!skip) begin
+        lat9_count++;
+        if (lat != 9) begin
+          lat_over9++;
+          fail("commit_full_rate_latency9", $sformatf("port %0d request accepted %0d left after %0d edges", q.port, q.accept_edge, lat));
+        end
+      end
+    end
+  endfunction
+
+  function automatic void schedule_retire(rru_req q, longint x);
+    int d = q.retire_delay >= 0 ? q.retire_delay : range(ret_min, ret_max);
+    q.retire_due = x + (d < 1 ? 1 : d);
+    if (steady_n > 0 && q.accept_edge + steady_n > x) q.retire_due = q.accept_edge + steady_n;
+    retq[q.port].push_back(q);
+  endfunction
+
+  // RETIRES
+  function automatic void take_retires(longint e);
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (ret_drv[c] != null) begin
+        rru_req q = ret_drv[c];
+        foreach (retq[c][i]) if (retq[c][i] == q) begin retq[c].delete(i); break; end
+        model.retire(q, e);
+        tag_busy[c][q.tag()] = 0;
+      end
+    end
+  endfunction
+
+  // ACCEPTANCES
+  function automatic void take_accepts(longint e);
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (req_ready[c] === 1'b1 && port_open[c] < 0) port_open[c] = e;
+      if (drv[c] == null || req_valid[c] !== 1'b1 || req_ready[c] !== 1'b1) continue;
+      begin
+        rru_req q = drv[c];
+        drv[c] = null;
+        q.accept_edge = e;
+        q.bank = q.route();
+        sb[c].push_back(q);
+        if (first_cycle_check && port_open[c] == e) first_cycle_hits++;
+        if (c == 0 && q.is_cfg() && q.cmd() == 3'd6 && enable_accept < 0) enable_accept = e;
+        if (q.nc() && q.op() == 3'd3)
+          for (int i = 0; i < NUM_CH; i++) begin
+            foreach (retq[i][j]) if (retq[i][j].retire_hold && retq[i][j].key() == q.key()) retq[i][j].retire_hold = 0;
+            foreach (sb[i][j]) if (sb[i][j].retire_hold && sb[i][j].key() == q.key()) sb[i][j].retire_hold = 0;
+          end
+      end
+    end
+  endfunction
+
+  // OPENING AFTER RESET AND ENABLE
+  function automatic void port_checks(longint e);
+    if (port0_open < 0) begin
+      if (req_ready[0] === 1'b1) begin
+        port0_open = e;
+        check(e <= high_first + SWEEP_LIMIT, "sweep_within_limit",
+              $sformatf("port 0 opened %0d edges after reset", e - high_first));
+      end else if (e == high_first + SWEEP_LIMIT + 1)
+        fail("sweep_within_limit", "port 0 still closed 300 edges after reset");
+    end
+    if (enable_accept < 0 || e <= enable_accept)
+      check(req_ready[7:1] == '0, "ports_closed_before_enable", $sformatf("req_ready %b before ENABLE", req_ready));
+    if (port0_open < 0)
+      check(req_ready == '0, "ports_closed_in_sweep", $sformatf("req_ready %b during the table sweep", req_ready));
+    if (enable_accept >= 0 && e == enable_accept + OPEN_LIMIT)
+      check(req_ready[7:1] == '1, "ports_open_after_enable",
+            $sformatf("req_ready %b four edges after the ENABLE", req_ready));
+  endfunction
+
+  function automatic void stuck_check(longint e);
+    for (int c = 0; c < NUM_CH; c++)
+      if (sb[c].size() > 0 && e - sb[c][0].accept_edge > stuck_limit) begin
+        fail("request_leaves", $sformatf("port %0d request %0s accepted %0d never left", c, sb[c][0].label, sb[c][0].accept_edge));
+        sb[c][0].discarded = 1;
+        void'(sb[c].pop_front());
+      end
+  endfunction
+
+  // REFRESH, FOLLOWED SOME EDGES LATE SO THAT REFRESH SETTINGS ARE KNOWN
+  function automatic void refresh_follow(longint e);
+    longint t = e - REF_DELAY;
+    while (rf_forwarded < model.rf_grant.size()) begin
+      foreach (rchk[c]) rchk[c].add_setting(model.rf_grant[rf_forwarded], model.rf_en[rf_forwarded],
+                                            model.rf_std[rf_forwarded], model.rf_rel[rf_forwarded]);
+      rf_forwarded++;
+    end
+    if (t < 2) return;
+    if (!h_rst[t % HIST]) begin
+      if (!ref_prev_rst && reset_seen) begin
+        check(h_refv[t % HIST] == '0, "refresh_low_in_reset", $sformatf("ref_valid %b in reset at %0d", h_refv[t % HIST], t));
+      end
+      foreach (rchk[c]) rchk[c].live = 0;
+      ref_prev_rst = 0;
+    end else begin
+      if (!ref_prev_rst && reset_seen) foreach (rchk[c]) rchk[c].restart(t);
+      ref_prev_rst = 1;
+      foreach (rchk[c]) rchk[c].step(t, h_refv[t % HIST][c], h_refd[t % HIST][c*REF_W +: REF_W]);
+    end
+  endfunction
+
+  // DRIVERS
+  function automatic void drive(longint e);
+    longint           n = e + 1;
+    logic [NUM_CH-1:0] v = '0;
+    logic [NUM_CH*REQ_W-1:0] d = '0;
+    logic [NUM_CH-1:0] rv = '0;
+    logic [NUM_CH*TAG_W-1:0] rt = '0;
+    bit [9:0]         mtag;
+    bit [127:0]       mdata;
+
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (drv[c] == null) drv[c] = next_request(c, n);
+      if (drv[c] != null) begin
+        v[c] = 1'b1;
+        d[c*REQ_W +: REQ_W] = drv[c].data;
+      end
+    end
+
+    // one retire per channel and edge, none in reset
+    for (int c = 0; c < NUM_CH; c++) begin
+      ret_drv[c] = null;
+      stale_drv[c] = 0;
+      if (rst_req || in_reset) continue;
+      if (stale_tags[c].size() > 0 && !tag_busy[c][stale_tags[c][0]]) begin
+        rv[c] = 1'b1;
+        rt[c*TAG_W +: TAG_W] = stale_tags[c].pop_front();
+        stale_drv[c] = 1;
+        continue;
+      end
+      begin
+        int     pick = -1;
+        longint best = NEVER;
+        foreach (retq[c][i])
+          if (!retq[c][i].retire_hold && retq[c][i].retire_due <= n && retq[c][i].retire_due < best) begin
+            best = retq[c][i].retire_due; pick = i;
+          end
+        if (pick >= 0) begin
+          ret_drv[c] = retq[c][pick];
+          rv[c] = 1'b1;
+          rt[c*TAG_W +: TAG_W] = ret_drv[c].tag();
+        end
+      end
+    end
+
+    mi_drv = model.next_answer(n, mtag, mdata);
+
+    req_valid <= v;
+    req_data <= d;
+    ret_valid <= rv;
+    ret_tag <= rt;
+    mig_in_valid <= mi_drv;
+    mig_in_tag <= mtag;
+    mig_in_data <= mdata;
+    mig_out_ready <= (mig_ready_pct >= 100) ? 1'b1 : (range(0, 99) < mig_ready_pct);
+    pt_in <= {rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
+    rst_n <= !rst_req;
+  endfunction
+
+  // The request to present at edge n on port c
+  function automatic rru_req next_request(int c, longint n);
+    if (sendq[c].size() > 0) begin
+      rru_req q = sendq[c][0];
+      bit ready = q.not_before <= n;
+      if (q.aligned && gen_mode == GEN_ROTATE) ready = ready && ((c + n) % NUM_BANKS) == q.route();
+      if (c == 7 && n == skip7_edge) return null;
+      if (ready) begin
+        void'(sendq[c].pop_front());
+        if (c == 0 && q.is_cfg() && (q.cmd() == 3'd0 || q.cmd() == 3'd3) && gen_mode == GEN_ROTATE) skip7_edge = n + 1;
+        return q;
+      end
+      if (!q.aligned) return null;
+    end
+    if (gen_mode == GEN_ROTATE) begin
+      // a port that fell behind gets a bubble, so the rotation stays free of conflicts
+      if (c == 7 && n == skip7_edge) return null;
+      if (sb[c].size() > 0 && sb[c][0].accept_edge + 9 < n) return null;
+      return gen_rotate(c, n);
+    end
+    if (gen_mode == GEN_RANDOM) return gen_random(c);
+    return null;
+  endfunction
+
+  // REQUEST MAKERS
+  function automatic int alloc_tag(int c);
+    for (int i = 0; i < 4096; i++) begin
+      int t = (tag_next[c] + i) % 4096;
+      if (!tag_busy[c][t]) begin
+        tag_busy[c][t] = 1;
+        tag_next[c] = (t + 1) % 4096;
+        return t;
+      end
+    end
+    fail("bench_tags", $sformatf("no free tag on channel %0d", c));
+    return 0;
+  endfunction
+
+  function automatic rru_req mk(int c, bit [2:0] op, bit [4:0] db, bit [14:0] row, bit [4:0] burst, string label = "");
+    rru_req q = new();
+    q.id = next_id++;
+    q.port = c;
+    q.data = {op, db, row, burst, 12'(alloc_tag(c))};
+    q.token = q.id;
+    q.label = label == "" ? $sformatf("#%0d", q.id) : $sformatf("%s#%0d", label, q.id);
+    q.bank = q.route();
+    return q;
+  endfunction
+
+  function automatic rru_req mk_cfg(bit [39:0] data, int c = 0, string label = "cfg");
+    rru_req q = new();
+    q.id = next_id++;
+    q.port = c;
+    q.data = data;
+    q.label = $sformatf("%s#%0d", label, q.id);
+    q.bank = q.route();
+    return q;
+  endfunction
+
+  function automatic bit [2:0] pick_op(int illegal_pct);
+    int r = range(0, 99);
+    if (r < illegal_pct) return 3'(range(5, 7));
+    r = range(0, 99);
+    if (r < 50) return 3'd0;
+    if (r < 84) return 3'd1;
+    if (r < 92) return 3'd2;
+    return 3'd3;
+  endfunction
+
+  function automatic rru_req gen_rotate(int c, longint n);
+    bit [2:0]  k = 3'((c + n) % NUM_BANKS);
+    bit [4:0]  db = 5'(rnd());
+    bit [14:0] row = pick_row(3'(c), db, k);
+    if (remap_rows[c*NUM_BANKS + k].size() > 0 && range(0, 99) < remap_pct) begin
+      bit [19:0] r = remap_rows[c*NUM_BANKS + k][range(0, remap_rows[c*NUM_BANKS + k].size() - 1)];
+      db = r[19:15];
+      row = r[14:0];
+    end
+    begin
+      // draw in a fixed order, since simulators order argument calls differently
+      bit [2:0] op = pick_op(0);
+      bit [4:0] burst = 5'(rnd());
+      return mk(c, op, db, row, burst, "w");
+    end
+  endfunction
+
+  function automatic rru_req gen_random(int c);
+    int r = range(0, 999);
+    if (c == 0 && r >= 25 && r < 60 && hot_keys.size() > 0) begin
+      bit [22:0] h = hot_keys[range(0, hot_keys.size() - 1)];
+      bit [2:0]  k = hash_bank(h[22:20], h[19:15], h[14:0]);
+      if (r < 35) return mk_cfg(cfg_migrate(h[22:20], h[19:15], h[14:0]), 0, "migrate");
+      if (r < 45) return mk_cfg(cfg_simple(3'd3, k), 0, "commit");
+      return mk_cfg(cfg_free_push(k, h[22:20], h[19:15], 8'(range(100, 250))), 0, "push");
+    end
+    if (r >= 920) begin
+      bit [22:0] mine[$];
+      foreach (hot_keys[i]) if (hot_keys[i][22:20] == 3'(c)) mine.push_back(hot_keys[i]);
+      if (mine.size() > 0) begin
+        bit [22:0] h = mine[range(0, mine.size() - 1)];
+        bit [2:0]  op = pick_op(0);
+        bit [4:0]  burst = 5'(rnd());
+        return mk(c, op, h[19:15], h[14:0], burst, "hot");
+      end
+    end
+    if (c == 0 && r < 25) begin
+      bit [2:0] k = 3'(rnd());
+      bit [31:0] a = rnd();
+      bit [31:0] b = rnd();
+      if (r < 10) return mk_cfg(cfg_simple(3'd4, k), 0, "status");
+      if (r < 20) return mk_cfg(cfg_table_write(k, a[7:0], a[9:8], a[13:10] == 0, b[11:0], b[19:12]), 0, "tw");
+      return mk_cfg(cfg_free_push(k, a[2:0], a[7:3], b[7:0]), 0, "push");
+    end
+    if (c != 0 && r < 8) begin
+      bit [31:0] a = rnd();
+      bit [31:0] b = rnd();
+      return mk_cfg(cfg_table_write(a[2:0], a[10:3], a[12:11], 0, b[11:0], b[19:12]), c, "wrongport");
+    end
+    begin
+      bit [4:0]  db = 5'(rnd());
+      bit [2:0]  k = 3'(rnd());
+      bit [14:0] row = pick_row(3'(c), db, k);
+      if (remap_rows[c*NUM_BANKS + k].size() > 0 && range(0, 99) < remap_pct) begin
+        bit [19:0] rr = remap_rows[c*NUM_BANKS + k][range(0, remap_rows[c*NUM_BANKS + k].size() - 1)];
+        db = rr[19:15];
+        row = rr[14:0];
+      end
+      begin
+        bit [2:0] op = pick_op(2);
+        bit [4:0] burst = 5'(rnd());
+        return mk(c, op, db, row, burst, "r");
+      end
+    end
+  endfunction
+
+  // TEST STEPS, RUN AT THE FALLING EDGE
+  task automatic tick(int n = 1);
+    repeat (n) @(negedge clk);
+  endtask
+
+  task automatic send(rru_req q);
+    sendq[q.port].push_back(q);
+  endtask
+
+  task automatic wait_x(rru_req q, int limit = 2000);
+    int n = 0;
+    while (q.xreq_edge < 0 && !q.discarded && n < limit) begin tick(); n++; end
+    if (q.xreq_edge < 0) fail("request_leaves", $sformatf("%s on port %0d did not reach xreq", q.label, q.port));
+  endtask
+
+  task automatic wait_retired(rru_req q, int limit = 2000);
+    int n = 0;
+    while (q.retire_edge < 0 && !q.discarded && n < limit) begin tick(); n++; end
+  endtask
+
+  task automatic do_cfg(bit [39:0] data, output rru_req q, input int c = 0, input bit aligned = 0, input string label = "cfg");
+    q = mk_cfg(data, c, label);
+    q.aligned = aligned;
+    send(q);
+    wait_x(q);
+  endtask
+
+  function automatic bit [4:0] code_of(rru_req q);
+    return q.is_cfg() ? q.got[34:30] : q.got[6:2];
+  endfunction
+
+  function automatic void expect_code(rru_req q, bit [4:0] code, string name);
+    check(q.xreq_edge >= 0 && code_of(q) == code && q.got[0] == (code != 0), name,
+          $sformatf("%s answered code %0d error %0b, expected code %0d", q.label, code_of(q), q.got[0], code));
+  endfunction
+
+  task automatic status(int k, output bit [14:0] word, output bit [14:0] spare, input bit aligned = 0);
+    rru_req q;
+    do_cfg(cfg_simple(3'd4, 3'(k)), q, 0, aligned, "status");
+    word = q.got[49:35];
+    spare = q.got[16:2];
+  endtask
+
+  task automatic wait_state(int k, int state, int limit, input bit aligned = 0);
+    bit [14:0] word, spare;
+    int n = 0;
+    do begin
+      status(k, word, spare, aligned);
+      n++;
+      if (word[14:12] != 3'(state)) tick(8);
+    end while (word[14:12] != 3'(state) && n < limit);
+    check(word[14:12] == 3'(state), "migration_state_reached",
+          $sformatf("bank %0d stayed in state %0d waiting for %0d", k, word[14:12], state));
+  endtask
+
+  task automatic drain(int limit = 3000);
+    int n = 0;
+    bit busy;
+    do begin
+      busy = 0;
+      for (int c = 0; c < NUM_CH; c++)
+        if (sendq[c].size() > 0 || drv[c] != null || sb[c].size() > 0 || retq[c].size() > 0) busy = 1;
+      if (busy) tick();
+      n++;
+    end while (busy && n < limit);
+    check(!busy, "all_requests_retired", "requests still pending at the end");
+  endtask
+
+  task automatic reset_unit(int cycles = 8);
+    rst_req = 1;
+    tick(cycles);
+    rst_req = 0;
+  endtask
+
+  task automatic bring_up();
+    int n = 0;
+    reset_unit(8);
+    while (port0_open < 0 && n < 400) begin tick(); n++; end
+    tick();
+  endtask
+
+  task automatic enable_unit(bit aligned = 0);
+    rru_req q;
+    do_cfg(cfg_simple(3'd6, 0), q, 0, aligned, "enable");
+    expect_code(q, RESP_OK, "enable_ok");
+    tick(OPEN_LIMIT + 1);
+  endtask
+
+  // Table entry for a fresh row of channel c in remap bank k, loaded on port 0
+  task automatic add_remap(int c, int k, int spare, output bit [19:0] entry, input bit wait_it = 0);
+    bit [4:0]  db = {1'b1, 4'(rnd())};
+    bit [14:0] row = pick_row(3'(c), db, 3'(k));
+    bit [7:0]  s = hash_set(3'(c), db, row);
+    rru_req    q;
+    q = mk_cfg(cfg_table_write(3'(k), s, 2'(range(0, 3)), 0, hash_stag(3'(c), db, row), 8'(spare)), 0, "load");
+    send(q);
+    if (wait_it) wait_x(q);
+    entry = {db, row};
+    remap_rows[c*NUM_BANKS + k].push_back(entry);
+  endtask
+
+  task automatic load_table(int per_pair);
+    bit [19:0] e;
+    int spare = 0;
+    for (int i = 0; i < per_pair; i++)
+      for (int c = 0; c < NUM_CH; c++)
+        for (int k = 0; k < NUM_BANKS; k++) begin
+          add_remap(c, k, spare, e);
+          spare = (spare + 37) % 256;
+        end
+    while (sendq[0].size() > 0 || sb[0].size() > 0) tick();
+  endtask
+
+  function automatic void figures_reset();
+    win_xreqs = 0; lat_min = 1000; lat_max = 0;
+    foreach (pair_seen[c, k]) pair_seen[c][k] = 0;
+  endfunction
+
+  function automatic int pairs();
+    int n = 0;
+    foreach (pair_seen[c, k]) n += pair_seen[c][k];
+    return n;
+  endfunction
+
+  // TESTS
+  task automatic test_workload();
+    localparam int WINDOW = 2000;
+    rru_req q;
+    model.data_check = 1;
+    ret_min = 20; ret_max = 20;
+    bring_up();
+    load_table(2);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      do_cfg(cfg_free_push(3'(k), 3'(k), 5'(k), 8'(200 + k)), q, 0, 0, "push");
+      expect_code(q, RESP_OK, "free_push_ok");
+    end
+    enable_unit();
+
+    gen_mode = GEN_ROTATE;
+    tick(20);
+    figures_reset();
+    win_start = edge_now + 10;
+    win_end = win_start + WINDOW;
+    // STATUS in its bank's rotation slot inside the window
+    for (int i = 0; i < WINDOW / 100 + 1; i++) begin
+      q = mk_cfg(cfg_simple(3'd4, 3'(i % 8)), 0, "status");
+      q.aligned = 1;
+      send(q);
+      tick(100);
+    end
+
+    // Table writes after the window, since each leaves its bank's next slot free.
+    for (int i = 0; i < 4; i++) begin
+      bit [31:0] a = rnd();
+      q = mk_cfg(cfg_table_write(3'(2 * i + 1), a[7:0], 2'd3, 0, a[19:8], a[27:20]), 0, "tw");
+      q.aligned = 1;
+      send(q);
+      tick(50);
+    end
+    gen_mode = GEN_NONE;
+    drain();
+
+    $display("FIGURE lookups_per_cycle %0.3f", real'(win_xreqs) / real'(WINDOW));
+    $display("FIGURE latency_min_cycles %0d", lat_min);
+    $display("FIGURE latency_max_cycles %0d", lat_max);
+    $display("FIGURE port_bank_pairs %0d", pairs());
+    $display("COVER window %0d edges from %0d, %0d xreqs, %0d reads checked against the data path",
+             WINDOW, win_start, win_xreqs, model.reads_checked);
+    check(pairs() == 64, "all_port_bank_pairs", $sformatf("%0d port-bank pairs measured", pairs()));
+    check(lat_min == 9 && lat_max == 9, "conflict_free_latency9", $sformatf("latency %0d to %0d", lat_min, lat_max));
+    check(win_xreqs >= 8 * WINDOW - 8, "eight_lookups_a_cycle", $sformatf("%0d xreqs in %0d edges", win_xreqs, WINDOW));
+  endtask
+
+  task automatic test_random();
+    localparam int WINDOW = 2000;
+    model.data_check = 0;
+    ret_min = 1; ret_max = 40;
+    bring_up();
+    load_table(1);
+    for (int c = 0; c < NUM_CH; c++) begin
+      bit [4:0] db = 5'(c + 1);
+      hot_keys.push_back({3'(c), db, pick_row(3'(c), db, 3'(c))});
+    end
+    enable_unit();
+    gen_mode = GEN_RANDOM;
+    tick(30);
+    figures_reset();
+    win_start = edge_now;
+    win_end = win_start + WINDOW;
+    tick(2 * WINDOW);
+    gen_mode = GEN_NONE;
+    drain();
+    $display("FIGURE random_lookups_per_cycle %0.3f", real'(win_xreqs) / real'(WINDOW));
+    $display("COVER random traffic with table writes, free pushes, STATUS, wrong-port CONFIG and illegal ops, latency %0d to %0d",
+             lat_min, lat_max);
+    $display("COVER random migrations: %0d copy commands, %0d mirrored writes, %0d held write cycles, %0d drains ended",
+             passes.exists("mig_cmd_burst_order") ? passes["mig_cmd_burst_order"] : 0, model.writes_mirrored,
+             model.writes_held, model.drain_done_seen);
+  endtask
+
+  // CONFIGURATION
+  task automatic test_config();
+    rru_req q, w[4], look[$];
+    bit [14:0] word, spare;
+    bit [11:0] st[4];
+    bit [2:0]  chans[4] = '{3'd1, 3'd2, 3'd5, 3'd6};
+    int        k = 3;
+    bit [7:0]  s = 8'h5a;
+
+    model.data_check = 0;
+    ret_min = 2; ret_max = 12;
+    bring_up();
+
+    // CONFIG before ENABLE runs on port 0
+    status(3, word, spare);
+    check(word == 0 && spare == 0, "status_after_reset", $sformatf("STATUS %h %h after reset", word, spare));
+    enable_unit();
+
+    // all four ways of one set back to back, lookups of the set in every cycle around them
+    for (int i = 0; i < 4; i++) st[i] = {chans[i], 5'(3 + i), 4'(i + 1)};
+    for (int i = 0; i < 4; i++) begin
+      w[i] = mk_cfg(cfg_table_write(3'(k), s, 2'(i), 0, st[i], 8'(16 + i)), 0, $sformatf("tw_way%0d", i));
+      w[i].not_before = edge_now + 6;
+      send(w[i]);
+    end
+    for (int t = 0; t < 16; t++)
+      for (int i = 0; i < 4; i++) begin
+        bit [14:0] row = row_of(3'(k), s, st[i]);
+        q = mk(chans[i], 3'd0, st[i][8:4], row, 5'(t), $sformatf("look%0d", i));
+        q.not_before = edge_now + 2 + t;
+        send(q);
+        look.push_back(q);
+      end
+    foreach (look[i]) wait_x(look[i]);
+    begin
+      int seen_before = 0, seen_after = 0;
+      foreach (look[i]) begin
+        int way = look[i].label[4] - "0";
+        if (look[i].grant_edge > w[way].grant_edge) seen_after++; else seen_before++;
+      end
+      $display("COVER table writes at grants %0d %0d %0d %0d, %0d lookups before and %0d after their write",
+               w[0].grant_edge, w[1].grant_edge, w[2].grant_edge, w[3].grant_edge, seen_before, seen_after);
+    end
+    for (int i = 0; i < 4; i++) begin
+      q = mk(chans[i], 3'd1, st[i][8:4], row_of(3'(k), s, st[i]), 0, "after");
+      send(q); wait_x(q);
+      check(q.got[1] && q.got[49:35] == {7'h7f, 8'(16 + i)}, "table_word_pair_kept",
+            $sformatf("way %0d lost after writes of its set: {%s}", i, show_x(q.got)));
+    end
+
+    // overwrite of a valid way with a different entry
+    begin
+      bit [11:0] nt = {3'd7, 5'd20, 4'd9};
+      do_cfg(cfg_table_write(3'(k), s, 2'd1, 0, nt, 8'd99), q, 0, 0, "overwrite");
+      q = mk(chans[1], 3'd0, st[1][8:4], row_of(3'(k), s, st[1]), 0, "old");
+      send(q); wait_x(q);
+      check(!q.got[1] && q.got[49:35] == row_of(3'(k), s, st[1]), "overwrite_drops_old", show_x(q.got));
+      q = mk(7, 3'd0, nt[8:4], row_of(3'(k), s, nt), 0, "new");
+      send(q); wait_x(q);
+      check(q.got[1] && q.got[49:35] == {7'h7f, 8'd99}, "overwrite_takes_new", show_x(q.got));
+    end
+
+    // two ways with one stored tag: the lower way wins
+    do_cfg(cfg_table_write(3'(k), s, 2'd2, 0, st[3], 8'd77), q, 0, 0, "dup");
+    q = mk(chans[3], 3'd0, st[3][8:4], row_of(3'(k), s, st[3]), 0, "dup");
+    send(q); wait_x(q);
+    check(q.got[49:35] == {7'h7f, 8'd77}, "duplicate_tag_lower_way", show_x(q.got));
+
+    // free list up to LIST_FULL, entries of other channels and DRAM banks only
+    for (int i = 0; i < 17; i++) begin
+      bit [2:0] ch = (i % 2) ? 3'd4 : 3'd5;
+      bit [4:0] db = (i % 2) ? 5'd10 : 5'd9;
+      do_cfg(cfg_free_push(3'd2, ch, db, 8'(i)), q, 0, 0, "push");
+      if (i < 16) check(q.got[34:30] == RESP_OK && q.got[49:35] == 15'(i + 1), "free_push_count", show_x(q.got));
+      else expect_code(q, RESP_LIST_FULL, "free_push_list_full");
+    end
+    begin
+      bit [14:0] row = pick_row(3'd4, 5'd9, 3'd2);
+      do_cfg(cfg_migrate(3'd4, 5'd9, row), q, 0, 0, "migrate");
+      expect_code(q, RESP_NO_SPARE, "migrate_no_spare_other_channel_bank");
+    end
+
+    // HIT, SET_FULL and PARITY
+    do_cfg(cfg_migrate(chans[0], st[0][8:4], row_of(3'(k), s, st[0])), q, 0, 0, "migrate");
+    expect_code(q, RESP_HIT, "migrate_hit_remapped_row");
+    begin
+      bit [11:0] other = {3'd3, 5'd1, 4'd2};
+      do_cfg(cfg_free_push(3'(k), 3'd3, 5'd1, 8'd50), q);
+      do_cfg(cfg_migrate(3'd3, 5'd1, row_of(3'(k), s, other)), q, 0, 0, "migrate");
+      expect_code(q, RESP_SET_FULL, "migrate_set_full");
+      do_cfg(cfg_table_write(3'(k), 8'h11, 2'd2, 1, 12'h123, 8'd5), q, 0, 0, "badparity");
+      do_cfg(cfg_migrate(3'd3, 5'd1, row_of(3'(k), 8'h11, other)), q, 0, 0, "migrate");
+      expect_code(q, RESP_PARITY, "migrate_parity");
+    end
+
+    // a whole migration in bank 1 with BUSY, NOT_COPIED and WAY_RESERVED on the way
+    begin
+      bit [14:0] r = pick_row(3'd2, 5'd8, 3'd1);
+      bit [14:0] r2 = pick_row(3'd2, 5'd8, 3'd1);
+      rru_req    m;
+      do_cfg(cfg_free_push(3'd1, 3'd2, 5'd9, 8'd60), q);
+      do_cfg(cfg_free_push(3'd1, 3'd3, 5'd8, 8'd61), q);
+      do_cfg(cfg_free_push(3'd1, 3'd2, 5'd8, 8'd62), q);
+      do_cfg(cfg_free_push(3'd1, 3'd2, 5'd8, 8'd63), q);
+      do_cfg(cfg_migrate(3'd2, 5'd8, r), m, 0, 0, "migrate");
+      expect_code(m, RESP_OK, "migrate_ok");
+      check(m.got[49:35] == {7'h7f, 8'd62}, "migrate_takes_lowest_matching_entry", show_x(m.got));
+      do_cfg(cfg_migrate(3'd2, 5'd8, r2), q, 0, 0, "migrate");
+      expect_code(q, RESP_BUSY, "migrate_busy");
+      do_cfg(cfg_simple(3'd3, 3'd1), q, 0, 0, "commit");
+      expect_code(q, RESP_NOT_COPIED, "commit_not_copied");
+      do_cfg(cfg_table_write(3'd1, hash_set(3'd2, 5'd8, r), 2'(model.mway[1]), 0, 12'h456, 8'd1), q, 0, 0, "reserved");
+      expect_code(q, RESP_WAY_RESERVED, "table_write_way_reserved");
+      status(1, word, spare);
+      check(word[14:12] == ST_COPY && word[5:1] == 3 && spare == {7'h7f, 8'd62}, "status_in_copy",
+            $sformatf("STATUS %h %h", word, spare));
+      wait_state(1, ST_COPIED, 100);
+      status(1, word, spare);
+      check(word[11:6] == 32, "status_bursts_copied", $sformatf("STATUS %h", word));
+
+      // an ACTIVATE of R in the first slot after the COMMIT, before the hold can act, with a READ of R still open
+      begin
+        rru_req rd, act;
+        longint at = edge_now + 4;
+        rd = mk(2, 3'd0, 5'd8, r, 0, "open_read");
+        rd.retire_delay = 30;
+        rd.not_before = at - 2;
+        send(rd);
+        q = mk_cfg(cfg_simple(3'd3, 3'd1), 0, "commit");
+        q.not_before = at;
+        send(q);
+        act = mk(2, 3'd2, 5'd8, r, 0, "behind_commit");
+        act.not_before = at + 1;
+        send(act);
+        wait_x(q);
+        expect_code(q, RESP_OK, "commit_ok");
+        wait_x(act);
+        wait_retired(rd);
+        check(act.grant_edge <= q.grant_edge + 6 ? (act.got[49:35] == r && !act.got[1])
+                                                 : (act.grant_edge > rd.retire_edge && act.got[49:35] == {7'h7f, 8'd62}),
+              "drain_activate_behind_commit",
+              $sformatf("COMMIT granted %0d, ACTIVATE granted %0d {%s}, open READ retired %0d",
+                        q.grant_edge, act.grant_edge, show_x(act.got), rd.retire_edge));
+      end
+      wait_state(1, ST_DONE, 20);
+      q = mk(2, 3'd0, 5'd8, r, 0, "afterdone");
+      send(q); wait_x(q);
+      check(q.got[1] && q.got[49:35] == {7'h7f, 8'd62}, "done_reads_spare", show_x(q.got));
+      do_cfg(cfg_migrate(3'd2, 5'd8, r), q, 0, 0, "migrate");
+      expect_code(q, RESP_HIT, "migrate_hit_after_done");
+    end
+
+    // WRONG_PORT on ports 1 to 7, with no effect
+    for (int c = 1; c < NUM_CH; c++) begin
+      do_cfg(cfg_table_write(3'(k), s, 2'd0, 0, 12'hfff, 8'd1), q, c, 0, "wrongport");
+      expect_code(q, RESP_WRONG_PORT, "config_wrong_port");
+    end
+    q = mk(chans[0], 3'd0, st[0][8:4], row_of(3'(k), s, st[0]), 0, "unchanged");
+    send(q); wait_x(q);
+    check(q.got[49:35] == {7'h7f, 8'd16}, "wrong_port_no_effect", show_x(q.got));
+
+    // reserved command and illegal ops
+    do_cfg(cfg_simple(3'd7, 3'd0), q, 0, 0, "reserved");
+    expect_code(q, RESP_BAD_COMMAND, "reserved_command");
+    for (int op = 5; op < 8; op++)
+      for (int c = 0; c < NUM_CH; c += 3) begin
+        bit [31:0] a = rnd();
+        q = mk(c, 3'(op), a[4:0], a[19:5], a[24:20], "illegal");
+        send(q); wait_x(q);
+        expect_code(q, RESP_BAD_OP, "illegal_op");
+      end
+    drain();
+    $display("COVER table word pairs, overwrite, duplicate tag, free list, MIGRATE refusals, COMMIT, WRONG_PORT, BAD_COMMAND, BAD_OP, STATUS");
+  endtask
+
+  // MIGRATION UNDER THE FULL WORKLOAD
+  bit        bg_on;
+  bit [2:0]  m_ch[2];
+  bit [4:0]  m_db[2];
+  bit [14:0] m_row[2];
+  int        m_bank[2];
+
+  task automatic background_writes();
+    int n = 0;
+    while (bg_on) begin
+      for (int i = 0; i < 2; i++) begin
+        rru_req q = mk(m_ch[i], (n % 3 == 2) ? 3'd0 : 3'd1, m_db[i], m_row[i], 5'((n * (7 + 4 * i)) % 32), "bg");
+        q.aligned = 1;
+        q.retire_delay = 5;
+        send(q);
+      end
+      n++;
+      tick(20);
+    end
+  endtask
+
+  task automatic write_around_hold(int b);
+    int k = m_bank[0];
+    int n = 0;
+    longint open_edge;
+    rru_req around[$];
+    model.gate_bank = k;
+    model.gate_burst = b - 1;
+    model.gate_until = NEVER;
+    while (!(model.cur_burst[k] == b - 1 && model.phase[k] == 4) && n < 2000) begin tick(); n++; end
+    open_edge = edge_now + 8;
+    for (int t = -3; t <= 6; t++) begin
+      rru_req q = mk(m_ch[0], 3'd1, m_db[0], m_row[0], 5'(b), $sformatf("hold%0d", t));
+      q.not_before = open_edge + t;
+      q.retire_delay = 5;
+      send(q);
+      around.push_back(q);
+    end
+    model.gate_until = open_edge;
+    while (model.copied_edge[k][b] < 0 && n < 4000) begin tick(); n++; end
+    tick(40);
+    begin
+      string s = "";
+      foreach (around[i]) s = {s, $sformatf(" %0d:%0s", around[i].accept_edge - model.copied_edge[k][b-1],
+                                             around[i].got[17] ? "mirrored" : "before")};
+      $display("COVER burst %0d: burst %0d done at %0d, copy read at %0d, done at %0d; writes by acceptance after burst %0d:%s",
+               b, b - 1, model.copied_edge[k][b-1], model.read_edge[k][b], model.copied_edge[k][b], b - 1, s);
+    end
+    begin
+      int early = 0, late = 0;
+      foreach (around[i]) begin
+        if (around[i].grant_edge >= 0 && around[i].grant_edge < model.read_edge[k][b]) early++;
+        if (around[i].grant_edge > model.copied_edge[k][b]) late++;
+      end
+      check(early > 0 && late > 0 && early + late == around.size(), "write_race_around_hold",
+            $sformatf("%0d writes granted before the copy read of burst %0d and %0d after its completion, of %0d",
+                      early, b, late, around.size()));
+    end
+  endtask
+
+  task automatic test_migration();
+    rru_req    q, wr, rd, act, act2, pre;
+    bit [14:0] word, spare;
+    longint    commit_x;
+
+    model.data_check = 1;
+    model.rsp_delay_max = 4;
+    mig_ready_pct = 70;
+    ret_min = 20; ret_max = 20;
+    bring_up();
+    load_table(1);
+
+    m_ch[0] = 3'd2; m_db[0] = 5'd9; m_bank[0] = 5; m_row[0] = pick_row(3'd2, 5'd9, 3'd5);
+    m_ch[1] = 3'd6; m_db[1] = 5'd7; m_bank[1] = 1; m_row[1] = pick_row(3'd6, 5'd7, 3'd1);
+
+    // free lists with entries that must not be used ahead of the right one
+    do_cfg(cfg_free_push(3'd5, 3'd2, 5'd10, 8'h41), q);
+    do_cfg(cfg_free_push(3'd5, 3'd3, 5'd9, 8'h42), q);
+    do_cfg(cfg_free_push(3'd5, 3'd2, 5'd9, 8'h40), q);
+    do_cfg(cfg_free_push(3'd1, 3'd6, 5'd7, 8'h50), q);
+    enable_unit();
+    gen_mode = GEN_ROTATE;
+
+    // data in every burst of both rows
+    for (int i = 0; i < 2; i++)
+      for (int b = 0; b < 32; b++) begin
+        q = mk(m_ch[i], 3'd1, m_db[i], m_row[i], 5'(b), "init");
+        q.aligned = 1;
+        send(q);
+      end
+    wait_retired(q);
+
+    // two banks migrating at once
+    q = mk_cfg(cfg_migrate(m_ch[0], m_db[0], m_row[0]), 0, "migrate");
+    q.aligned = 1; send(q); wait_x(q);
+    expect_code(q, RESP_OK, "migrate_ok");
+    check(q.got[49:35] == 15'h7f40, "migrate_right_spare", show_x(q.got));
+    q = mk_cfg(cfg_migrate(m_ch[1], m_db[1], m_row[1]), 0, "migrate");
+    q.aligned = 1; send(q); wait_x(q);
+    expect_code(q, RESP_OK, "migrate_ok");
+    bg_on = 1;
+    fork background_writes(); join_none
+
+    // writes arriving in every cycle around the start of a burst's hold
+    write_around_hold(6);
+    write_around_hold(19);
+    model.gate_bank = -1;
+    check(model.mstate[m_bank[1]] != ST_IDLE && model.cur_burst[m_bank[1]] > 0, "two_banks_migrating",
+          "the second migration made no progress during the first");
+
+    // read of R right after an unretired mirrored write
+    wait_state(m_bank[0], ST_COPIED, 200, 1);
+    wr = mk(m_ch[0], 3'd1, m_db[0], m_row[0], 5'd7, "mirrored");
+    rd = mk(m_ch[0], 3'd0, m_db[0], m_row[0], 5'd7, "readback");
+    send(wr); send(rd);
+    wait_retired(rd);
+    check(wr.got[17] && wr.got[16:2] == 15'h7f40 && rd.xreq_edge < wr.retire_edge, "read_after_unretired_mirrored_write",
+          $sformatf("write {%s} retired %0d, read left %0d", show_x(wr.got), wr.retire_edge, rd.xreq_edge));
+
+    // COMMIT while R is open
+    act = mk(m_ch[0], 3'd2, m_db[0], m_row[0], 0, "open");
+    act.retire_hold = 1;
+    send(act); wait_x(act);
+    q = mk_cfg(cfg_simple(3'd3, 3'(m_bank[0])), 0, "commit");
+    q.aligned = 1; send(q); wait_x(q);
+    expect_code(q, RESP_OK, "commit_ok");
+    wr = mk(m_ch[0], 3'd1, m_db[0], m_row[0], 5'd3, "openwrite");
+    send(wr); wait_x(wr);
+    check(wr.got[49:35] == m_row[0] && wr.got[17] && wr.got[16:2] == 15'h7f40 && !wr.got[1], "open_row_write_mirrored",
+          show_x(wr.got));
+    tick(30);
+    pre = mk(m_ch[0], 3'd3, m_db[0], m_row[0], 0, "close");
+    act2 = mk(m_ch[0], 3'd2, m_db[0], m_row[0], 0, "reopen");
+    send(pre); send(act2);
+    wait_x(act2);
+    check(act2.got[49:35] == 15'h7f40 && act2.got[1] && act2.grant_edge > act.retire_edge, "drain_activate_held_to_spare",
+          $sformatf("{%s} granted %0d, open ACTIVATE retired %0d", show_x(act2.got), act2.grant_edge, act.retire_edge));
+    rd = mk(m_ch[0], 3'd0, m_db[0], m_row[0], 5'd3, "readopen");
+    send(rd); wait_retired(rd);
+    check(rd.got[49:35] == 15'h7f40, "read_after_done_from_spare", show_x(rd.got));
+
+    // COMMIT at the full rate, with every other request at latency 9
+    wait_state(m_bank[1], ST_COPIED, 200, 1);
+    lat9_skip_key.push_back({m_ch[0], m_db[0], m_row[0]});
+    lat9_skip_key.push_back({m_ch[1], m_db[1], m_row[1]});
+    lat9_from = edge_now;
+    lat9_to = NEVER;
+    q = mk_cfg(cfg_simple(3'd3, 3'(m_bank[1])), 0, "commit");
+    q.aligned = 1; send(q); wait_x(q);
+    expect_code(q, RESP_OK, "commit_ok");
+    commit_x = q.xreq_edge;
+    wait_state(m_bank[1], ST_DONE, 20, 1);
+    lat9_to = edge_now;
+    check(edge_now - commit_x <= 80, "commit_done_bound",
+          $sformatf("DONE seen %0d edges after the COMMIT left", edge_now - commit_x));
+    $display("COVER COMMIT at full rate: DONE seen %0d edges after its xreq, %0d requests at latency 9",
+             edge_now - commit_x, lat9_count);
+    bg_on = 0;
+    tick(30);
+    check(lat9_count > 100, "commit_full_rate_latency9", $sformatf("only %0d requests measured around the COMMIT", lat9_count));
+    lat9_from = -1; lat9_to = -1;
+
+    // every burst of both rows reads the last write
+    for (int i = 0; i < 2; i++)
+      for (int b = 0; b < 32; b++) begin
+        q = mk(m_ch[i], 3'd0, m_db[i], m_row[i], 5'(b), "final");
+        q.aligned = 1;
+        send(q);
+      end
+    wait_retired(q);
+    check(q.got[1] && q.got[49:35] == 15'h7f50, "final_reads_from_spare", show_x(q.got));
+    gen_mode = GEN_NONE;
+    drain();
+    $display("COVER migration: %0d mirrored writes, %0d held write cycles, %0d reads checked",
+             model.writes_mirrored, model.writes_held, model.reads_checked);
+  endtask
+
+  // TRACKER
+  task automatic test_tracker();
+    rru_req q, list[$];
+    int     k = 5, c = 2, n;
+    model.data_check = 0;
+    ret_min = 20; ret_max = 20;
+    stuck_limit = 2000;
+    bring_up();
+    enable_unit();
+
+    // retires held back: exactly TRACKER_DEPTH + 6 grants
+    for (int i = 0; i < CREDITS + 4; i++) begin
+      bit [4:0] db = 5'(rnd());
+      q = mk(c, 3'd0, db, pick_row(3'(c), db, 3'(k)), 0, "full");
+      q.retire_hold = 1;
+      send(q);
+      list.push_back(q);
+    end
+    tick(CREDITS + 60);
+    n = 0;
+    foreach (list[i]) if (list[i].xreq_edge >= 0) n++;
+    check(n == CREDITS, "tracker_grants_exactly_credits", $sformatf("%0d of %0d requests granted with no retire", n, list.size()));
+    begin
+      longint r;
+      list[3].retire_hold = 0;
+      wait_retired(list[3]);
+      r = list[3].retire_edge;
+      wait_x(list[CREDITS]);
+      check(list[CREDITS].grant_edge == r + CREDIT_LAG, "tracker_credit_six_edges",
+            $sformatf("retire at %0d, next grant at %0d", r, list[CREDITS].grant_edge));
+      $display("COVER retire at %0d, request %0d left at %0d", r, CREDITS, list[CREDITS].xreq_edge);
+    end
+    foreach (list[i]) list[i].retire_hold = 0;
+    drain();
+
+    // steady pattern: one acceptance and one retire a cycle with N outstanding
+    // The credit rule leaves TRACKER_DEPTH + 3 - N credits at each grant, so stalls start at N = TRACKER_DEPTH + 3.
+    for (int extra = 0; extra <= 3; extra++) begin
+      int stalls = 0;
+      list.delete();
+      steady_n = TRACKER_DEPTH + extra;
+      for (int i = 0; i < 160; i++) begin
+        bit [4:0] db = 5'(rnd());
+        q = mk(3, 3'd0, db, pick_row(3'd3, db, 3'd6), 0, "steady");
+        send(q);
+        list.push_back(q);
+      end
+      foreach (list[i]) wait_x(list[i]);
+      foreach (list[i]) if (list[i].xreq_edge - list[i].accept_edge != 9) stalls++;
+      if (extra < 3)
+        check(stalls == 0, "tracker_steady_no_stall",
+              $sformatf("%0d stalls with %0d outstanding", stalls, steady_n));
+      else
+        check(stalls > 0, "tracker_steady_stalls_beyond",
+              $sformatf("no stall with %0d outstanding", steady_n));
+      $display("COVER steady pattern with %0d outstanding: %0d requests waited", steady_n, stalls);
+      drain();
+      steady_n = 0;
+    end
+  endtask
+
+  // PARITY
+  task automatic test_parity();
+    rru_req q;
+    bit [14:0] word, spare;
+    int k = 4;
+    model.data_check = 0;
+    ret_min = 2; ret_max = 10;
+    bring_up();
+    enable_unit();
+    for (int w = 0; w < 4; w++) begin
+      bit [7:0]  s = 8'(16 * w + 3);
+      bit [11:0] t[4];
+      for (int i = 0; i < 4; i++) begin
+        t[i] = {3'(i + 1), 5'(w + 2), 4'(i)};
+        do_cfg(cfg_table_write(3'(k), s, 2'(i), i == w, t[i], 8'(i + 4 * w)), q, 0, 0, "tw");
+      end
+      if (w == 0) begin
+        status(k, word, spare);
+        check(word[0] == 0, "status_parity_clear_before_lookup", $sformatf("STATUS %h", word));
+      end
+      for (int i = 0; i < 4; i++) begin
+        q = mk(i + 1, 3'(i % 4), t[i][8:4], row_of(3'(k), s, t[i]), 0, "par");
+        send(q); wait_x(q);
+        expect_code(q, RESP_PARITY, "parity_any_way");
+      end
+      q = mk(7, 3'd1, 5'd30, row_of(3'(k), s, {3'd7, 5'd30, 4'd5}), 0, "parmiss");
+      send(q); wait_x(q);
+      expect_code(q, RESP_PARITY, "parity_on_miss");
+    end
+    status(k, word, spare);
+    check(word[0] == 1, "status_parity_seen", $sformatf("STATUS %h", word));
+    status(2, word, spare);
+    check(word[0] == 0, "status_parity_other_bank", $sformatf("STATUS %h", word));
+    begin
+      bit [11:0] m = {3'd5, 5'd11, 4'd1};
+      do_cfg(cfg_free_push(3'(k), 3'd5, 5'd11, 8'd200), q);
+      do_cfg(cfg_migrate(3'd5, 5'd11, row_of(3'(k), 8'd3, m)), q, 0, 0, "migrate");
+      expect_code(q, RESP_PARITY, "migrate_parity");
+      do_cfg(cfg_table_write(3'(k), 8'd3, 2'd0, 0, 12'h222, 8'd9), q, 0, 0, "repair");
+      q = mk(2, 3'd0, 5'd2, row_of(3'(k), 8'd3, {3'd2, 5'd2, 4'd1}), 0, "repaired");
+      send(q); wait_x(q);
+      check(!q.got[0] && q.got[1], "parity_cleared_by_rewrite", show_x(q.got));
+    end
+    drain();
+  endtask
+
+  // RESET
+  task automatic stale_retires();
+    for (int c = 0; c < NUM_CH; c++)
+      foreach (discarded_tags[c][i]) if (i < 4) stale_tags[c].push_back(discarded_tags[c][i]);
+  endtask
+
+  task automatic reopen_after_reset(string name);
+    rru_req q0, q1;
+    int     n = 0;
+    bit [14:0] word, spare;
+    first_cycle_hits = 0;
+    first_cycle_check = 1;
+    while (port0_open < 0 && n < 400) begin tick(); n++; end
+    stale_retires();
+    while (drv[0] != null && n < 800) begin tick(); n++; end
+    q1 = mk_cfg(cfg_simple(3'd4, 3'd3), 0, "status_behind");
+    send(q1);
+    wait_x(q1);
+    expect_code(q1, RESP_OK, "config_behind_waiting_read");
+    enable_unit();
+    tick(20);
+    first_cycle_check = 0;
+    $display("COVER %s: port 0 open at %0d, %0d ports took a request in their first open edge", name,
+             port0_open - high_first, first_cycle_hits);
+    check(first_cycle_hits == NUM_CH, "access_in_first_open_cycle",
+          $sformatf("%0d of 8 ports took their waiting request in the first open edge", first_cycle_hits));
+  endtask
+
+  task automatic present_all(ref rru_req waiting[$]);
+    // a request waits on every port; port 0 holds a READ
+    gen_mode = GEN_NONE;
+    for (int c = 0; c < NUM_CH; c++) begin
+      bit [4:0]  db = 5'(rnd());
+      bit [2:0]  k = 3'(rnd());
+      bit [14:0] row = pick_row(3'(c), db, k);
+      rru_req q = mk(c, c == 0 ? 3'd0 : 3'd1, db, row, 0, c == 0 ? "waitread" : "wait");
+      waiting.push_back(q);
+      send(q);
+    end
+  endtask
+
+  task automatic test_reset();
+    rru_req    q, waiting[$], m;
+    bit [14:0] word, spare;
+    bit [14:0] r;
+    model.data_check = 1;
+    ret_min = 20; ret_max = 20;
+    bring_up();
+    load_table(1);
+    enable_unit();
+
+    // reset in mid-traffic, every port presenting a request at the reset edge
+    gen_mode = GEN_ROTATE;
+    tick(200);
+    begin
+      bit [4:0] db = 5'(rnd());
+      send(mk(0, 3'd0, db, pick_row(3'd0, db, 3'd2), 0, "waitread"));
+    end
+    rst_req = 1;
+    tick(1);
+    gen_mode = GEN_NONE;
+    tick(1);
+    check(all_valid_at_reset, "reset_with_every_port_valid", "not every port was presenting a request at the reset edge");
+    for (int c = 0; c < NUM_CH; c++) if (drv[c] != null) waiting.push_back(drv[c]);
+    tick(6);
+    rst_req = 0;
+    reopen_after_reset("reset in mid-traffic");
+    foreach (waiting[i]) begin
+      wait_x(waiting[i]);
+      if (waiting[i].port == 0 && !waiting[i].is_cfg())
+        expect_code(waiting[i], RESP_NOT_ENABLED, "waiting_read_not_enabled");
+    end
+    drain();
+
+    // reset in mid-copy, with late answers of the data path
+    begin
+      bit [14:0] row = pick_row(3'd1, 5'd4, 3'd3);
+      rru_req    pre[$];
+      for (int b = 0; b < 32; b++) begin
+        q = mk(1, 3'd1, 5'd4, row, 5'(b), "init");
+        send(q);
+      end
+      wait_retired(q);
+      do_cfg(cfg_free_push(3'd3, 3'd1, 5'd4, 8'd33), q);
+      model.rsp_delay_max = 12;
+      do_cfg(cfg_migrate(3'd1, 5'd4, row), m, 0, 0, "migrate");
+      expect_code(m, RESP_OK, "migrate_ok");
+      while (!(model.cur_burst[3] >= 10 && model.rsp_ready.size() > 0)) tick();
+      $display("COVER reset in mid-copy at burst %0d of bank 3", model.cur_burst[3]);
+      waiting.delete();
+      present_all(waiting);
+      rst_req = 1;
+      tick(2);
+      // the data path answers after the reset
+      for (int i = 0; i < model.rsp_ready.size(); i++) model.rsp_ready[i] = edge_now + 20 + 3 * i;
+      $display("COVER %0d answers of the data path arrive after the reset", model.rsp_ready.size());
+      tick(7);
+      rst_req = 0;
+      reopen_after_reset("reset in mid-copy");
+      foreach (waiting[i]) wait_x(waiting[i]);
+      status(3, word, spare);
+      check(word == 0, "migration_lost_on_reset", $sformatf("STATUS %h after a reset in mid-copy", word));
+      model.rsp_delay_max = 4;
+      drain();
+    end
+
+    // reset between COMMIT and DONE, then the host maps R to S
+    begin
+      bit [14:0] row = pick_row(3'd4, 5'd12, 3'd6);
+      rru_req    act;
+      for (int b = 0; b < 32; b++) begin
+        q = mk(4, 3'd1, 5'd12, row, 5'(b), "init");
+        send(q);
+      end
+      wait_retired(q);
+      do_cfg(cfg_free_push(3'd6, 3'd4, 5'd12, 8'd44), q);
+      do_cfg(cfg_migrate(3'd4, 5'd12, row), m, 0, 0, "migrate");
+      expect_code(m, RESP_OK, "migrate_ok");
+      act = mk(4, 3'd2, 5'd12, row, 0, "open");
+      act.retire_hold = 1;
+      send(act);
+      wait_state(6, ST_COPIED, 200);
+      do_cfg(cfg_simple(3'd3, 3'd6), q, 0, 0, "commit");
+      expect_code(q, RESP_OK, "commit_ok");
+      for (int b = 0; b < 32; b += 5) begin
+        q = mk(4, 3'd1, 5'd12, row, 5'(b), "drainwrite");
+        send(q);
+      end
+      wait_x(q);
+      status(6, word, spare);
+      check(word[14:12] == ST_DRAIN, "reset_between_commit_and_done", $sformatf("STATUS %h before the reset", word));
+      waiting.delete();
+      present_all(waiting);
+      rst_req = 1;
+      tick(8);
+      rst_req = 0;
+      reopen_after_reset("reset between COMMIT and DONE");
+      foreach (waiting[i]) wait_x(waiting[i]);
+      do_cfg(cfg_table_write(3'd6, hash_set(3'd4, 5'd12, row), 2'd0, 0, hash_stag(3'd4, 5'd12, row), 8'd44), q);
+      for (int b = 0; b < 32; b++) begin
+        q = mk(4, 3'd0, 5'd12, row, 5'(b), "afterreset");
+        send(q);
+      end
+      wait_retired(q);
+      check(q.got[49:35] == {7'h7f, 8'd44}, "remapped_after_reset", show_x(q.got));
+      drain();
+    end
+
+    // credits after stale retires: still exactly TRACKER_DEPTH + 6
+    begin
+      rru_req list[$];
+      int     n = 0;
+      stuck_limit = 2000;
+      for (int i = 0; i < CREDITS + 2; i++) begin
+        bit [4:0] db = 5'(rnd());
+        q = mk(5, 3'd0, db, pick_row(3'd5, db, 3'd2), 0, "full");
+        q.retire_hold = 1;
+        send(q);
+        list.push_back(q);
+      end
+      tick(CREDITS + 40);
+      foreach (list[i]) if (list[i].xreq_edge >= 0) n++;
+      check(n == CREDITS, "stale_retires_ignored", $sformatf("%0d requests granted with no retire after stale retires", n));
+      foreach (list[i]) list[i].retire_hold = 0;
+      drain();
+    end
+  endtask
+
+  // REFRESH
+  task automatic test_refresh();
+    rru_req q;
+    model.data_check = 0;
+    bring_up();
+    enable_unit();
+    tick(400);
+    do_cfg(cfg_refresh(1, 16'd40, 16'd100), q, 0, 0, "refresh");
+    tick(500);
+    do_cfg(cfg_refresh(1, 16'd3, 16'd4), q, 0, 0, "refresh");
+    tick(150);
+    do_cfg(cfg_refresh(0, 16'd5, 16'd9), q, 0, 0, "refresh");
+    tick(100);
+    do_cfg(cfg_refresh(1, 16'd1, 16'd0), q, 0, 0, "refresh");
+    tick(60);
+    do_cfg(cfg_refresh(1, 16'd7, 16'd2), q, 0, 0, "refresh");
+    tick(120);
+    reset_unit(12);
+    tick(420);
+    do_cfg(cfg_refresh(1, 16'd9, 16'd13), q, 0, 0, "refresh");
+    tick(200);
+    tick(REF_DELAY + 2);
+    foreach (rchk[c])
+      $display("COVER refresh ch %0d: %0d spare-region and %0d other commands, %0d deferred a cycle",
+               c, rchk[c].spare_cmds, rchk[c].rest_cmds, rchk[c].deferred);
+    check(rchk[0].deferred > 0, "refresh_deferral_seen", "no refresh of the rest was deferred behind the spare region");
+  endtask
+
+  // PASS-THROUGH
+  task automatic test_passthrough();
+    model.data_check = 0;
+    bring_up();
+    enable_unit();
+    gen_mode = GEN_ROTATE;
+    tick(100);
+    rst_req = 1;
+    tick(10);
+    gen_mode = GEN_NONE;
+    rst_req = 0;
+    while (port0_open < 0) tick();
+    enable_unit();
+    drain();
+    $display("COVER pass-through compared at %0d edges through a reset", pt_checks);
+  endtask
+
+  // RUN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed_value)) seed_value = 1;
+    seed(seed_value);
+    model = new();
+    foreach (rchk[c]) rchk[c] = new(c);
+    for (int c = 0; c < NUM_CH; c++) begin
+      drv[c] = null; ret_drv[c] = null; stale_drv[c] = 0; tag_next[c] = 0; last_grant[c] = -100; port_open[c] = -1;
+      for (int t = 0; t < 4096; t++) tag_busy[c][t] = 0;
+    end
+    foreach (h_rst[i]) begin h_rst[i] = 0; h_refv[i] = 0; h_refd[i] = 0; end
+    figures_reset();
+    first_cycle_check = 0; first_cycle_hits = 0; all_valid_at_reset = 0; bg_on = 0;
+    lat9_count = 0; lat_over9 = 0; mo_took_prev = 0; mo_cmd_prev = 0; mo_data_prev = 0; pt_prev = 0;
+    $display("RUN test=%s seed=%0d period_ns=%0.3f", test_name, seed_value, period_ns);
+
+    case (test_name)
+      "workload":    test_workload();
+      "random":      test_random();
+      "config":      test_config();
+      "migration":   test_migration();
+      "tracker_full": test_tracker();
+      "parity":      test_parity();
+      "reset":       test_reset();
+      "refresh":     test_refresh();
+      "passthrough": test_passthrough();
+      default:       fail("bench", {"unknown test ", test_name});
+    endcase
+    tick(REF_DELAY + 2);
+    finish_run();
+  end
+
+  // watchdog
+  initial begin
+    if (!$value$plusargs("watchdog=%d", watchdog_edges)) watchdog_edges = 20000;
+    wait (edge_now >= watchdog_edges);
+    fail("watchdog", $sformatf("run still going after %0d edges", watchdog_edges));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    foreach (passes[name]) $display("CHECK %s passed %0d", name, passes[name]);
+    $display("RUN %s ended at edge %0d with %0d errors", test_name, edge_now, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      $display("FIRST %s", first_error);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+endmodule
