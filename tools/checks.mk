@@ -1,0 +1,181 @@
+# OWN CHECKS: RESET FROM X, SCAN SHIFT AND FLAT TIMING
+POPPY ?= poppy
+CHECKS_BUILD   := $(BUILD)/checks
+CHECKS_SEED    ?= 1
+CHECKS_THREADS ?= 2
+CHECKS_TIMEOUT ?= 1800
+CELL_MODELS    := $(CHECKS_BUILD)/cells/files.f
+SRAM_MODELS    := models/fakeram_256x64.v models/fakeram7_64x256.v
+comma := ,
+
+.PHONY: xcheck xcheck-bank-rtl xcheck-bank-netlist xcheck-top-rtl xcheck-top-netlist xcheck-selftest \
+        scan-shift-rru_bank scan-shift-rru_top scan-shift-selftest flat-timing flat-timing-trial flat-timing-selftest
+
+# The kit has RVT models only; the other thresholds get renamed copies.
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $(dir $@)
+
+# $(call four-state,BENCH,LOG,OPTIONS AND FILES) runs a bench from an all-X start. Only the bench's own PASS line passes,
+# so a crash, a time-out or a bench that stops early fails.
+define four-state
+	@mkdir -p $(dir $2)
+	@echo "$(POPPY) sim $1 > $2"
+	@timeout $(CHECKS_TIMEOUT) $(POPPY) sim --seed $(CHECKS_SEED) --threads $(CHECKS_THREADS) --timescale 1ns/1ps \
+	  --top $1 $3 > $2 2>&1; status=$$?; \
+	  grep -E '^(edge|chain|bank_ready|req_ready|xcheck|scan shift)|ERROR|[Ee]rror' $2 | head -20; \
+	  if [ $$status -ne 0 ] || ! grep -q ': PASS' $2; then echo "$1: FAIL (exit $$status), see $2"; exit 1; fi
+endef
+
+# RESET FROM X
+XCHECK_BUILD ?= $(CHECKS_BUILD)/xcheck
+XCHECK_BANK_RTL ?= rtl/rru_pkg.sv $(filter-out rtl/rru_pkg.sv,$(RRU_BANK_RTL))
+XCHECK_TOP_RTL  ?= rtl/rru_pkg.sv $(filter-out rtl/rru_pkg.sv,$(RRU_TOP_RTL))
+XCHECK_BANK_NETLIST ?= $(BUILD)/rru_bank/synth.v
+XCHECK_TOP_NETLIST  ?= $(BUILD)/rru_top/synth.v
+# The top's netlist holds the partitions as black boxes, filled here by the partition's netlist, or else its RTL.
+XCHECK_TOP_BANK ?= $(or $(wildcard $(XCHECK_BANK_NETLIST)),$(filter-out rtl/rru_pkg.sv,$(XCHECK_BANK_RTL)))
+
+xcheck: xcheck-bank-rtl xcheck-top-rtl xcheck-bank-netlist xcheck-top-netlist
+
+xcheck-bank-rtl:
+	$(call four-state,xcheck_bank_tb,$(XCHECK_BUILD)/bank_rtl.log,$(XCHECK_BANK_RTL) models/*.v \
+	  tests/cases/xcheck_bank_tb.sv)
+
+xcheck-top-rtl:
+	$(call four-state,xcheck_top_tb,$(XCHECK_BUILD)/top_rtl.log,$(XCHECK_TOP_RTL) models/*.v tests/cases/xcheck_top_tb.sv)
+
+xcheck-bank-netlist: $(CELL_MODELS)
+	@if [ ! -f $(XCHECK_BANK_NETLIST) ]; then echo "xcheck: no $(XCHECK_BANK_NETLIST) yet, netlist run left out"; else \
+	  $(MAKE) --no-print-directory xcheck-netlist-run XCHECK_BENCH=xcheck_bank_tb XCHECK_LOG=$(XCHECK_BUILD)/bank_netlist.log \
+	    XCHECK_FILES='$(XCHECK_BANK_NETLIST)'; fi
+
+xcheck-top-netlist: $(CELL_MODELS)
+	@if [ ! -f $(XCHECK_TOP_NETLIST) ]; then echo "xcheck: no $(XCHECK_TOP_NETLIST) yet, netlist run left out"; else \
+	  $(MAKE) --no-print-directory xcheck-netlist-run XCHECK_BENCH=xcheck_top_tb XCHECK_LOG=$(XCHECK_BUILD)/top_netlist.log \
+	    XCHECK_FILES="$(XCHECK_TOP_NETLIST) $$(grep -q '^module rru_bank\b' $(XCHECK_TOP_NETLIST) || echo $(XCHECK_TOP_BANK))"; fi
+
+.PHONY: xcheck-netlist-run
+xcheck-netlist-run:
+	$(call four-state,$(XCHECK_BENCH),$(XCHECK_LOG),-nospecify -f $(CELL_MODELS) $(SRAM_MODELS) rtl/rru_pkg.sv \
+	  $(XCHECK_FILES) tests/cases/$(XCHECK_BENCH).sv)
+
+# $(call expect-failure,COMMAND,LOG,WORDS): a planted fault must fail the check with the check's own words in its log.
+define expect-failure
+	@if $1; then echo "selftest: the check passed a bad input"; exit 1; fi
+	@grep -q '$3' $2 || { echo "selftest: the check failed, but not with '$3'; see $2"; exit 1; }
+	@echo "selftest: the bad input failed as it should, with '$3'"
+endef
+
+# The valid registers lose their reset in copies of the RTL: lkr_valid in the partition, ref_valid in the top.
+XCHECK_FAULT := $(XCHECK_BUILD)/selftest
+xcheck-selftest:
+	rm -rf $(XCHECK_FAULT) && mkdir -p $(XCHECK_FAULT)/rtl
+	cp $(sort $(XCHECK_TOP_RTL)) $(XCHECK_FAULT)/rtl/
+	$(PYTHON) scripts/drop_reset.py rtl/rru_bank_lookup.sv $(XCHECK_FAULT)/rtl/rru_bank_lookup.sv lkr_valid
+	$(PYTHON) scripts/drop_reset.py rtl/rru_refresh.sv $(XCHECK_FAULT)/rtl/rru_refresh.sv ref_valid
+	$(call expect-failure,$(MAKE) --no-print-directory xcheck-bank-rtl XCHECK_BUILD=$(XCHECK_FAULT) \
+	  XCHECK_BANK_RTL='$(addprefix $(XCHECK_FAULT)/rtl/,$(notdir $(XCHECK_BANK_RTL)))',$(XCHECK_FAULT)/bank_rtl.log,xcheck rru_bank: FAIL)
+	$(call expect-failure,$(MAKE) --no-print-directory xcheck-top-rtl XCHECK_BUILD=$(XCHECK_FAULT) \
+	  XCHECK_TOP_RTL='$(addprefix $(XCHECK_FAULT)/rtl/,$(notdir $(XCHECK_TOP_RTL)))',$(XCHECK_FAULT)/top_rtl.log,xcheck rru_top: FAIL)
+
+# SCAN SHIFT
+# The newest stitched netlist of each level, unless named on the command line.
+newest-file = $(firstword $(if $(wildcard $1),$(shell ls -t $(wildcard $1))))
+SCAN_BANK_NETLIST ?= $(call newest-file,$(addprefix $(BUILD)/rru_bank/,gplace.v place.v final.v))
+SCAN_TOP_NETLIST  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,place.v cts.v route.v final.v))
+SCAN_TOP_BANK_NETLIST ?= $(SCAN_BANK_NETLIST)
+SCAN_BUILD ?= $(CHECKS_BUILD)/scan
+
+# $(call scan-shift,TOP,NETLISTS,FOLDER,OPTIONS): the chains traced through SI and QN, then shifted in simulation.
+define scan-shift
+	@test -n "$(strip $2)" || { echo "scan shift $1: no stitched netlist"; exit 1; }
+	rm -rf $3 && mkdir -p $3
+	$(PYTHON) scripts/scan_chains.py --top $1 --report $3/chains.txt --bench $3 $4 $2
+	$(call four-state,scan_shift_tb,$3/shift.log,-nospecify +incdir+$3 -f $(CELL_MODELS) $(SRAM_MODELS) $2 \
+	  tests/cases/scan_shift_tb.sv)
+endef
+
+scan-shift-rru_bank: $(CELL_MODELS)
+	$(call scan-shift,rru_bank,$(SCAN_BANK_NETLIST),$(SCAN_BUILD)/rru_bank,--through 0)
+
+scan-shift-rru_top: $(CELL_MODELS)
+	@test -n "$(SCAN_TOP_BANK_NETLIST)" || { echo "scan shift rru_top: no stitched partition netlist"; exit 1; }
+	$(call scan-shift,rru_top,$(SCAN_TOP_NETLIST) $(if $(SCAN_TOP_NETLIST),$(SCAN_TOP_BANK_NETLIST)),$(SCAN_BUILD)/rru_top,\
+	  --through 1)
+
+# A small two-level netlist must pass. Two SI connections exchanged in a copy of the partition must fail the trace,
+# and the shift itself when it is given the good netlist's chains.
+SCAN_FAULT := $(SCAN_BUILD)/selftest
+scan-shift-selftest: $(CELL_MODELS)
+	@test -n "$(SCAN_BANK_NETLIST)" || { echo "scan shift: no stitched partition netlist to plant a fault in"; exit 1; }
+	rm -rf $(SCAN_FAULT) && mkdir -p $(SCAN_FAULT)/good
+	$(call scan-shift,scan_pair,tests/cases/scan_pair.v,$(SCAN_FAULT)/pair,--through 1)
+	$(PYTHON) scripts/scan_fault.py $(SCAN_BANK_NETLIST) $(SCAN_FAULT)/rru_bank.v
+	$(call expect-failure,$(MAKE) --no-print-directory scan-shift-rru_bank SCAN_BUILD=$(SCAN_FAULT) \
+	  SCAN_BANK_NETLIST=$(SCAN_FAULT)/rru_bank.v,$(SCAN_FAULT)/rru_bank/chains.txt,^error:)
+	$(PYTHON) scripts/scan_chains.py --top rru_bank --report $(SCAN_FAULT)/good/chains.txt --bench $(SCAN_FAULT)/good \
+	  $(SCAN_BANK_NETLIST) > /dev/null
+	$(call expect-failure,$(MAKE) --no-print-directory xcheck-netlist-run XCHECK_BENCH=scan_shift_tb \
+	  XCHECK_LOG=$(SCAN_FAULT)/good/shift.log XCHECK_FILES='+incdir+$(SCAN_FAULT)/good $(SCAN_FAULT)/rru_bank.v',\
+	  $(SCAN_FAULT)/good/shift.log,scan shift: FAIL)
+
+# FLAT TIMING
+# The final views of both levels, as a whole sign-off run leaves them, one session a corner.
+FLAT_TOP_VIEWS  ?= $(BUILD)/signoff/rru_top
+FLAT_BANK_VIEWS ?= $(BUILD)/signoff/rru_bank
+FLAT_TOP_NETLIST  ?= $(FLAT_TOP_VIEWS)/layout/final.v
+FLAT_BANK_NETLIST ?= $(FLAT_BANK_VIEWS)/layout/final.v
+FLAT_TOP_SPEF  ?= $(FLAT_TOP_VIEWS)/parasitics/CORNER.spef
+FLAT_BANK_SPEF ?= $(FLAT_BANK_VIEWS)/parasitics/CORNER.spef
+FLAT_SDC     ?= constraints/rru_top.func.sdc
+FLAT_CORNERS ?= SS FF
+FLAT_BUILD   ?= $(CHECKS_BUILD)/flat
+FLAT_TOOL    ?= $(LAYPNR) -threads $(CHECKS_THREADS) -exit
+FLAT_LIBS = $(call asap7-libs,CORNER,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)
+
+flat-timing:
+	@status=0; for corner in $(FLAT_CORNERS); do \
+	  mkdir -p $(FLAT_BUILD)/$$corner; \
+	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$corner FLAT_SDC=$(FLAT_SDC) FLAT_TRIAL=$(FLAT_TRIAL) \
+	  FLAT_LIBS="$$(echo '$(FLAT_LIBS)' | sed s/CORNER/$$corner/g)" \
+	  FLAT_PHYSICAL_VERILOG=$(PLATFORM_DIR)/verilog/stdcell/empty.v \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BANK_SPEF=$(subst CORNER,$$corner,$(FLAT_BANK_SPEF)) \
+	  RRU_BANK_SDC_DIR=$(CURDIR)/constraints \
+	    timeout $(CHECKS_TIMEOUT) $(FLAT_TOOL) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$corner.log 2>&1; \
+	  result=$$?; grep '^flat timing' $(FLAT_BUILD)/$$corner.log; \
+	  grep -q "^flat timing $$corner: PASS" $(FLAT_BUILD)/$$corner.log && [ $$result -eq 0 ] \
+	    || { echo "flat timing $$corner: FAIL (exit $$result), see $(FLAT_BUILD)/$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# A try of the script on the views that exist before routing, with parasitics of one level or none, and never a pass.
+FLAT_TRIAL_TOP  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,floorplan.v place.v final.v))
+FLAT_TRIAL_BANK ?= $(call newest-file,$(addprefix $(BUILD)/rru_bank/,place.v final.v))
+FLAT_TRIAL_TOP_SPEF  ?=
+FLAT_TRIAL_BANK_SPEF ?=
+
+flat-timing-trial:
+	$(MAKE) --no-print-directory flat-timing FLAT_TRIAL=1 FLAT_BUILD=$(FLAT_BUILD)/trial \
+	  FLAT_TOP_SPEF=$(FLAT_TRIAL_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_TRIAL_BANK_SPEF) \
+	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) FLAT_BANK_NETLIST=$(FLAT_TRIAL_BANK)
+
+# A missing view must fail, with the others present. So must a clock of 300 ps in a copy of the constraints, once the
+# routed views exist.
+FLAT_FAULT := $(FLAT_BUILD)/selftest
+
+flat-timing-selftest:
+	rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
+	touch $(FLAT_FAULT)/empty.spef
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/missing \
+	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) FLAT_BANK_NETLIST=$(FLAT_TRIAL_BANK) \
+	  FLAT_TOP_SPEF=$(FLAT_FAULT)/empty.spef FLAT_BANK_SPEF=$(FLAT_FAULT)/none.spef,\
+	  $(FLAT_FAULT)/missing/SS.log,FAIL$(comma) missing $(FLAT_FAULT)/none.spef$$)
+	sed 's/-period 1000/-period 300/' $(FLAT_SDC) > $(FLAT_FAULT)/fast_clock.sdc
+	@if [ -f $(FLAT_TOP_NETLIST) ] && [ -f $(FLAT_BANK_NETLIST) ]; then \
+	  $(MAKE) --no-print-directory flat-timing-fast-clock; \
+	else echo "selftest: no routed views yet, the fast clock is left out"; fi
+
+.PHONY: flat-timing-fast-clock
+flat-timing-fast-clock:
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/slack \
+	  FLAT_SDC=$(FLAT_FAULT)/fast_clock.sdc,$(FLAT_FAULT)/slack/SS.log,setup  WNS  *-)

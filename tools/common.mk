@@ -1,0 +1,39 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD_GUI ?= openroad
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR ?= $(PLATFORM_DIR)/lib/NLDM
+SIGNOFF ?= signoff
+PYTHON ?= python3
+
+BUILD ?= build
+
+.PHONY: FORCE
+FORCE:
+
+# CONTENT STAMPS
+# $(call content-stamp,STAMP,FILES,WORDS) rewrites STAMP only when the files' contents or the words change,
+# so a stage that depends on it reruns on a change of content, never of dates alone.
+define content-stamp
+	@mkdir -p $(dir $1)
+	@{ sha256sum $2 | cut -c1-64 ; echo '$(strip $3)' ; } | sha256sum > $1.new
+	@if cmp -s $1.new $1; then rm -f $1.new; else mv $1.new $1; echo "stamp: $(notdir $1) changed"; fi
+endef
+
+# ASAP7 LIBERTY BY CORNER AND THRESHOLD
+# $(call asap7-libs,CORNER,VTS)
+asap7-libs = $(foreach vt,$2,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$1_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$1_nldm_220122.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$1_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$1_nldm_211120.lib.gz \
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$1_nldm_220123.lib)
+
+# LAYOUT FLOW
+# $(call orfs,LEVEL,THREADS,TARGETS) runs steps of the stock flow with laypnr in place of openroad.
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk WORK_HOME=$(abspath $(BUILD)/$1/orfs) \
+  OPENROAD_EXE=$(LAYPNR) NUM_CORES=$2 $3
