@@ -1,0 +1,237 @@
+# INPUTS
+# Paths come from the environment. FLAT_TRIAL=1 allows a run with parasitics of one level or none, which never passes.
+set failures {}
+set trial [expr {[info exists ::env(FLAT_TRIAL)] && $::env(FLAT_TRIAL) eq "1"}]
+set missing {}
+foreach name {FLAT_CORNER FLAT_LIBS FLAT_TOP_NETLIST FLAT_BANK_NETLIST FLAT_SDC FLAT_OUT} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} { lappend missing "\$$name" }
+}
+set parasitics {}
+foreach name {FLAT_TOP_SPEF FLAT_BANK_SPEF} {
+  if {[info exists ::env($name)] && [string trim $::env($name)] ne ""} {
+    dict set parasitics $name $::env($name)
+  } elseif {!$trial} {
+    lappend missing "\$$name"
+  }
+}
+if {![llength $missing]} {
+  foreach path [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_BANK_NETLIST) $::env(FLAT_SDC) \
+      [dict values $parasitics]] {
+    if {![file readable $path]} { lappend missing $path }
+  }
+}
+if {[llength $missing]} {
+  puts "flat timing: FAIL, missing [join $missing {, }]"
+  exit 1
+}
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+file mkdir $out
+set banks [expr {[info exists ::env(FLAT_BANKS)] ? $::env(FLAT_BANKS) : {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}}]
+set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 30.0}]
+
+# DESIGN
+# Cells without timing, such as taps, come as empty modules from FLAT_PHYSICAL_VERILOG.
+foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+if {[info exists ::env(FLAT_PHYSICAL_VERILOG)]} {
+  foreach path $::env(FLAT_PHYSICAL_VERILOG) { read_verilog $path }
+}
+read_verilog $::env(FLAT_BANK_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+if {![link_design -hier -no_black_boxes rru_top]} {
+  puts "flat timing: FAIL, rru_top does not link with the partition and the $corner libraries"
+  exit 1
+}
+foreach bank $banks {
+  if {![llength [get_cells -quiet $bank]]} {
+    puts "flat timing: FAIL, no partition instance $bank"
+    exit 1
+  }
+}
+
+# CONSTRAINTS
+# The port budgets count from the mean clock arrival, which at_mean_arrival finds only once the tree is marked built.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# They are read after the SDC, because a load set later is timed wrongly until the SPEF is read again.
+if {[dict exists $parasitics FLAT_TOP_SPEF]} {
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+if {[dict exists $parasitics FLAT_BANK_SPEF]} {
+  foreach bank $banks { read_spef -path $bank $::env(FLAT_BANK_SPEF) }
+}
+if {[dict size $parasitics] < 2} {
+  set levels [expr {[dict size $parasitics] ? [join [dict keys $parasitics] ", "] : "none"}]
+  puts "flat timing: note, a trial with parasitics from $levels, so nothing here signs off"
+}
+
+# RESULTS
+set summary [open [file join $out summary.txt] w]
+proc result {text {failed 0}} {
+  global summary failures
+  puts $summary $text
+  puts "flat timing $::corner: $text"
+  if {$failed} { lappend failures $text }
+}
+
+# Every driver needs parasitics. Boundary nets are only partly covered by each level's file, so those are counted only.
+report_parasitic_annotation > [file join $out annotation.txt]
+set handle [open [file join $out annotation.txt]]
+set annotation [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  result "parasitics: annotation report not understood" 1
+} else {
+  result "parasitics: $unannotated drivers without, $partial in part" [expr {$unannotated > 0 && !$trial}]
+}
+
+# WHOLE DESIGN
+foreach side {max min} check {setup hold} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  result [format "%-6s WNS %9.1f ps  TNS %11.1f ps" $check $worst $total] [expr {$worst < 0}]
+  report_checks -path_delay $side -group_path_count 20 -digits 1 > [file join $out $check.rpt]
+}
+
+# Paths as {slack launch_pin launch_latency capture_pin capture_latency}, read from the JSON report.
+# The clock paths' last pins are the registers' clock pins; times are converted to ps.
+proc timing_paths {args} {
+  set file [file join $::out paths.json]
+  report_checks {*}$args -format json -digits 6 > $file
+  set handle [open $file]
+  set paths {}
+  set section ""
+  array set pin {}
+  array set arrival {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {"(source_clock_path|source_path|target_clock_path)": \[} $line -> section]} {
+      set pin($section) ""
+      set arrival($section) ""
+    } elseif {[regexp {^\s*\],?\s*$} $line]} {
+      set section ""
+    } elseif {$section ne "" && [regexp {"pin": "(.*)",?\s*$} $line -> name]} {
+      set pin($section) $name
+    } elseif {$section ne "" && [regexp {"arrival": ([-0-9.eE+]+)} $line -> time]} {
+      set arrival($section) [expr {$time * 1e12}]
+    } elseif {[regexp {"slack": ([-0-9.eE+]+)} $line -> slack]} {
+      set launch [expr {[info exists pin(source_clock_path)] ? $pin(source_clock_path) : ""}]
+      set capture [expr {[info exists pin(target_clock_path)] ? $pin(target_clock_path) : ""}]
+      lappend paths [list [expr {$slack * 1e12}] $launch \
+        [expr {$launch ne "" ? $arrival(source_clock_path) : ""}] $capture \
+        [expr {$capture ne "" ? $arrival(target_clock_path) : ""}]]
+      array unset pin
+      array unset arrival
+    }
+  }
+  close $handle
+  return $paths
+}
+
+# PASS-THROUGH
+foreach {label direction ports} {from_pt_in -from pt_in to_pt_out -to pt_out} {
+  set objects [get_ports -quiet "$ports\[*\]"]
+  if {![llength $objects]} {
+    result "pass-through: no ports $ports" 1
+    continue
+  }
+  foreach side {max min} check {setup hold} {
+    set paths [timing_paths $direction $objects -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      result "pass-through $label $check: no constrained path" 1
+      continue
+    }
+    set slack [lindex $paths 0 0]
+    result [format "pass-through %-10s %-5s slack %8.1f ps" $label $check $slack] [expr {$slack < 0}]
+  }
+}
+
+# SKEW ACROSS THE PARTITION BOUNDARIES
+# Each register's latency is the mean of its late and early arrivals, so that the 5% derates are not taken for skew.
+set groups {
+  lkq       {lkq_valid lkq_data[*]}
+  lkr       {lkr_valid lkr_ch[*] lkr_data[*]}
+  ret       {ret_valid[*] ret_tag[*]}
+  hold      {hold_key[*]}
+  trk_freed {trk_freed[*]}
+  mig       {mig_out_valid mig_out_cmd[*] mig_out_data[*] mig_grant mig_in_valid mig_in_tag[*] mig_in_data[*]}
+}
+set skew_report [open [file join $out skew.txt] w]
+puts $skew_report [format "%-10s %-8s %6s %8s  %s" group bank pairs "skew ps" "launch > capture"]
+dict for {group patterns} $groups {
+  set worst_skew 0.0
+  set worst_text "no register pair"
+  set total_pairs 0
+  foreach bank $banks {
+    set pins [get_pins -quiet [lmap pattern $patterns { string cat $bank / $pattern }]]
+    if {![llength $pins]} {
+      result "skew $group $bank: no boundary pins" 1
+      continue
+    }
+    array unset late
+    array unset early
+    set pairs {}
+    foreach side {max min} {
+      set paths [timing_paths -through $pins -path_delay $side -group_path_count 100000 \
+        -endpoint_path_count 1 -unique_paths_to_endpoint]
+      foreach path $paths {
+        lassign $path slack launch launch_time capture capture_time
+        if {$launch eq "" || $capture eq ""} continue
+        # Setup takes late launch and early capture, hold the reverse.
+        if {$side eq "max"} {
+          lappend late($launch) $launch_time
+          lappend early($capture) $capture_time
+        } else {
+          lappend early($launch) $launch_time
+          lappend late($capture) $capture_time
+        }
+        dict set pairs "$launch $capture" 1
+      }
+    }
+    set bank_worst 0.0
+    set bank_text ""
+    foreach pair [dict keys $pairs] {
+      lassign $pair launch capture
+      set latency {}
+      foreach register [list $launch $capture] {
+        set times {}
+        if {[info exists late($register)]} { lappend times [tcl::mathfunc::max {*}$late($register)] }
+        if {[info exists early($register)]} { lappend times [tcl::mathfunc::min {*}$early($register)] }
+        lappend latency [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      }
+      set skew [expr {[lindex $latency 1] - [lindex $latency 0]}]
+      if {abs($skew) >= abs($bank_worst)} {
+        set bank_worst $skew
+        set bank_text "$launch > $capture"
+      }
+    }
+    incr total_pairs [dict size $pairs]
+    puts $skew_report [format "%-10s %-8s %6d %8.1f  %s" $group $bank [dict size $pairs] $bank_worst $bank_text]
+    if {![dict size $pairs]} {
+      result "skew $group $bank: no register pair through the boundary" 1
+    }
+    if {abs($bank_worst) >= abs($worst_skew) && [dict size $pairs]} {
+      set worst_skew $bank_worst
+      set worst_text "$bank_text"
+    }
+  }
+  result [format "skew %-9s %5d pairs, worst %7.1f ps (limit %.0f)  %s" $group $total_pairs $worst_skew \
+    $skew_limit $worst_text] [expr {abs($worst_skew) > $skew_limit}]
+}
+close $skew_report
+
+# VERDICT
+if {$trial} {
+  result "trial run, not a sign-off result" 1
+}
+if {[llength $failures]} {
+  result "FAIL, [llength $failures] findings"
+  close $summary
+  exit 1
+}
+result "PASS"
+close $summary
+exit 0
