@@ -52,7 +52,10 @@
       "+test=parity",
       "+test=reset",
       "+test=refresh",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=random +seed=2",
+      "+test=migration +seed=2",
+      "+test=random +seed=3"
     ],
     "instance": "dut.u_bank0"
   },

@@ -1,0 +1,39 @@
+include = "signoff/rru_top.limits.toml"
+design = "designs/rru_top.json"
+patience = 3
+
+[files]
+synth = "build/rru_top/synth.v"
+def = "build/rru_top/final.def"
+gds = "build/rru_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rru_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rru_top.shift.sdc"]
+
+# PARTITIONS AND MEMORIES
+[[macro]]
+name = "rru_bank"
+lef = "build/rru_bank/abstract/rru_bank.lef"
+gds = "build/rru_bank/final.gds"
+lib = { slow = "build/rru_bank/abstract/rru_bank_SS.lib", typical = "build/rru_bank/abstract/rru_bank_TT.lib", fast = "build/rru_bank/abstract/rru_bank_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
