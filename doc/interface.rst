@@ -236,9 +236,13 @@ one at which its ``xreq`` was sampled. A channel never has two outstanding
 requests with one tag, and may reuse a tag from the edge after its retire. A
 retire that matches no outstanding request is ignored. A CONFIG is never retired.
 
-The decoder retires an ACTIVATE only after the PRECHARGE that closes its row has
-been accepted, so an open row always has an outstanding ACTIVATE. A retired WRITE
-must be visible to every copy read issued on the migration bus after the retire.
+The decoder retires an ACTIVATE no earlier than the edge after the one at which
+the ``xreq`` of the PRECHARGE that closes its row was sampled. An open row
+therefore always has an outstanding ACTIVATE, and every request of that
+activation has been granted before it is retired. A retired WRITE must be
+visible to every copy read issued on the migration bus after the retire, and a
+READ returns the last WRITE to its burst that was retired before the READ was
+accepted, when no WRITE to that burst was outstanding at its acceptance.
 
 Reset
 -----
@@ -266,9 +270,14 @@ pass-through station.
   from weak rows until the host has reloaded the table.
 - Refresh pauses during reset and restarts at the standard rate in both regions,
   with the default interval.
-- Copy reads or completions on ``mig_in`` that arrive after a reset are ignored.
-  The host must start no MIGRATE after a reset until the channel data path has
-  answered every migration command issued before it.
+- A reset closes every open row. Afterwards a decoder starts each row with an
+  ACTIVATE, and treats every request that had no ``xreq`` before the reset as
+  lost and does not retire it.
+- Copy reads or completions on ``mig_in`` that arrive after a reset are ignored,
+  as is every ``mig_in`` answer while a bank has no active migration. The host
+  must start no MIGRATE after a reset until the channel data path has executed
+  every request that appeared on ``xreq`` before the reset and answered every
+  migration command issued before it.
 - The pass-through station has no reset and keeps running.
 
 ENABLE takes effect for every request accepted on port 0 after the ENABLE. Ports
@@ -455,8 +464,15 @@ hold ends, the state is DONE, and requests to ``R`` then read ``S`` from the
 table. A new MIGRATE is accepted in IDLE and DONE. The holds are contention: a
 held request waits, and once granted keeps the fixed latency.
 
-Because both rows hold the row's data from COPIED until DONE, after an unplanned
-reset the host maps ``R`` to ``S`` exactly when its COMMIT was accepted.
+DRAIN ends when no request to ``R`` is in the bank's pipeline or outstanding,
+checked from the fifth edge after the bank set the ACTIVATE hold. Requests to
+``R`` that wait at a port behind a held ACTIVATE belong to the next activation
+and go to ``S``.
+
+The host sends COMMIT only after a STATUS granted after the last completion has
+returned COPIED. Because both rows hold the row's data from COPIED until DONE,
+after an unplanned reset the host maps ``R`` to ``S`` exactly when such a COMMIT
+was accepted.
 
 Migration bus
 ~~~~~~~~~~~~~
@@ -552,6 +568,7 @@ Where requests meet
      - The lower-numbered way wins.
    * - Reset in mid-migration
      - The migration is lost. ``R`` and ``S`` both hold the data until DONE, so
-       the host maps ``R`` to ``S`` exactly when its COMMIT was accepted.
+       the host maps ``R`` to ``S`` exactly when a COMMIT sent after COPIED was
+       accepted.
    * - Refresh of both regions due in one cycle
      - The spare-region command goes first, the other one cycle later.

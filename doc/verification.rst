@@ -1,0 +1,119 @@
+Verification
+============
+
+The unit is verified at the top, with the eight partitions in place, by one
+self-checking testbench (``rru_tb``) written from the interface note. The
+partition has no bench of its own; its sign-off runs the top bench with
+``dut.u_bank0`` as the partition under test, and every copy is exercised.
+
+Testbench
+---------
+
+``tb/rru_model_pkg.sv`` is a transaction-level reference model of the interface
+note: the hash, each bank's table with parity, the free lists, the migration
+state, the credits and the stall rule, the refusal codes, the enable and the
+refresh timing. It also models the channel data path and the DRAM with a token
+per row and burst. A WRITE is executed at its retire, which is the latest point
+the interface note allows, and a copy read takes its data when its transfer is
+made. Every READ must return the token of the last write to its logical row, so
+a lost or misdirected write during a migration is seen as a wrong token.
+
+The scoreboard in ``tb/rru_tb.sv`` cannot see grants, so it takes each grant to be
+seven edges before its ``xreq`` and replays every bank's slots in that order. On
+every ``xreq`` it compares every field with the model and checks that a credit
+was free, that the second slot of a table write was left free, and that every
+edge a request waited has a cause (another grant in its bank, the second slot, no
+credit, or a hold). A head that could go and loses eight times in a row fails the
+round-robin bound.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - table load, ENABLE, 2,000 edges of one request per port per edge to eight
+       different banks, 25% remapped rows, every request retired 20 edges after
+       its ``xreq``; prints the workload figures
+   * - ``+test=random``
+     - uniform random banks and ops, retire delays 1 to 40, table writes with bad
+       parity, free pushes, migrations, STATUS, wrong-port CONFIG and illegal ops;
+       prints the random figure
+   * - ``+test=config``
+     - all four ways of one set written back to back with lookups in every edge,
+       overwrite, duplicate tag, every MIGRATE refusal, NOT_COPIED, WAY_RESERVED,
+       LIST_FULL, WRONG_PORT, BAD_COMMAND, BAD_OP, STATUS fields, a full migration
+       to DONE, an ACTIVATE right behind a COMMIT
+   * - ``+test=migration``
+     - two banks migrating at full rate, writes to the burst being copied in every
+       edge from three before to six after its hold, a background write every 20
+       edges, a read after an unretired mirrored write, the open-row case, COMMIT
+       at full rate reaching DONE with latency 9 kept
+   * - ``+test=tracker_full``
+     - exactly ``TRACKER_DEPTH + 6`` grants with retires held back, the next grant
+       six edges after a retire, steady patterns at ``TRACKER_DEPTH`` to
+       ``TRACKER_DEPTH + 3`` outstanding
+   * - ``+test=parity``
+     - a bad way in each position, PARITY on hit and miss, STATUS parity bit,
+       MIGRATE refused, repair by rewriting
+   * - ``+test=reset``
+     - reset in mid-traffic with every ``req_valid`` high, in mid-copy and between
+       COMMIT and DONE, each followed by a READ waiting on port 0, a CONFIG behind
+       it, an access on every port in its first open edge, stale retires and late
+       ``mig_in`` answers
+   * - ``+test=refresh``
+     - default intervals, REFRESH settings including intervals below 2, one-edge
+       deferrals, bank rotation, reset
+   * - ``+test=passthrough``
+     - ``pt_out`` against ``pt_in`` through traffic and a reset
+   * - second draws
+     - ``random`` with seeds 2 and 3, ``migration`` with seed 2
+
+The twelve runs take about 5 s in Verilator after an 85 s build, and pass in the
+simulator and in Verilator alike. The workload run gives 8.000 lookups a cycle
+with a latency of 9 on all 64 port-bank pairs, and the random run 4.99 lookups a
+cycle (seeds 2 and 3: 4.92 and 4.98). Figures for the current commit are in the
+README.
+
+Migration models
+----------------
+
+Two Murphi models in ``model/`` check the migration rules before and alongside
+the RTL. ``make model`` runs both; model/README.rst gives their sizes, run times,
+what they leave out and what they found.
+
+Own checks
+----------
+
+These run from make and cover what the sign-off command does not measure. Each
+was seen to fail once on a damaged input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Seen to fail on
+   * - ``xcheck``
+     - four-state simulation from an all-X start: no control output is unknown
+       from the first edge of reset on (partition from the second, since it
+       registers ``rst_n`` at its pin)
+     - a copy of the RTL with the reset of ``lkr_valid`` or ``ref_valid`` removed
+   * - ``scan-shift-rru_bank``, ``scan-shift-rru_top``
+     - traces every chain in the netlist, then shifts a pattern through all of
+       them at once and checks length and polarity
+     - a copy of the netlist with two scan inputs swapped
+   * - ``flat-timing``
+     - both levels flat with extracted parasitics at SS and FF, one corner a
+       session: setup, hold, the pass-through budgets and the skew across every
+       partition boundary
+     - a missing partition SPEF
+   * - ``check-rru_bank``
+     - placed layout and flow settings against the floorplan and scan targets
+     - a pin off its edge, a turned macro, a cut scan input
+   * - SLVT share, utilization
+     - at most 32% SLVT cells; 53% of the core
+     - all cells renamed to SLVT; a memory removed
