@@ -46,16 +46,24 @@ Runs
      - all four ways of one set written back to back with lookups in every edge,
        overwrite, duplicate tag, every MIGRATE refusal, NOT_COPIED, WAY_RESERVED,
        LIST_FULL, WRONG_PORT, BAD_COMMAND, BAD_OP, STATUS fields, a full migration
-       to DONE, an ACTIVATE right behind a COMMIT
+       to DONE, an ACTIVATE right behind a COMMIT; sixteen pushes into every bank,
+       MIGRATEs one bit away from each free-list entry, a take right after each
+       push, eight copies at once with ``mig_out_ready`` high 30% of the time
    * - ``+test=migration``
      - two banks migrating at full rate, writes to the burst being copied in every
        edge from three before to six after its hold, a background write every 20
        edges, a read after an unretired mirrored write, the open-row case, COMMIT
-       at full rate reaching DONE with latency 9 kept
+       at full rate reaching DONE with latency 9 kept; a WRITE to ``R`` held in
+       every tracker entry of every bank while the copy waits, single WRITEs at
+       offsets of -2 to +5 edges around a burst completion, READs of ``R`` granted
+       0 to 3 edges after the last open retire in DRAIN
    * - ``+test=tracker_full``
      - exactly ``TRACKER_DEPTH + 6`` grants with retires held back, the next grant
        six edges after a retire, steady patterns at ``TRACKER_DEPTH`` to
-       ``TRACKER_DEPTH + 3`` outstanding
+       ``TRACKER_DEPTH + 3`` outstanding; sixteen rounds that fill all eight
+       banks with every entry on every channel and both values of each tag bit,
+       each request behind two stale retires, then a reset with every entry in
+       use
    * - ``+test=parity``
      - a bad way in each position, PARITY on hit and miss, STATUS parity bit,
        MIGRATE refused, repair by rewriting
@@ -72,11 +80,26 @@ Runs
    * - second draws
      - ``random`` with seeds 2 and 3, ``migration`` with seed 2
 
-The twelve runs take about 5 s in Verilator after an 85 s build, and pass in the
+The twelve runs take about 13 s in Verilator after an 85 s build, and pass in the
 simulator and in Verilator alike. The workload run gives 8.000 lookups a cycle
 with a latency of 9 on all 64 port-bank pairs, and the random run 4.99 lookups a
 cycle (seeds 2 and 3: 4.92 and 4.98). Figures for the current commit are in the
 README.
+
+Coverage and mutants
+--------------------
+
+The twelve runs reach 100% of lines and branches at both levels, with no
+exclusion. The first mutant draw left 21 of 30 caught at the top and 18 of 30 in
+the partition, with survivors in the tracker's retire match, the free list and
+the copy's hold. Each survivor got a directed check from the interface note, and
+the same draw is now caught in full (30 of 30 at both levels, 20 and 19 of 20 in
+control logic). A second draw (``--seed 2``) catches 29 and 26 of 30. One
+survivor of the first draw (a copy-completion burst compare stuck at 1) cannot be
+seen with legal inputs, because the data path answers only the bank's current
+command and no MIGRATE starts before earlier commands are answered. The check
+that a copy moves on within 200 edges of the last release of its hold is a bound
+of the bench, not of the interface note.
 
 Migration models
 ----------------

@@ -51,3 +51,9 @@ against = "mean"
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["mig_in_tag[6]", "mig_in_tag[7]", "mig_in_tag[8]"]
+reason = "the source-bank field of the broadcast tag is decoded by the hub into each bank's own mig_in_valid, so the bank does not read it"

@@ -67,7 +67,7 @@ module rru_tb;
 
   string            test_name = "workload";
   int unsigned      seed_value = 1;
-  longint           watchdog_edges = 20000;
+  longint           watchdog_edges = 40000;
 
   // knobs of the current test
   int               gen_mode = GEN_NONE;
@@ -926,6 +926,79 @@ module rru_tb;
       end
     drain();
     $display("COVER table word pairs, overwrite, duplicate tag, free list, MIGRATE refusals, COMMIT, WRONG_PORT, BAD_COMMAND, BAD_OP, STATUS");
+
+    // every free-list slot of every bank with each bit both ways, in a clean unit each time
+    for (int p = 0; p < 2; p++)
+      for (int s = -1; s < FREELIST_DEPTH; s++) free_slots(p, s);
+  endtask
+
+  // Channel and DRAM bank {ch, db} of slot e: two copies of e, so no two slots are one bit apart
+  function automatic bit [7:0] slot_key(int e, int p);
+    return {4'(e), 4'(e)} ^ (p ? 8'hff : 8'h00);
+  endfunction
+
+  function automatic bit [7:0] slot_spare(int k, int e, int p);
+    return {4'(e), 4'(e) ^ 4'(k)} ^ (p ? 8'hff : 8'h5a);
+  endfunction
+
+  // Sixteen pushes into every bank. With s below 0, a MIGRATE one bit away from any slot finds no spare. Otherwise
+  // bank k takes slot k + s with a MIGRATE in the slot right after its push, and gets that slot's spare row.
+  task automatic free_slots(int p, int s);
+    rru_req q, probes[$], takes[$];
+    rru_req pushes[NUM_BANKS][$];
+    bring_up();
+    for (int k = 0; k < NUM_BANKS; k++)
+      for (int e = 0; e < FREELIST_DEPTH; e++) begin
+        bit [7:0] v = slot_key(e, p);
+        q = mk_cfg(cfg_free_push(3'(k), v[7:5], v[4:0], slot_spare(k, e, p)), 0, "slot");
+        send(q);
+        pushes[k].push_back(q);
+        if (s >= 0 && e == (k + s) % FREELIST_DEPTH) begin
+          q = mk_cfg(cfg_migrate(v[7:5], v[4:0], pick_row(v[7:5], v[4:0], 3'(k))), 0, "take");
+          send(q);
+          takes.push_back(q);
+        end
+        // the slot freed by the take makes room for a seventeenth push
+        if (s >= 0 && e == FREELIST_DEPTH - 1) begin
+          q = mk_cfg(cfg_free_push(3'(k), v[7:5], v[4:0], 8'hee), 0, "slot");
+          send(q);
+          pushes[k].push_back(q);
+        end
+      end
+    if (s < 0)
+      for (int k = 0; k < NUM_BANKS; k++)
+        for (int e = 0; e < FREELIST_DEPTH; e++)
+          for (int i = 0; i < 8; i++) begin
+            bit [7:0] v = slot_key(e, p) ^ (8'd1 << i);
+            q = mk_cfg(cfg_migrate(v[7:5], v[4:0], pick_row(v[7:5], v[4:0], 3'(k))), 0, "neighbour");
+            send(q);
+            probes.push_back(q);
+          end
+    wait_x(q);
+    foreach (pushes[k, e]) begin
+      int count = (s >= 0 && e > (k + s) % FREELIST_DEPTH) ? e : e + 1;
+      check(pushes[k][e].got[34:30] == RESP_OK && !pushes[k][e].got[0] && pushes[k][e].got[49:35] == 15'(count),
+            "free_push_count", show_x(pushes[k][e].got));
+    end
+    foreach (probes[i]) expect_code(probes[i], RESP_NO_SPARE, "free_slot_neighbour_no_spare");
+    foreach (takes[k]) begin
+      int e = (k + s) % FREELIST_DEPTH;
+      expect_code(takes[k], RESP_OK, "free_slot_taken");
+      check(takes[k].got[49:35] == {7'h7f, slot_spare(k, e, p)}, "free_slot_spare",
+            $sformatf("bank %0d slot %0d: {%s}", k, e, show_x(takes[k].got)));
+    end
+
+    // eight copies at once through a slow data path
+    if (s == FREELIST_DEPTH - 1) begin
+      bit [14:0] word, spare;
+      mig_ready_pct = 30;
+      tick(400);
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        status(k, word, spare);
+        check(word[14:12] == ST_COPY && word[11:6] > 0, "eight_copies_progress", $sformatf("bank %0d STATUS %h", k, word));
+      end
+      mig_ready_pct = 100;
+    end
   endtask
 
   // MIGRATION UNDER THE FULL WORKLOAD
@@ -934,6 +1007,7 @@ module rru_tb;
   bit [4:0]  m_db[2];
   bit [14:0] m_row[2];
   int        m_bank[2];
+  rru_req    singles[$];
 
   task automatic background_writes();
     int n = 0;
@@ -949,7 +1023,7 @@ module rru_tb;
     end
   endtask
 
-  task automatic write_around_hold(int b);
+  task automatic write_around_hold(int b, int delay = 5, int from = -3, int to = 6);
     int k = m_bank[0];
     int n = 0;
     longint open_edge;
@@ -959,10 +1033,10 @@ module rru_tb;
     model.gate_until = NEVER;
     while (!(model.cur_burst[k] == b - 1 && model.phase[k] == 4) && n < 2000) begin tick(); n++; end
     open_edge = edge_now + 8;
-    for (int t = -3; t <= 6; t++) begin
+    for (int t = from; t <= to; t++) begin
       rru_req q = mk(m_ch[0], 3'd1, m_db[0], m_row[0], 5'(b), $sformatf("hold%0d", t));
       q.not_before = open_edge + t;
-      q.retire_delay = 5;
+      q.retire_delay = delay;
       send(q);
       around.push_back(q);
     end
@@ -986,6 +1060,187 @@ module rru_tb;
             $sformatf("%0d writes granted before the copy read of burst %0d and %0d after its completion, of %0d",
                       early, b, late, around.size()));
     end
+  endtask
+
+  // HOLDS IN QUIET BANKS
+  // Every tracker entry of every bank holds a request to that bank's R when the copies start: entries start to
+  // start + 31 a WRITE to burst 0 to 31 each, the others a READ. The WRITE to a burst is retired only once the
+  // copies have waited a while at that burst.
+  task automatic migrate_full_trackers(bit invert, int start);
+    rru_req    q, m[$], writes[NUM_BANKS][$];
+    bit [2:0]  c[NUM_BANKS];
+    bit [4:0]  db[NUM_BANKS];
+    bit [14:0] row[NUM_BANKS];
+    int        n = 0;
+
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      c[k] = 3'((k + 1) % NUM_CH);
+      db[k] = 5'(rnd());
+      row[k] = pick_row(c[k], db[k], 3'(k));
+      if (row[k][14:8] == 0) row[k][14] = 1'b1;
+      if (invert) begin db[k] = ~db[k]; row[k] = ~row[k]; end
+      do_cfg(cfg_free_push(3'(k), c[k], db[k], 8'(invert ? 8'hc0 + k : 8'h30 + k)), q);
+    end
+    for (int e = 0; e < CREDITS; e++)
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        bit w = e >= start && e < start + 32;
+        q = mk(c[k], 3'(w), db[k], row[k], 5'(invert ? 31 - (e - start) : e - start), "full");
+        q.retire_hold = 1;
+        send(q);
+        writes[k].push_back(q);
+      end
+    foreach (writes[k]) wait_x(writes[k][CREDITS - 1]);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      q = mk_cfg(cfg_migrate(c[k], db[k], row[k]), 0, "migrate");
+      send(q);
+      m.push_back(q);
+    end
+    wait_x(q);
+    foreach (m[k]) expect_code(m[k], RESP_OK, "migrate_ok");
+    for (int b = 0; b < 32; b++) begin
+      // a burst whose WRITE is retired is copied without waiting on another burst's WRITE
+      n = 0;
+      for (int k = 0; k < NUM_BANKS; k++)
+        while (model.cur_burst[k] < b && n < 200) begin tick(); n++; end
+      for (int k = 0; k < NUM_BANKS; k++)
+        check(model.cur_burst[k] >= b, "copy_moves_on",
+              $sformatf("bank %0d still at burst %0d 200 edges after the WRITE to burst %0d was released", k,
+                        model.cur_burst[k], b - 1));
+      tick(12);
+      for (int k = 0; k < NUM_BANKS; k++) begin
+        check(model.read_edge[k][b] < 0, "copy_waits_for_open_writes",
+              $sformatf("bank %0d read burst %0d at %0d with its WRITE open", k, b, model.read_edge[k][b]));
+        foreach (writes[k][i]) if (writes[k][i].op() == 3'd1 && writes[k][i].burst() == b) writes[k][i].retire_hold = 0;
+      end
+    end
+    for (int k = 0; k < NUM_BANKS; k++) wait_state(k, ST_COPIED, 100);
+    foreach (writes[k, i]) writes[k][i].retire_hold = 0;
+    tick(40);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      do_cfg(cfg_simple(3'd3, 3'(k)), q, 0, 0, "commit");
+      expect_code(q, RESP_OK, "commit_ok");
+    end
+    for (int k = 0; k < NUM_BANKS; k++) wait_state(k, ST_DONE, 20);
+    drain();
+  endtask
+
+  // One WRITE to burst b of R, accepted at edge from + i after the completion of burst b - 1 for b = first + i.
+  // Each completion is held back to a known edge.
+  task automatic single_writes(int first, int from, int to);
+    int k = m_bank[0];
+    model.gate_bank = k;
+    for (int i = 0; i <= to - from; i++) begin
+      int     b = first + i;
+      int     n = 0;
+      longint open_edge;
+      rru_req q;
+      model.gate_burst = b - 1;
+      model.gate_until = NEVER;
+      while (!(model.cur_burst[k] == b - 1 && model.phase[k] == 4) && n < 2000) begin tick(); n++; end
+      open_edge = edge_now + 8;
+      q = mk(m_ch[0], 3'd1, m_db[0], m_row[0], 5'(b), $sformatf("single%0d", from + i));
+      q.not_before = open_edge + from + i;
+      q.retire_delay = 30;
+      send(q);
+      model.gate_until = open_edge;
+      while (edge_now <= open_edge) tick();
+      singles.push_back(q);
+    end
+  endtask
+
+  // WRITEs to burst 0 of R accepted in every edge around the MIGRATE
+  task automatic migrate_under_writes(int k, bit [2:0] c, bit [4:0] db, bit [14:0] row, bit [7:0] spare);
+    rru_req q, m, around[$];
+    longint at;
+    do_cfg(cfg_free_push(3'(k), c, db, spare), q);
+    at = edge_now + 10;
+    m = mk_cfg(cfg_migrate(c, db, row), 0, "migrate");
+    m.not_before = at;
+    send(m);
+    for (int t = -4; t <= 8; t++) begin
+      q = mk(c, 3'd1, db, row, 5'd0, $sformatf("start%0d", t));
+      q.not_before = at + t;
+      q.retire_delay = 30;
+      send(q);
+      around.push_back(q);
+    end
+    wait_x(m);
+    expect_code(m, RESP_OK, "migrate_ok");
+    foreach (around[i]) wait_x(around[i]);
+  endtask
+
+  // In DRAIN, a READ of R granted a few edges after the retire of the last open request to R. A READ behind it
+  // must still keep R while the first is open.
+  task automatic drain_chain(int k, bit [2:0] c, bit [4:0] db, bit [14:0] row, int offsets);
+    rru_req x, y, q;
+    x = mk(c, 3'd0, db, row, 0, "open");
+    x.retire_hold = 1;
+    send(x);
+    wait_x(x);
+    do_cfg(cfg_simple(3'd3, 3'(k)), q, 0, 0, "commit");
+    expect_code(q, RESP_OK, "commit_ok");
+    tick(20);
+    for (int off = 0; off < offsets; off++) begin
+      y = mk(c, 3'd0, db, row, 5'(off + 1), "drainread");
+      y.retire_hold = 1;
+      y.not_before = edge_now + 8;
+      send(y);
+      tick(8 - off);
+      x.retire_hold = 0;
+      wait_x(y);
+      wait_retired(x);
+      q = mk(c, 3'd0, db, row, 5'(off + 8), "behind");
+      q.retire_delay = 1;
+      send(q);
+      wait_retired(q);
+      $display("COVER drain: open READ retired %0d, next granted %0d, READ behind it granted %0d {%s}",
+               x.retire_edge, y.grant_edge, q.grant_edge, show_x(q.got));
+      // A READ that already went to S saw DONE, and then so does the one behind it.
+      check(y.got[1] ? q.got[1] : (q.got[49:35] == row && !q.got[1]), "drain_kept_while_open",
+            $sformatf("READ of R granted %0d {%s} behind the READ granted %0d {%s}", q.grant_edge, show_x(q.got),
+                      y.grant_edge, show_x(y.got)));
+      tick(10);
+      x = y;
+    end
+    x.retire_hold = 0;
+    wait_state(k, ST_DONE, 20);
+    q = mk(c, 3'd0, db, row, 0, "done");
+    send(q);
+    wait_x(q);
+    check(q.got[1] && q.got[49:35] == model.mspare_row[k], "done_reads_spare", show_x(q.got));
+  endtask
+
+  task automatic quiet_holds();
+    int        k = 3;
+    bit [2:0]  c = 3'd5;
+    model.rsp_delay_max = 4;
+    mig_ready_pct = 100;
+    for (int p = 0; p < 2; p++) begin
+      migrate_full_trackers(p, 0);
+      migrate_full_trackers(p, 32);
+      migrate_full_trackers(p, CREDITS - 32);
+    end
+
+    // a second migration in a bank that is DONE, single WRITEs at bursts 2 to 9, a sweep at burst 17, then DRAIN
+    m_bank[0] = k; m_ch[0] = c; m_db[0] = 5'd9; m_row[0] = pick_row(c, 5'd9, 3'(k));
+    model.gate_bank = k;
+    model.gate_burst = 1;
+    model.gate_until = NEVER;
+    migrate_under_writes(k, c, m_db[0], m_row[0], 8'h71);
+    single_writes(2, -2, 5);
+    write_around_hold(17, 30, -4, 8);
+    model.gate_bank = -1;
+    wait_state(k, ST_COPIED, 200);
+    foreach (singles[i]) begin
+      int b = singles[i].burst();
+      check(singles[i].grant_edge < model.read_edge[k][b] || singles[i].grant_edge > model.copied_edge[k][b],
+            "single_write_around_hold", $sformatf("%s granted %0d, copy read %0d, completion %0d", singles[i].label,
+                                                  singles[i].grant_edge, model.read_edge[k][b], model.copied_edge[k][b]));
+      $display("COVER %s accepted %0d after the completion of burst %0d: granted %0d, copy read %0d", singles[i].label,
+               singles[i].accept_edge - model.copied_edge[k][b - 1], b - 1, singles[i].grant_edge, model.read_edge[k][b]);
+    end
+    drain_chain(k, c, m_db[0], m_row[0], 4);
+    drain();
   endtask
 
   task automatic test_migration();
@@ -1103,9 +1358,60 @@ module rru_tb;
     drain();
     $display("COVER migration: %0d mirrored writes, %0d held write cycles, %0d reads checked",
              model.writes_mirrored, model.writes_held, model.reads_checked);
+    quiet_holds();
   endtask
 
   // TRACKER
+  // Tag of slot j on channel c in a round: the channel in bits 9:7, so another channel's tags are never this one's
+  function automatic bit [11:0] round_tag(int j, int c, bit invert);
+    return {2'b00, 3'(c), 7'(j)} ^ (invert ? 12'hfff : 12'h000);
+  endfunction
+
+  // One fill of every bank with retires held, slot j of bank k from channel (j + r + k) mod 8. Each request comes
+  // right behind two retires on its own channel that match nothing: a tag that another channel holds, then the
+  // request's own tag.
+  task automatic tracker_round(int r, bit invert);
+    rru_req list[NUM_BANKS][$];
+    longint base = edge_now + 8;
+    int     n;
+
+    while (edge_now <= base + 8 * CREDITS) begin
+      longint d = edge_now - base;
+      if ((d + 5) % 8 == 0 && (d + 5) / 8 <= CREDITS) begin
+        int j = (d + 5) / 8;
+        for (int k = 0; k < NUM_BANKS; k++) begin
+          int c = (j + r + k) % NUM_CH;
+          if (j > 0) stale_tags[c].push_back(round_tag(j - 1, (c + 1) % NUM_CH, invert));
+          stale_tags[c].push_back(round_tag(j, c, invert));
+        end
+      end
+      if ((d + 2) % 8 == 0 && (d + 2) / 8 <= CREDITS) begin
+        int j = (d + 2) / 8;
+        for (int k = 0; k < NUM_BANKS; k++) begin
+          int       c = (j + r + k) % NUM_CH;
+          bit [4:0] db = 5'(rnd());
+          rru_req   q;
+          tag_next[c] = round_tag(j, c, invert);
+          q = mk(c, 3'(j % 2), db, pick_row(3'(c), db, 3'(k)), 5'(rnd()), "round");
+          q.retire_hold = 1;
+          q.not_before = base + 8 * j;
+          send(q);
+          list[k].push_back(q);
+        end
+      end
+      tick();
+    end
+    tick(30);
+    for (int k = 0; k < NUM_BANKS; k++) begin
+      n = 0;
+      foreach (list[k][i]) if (list[k][i].xreq_edge >= 0) n++;
+      check(n == CREDITS, "tracker_round_credits",
+            $sformatf("round %0d: bank %0d granted %0d of %0d requests with retires held", r, k, n, list[k].size()));
+      foreach (list[k][i]) list[k][i].retire_hold = 0;
+    end
+    drain();
+  endtask
+
   task automatic test_tracker();
     rru_req q, list[$];
     int     k = 5, c = 2, n;
@@ -1114,6 +1420,9 @@ module rru_tb;
     stuck_limit = 2000;
     bring_up();
     enable_unit();
+
+    // every entry with every channel and both values of each tag bit
+    for (int r = 0; r < 2 * NUM_CH; r++) tracker_round(r, r >= NUM_CH);
 
     // retires held back: exactly TRACKER_DEPTH + 6 grants
     for (int i = 0; i < CREDITS + 4; i++) begin
@@ -1164,6 +1473,35 @@ module rru_tb;
       drain();
       steady_n = 0;
     end
+
+    // a reset with every entry of every bank in use, then retires of all the discarded tags
+    list.delete();
+    for (int i = 0; i <= CREDITS; i++)
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        bit [2:0] ch = 3'((i + b) % NUM_CH);
+        bit [4:0] db = 5'(rnd());
+        q = mk(ch, 3'(i % 4 == 1), db, pick_row(ch, db, 3'(b)), 5'(i), "full");
+        q.retire_hold = 1;
+        send(q);
+        list.push_back(q);
+      end
+    tick(CREDITS + 60);
+    n = 0;
+    foreach (list[i]) if (list[i].xreq_edge >= 0) n++;
+    check(n == NUM_BANKS * CREDITS, "tracker_full_before_reset", $sformatf("%0d requests granted", n));
+    bring_up();
+    for (int i = 0; i < NUM_CH; i++) foreach (discarded_tags[i][j]) stale_tags[i].push_back(discarded_tags[i][j]);
+    enable_unit();
+    n = 0;
+    while (n < 200) begin
+      bit busy = 0;
+      for (int i = 0; i < NUM_CH; i++) if (stale_tags[i].size() > 0) busy = 1;
+      if (!busy) break;
+      tick();
+      n++;
+    end
+    tick(10);
+    for (int r = 0; r < 2; r++) tracker_round(r, r);
   endtask
 
   // PARITY
@@ -1460,7 +1798,7 @@ module rru_tb;
 
   // watchdog
   initial begin
-    if (!$value$plusargs("watchdog=%d", watchdog_edges)) watchdog_edges = 20000;
+    if (!$value$plusargs("watchdog=%d", watchdog_edges)) watchdog_edges = 40000;
     wait (edge_now >= watchdog_edges);
     fail("watchdog", $sformatf("run still going after %0d edges", watchdog_edges));
     finish_run();
