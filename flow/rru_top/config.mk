@@ -1,0 +1,63 @@
+RRU_TOP_FLOW := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+
+export DESIGN_NAME = rru_top
+export DESIGN_NICKNAME = rru_top
+export PLATFORM = asap7
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+
+# PARTITION VIEWS AND CONSTRAINTS
+# Given by the caller: RRU_BANK_LEF, RRU_BANK_GDS, RRU_BANK_LIB and RRU_BANK_LIB_FAST, and RRU_TOP_FLOW_SDC.
+export SDC_FILE = $(RRU_TOP_FLOW_SDC)
+export ADDITIONAL_LEFS = $(RRU_BANK_LEF)
+export ADDITIONAL_LIBS = $(RRU_BANK_LIB)
+export ADDITIONAL_GDS = $(RRU_BANK_GDS)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RRU_BANK_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RRU_BANK_LIB_FAST)
+
+# The platform's list is replaced, so the override is needed. DFFHQx4 has no scan twin.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+export DONT_USE_CELLS
+
+# FLOORPLAN
+# Four columns of partitions with 10 um channels and 10 um sides, two rows with 14 um bands and a 64 um centre
+# channel. The core keeps 1.08 um (20 sites, 4 rows) inside the die.
+RRU_BANK_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(RRU_BANK_LEF))
+RRU_TOP_DIE := $(shell echo $(RRU_BANK_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 10 + 2 * 10, 2 * $$2 + 64 + 2 * 14}')
+export DIE_AREA = 0 0 $(RRU_TOP_DIE)
+export CORE_AREA = $(shell echo $(RRU_TOP_DIE) | awk '{m = 1.08; printf "%.3f %.3f %.3f %.3f", m, m, \
+  m + int(($$1 - 2 * m) / 0.054) * 0.054, m + int(($$2 - 2 * m) / 0.27) * 0.27}')
+export FOOTPRINT_TCL = $(RRU_TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(RRU_TOP_FLOW)/partitions.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO = 1 1
+export PDN_TCL = $(RRU_TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(RRU_TOP_FLOW)/bumps.tcl
+
+# PLACEMENT
+# The pass-through flops are fixed under their pins; the pipeline's registers get regions for global placement.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RRU_TOP_FLOW)/station.tcl
+export POST_GLOBAL_PLACE_TCL = $(RRU_TOP_FLOW)/release.tcl
+export RRU_TOP_REGION_TYPE = INCLUSIVE
+export PLACE_DENSITY = 0.55
+
+# WIRE ESTIMATES
+export LAYER_PARASITICS_FILE = $(RRU_TOP_FLOW)/set_rc.tcl
+
+# CLOCK TREE
+# Port budgets follow the tree, so timing repair waits until the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(RRU_TOP_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export MIN_CLK_ROUTING_LAYER = M4
+
+# ROUTING
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+# The centre channel is full at its middle (see the cut counts); the detailed router gets the few overfull gcells
+# that the global route leaves rather than a stop.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Twenty passes show whether the faults fall; the stock 64 take over an hour on this congestion.
+export DETAILED_ROUTE_END_ITERATION = 20
