@@ -1,0 +1,180 @@
+# RRU_TOP SETTINGS
+RRU_TOP_BUILD   := $(BUILD)/rru_top
+RRU_TOP_THREADS ?= 4
+RRU_TOP_CPUS    ?= 4-7
+RRU_TOP_PIN     := taskset -c $(RRU_TOP_CPUS)
+RRU_TOP_DESIGN  := designs/rru_top.json
+RRU_TOP_RTL ?= $(or $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+                 $(RRU_TOP_DESIGN) 2>/dev/null),rtl/rru_pkg.sv $(filter-out rtl/rru_pkg.sv,$(sort $(wildcard rtl/*.sv))))
+RRU_TOP_SDC_FLOW := constraints/rru_top.func.sdc
+RRU_TOP_SDCS     := constraints/rru_top.func.sdc constraints/rru_top.shift.sdc
+RRU_TOP_FLOORPLAN_FLOW := $(addprefix flow/rru_top/,config.mk geometry.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl \
+                            set_rc.tcl)
+RRU_TOP_PLACE_FLOW     := $(addprefix flow/rru_top/,config.mk geometry.tcl station.tcl regions.tcl release.tcl \
+                            report_timing.tcl ends.tcl)
+RRU_TOP_GROUTE_FLOW    := $(addprefix flow/rru_top/,groute.tcl set_rc.tcl ends.tcl count_cuts.py)
+
+# Partition views: the abstract of the partition's flow, one Liberty a corner.
+RRU_TOP_BANK_VIEWS ?= $(BUILD)/rru_bank/abstract
+RRU_TOP_BANK_LEF   ?= $(RRU_TOP_BANK_VIEWS)/rru_bank.lef
+RRU_TOP_BANK_LIB   ?= $(RRU_TOP_BANK_VIEWS)/rru_bank_SS.lib
+RRU_TOP_BANK_FAST  ?= $(RRU_TOP_BANK_VIEWS)/rru_bank_FF.lib
+RRU_TOP_BANK_GDS   ?= $(BUILD)/rru_bank/final.gds
+RRU_TOP_BANK       := $(RRU_TOP_BANK_LEF) $(RRU_TOP_BANK_LIB) $(RRU_TOP_BANK_FAST)
+
+RRU_TOP_SYNTH_LIBS := $(call asap7-libs,SS,RVT LVT)
+RRU_TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+RRU_TOP_ORFS = RRU_BANK_LEF=$(abspath $(RRU_TOP_BANK_LEF)) RRU_BANK_GDS=$(abspath $(RRU_TOP_BANK_GDS)) \
+  RRU_BANK_LIB=$(abspath $(RRU_TOP_BANK_LIB)) RRU_BANK_LIB_FAST=$(abspath $(RRU_TOP_BANK_FAST)) \
+  RRU_TOP_FLOW_SDC=$(abspath $(RRU_TOP_SDC_FLOW)) $(RRU_TOP_PIN) $(call orfs,rru_top,$(RRU_TOP_THREADS),$1)
+KLAYOUT ?= klayout
+RRU_TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(RRU_TOP_BANK_LEF))
+RRU_TOP_RESULTS := $(RRU_TOP_BUILD)/orfs/results/asap7/rru_top/base
+
+# $(call rru_top_restore,STAGE,STEP) puts a saved stage back where the stock flow's next step reads it, since a
+# rerun of an earlier stage clears the flow's folder.
+rru_top_restore = mkdir -p $(RRU_TOP_RESULTS) && cp $(RRU_TOP_BUILD)/$1.odb $(RRU_TOP_RESULTS)/$2.odb && \
+  cp $(RRU_TOP_BUILD)/$1.sdc $(RRU_TOP_RESULTS)/$2.sdc
+RRU_TOP_LAYPNR = PLATFORM_DIR=$(PLATFORM_DIR) RRU_LIBS='$(RRU_TOP_SYNTH_LIBS) $(abspath $(RRU_TOP_BANK_LIB))' \
+  RRU_SDC=$(RRU_TOP_SDC_FLOW) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit
+
+.PHONY: synth-rru_top floorplan-rru_top place-rru_top groute-rru_top cts-rru_top route-rru_top gds-rru_top \
+        ir-rru_top early-rru_top image-rru_top clean-rru_top
+
+synth-rru_top: $(RRU_TOP_BUILD)/synth.v
+floorplan-rru_top: $(RRU_TOP_BUILD)/floorplan.def
+place-rru_top: $(RRU_TOP_BUILD)/place.def
+groute-rru_top: $(RRU_TOP_BUILD)/groute.def
+cts-rru_top: $(RRU_TOP_BUILD)/cts.def
+route-rru_top: $(RRU_TOP_BUILD)/route.def
+gds-rru_top: $(RRU_TOP_BUILD)/final.gds
+
+# SYNTHESIS, PARTITIONS AS MACROS
+$(RRU_TOP_BUILD)/synth.sum: FORCE
+	$(call content-stamp,$@,$(RRU_TOP_RTL) $(RRU_TOP_SDCS) tools/synth_rru_top.tcl $(RRU_TOP_BANK_LIB) \
+	  $(RRU_TOP_SYNTH_LIBS),$(RRU_TOP_RTL) | $(RRU_TOP_SYNTH_DONT_USE) | $(RRU_TOP_THREADS))
+
+$(RRU_TOP_BUILD)/synth.v: $(RRU_TOP_BUILD)/synth.sum
+	rm -rf $(RRU_TOP_BUILD)/synth && mkdir -p $(RRU_TOP_BUILD)/synth
+	RRU_TOP_SYNTH_LIBS='$(RRU_TOP_SYNTH_LIBS)' RRU_TOP_SYNTH_DONT_USE='$(RRU_TOP_SYNTH_DONT_USE)' \
+	RRU_TOP_BANK_LIB=$(RRU_TOP_BANK_LIB) RRU_TOP_THREADS=$(RRU_TOP_THREADS) \
+	  $(RRU_TOP_PIN) $(GATESYN) tools/synth_rru_top.tcl $(RRU_TOP_BUILD)/synth $(RRU_TOP_SDC_FLOW) $(RRU_TOP_RTL) \
+	  > $(RRU_TOP_BUILD)/synth/synth.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/synth/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]' $(RRU_TOP_BUILD)/synth/synth.log
+	cp $(RRU_TOP_BUILD)/synth/synth.v $@
+
+# FLOORPLAN: DIE, PARTITIONS, PINS, TAPS AND GRID
+$(RRU_TOP_BUILD)/floorplan.sum: $(RRU_TOP_BUILD)/synth.v FORCE
+	$(call content-stamp,$@,$< $(RRU_TOP_SDCS) $(RRU_TOP_FLOORPLAN_FLOW) $(RRU_TOP_BANK),\
+	  $(RRU_TOP_THREADS))
+
+$(RRU_TOP_BUILD)/floorplan.def: $(RRU_TOP_BUILD)/floorplan.sum
+	rm -rf $(RRU_TOP_BUILD)/orfs
+	mkdir -p $(RRU_TOP_RESULTS)
+	cp $(RRU_TOP_BUILD)/synth.v $(RRU_TOP_RESULTS)/1_2_yosys.v
+	cp $(RRU_TOP_SDC_FLOW) $(RRU_TOP_RESULTS)/1_2_yosys.sdc
+	$(call RRU_TOP_ORFS,do-1_synth do-floorplan)
+	cp $(RRU_TOP_RESULTS)/2_floorplan.odb $(RRU_TOP_BUILD)/floorplan.odb
+	cp $(RRU_TOP_RESULTS)/2_floorplan.sdc $(RRU_TOP_BUILD)/floorplan.sdc
+	cp $(RRU_TOP_RESULTS)/power_sources.toml $(RRU_TOP_BUILD)/power_sources.toml
+	RRU_DB=$(RRU_TOP_BUILD)/floorplan.odb RRU_OUT=$(RRU_TOP_BUILD)/floorplan \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/floorplan.views.log 2>&1
+
+# PLACEMENT OF THE TOP'S OWN LOGIC
+$(RRU_TOP_BUILD)/place.sum: $(RRU_TOP_BUILD)/floorplan.def FORCE
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/floorplan.odb $(RRU_TOP_PLACE_FLOW),place)
+
+$(RRU_TOP_BUILD)/place.def: $(RRU_TOP_BUILD)/place.sum
+	$(call rru_top_restore,floorplan,2_floorplan)
+	$(call RRU_TOP_ORFS,do-place do-3_6_place_repair_timing)
+	cp $(RRU_TOP_RESULTS)/3_6_place_repair_timing.odb $(RRU_TOP_RESULTS)/3_place.odb
+	cp $(RRU_TOP_RESULTS)/3_place.odb $(RRU_TOP_BUILD)/place.odb
+	cp $(RRU_TOP_RESULTS)/3_place.sdc $(RRU_TOP_BUILD)/place.sdc
+	RRU_DB=$(RRU_TOP_BUILD)/place.odb RRU_OUT=$(RRU_TOP_BUILD)/place \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/place.views.log 2>&1
+	RRU_DB=$(RRU_TOP_BUILD)/place.odb RRU_OUT=$(RRU_TOP_BUILD)/place \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/report_timing.tcl > $(RRU_TOP_BUILD)/place.timing.log 2>&1
+	grep -E -A2 '^(wns|tns)' $(RRU_TOP_BUILD)/place.timing.log
+
+# GLOBAL ROUTE, CONGESTION AND CUTS OF THE CENTRE CHANNEL
+$(RRU_TOP_BUILD)/groute.sum: $(RRU_TOP_BUILD)/place.def FORCE
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb $(RRU_TOP_GROUTE_FLOW),groute)
+
+$(RRU_TOP_BUILD)/groute.def: $(RRU_TOP_BUILD)/groute.sum
+	RRU_DB=$(RRU_TOP_BUILD)/place.odb RRU_OUT=$(RRU_TOP_BUILD)/groute \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/groute.tcl > $(RRU_TOP_BUILD)/groute.log 2>&1 \
+	  || { tail -20 $(RRU_TOP_BUILD)/groute.log; exit 1; }
+	$(PYTHON) flow/rru_top/count_cuts.py --guides $(RRU_TOP_BUILD)/groute.guide --def $(RRU_TOP_BUILD)/groute.def \
+	  --lef $(RRU_TOP_BANK_LEF) --congestion $(RRU_TOP_BUILD)/groute.congestion.rpt --table $(RRU_TOP_BUILD)/groute.cuts.tsv \
+	  --png $(RRU_TOP_BUILD)/groute.congestion.png > $(RRU_TOP_BUILD)/groute.cuts.txt
+	cat $(RRU_TOP_BUILD)/groute.cuts.txt
+
+# CLOCK TREE AND REPAIR
+$(RRU_TOP_BUILD)/cts.sum: $(RRU_TOP_BUILD)/place.def FORCE
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb flow/rru_top/post_cts.tcl,cts)
+
+$(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
+	$(call rru_top_restore,place,3_place)
+	$(call RRU_TOP_ORFS,do-cts)
+	cp $(RRU_TOP_RESULTS)/4_cts.odb $(RRU_TOP_BUILD)/cts.odb
+	cp $(RRU_TOP_RESULTS)/4_cts.sdc $(RRU_TOP_BUILD)/cts.sdc
+	RRU_DB=$(RRU_TOP_BUILD)/cts.odb RRU_OUT=$(RRU_TOP_BUILD)/cts \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/cts.views.log 2>&1
+	RRU_DB=$(RRU_TOP_BUILD)/cts.odb RRU_OUT=$(RRU_TOP_BUILD)/cts RRU_TREE=1 \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/report_timing.tcl > $(RRU_TOP_BUILD)/cts.timing.log 2>&1
+	grep -E -A2 '^(wns|tns)' $(RRU_TOP_BUILD)/cts.timing.log
+
+# ROUTING
+$(RRU_TOP_BUILD)/route.sum: $(RRU_TOP_BUILD)/cts.def FORCE
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/cts.odb,route)
+
+$(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
+	$(call rru_top_restore,cts,4_cts)
+	$(call RRU_TOP_ORFS,do-route)
+	cp $(RRU_TOP_RESULTS)/5_route.odb $(RRU_TOP_BUILD)/route.odb
+	cp $(RRU_TOP_RESULTS)/5_route.sdc $(RRU_TOP_BUILD)/route.sdc
+	RRU_DB=$(RRU_TOP_BUILD)/route.odb RRU_OUT=$(RRU_TOP_BUILD)/route \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/route.views.log 2>&1
+
+# FINAL DATABASE AND GDS, WITH THE PARTITIONS' GDS MERGED
+# The final report extracts parasitics, which stops at shorts. The database and DEF are written before that, so the
+# GDS is still merged while routing faults remain, and the report's failure is told.
+$(RRU_TOP_BUILD)/final.sum: $(RRU_TOP_BUILD)/route.def FORCE
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb $(RRU_TOP_BANK_GDS),final)
+
+$(RRU_TOP_BUILD)/final.gds: $(RRU_TOP_BUILD)/final.sum
+	$(call rru_top_restore,route,5_route)
+	$(call RRU_TOP_ORFS,do-finish) || { echo "rru_top: final report failed, see $(RRU_TOP_BUILD)/orfs/logs"; \
+	  test -f $(RRU_TOP_RESULTS)/6_final.def; }
+	$(call RRU_TOP_ORFS,do-gds)
+	cp $(RRU_TOP_RESULTS)/6_final.odb $(RRU_TOP_BUILD)/final.odb
+	cp $(RRU_TOP_RESULTS)/6_final.gds $@
+	RRU_DB=$(RRU_TOP_BUILD)/final.odb RRU_OUT=$(RRU_TOP_BUILD)/final \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/final.views.log 2>&1
+
+# CHECKS AND PICTURES
+# Static drop from the bumps at the slow corner, each partition at the power of its own sign-off run.
+RRU_TOP_BANK_MW ?= 20.4
+ir-rru_top: $(RRU_TOP_BUILD)/cts.def
+	RRU_DB=$(RRU_TOP_BUILD)/cts.odb RRU_OUT=$(RRU_TOP_BUILD)/ir RRU_BANK_MW=$(RRU_TOP_BANK_MW) RRU_VDD=0.63 \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/ir.tcl > $(RRU_TOP_BUILD)/ir.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/ir.log; exit 1; }
+	grep -E 'PSM|Worstcase|Average|drop|Total' $(RRU_TOP_BUILD)/ir.log
+
+early-rru_top: $(RRU_TOP_BUILD)/place.def
+	$(SIGNOFF) run $(or $(RRU_TOP_SIGNOFF),signoff/rru_top.toml) --early $(or $(RRU_TOP_EARLY),$<)
+
+image-rru_top:
+	for stage in floorplan place groute cts route final; do \
+	  [ -f $(RRU_TOP_BUILD)/$$stage.def ] || continue; \
+	  $(KLAYOUT) -zz -r flow/rru_top/picture.py -rd layout=$(RRU_TOP_BUILD)/$$stage.def \
+	    -rd png=$(RRU_TOP_BUILD)/$$stage.png -rd lefs='$(RRU_TOP_LEFS)' > $(RRU_TOP_BUILD)/$$stage.image.log 2>&1; \
+	done
+	for stage in place cts route; do \
+	  [ -f $(RRU_TOP_BUILD)/$$stage.def ] || continue; \
+	  $(PYTHON) flow/rru_top/place_map.py --def $(RRU_TOP_BUILD)/$$stage.def --lef $(RRU_TOP_BANK_LEF) \
+	    --png $(RRU_TOP_BUILD)/$$stage.map.png; \
+	done
+
+clean-rru_top:
+	rm -rf $(RRU_TOP_BUILD)
