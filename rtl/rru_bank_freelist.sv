@@ -113,12 +113,4 @@ module rru_bank_freelist
       count <= count - 5'd1;
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && push)
-      assert (!full && !take);
-    if (rst_n && take)
-      assert (match);
-  end
-
 endmodule

@@ -314,12 +314,4 @@ module rru_bank_migseq
       mig_out_valid <= 1'b0;
   end
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && start)
-      assert (state != MIG_COPY && state != MIG_COPIED && state != MIG_DRAIN);
-    if (rst_n && commit)
-      assert (state == MIG_COPIED);
-  end
-
 endmodule

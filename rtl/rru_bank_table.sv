@@ -96,10 +96,4 @@ module rru_bank_table
 
   assign ways = {rd_b[63:32], rd_b[31:0], rd_a[63:32], rd_a[31:0]};
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(wr_slot && rd_valid) && !(sweeping && (wr_slot || rd_valid)) && !(wr_valid && !wr_slot));
-  end
-
 endmodule

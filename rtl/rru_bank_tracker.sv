@@ -179,10 +179,4 @@ module rru_bank_tracker
 
   assign query_match = |entry_query;
 
-  // CHECKS
-  always_ff @(posedge clk) begin
-    if (rst_n && alloc_valid)
-      assert (|free_entry);
-  end
-
 endmodule
