@@ -136,7 +136,11 @@ package rru_model_pkg;
     longint      retire_edge = -1;
     longint      retire_due = -1;
     int          retire_delay = -1;
-    bit          retire_hold;   // an ACTIVATE kept open until its PRECHARGE is accepted
+    bit          retire_hold;   // kept outstanding; an ACTIVATE until its PRECHARGE's xreq
+    longint      exec_at = -1;  // after a reset, the edge at which the data path executes it
+    bit          after_copied;  // a COMMIT sent after STATUS showed COPIED
+    bit          probe;         // a COMMIT sent against the host rule on purpose
+    bit          reset_on_accept;
     int          bank;
     bit [57:0]   got;
     bit [57:0]   want;
@@ -730,6 +734,11 @@ package rru_model_pkg;
         cur_burst[k]++;
         phase[k] = 0;
       end
+    endfunction
+
+    function bit stale_pending();
+      foreach (rsp_stale[i]) if (rsp_stale[i]) return 1;
+      return 0;
     endfunction
 
     function void reset_data_path();

@@ -93,6 +93,16 @@ module rru_tb;
 
   // rows that random traffic migrates and keeps busy, {channel, DRAM bank, row}
   bit [22:0]        hot_keys[$];
+  bit               hot_open[NUM_CH];
+
+  // what the host knows of each bank's migration
+  bit               copied_seen[NUM_BANKS];   // the last STATUS showed COPIED
+  bit               host_mapped[NUM_BANKS];   // a COMMIT sent after COPIED was accepted
+  bit [22:0]        host_row[NUM_BANKS];
+  bit [14:0]        host_spare[NUM_BANKS];
+
+  // requests sent before a reset that the data path executes after it
+  rru_req           late_exec[$];
 
   // remapped rows per port and remap bank, {DRAM bank, row}
   bit [19:0]        remap_rows[NUM_CH*NUM_BANKS][$];
@@ -139,6 +149,7 @@ module rru_tb;
     bit rst = rst_n;
 
     h_rst[e % HIST] = rst;
+    data_path_late(e);
     h_refv[e % HIST] = ref_valid;
     h_refd[e % HIST] = ref_data;
 
@@ -183,6 +194,14 @@ module rru_tb;
     refresh_follow(e);
   endfunction
 
+  function automatic void data_path_late(longint e);
+    for (int i = late_exec.size() - 1; i >= 0; i--)
+      if (late_exec[i].exec_at <= e) begin
+        model.execute(late_exec[i]);
+        late_exec.delete(i);
+      end
+  endfunction
+
   function automatic void unit_reset(longint e);
     reset_first = e;
     reset_seen = 1;
@@ -191,12 +210,14 @@ module rru_tb;
     for (int c = 0; c < NUM_CH; c++) begin
       port_open[c] = -1;
       discarded_tags[c].delete();
-      foreach (sb[c][i]) if (sb[c][i].nc()) discarded_tags[c].push_back(sb[c][i].tag());
+      // Requests without an xreq are lost, so only those that left are retired after the reset.
       foreach (retq[c][i]) discarded_tags[c].push_back(retq[c][i].tag());
       foreach (sb[c][i]) sb[c][i].discarded = 1;
       sb[c].delete();
       // the sequencer still executes what it was given
-      foreach (retq[c][i]) model.execute(retq[c][i]);
+      foreach (retq[c][i])
+        if (retq[c][i].exec_at > e) late_exec.push_back(retq[c][i]);
+        else model.execute(retq[c][i]);
       retq[c].delete();
       ret_drv[c] = null;
       stale_drv[c] = 0;
@@ -208,6 +229,7 @@ module rru_tb;
       if (drv[c] != null && !drv[c].is_cfg()) tag_busy[c][drv[c].tag()] = 1;
       foreach (sendq[c][i]) if (!sendq[c][i].is_cfg()) tag_busy[c][sendq[c][i].tag()] = 1;
     end
+    foreach (copied_seen[k]) copied_seen[k] = 0;
     model.clear();
   endfunction
 
@@ -244,8 +266,25 @@ module rru_tb;
         model.grant(q, g, last_grant[c]);
         last_grant[c] = g;
         note_latency(q);
+        host_sees(q, e);
         if (q.nc()) schedule_retire(q, e);
       end
+    end
+  endfunction
+
+  function automatic void host_sees(rru_req q, longint e);
+    int k = q.bank;
+    if (q.nc() && q.op() == 3'd3)
+      foreach (retq[q.port][i])
+        if (retq[q.port][i].retire_hold && retq[q.port][i].op() == 3'd2 && retq[q.port][i].key() == q.key())
+          retq[q.port][i].retire_hold = 0;
+    if (!q.is_cfg() || q.port != 0 || q.got[0]) return;
+    if (q.cmd() == 3'd4) copied_seen[k] = q.got[49:47] == 3'(ST_COPIED);
+    if (q.cmd() == 3'd2) begin
+      host_row[k] = {q.data[30:28], q.data[27:23], q.data[22:8]};
+      host_spare[k] = q.got[49:35];
+      host_mapped[k] = 0;
+      copied_seen[k] = 0;
     end
   endfunction
 
@@ -301,13 +340,24 @@ module rru_tb;
         sb[c].push_back(q);
         if (first_cycle_check && port_open[c] == e) first_cycle_hits++;
         if (c == 0 && q.is_cfg() && q.cmd() == 3'd6 && enable_accept < 0) enable_accept = e;
-        if (q.nc() && q.op() == 3'd3)
-          for (int i = 0; i < NUM_CH; i++) begin
-            foreach (retq[i][j]) if (retq[i][j].retire_hold && retq[i][j].key() == q.key()) retq[i][j].retire_hold = 0;
-            foreach (sb[i][j]) if (sb[i][j].retire_hold && sb[i][j].key() == q.key()) sb[i][j].retire_hold = 0;
-          end
+        if (c == 0 && q.is_cfg()) host_rules(q);
+        if (q.reset_on_accept) rst_req = 1;
       end
     end
+  endfunction
+
+  // The host's own rules, checked on the stimulus as it is accepted
+  function automatic void host_rules(rru_req q);
+    if (q.cmd() == 3'd3) begin
+      if (!q.probe)
+        check(q.after_copied, "host_commit_after_copied",
+              $sformatf("%s for bank %0d sent with no STATUS showing COPIED", q.label, q.bank));
+      if (q.after_copied) host_mapped[q.bank] = 1;
+    end
+    if (q.cmd() == 3'd2)
+      check(late_exec.size() == 0 && !model.stale_pending(), "host_migrate_after_reset_work",
+            $sformatf("%s accepted with %0d requests unexecuted and answers pending %0b from before a reset",
+                      q.label, late_exec.size(), model.stale_pending()));
   endfunction
 
   // OPENING AFTER RESET AND ENABLE
@@ -467,6 +517,12 @@ module rru_tb;
     return q;
   endfunction
 
+  function automatic rru_req mk_open(int c, bit [4:0] db, bit [14:0] row, string label = "open");
+    rru_req q = mk(c, 3'd2, db, row, 0, label);
+    q.retire_hold = 1;
+    return q;
+  endfunction
+
   function automatic rru_req mk_cfg(bit [39:0] data, int c = 0, string label = "cfg");
     rru_req q = new();
     q.id = next_id++;
@@ -474,6 +530,10 @@ module rru_tb;
     q.data = data;
     q.label = $sformatf("%s#%0d", label, q.id);
     q.bank = q.route();
+    if (c == 0 && q.cmd() == 3'd3) begin
+      q.after_copied = copied_seen[q.bank];
+      copied_seen[q.bank] = 0;
+    end
     return q;
   endfunction
 
@@ -504,13 +564,38 @@ module rru_tb;
     end
   endfunction
 
+  // A hot row is opened by an ACTIVATE, which stays outstanding until the PRECHARGE that closes it has left.
+  function automatic rru_req hot_request(int c, bit [22:0] h, int pick, bit [4:0] burst);
+    rru_req q;
+    if (!hot_open[c]) begin
+      q = mk(c, 3'd2, h[19:15], h[14:0], 0, "hotopen");
+      q.retire_hold = 1;
+      hot_open[c] = 1;
+    end else if (pick < 20) begin
+      q = mk(c, 3'd3, h[19:15], h[14:0], 0, "hotclose");
+      hot_open[c] = 0;
+    end else
+      q = mk(c, pick < 65 ? 3'd0 : 3'd1, h[19:15], h[14:0], burst, "hot");
+    return q;
+  endfunction
+
+  task automatic close_hot_rows();
+    foreach (hot_keys[i]) begin
+      int c = hot_keys[i][22:20];
+      if (hot_open[c]) begin
+        send(hot_request(c, hot_keys[i], 0, 0));
+      end
+    end
+  endtask
+
   function automatic rru_req gen_random(int c);
     int r = range(0, 999);
     if (c == 0 && r >= 25 && r < 60 && hot_keys.size() > 0) begin
       bit [22:0] h = hot_keys[range(0, hot_keys.size() - 1)];
       bit [2:0]  k = hash_bank(h[22:20], h[19:15], h[14:0]);
       if (r < 35) return mk_cfg(cfg_migrate(h[22:20], h[19:15], h[14:0]), 0, "migrate");
-      if (r < 45) return mk_cfg(cfg_simple(3'd3, k), 0, "commit");
+      // COMMIT only behind a STATUS that showed COPIED, otherwise ask again
+      if (r < 45) return copied_seen[k] ? mk_cfg(cfg_simple(3'd3, k), 0, "commit") : mk_cfg(cfg_simple(3'd4, k), 0, "status");
       return mk_cfg(cfg_free_push(k, h[22:20], h[19:15], 8'(range(100, 250))), 0, "push");
     end
     if (r >= 920) begin
@@ -518,9 +603,9 @@ module rru_tb;
       foreach (hot_keys[i]) if (hot_keys[i][22:20] == 3'(c)) mine.push_back(hot_keys[i]);
       if (mine.size() > 0) begin
         bit [22:0] h = mine[range(0, mine.size() - 1)];
-        bit [2:0]  op = pick_op(0);
+        int        pick = range(0, 99);
         bit [4:0]  burst = 5'(rnd());
-        return mk(c, op, h[19:15], h[14:0], burst, "hot");
+        return hot_request(c, h, pick, burst);
       end
     end
     if (c == 0 && r < 25) begin
@@ -744,6 +829,7 @@ module rru_tb;
     win_end = win_start + WINDOW;
     tick(2 * WINDOW);
     gen_mode = GEN_NONE;
+    close_hot_rows();
     drain();
     $display("FIGURE random_lookups_per_cycle %0.3f", real'(win_xreqs) / real'(WINDOW));
     $display("COVER random traffic with table writes, free pushes, STATUS, wrong-port CONFIG and illegal ops, latency %0d to %0d",
@@ -801,6 +887,37 @@ module rru_tb;
       send(q); wait_x(q);
       check(q.got[1] && q.got[49:35] == {7'h7f, 8'(16 + i)}, "table_word_pair_kept",
             $sformatf("way %0d lost after writes of its set: {%s}", i, show_x(q.got)));
+    end
+
+    // lookups of one entry in every edge around its table write, from the entry's own port
+    begin
+      int        k5 = 6;
+      bit [2:0]  ch = 3'd3;
+      bit [4:0]  db = 5'd17;
+      bit [14:0] row = pick_row(ch, db, 3'(k5));
+      bit [14:0] entry = {7'h7f, 8'd90};
+      longint    at = edge_now + 6;
+      rru_req    tw, slot_look[$];
+      int        second = 0, old_seen = 0, new_seen = 0;
+      tw = mk_cfg(cfg_table_write(3'(k5), hash_set(ch, db, row), 2'd2, 0, hash_stag(ch, db, row), 8'd90), 0, "tw_slot");
+      tw.not_before = at + 3;
+      send(tw);
+      for (int t = 0; t < 8; t++) begin
+        q = mk(ch, 3'd0, db, row, 5'(t), "slot");
+        q.not_before = at + t;
+        send(q);
+        slot_look.push_back(q);
+      end
+      foreach (slot_look[i]) wait_x(slot_look[i]);
+      foreach (slot_look[i]) begin
+        rru_req l = slot_look[i];
+        if (l.grant_edge == tw.grant_edge + 1) second++;
+        if (l.grant_edge == tw.grant_edge - 1 && !l.got[1] && l.got[49:35] == row) old_seen++;
+        if (l.grant_edge == tw.grant_edge + 2 && l.got[1] && l.got[49:35] == entry) new_seen++;
+      end
+      check(second == 0 && old_seen == 1 && new_seen == 1, "table_write_second_slot",
+            $sformatf("table write granted %0d: %0d lookups in its second slot, old entry read at g-1 %0d, new at g+2 %0d",
+                      tw.grant_edge, second, old_seen, new_seen));
     end
 
     // overwrite of a valid way with a different entry
@@ -862,7 +979,10 @@ module rru_tb;
       check(m.got[49:35] == {7'h7f, 8'd62}, "migrate_takes_lowest_matching_entry", show_x(m.got));
       do_cfg(cfg_migrate(3'd2, 5'd8, r2), q, 0, 0, "migrate");
       expect_code(q, RESP_BUSY, "migrate_busy");
-      do_cfg(cfg_simple(3'd3, 3'd1), q, 0, 0, "commit");
+      q = mk_cfg(cfg_simple(3'd3, 3'd1), 0, "commit");
+      q.probe = 1;
+      send(q);
+      wait_x(q);
       expect_code(q, RESP_NOT_COPIED, "commit_not_copied");
       do_cfg(cfg_table_write(3'd1, hash_set(3'd2, 5'd8, r), 2'(model.mway[1]), 0, 12'h456, 8'd1), q, 0, 0, "reserved");
       expect_code(q, RESP_WAY_RESERVED, "table_write_way_reserved");
@@ -884,13 +1004,14 @@ module rru_tb;
         q = mk_cfg(cfg_simple(3'd3, 3'd1), 0, "commit");
         q.not_before = at;
         send(q);
-        act = mk(2, 3'd2, 5'd8, r, 0, "behind_commit");
+        act = mk_open(2, 5'd8, r, "behind_commit");
         act.not_before = at + 1;
         send(act);
         wait_x(q);
         expect_code(q, RESP_OK, "commit_ok");
         wait_x(act);
         wait_retired(rd);
+        send(mk(2, 3'd3, 5'd8, r, 0, "close"));
         check(act.grant_edge <= q.grant_edge + 6 ? (act.got[49:35] == r && !act.got[1])
                                                  : (act.grant_edge > rd.retire_edge && act.got[49:35] == {7'h7f, 8'd62}),
               "drain_activate_behind_commit",
@@ -1023,19 +1144,28 @@ module rru_tb;
     end
   endtask
 
-  task automatic write_around_hold(int b, int delay = 5, int from = -3, int to = 6);
+  task automatic write_around_hold(int b, int delay = 5, int from = -3, int to = 6, int reads = -1);
     int k = m_bank[0];
     int n = 0;
     longint open_edge;
-    rru_req around[$];
+    rru_req around[$], ahead[$];
     model.gate_bank = k;
     model.gate_burst = b - 1;
     model.gate_until = NEVER;
     while (!(model.cur_burst[k] == b - 1 && model.phase[k] == 4) && n < 2000) begin tick(); n++; end
     open_edge = edge_now + 8;
     for (int t = from; t <= to; t++) begin
-      rru_req q = mk(m_ch[0], 3'd1, m_db[0], m_row[0], 5'(b), $sformatf("hold%0d", t));
-      q.not_before = open_edge + t;
+      rru_req q;
+      // with reads at or above 0, pairs of a READ and the WRITE behind it, one edge apart
+      if (reads >= 0) begin
+        q = mk(m_ch[0], 3'd0, m_db[0], m_row[0], 5'(b), $sformatf("ahead%0d", t));
+        q.not_before = open_edge + 2 * t + reads;
+        q.retire_delay = delay;
+        send(q);
+        ahead.push_back(q);
+      end
+      q = mk(m_ch[0], 3'd1, m_db[0], m_row[0], 5'(b), $sformatf("hold%0d", t));
+      q.not_before = reads >= 0 ? open_edge + 2 * t + reads + 1 : open_edge + t;
       q.retire_delay = delay;
       send(q);
       around.push_back(q);
@@ -1059,6 +1189,21 @@ module rru_tb;
       check(early > 0 && late > 0 && early + late == around.size(), "write_race_around_hold",
             $sformatf("%0d writes granted before the copy read of burst %0d and %0d after its completion, of %0d",
                       early, b, late, around.size()));
+    end
+
+    // The WRITE that became head as its READ was granted, right after the last WRITE let through, is held.
+    if (reads >= 0) begin
+      int    cases = 0;
+      string s = "";
+      foreach (around[i]) begin
+        if (i > 0 && around[i-1].grant_edge < model.read_edge[k][b] && around[i].grant_edge > model.copied_edge[k][b]
+            && ahead[i].grant_edge == around[i-1].grant_edge + 1 && around[i].accept_edge == ahead[i].accept_edge + 1
+            && around[i].got[17]) cases++;
+        s = {s, $sformatf(" %0d/%0d", ahead[i].grant_edge - model.copied_edge[k][b-1], around[i].grant_edge - model.copied_edge[k][b-1])};
+      end
+      $display("COVER burst %0d: READ/WRITE pairs granted after burst %0d:%s", b, b - 1, s);
+      check(cases == 1, "write_behind_read_held",
+            $sformatf("burst %0d: %0d WRITEs held behind a READ granted next to the last WRITE let through", b, cases));
     end
   endtask
 
@@ -1167,6 +1312,29 @@ module rru_tb;
     wait_x(m);
     expect_code(m, RESP_OK, "migrate_ok");
     foreach (around[i]) wait_x(around[i]);
+
+    // The last WRITE granted ahead of the hold must be retired before the copy read, and the one accepted an edge
+    // later must wait for the copy of burst 0 and be mirrored.
+    begin
+      longint rd = model.read_edge[k][0];
+      longint done = model.copied_edge[k][0];
+      int     early = 0, held = 0, edge_pairs = 0;
+      string  s = "";
+      foreach (around[i]) begin
+        rru_req w = around[i];
+        bit     ahead = w.grant_edge < rd && w.retire_edge >= 0 && w.retire_edge < rd;
+        bit     behind = w.grant_edge > done && w.got[17] && w.got[16:2] == model.mspare_row[k];
+        early += ahead;
+        held += behind;
+        if (i > 0 && behind && around[i-1].grant_edge < rd && w.accept_edge == around[i-1].accept_edge + 1) edge_pairs++;
+        s = {s, $sformatf(" %0d:%0d/%0d", w.accept_edge - m.accept_edge, w.grant_edge - m.grant_edge, w.retire_edge - m.grant_edge)};
+      end
+      $display("COVER MIGRATE granted %0d, copy read %0d, burst 0 done %0d; WRITEs accepted:granted/retired after it:%s",
+               m.grant_edge, rd - m.grant_edge, done - m.grant_edge, s);
+      check(early + held == around.size() && early > 0 && held > 0 && edge_pairs == 1, "write_at_migrate_hold_start",
+            $sformatf("%0d WRITEs retired before the copy read, %0d held and mirrored, of %0d, %0d adjacent pairs across the hold",
+                      early, held, around.size(), edge_pairs));
+    end
   endtask
 
   // In DRAIN, a READ of R granted a few edges after the retire of the last open request to R. A READ behind it
@@ -1229,6 +1397,8 @@ module rru_tb;
     migrate_under_writes(k, c, m_db[0], m_row[0], 8'h71);
     single_writes(2, -2, 5);
     write_around_hold(17, 30, -4, 8);
+    write_around_hold(23, 30, -3, 5, 0);
+    write_around_hold(27, 30, -3, 5, 1);
     model.gate_bank = -1;
     wait_state(k, ST_COPIED, 200);
     foreach (singles[i]) begin
@@ -1240,6 +1410,79 @@ module rru_tb;
                singles[i].accept_edge - model.copied_edge[k][b - 1], b - 1, singles[i].grant_edge, model.read_edge[k][b]);
     end
     drain_chain(k, c, m_db[0], m_row[0], 4);
+    drain();
+  endtask
+
+  // COMMIT while the open row's last WRITE and its PRECHARGE wait for a credit. The ACTIVATE stays outstanding
+  // until the PRECHARGE has left, so DRAIN must last until then and the WRITE must still go to R, mirrored.
+  task automatic drain_behind_credits();
+    int        k = 6;
+    bit [2:0]  c = 3'd1, f = 3'd4;
+    bit [4:0]  db = 5'd13;
+    bit [14:0] r = pick_row(c, db, 3'(k));
+    bit [14:0] word, spare;
+    rru_req    q, m, act, wr, pre, rd, fill[$];
+    longint    done_grant = -1;
+    int        n = 0;
+
+    do_cfg(cfg_free_push(3'(k), c, db, 8'h66), q);
+    do_cfg(cfg_migrate(c, db, r), m, 0, 0, "migrate");
+    expect_code(m, RESP_OK, "migrate_ok");
+    wait_state(k, ST_COPIED, 200);
+    act = mk_open(c, db, r);
+    send(act);
+    wait_x(act);
+
+    // every credit of the bank taken by READs that are not retired
+    for (int i = 0; i < CREDITS; i++) begin
+      bit [4:0] fdb = 5'(rnd());
+      q = mk(f, 3'd0, fdb, pick_row(f, fdb, 3'(k)), 5'(i), "filler");
+      q.retire_hold = 1;
+      send(q);
+      fill.push_back(q);
+    end
+    wait_x(fill[CREDITS - 2]);
+    wr = mk(c, 3'd1, db, r, 5'd21, "stalled_write");
+    pre = mk(c, 3'd3, db, r, 0, "stalled_close");
+    send(wr);
+    send(pre);
+    while (pre.accept_edge < 0 && n < 100) begin tick(); n++; end
+    tick(10);
+    do_cfg(cfg_simple(3'd3, 3'(k)), q, 0, 0, "commit");
+    expect_code(q, RESP_OK, "commit_ok");
+    for (int i = 0; i < 4; i++) begin
+      do_cfg(cfg_simple(3'd4, 3'(k)), q, 0, 0, "status");
+      word = q.got[49:35];
+      if (word[14:12] == 3'(ST_DONE) && done_grant < 0) done_grant = q.grant_edge;
+      check(word[14:12] == ST_DRAIN && wr.xreq_edge < 0 && pre.xreq_edge < 0, "drain_waits_for_stalled_row",
+            $sformatf("STATUS %h with the WRITE at %0d and the PRECHARGE at %0d", word, wr.xreq_edge, pre.xreq_edge));
+      tick(10);
+    end
+
+    foreach (fill[i]) fill[i].retire_hold = 0;
+    wait_x(pre);
+    wait_retired(act);
+    check(wr.got[49:35] == r && !wr.got[1] && wr.got[17] && wr.got[16:2] == m.got[49:35], "drain_stalled_write_mirrored",
+          $sformatf("WRITE granted %0d {%s}", wr.grant_edge, show_x(wr.got)));
+    check(act.retire_edge > pre.xreq_edge, "activate_retired_after_precharge",
+          $sformatf("ACTIVATE retired %0d, its PRECHARGE left %0d", act.retire_edge, pre.xreq_edge));
+    n = 0;
+    while (done_grant < 0 && n < 40) begin
+      do_cfg(cfg_simple(3'd4, 3'(k)), q, 0, 0, "status");
+      if (q.got[49:47] == 3'(ST_DONE)) done_grant = q.grant_edge;
+      else tick(4);
+      n++;
+    end
+    check(done_grant > act.retire_edge, "done_after_activate_retire",
+          $sformatf("DONE seen at %0d, ACTIVATE retired %0d", done_grant, act.retire_edge));
+
+    // the row opened again reads the WRITE from S
+    send(mk_open(c, db, r, "reopen"));
+    rd = mk(c, 3'd0, db, r, 5'd21, "readback");
+    send(rd);
+    send(mk(c, 3'd3, db, r, 0, "close"));
+    wait_retired(rd);
+    check(rd.got[1] && rd.got[49:35] == m.got[49:35], "drain_stalled_write_read_from_spare", show_x(rd.got));
     drain();
   endtask
 
@@ -1303,8 +1546,7 @@ module rru_tb;
           $sformatf("write {%s} retired %0d, read left %0d", show_x(wr.got), wr.retire_edge, rd.xreq_edge));
 
     // COMMIT while R is open
-    act = mk(m_ch[0], 3'd2, m_db[0], m_row[0], 0, "open");
-    act.retire_hold = 1;
+    act = mk_open(m_ch[0], m_db[0], m_row[0]);
     send(act); wait_x(act);
     q = mk_cfg(cfg_simple(3'd3, 3'(m_bank[0])), 0, "commit");
     q.aligned = 1; send(q); wait_x(q);
@@ -1315,13 +1557,17 @@ module rru_tb;
           show_x(wr.got));
     tick(30);
     pre = mk(m_ch[0], 3'd3, m_db[0], m_row[0], 0, "close");
-    act2 = mk(m_ch[0], 3'd2, m_db[0], m_row[0], 0, "reopen");
+    act2 = mk_open(m_ch[0], m_db[0], m_row[0], "reopen");
     send(pre); send(act2);
     wait_x(act2);
     check(act2.got[49:35] == 15'h7f40 && act2.got[1] && act2.grant_edge > act.retire_edge, "drain_activate_held_to_spare",
           $sformatf("{%s} granted %0d, open ACTIVATE retired %0d", show_x(act2.got), act2.grant_edge, act.retire_edge));
+    check(act.retire_edge > pre.xreq_edge, "activate_retired_after_precharge",
+          $sformatf("ACTIVATE retired %0d, its PRECHARGE left %0d", act.retire_edge, pre.xreq_edge));
     rd = mk(m_ch[0], 3'd0, m_db[0], m_row[0], 5'd3, "readopen");
-    send(rd); wait_retired(rd);
+    send(rd);
+    send(mk(m_ch[0], 3'd3, m_db[0], m_row[0], 0, "close"));
+    wait_retired(rd);
     check(rd.got[49:35] == 15'h7f40, "read_after_done_from_spare", show_x(rd.got));
 
     // COMMIT at the full rate, with every other request at latency 9
@@ -1359,6 +1605,7 @@ module rru_tb;
     $display("COVER migration: %0d mirrored writes, %0d held write cycles, %0d reads checked",
              model.writes_mirrored, model.writes_held, model.reads_checked);
     quiet_holds();
+    drain_behind_credits();
   endtask
 
   // TRACKER
@@ -1578,6 +1825,32 @@ module rru_tb;
           $sformatf("%0d of 8 ports took their waiting request in the first open edge", first_cycle_hits));
   endtask
 
+  // The host maps R to S after a reset exactly when a COMMIT sent after COPIED was accepted.
+  task automatic host_reload(int k, int way);
+    rru_req q;
+    bit [22:0] h = host_row[k];
+    if (!host_mapped[k]) return;
+    do_cfg(cfg_table_write(3'(k), hash_set(h[22:20], h[19:15], h[14:0]), 2'(way), 0,
+                           hash_stag(h[22:20], h[19:15], h[14:0]), host_spare[k][7:0]), q, 0, 0, "reload");
+  endtask
+
+  // The host waits for the data path to finish what was sent before a reset.
+  task automatic host_wait_data_path(int limit = 2000);
+    int n = 0;
+    while ((late_exec.size() > 0 || model.stale_pending()) && n < limit) begin tick(); n++; end
+  endtask
+
+  // Port 0 open again, the host's table entries back, stale retires sent and the unit enabled
+  task automatic reopen_host(int reload);
+    int        n = 0;
+    bit [19:0] e;
+    while (port0_open < 0 && n < 400) begin tick(); n++; end
+    tick();
+    stale_retires();
+    for (int i = 0; i < reload; i++) add_remap(i % NUM_CH, (3 * i) % NUM_BANKS, 100 + i, e, 1);
+    enable_unit();
+  endtask
+
   task automatic present_all(ref rru_req waiting[$]);
     // a request waits on every port; port 0 holds a READ
     gen_mode = GEN_NONE;
@@ -1668,8 +1941,7 @@ module rru_tb;
       do_cfg(cfg_free_push(3'd6, 3'd4, 5'd12, 8'd44), q);
       do_cfg(cfg_migrate(3'd4, 5'd12, row), m, 0, 0, "migrate");
       expect_code(m, RESP_OK, "migrate_ok");
-      act = mk(4, 3'd2, 5'd12, row, 0, "open");
-      act.retire_hold = 1;
+      act = mk_open(4, 5'd12, row);
       send(act);
       wait_state(6, ST_COPIED, 200);
       do_cfg(cfg_simple(3'd3, 3'd6), q, 0, 0, "commit");
@@ -1688,13 +1960,106 @@ module rru_tb;
       rst_req = 0;
       reopen_after_reset("reset between COMMIT and DONE");
       foreach (waiting[i]) wait_x(waiting[i]);
-      do_cfg(cfg_table_write(3'd6, hash_set(3'd4, 5'd12, row), 2'd0, 0, hash_stag(3'd4, 5'd12, row), 8'd44), q);
+      host_reload(6, 0);
+      send(mk_open(4, 5'd12, row));
       for (int b = 0; b < 32; b++) begin
         q = mk(4, 3'd0, 5'd12, row, 5'(b), "afterreset");
         send(q);
       end
+      send(mk(4, 3'd3, 5'd12, row, 0, "close"));
       wait_retired(q);
       check(q.got[49:35] == {7'h7f, 8'd44}, "remapped_after_reset", show_x(q.got));
+      drain();
+    end
+
+    // COMMIT in COPY is refused, and a COMMIT sent in COPY that a reset catches leaves R unmapped
+    begin
+      int        k = 2;
+      bit [2:0]  c = 3'd7;
+      bit [4:0]  db = 5'd21;
+      bit [14:0] row = pick_row(c, db, 3'(k));
+      rru_req    cm, rd;
+      send(mk_open(c, db, row));
+      for (int b = 0; b < 32; b++) begin
+        q = mk(c, 3'd1, db, row, 5'(b), "init");
+        send(q);
+      end
+      send(mk(c, 3'd3, db, row, 0, "close"));
+      wait_retired(q);
+      do_cfg(cfg_free_push(3'(k), c, db, 8'd88), q);
+      model.rsp_delay_max = 12;
+      do_cfg(cfg_migrate(c, db, row), m, 0, 0, "migrate");
+      expect_code(m, RESP_OK, "migrate_ok");
+      cm = mk_cfg(cfg_simple(3'd3, 3'(k)), 0, "early_commit");
+      cm.probe = 1;
+      send(cm);
+      wait_x(cm);
+      expect_code(cm, RESP_NOT_COPIED, "commit_not_copied_in_copy");
+      cm = mk_cfg(cfg_simple(3'd3, 3'(k)), 0, "early_commit");
+      cm.probe = 1;
+      cm.reset_on_accept = 1;
+      send(cm);
+      while (!rst_req) tick();
+      $display("COVER COMMIT accepted at %0d in COPY at burst %0d, reset from %0d", cm.accept_edge, model.cur_burst[k], cm.accept_edge + 1);
+      tick(8);
+      rst_req = 0;
+      reopen_host(4);
+      check(cm.xreq_edge < 0 && cm.discarded, "commit_lost_in_reset",
+            $sformatf("COMMIT accepted %0d before the reset left at %0d", cm.accept_edge, cm.xreq_edge));
+      status(k, word, spare);
+      check(word[14:12] == ST_IDLE && word[11:6] == 0, "status_idle_after_commit_reset", $sformatf("STATUS %h", word));
+      host_reload(k, 0);
+      send(mk_open(c, db, row));
+      for (int b = 0; b < 32; b++) begin
+        rd = mk(c, 3'd0, db, row, 5'(b), "afterreset");
+        send(rd);
+      end
+      send(mk(c, 3'd3, db, row, 0, "close"));
+      wait_retired(rd);
+      check(!host_mapped[k] && !rd.got[1] && rd.got[49:35] == row, "host_maps_after_copied_only",
+            $sformatf("host mapping %0b, READ of R after the reset {%s}", host_mapped[k], show_x(rd.got)));
+      model.rsp_delay_max = 4;
+      drain();
+    end
+
+    // a WRITE that left before a reset and is executed late, then a new migration of its row
+    begin
+      int        k = 0;
+      bit [2:0]  c = 3'd3;
+      bit [4:0]  db = 5'd6;
+      bit [14:0] row = pick_row(c, db, 3'(k));
+      rru_req    wr, rd;
+      send(mk_open(c, db, row));
+      wr = mk(c, 3'd1, db, row, 0, "late_write");
+      wr.retire_hold = 1;
+      send(wr);
+      wait_x(wr);
+      tick(2);
+      wr.exec_at = edge_now + 500;
+      rst_req = 1;
+      tick(8);
+      rst_req = 0;
+      reopen_host(4);
+      $display("COVER WRITE left at %0d, reset at %0d, unit enabled at %0d, WRITE executed at %0d",
+               wr.xreq_edge, reset_first, enable_accept, wr.exec_at);
+      host_wait_data_path();
+      do_cfg(cfg_free_push(3'(k), c, db, 8'd77), q);
+      do_cfg(cfg_migrate(c, db, row), m, 0, 0, "migrate");
+      expect_code(m, RESP_OK, "migrate_ok");
+      while (model.read_edge[k][0] < 0 && model.mstate[k] == ST_COPY) tick();
+      check(model.beat_data[k][0][127:96] == wr.token, "copy_after_reset_sees_write",
+            $sformatf("copy read of burst 0 at %0d returned token %0d, WRITE %0d executed %0d",
+                      model.read_edge[k][0], model.beat_data[k][0][127:96], wr.token, wr.exec_at));
+      wait_state(k, ST_COPIED, 200);
+      do_cfg(cfg_simple(3'd3, 3'(k)), q, 0, 0, "commit");
+      expect_code(q, RESP_OK, "commit_ok");
+      wait_state(k, ST_DONE, 20);
+      send(mk_open(c, db, row));
+      rd = mk(c, 3'd0, db, row, 0, "readback");
+      send(rd);
+      send(mk(c, 3'd3, db, row, 0, "close"));
+      wait_retired(rd);
+      check(rd.got[1] && rd.got[49:35] == m.got[49:35], "late_write_read_from_spare", show_x(rd.got));
       drain();
     end
 
