@@ -21,10 +21,12 @@ override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL*
 export DONT_USE_CELLS
 
 # FLOORPLAN
-# Four columns of partitions with 10 um channels and 10 um sides, two rows with 14 um bands and a 64 um centre
-# channel. The core keeps 1.08 um (20 sites, 4 rows) inside the die.
+# Four columns of partitions with 10 um channels and 10 um sides, two rows with a 96 um centre channel, a 14 um
+# south band and a 24 um north band. At 64 um the channel's worst cut needed 2,700 of its 3,083 horizontal tracks,
+# and the 14 um north band overflowed at the migration pins. The core keeps 1.08 um (20 sites, 4 rows) inside the
+# die.
 RRU_BANK_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(RRU_BANK_LEF))
-RRU_TOP_DIE := $(shell echo $(RRU_BANK_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 10 + 2 * 10, 2 * $$2 + 64 + 2 * 14}')
+RRU_TOP_DIE := $(shell echo $(RRU_BANK_SIZE) | awk '{printf "%.3f %.3f", 4 * $$1 + 3 * 10 + 2 * 10, 2 * $$2 + 96 + 14 + 24}')
 export DIE_AREA = 0 0 $(RRU_TOP_DIE)
 export CORE_AREA = $(shell echo $(RRU_TOP_DIE) | awk '{m = 1.08; printf "%.3f %.3f %.3f %.3f", m, m, \
   m + int(($$1 - 2 * m) / 0.054) * 0.054, m + int(($$2 - 2 * m) / 0.27) * 0.27}')
@@ -36,12 +38,17 @@ export MACRO_PLACE_HALO = 1 1
 export PDN_TCL = $(RRU_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(RRU_TOP_FLOW)/bumps.tcl
 
+# SCAN
+# The flops become scan flops after the floorplan; the chains are stitched by location after global placement.
+export POST_FLOORPLAN_TCL = $(RRU_TOP_FLOW)/scan_swap.tcl
+
 # PLACEMENT
 # The pass-through flops are fixed under their pins; the pipeline's registers get regions for global placement.
+# The top's cells fill a tenth of its rows, so a low density costs nothing and leaves tracks between the gates.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RRU_TOP_FLOW)/station.tcl
 export POST_GLOBAL_PLACE_TCL = $(RRU_TOP_FLOW)/release.tcl
 export RRU_TOP_REGION_TYPE = INCLUSIVE
-export PLACE_DENSITY = 0.55
+export PLACE_DENSITY = 0.45
 
 # WIRE ESTIMATES
 export LAYER_PARASITICS_FILE = $(RRU_TOP_FLOW)/set_rc.tcl

@@ -23,12 +23,18 @@ namespace eval rru_top {
   # MARGINS
   set side 10.0
   set band 14.0
+  set north_band 24.0
   set channel [expr {($die_w - 2 * $side - $columns * $bank_w) / ($columns - 1)}]
-  set centre [expr {$die_h - 2 * $band - 2 * $bank_h}]
+  set centre [expr {$die_h - $band - $north_band - 2 * $bank_h}]
   set centre_lo [expr {$band + $bank_h}]
   set centre_hi [expr {$centre_lo + $centre}]
   set centre_y [expr {($centre_lo + $centre_hi) / 2}]
   set north_lo [expr {$centre_hi}]
+
+  # MIGRATION PINS
+  # 302 pins at five M5 tracks, centred on the north edge. The hub's outer registers take a box as wide as the row.
+  set migration_pitch 0.24
+  set migration_span [expr {301 * $migration_pitch}]
 
   # BUMPS
   # Microbumps on a 55 um checkerboard, centred on the die; VDD where column and row add up to an even number.

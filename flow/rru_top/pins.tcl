@@ -59,6 +59,13 @@ namespace eval rru_top {
     foreach port {xreq_valid xreq_data ref_valid ref_data} {
       set north [concat $north [lane $port $c]]
     }
+    # Channels 3 and 4 give way to the migration row, with 1 um between the rows.
+    set reach [expr {([llength $north] - 1) * $channel_pitch / 2 + 1.0}]
+    if {$c < 4} {
+      set centre [expr {min($centre, ($die_w - $migration_span) / 2 - $reach)}]
+    } else {
+      set centre [expr {max($centre, ($die_w + $migration_span) / 2 + $reach)}]
+    }
     pin_row $north north M5 $centre $channel_pitch
   }
 
@@ -79,7 +86,10 @@ namespace eval rru_top {
     set last [expr {[dict size [dict get $bits $port]] - 1}]
     set migration [concat $migration [slice $port 0 $last]]
   }
-  pin_row $migration north M5 [expr {$die_w / 2}] 0.144
+  if {[llength $migration] != 302} {
+    error "pins: [llength $migration] migration pins, the row is laid out for 302"
+  }
+  pin_row $migration north M5 [expr {$die_w / 2}] $migration_pitch
 
   # CLOCK, RESET AND SCAN
   # On the west edge at the centre channel, the clock in the middle.

@@ -20,8 +20,9 @@ namespace eval rru_top {
     {^u_mig_hub\.}                                         hub      {}
     {^u_cfg\.}                                             config   {}
   }
-  # Share of each box that its cells fill; the crossbar's box holds its gates too.
-  set fill {south 0.35 north 0.35 centre 0.35 config 0.35 middle 0.5 hub 0.35 edge 0.35}
+  # Share of each box that its cells fill. The crossbar's box holds its gates too, and at half full its local nets
+  # took a third of the channel's tracks at the worst cut.
+  set fill {south 0.35 north 0.35 centre 0.35 config 0.35 middle 0.35 hub 0.35 edge 0.35}
   set margin 1.0
 
   # REGISTERS BY REGION
@@ -71,10 +72,8 @@ namespace eval rru_top {
   # x0 x1 y0 y1 in um: the area the place allows, from which a box of the needed width is taken about its centre.
   # The channel's north strip holds the return registers, the refresh schedulers and the migration hub's inner
   # stage; the rest holds the port queues and arbiters in the middle and the configuration at the west end. The
-  # hub's outer stage stands in the north band by its pins. Moving any of it into the strip overflowed the centre
-  # channel (3,400 tracks became 14,000 to 15,500). Its 31 um of the band still hold most of the detailed router's
-  # faults (5,200 of 5,900); spread over the middle quarter of the edge, with the migration pins at twice the pitch,
-  # they fell to 4,300 but moved west and left nets unrouted.
+  # hub's outer stage stands in the north band by its pins, in a box as wide as the migration row. Moving any of it
+  # into the strip overflowed the centre channel (3,400 tracks became 14,000 to 15,500).
   set strip_lo [expr {$centre_hi - 11.0}]
   proc span {place channel} {
     variable die_w; variable die_h; variable band; variable centre_lo; variable centre_hi; variable north_lo
@@ -100,6 +99,9 @@ namespace eval rru_top {
     set channel [expr {[regexp {_(\d)$} $key -> c] ? $c : ""}]
     lassign [span [dict get $places $key] $channel] x y0 y1
     set width [expr {max(4.0, $area / [dict get $fill [dict get $places $key]] / ($y1 - $y0))}]
+    if {$key eq "edge"} {
+      set width [expr {max($width, $migration_span)}]
+    }
     set region [odb::dbRegion_create $block $key]
     $region setRegionType $::env(RRU_TOP_REGION_TYPE)
     odb::dbBox_create $region [expr {round(($x - $width / 2) * $dbu)}] [expr {round($y0 * $dbu)}] \
