@@ -9,9 +9,9 @@ RRU_TOP_RTL ?= $(or $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.l
 RRU_TOP_SDC_FLOW := constraints/rru_top.func.sdc
 RRU_TOP_SDCS     := constraints/rru_top.func.sdc constraints/rru_top.shift.sdc
 RRU_TOP_FLOORPLAN_FLOW := $(addprefix flow/rru_top/,config.mk geometry.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl \
-                            set_rc.tcl)
+                            set_rc.tcl scan_swap.tcl)
 RRU_TOP_PLACE_FLOW     := $(addprefix flow/rru_top/,config.mk geometry.tcl station.tcl regions.tcl release.tcl \
-                            report_timing.tcl ends.tcl)
+                            scan_stitch.tcl report_timing.tcl ends.tcl)
 RRU_TOP_GROUTE_FLOW    := $(addprefix flow/rru_top/,groute.tcl set_rc.tcl ends.tcl count_cuts.py)
 
 # Partition views: the abstract of the partition's flow, one Liberty a corner.
