@@ -44,3 +44,30 @@ violations after detailed routing. Each run has its record beside this table.
      -
      - 0
      - 20,969 placed cells
+   * - rru_bank-04
+     - rru_bank
+     - full sign-off, recorded
+     - +59.6
+     - 0
+     - +13.0
+     -
+     - 0
+     - SIGNOFF PASS
+   * - rru_top-01
+     - rru_top
+     - route, GDS, full sign-off
+     - -41.6
+     - -544.5
+     - +14.1
+     - 3,411
+     - 7,063
+     - die 466.0 x 335.5 um
+   * - rru_top-02
+     - rru_top
+     - global route
+     - -140.8
+     - -1,794.3
+     - +36.8
+     - 479
+     -
+     - die 466.0 x 377.5 um
