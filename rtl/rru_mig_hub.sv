@@ -63,7 +63,10 @@ module rru_mig_hub
   end
 
   // STAGE REGISTER
-  // The banks' buses are AND-ORed with the grant register, and the source bank is appended.
+  // The banks' buses are AND-ORed with the grant register alone, and the source bank is appended. A bank's valid
+  // reaches only stage_valid and the arbiter, not the 158 select bits, since it comes from the far partitions
+  // (placed timing of the wide floorplan: -140.8 ps on that fan-out). Without a transfer the stage holds
+  // whatever the granted bank drives, and stage_valid stays low.
   logic [NUM_BANKS-1:0] transfer;
   logic [MIG_CMD_W-1:0] stage_cmd;
   logic [MIG_DATA_W-1:0] stage_data;
@@ -86,8 +89,8 @@ module rru_mig_hub
     data   = '0;
     source = '0;
     for (int b = 0; b < NUM_BANKS; b++) begin
-      cmd    |= transfer[b] ? bank_out_cmd[b] : '0;
-      data   |= transfer[b] ? bank_out_data[b] : '0;
+      cmd    |= bank_grant[b] ? bank_out_cmd[b] : '0;
+      data   |= bank_grant[b] ? bank_out_data[b] : '0;
       source |= bank_grant[b] ? BANK_W'(b) : '0;
     end
     stage_cmd  <= {cmd, source};
@@ -145,11 +148,11 @@ module rru_mig_hub
       in_valid <= mig_in_valid;
   end
 
+  // The first stage loads every cycle, so mig_in_valid drives one register and not the enables of 137 (placed
+  // timing: -28.5 ps at SS on that fan-out). Its contents are read only with in_valid.
   always_ff @(posedge clk) begin
-    if (mig_in_valid) begin
-      in_tag  <= mig_in_tag;
-      in_data <= mig_in_data;
-    end
+    in_tag  <= mig_in_tag;
+    in_data <= mig_in_data;
   end
 
   always_ff @(posedge clk) begin

@@ -65,8 +65,11 @@ module rru_req_port
       s0_valid <= accept;
   end
 
+  // The data register loads on valid and ready alone: rst_n reaches only s0_valid and req_ready, so the reset
+  // input, which enters at the west edge, has no fan-out to the far ports' data registers. s0_data is read only
+  // with s0_valid.
   always_ff @(posedge clk) begin
-    if (accept)
+    if (req_valid && req_ready)
       s0_data <= req_data;
   end
 
@@ -153,15 +156,43 @@ module rru_req_port
 
   // READY FROM QUEUE CREDIT
   // Pops are not counted until they show in the queue's valid bits, so the arbiters have no path to the south band.
-  logic [2:0] used;
+  // Three room flags are registered beside the queue and always equal what its valid bits give; the south band picks
+  // one by its own s0_valid and accept. Summed at the south band, the cone was rebuilt next to the queue and
+  // req_valid ran to the centre and back (routed timing of the wide floorplan: -177 ps at SS).
+  logic [QUEUE_DEPTH-1:0] valid_hold;            // valid bits after this cycle without a pop
+  logic [QUEUE_DEPTH-1:0] valid_pop;             // and with one
+  logic [2:0]             room;                  // room[k]: fewer than QUEUE_DEPTH - k entries are valid
+  logic                   ready_next;
 
-  assign used = 3'($countones(valid)) + 3'(s0_valid) + 3'(accept);
+  function automatic logic [2:0] room_of(input logic [QUEUE_DEPTH-1:0] bits);
+    logic [2:0] count;
+    count = 3'($countones(bits));
+    return {count < 3'(QUEUE_DEPTH - 2), count < 3'(QUEUE_DEPTH - 1), count < 3'(QUEUE_DEPTH)};
+  endfunction
+
+  assign valid_hold = s0_valid ? valid | write_hold : valid;
+  assign valid_pop  = s0_valid ? valid_down | write_pop : valid_down;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q)
+      room <= '1;
+    else
+      room <= pop ? room_of(valid_pop) : room_of(valid_hold);
+  end
+
+  always_comb begin
+    case ({s0_valid, accept})
+      2'b00:   ready_next = room[0];
+      2'b11:   ready_next = room[2];
+      default: ready_next = room[1];
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       req_ready <= 1'b0;
     else
-      req_ready <= open && used < 3'(QUEUE_DEPTH);
+      req_ready <= open && ready_next;
   end
 
   // RETIRE REGISTER
