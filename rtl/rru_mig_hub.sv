@@ -6,6 +6,7 @@ module rru_mig_hub
   input  logic                                  rst_n,     // port reset, for mig_out_valid
   input  logic                                  rst_n_q,
   input  logic                                  running,
+  input  logic                                  running_north, // running one edge later, for mig_out_valid
 
   // BANK SIDE
   input  logic [NUM_BANKS-1:0]                  bank_out_valid,
@@ -105,7 +106,7 @@ module rru_mig_hub
   assign leave = mig_out_valid && mig_out_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !running) begin
+    if (!rst_n || !running_north) begin
       mig_out_valid <= 1'b0;
       skid_valid    <= 1'b0;
     end else if (!mig_out_valid || leave) begin

@@ -5,6 +5,7 @@ module rru_ret_xbar
   input  logic                                  clk,
   input  logic                                  rst_n,     // port reset, for xreq_valid
   input  logic                                  running,
+  input  logic                                  running_north, // running one edge later, for xreq_valid
 
   // RESULTS FROM THE BANKS
   input  logic [NUM_BANKS-1:0]                  lkr_valid,
@@ -55,7 +56,7 @@ module rru_ret_xbar
     if (!rst_n)
       xreq_valid <= '0;
     else
-      xreq_valid <= s7_valid & {NUM_CH{running}};
+      xreq_valid <= s7_valid & {NUM_CH{running_north}};
   end
 
   always_ff @(posedge clk) begin

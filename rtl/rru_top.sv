@@ -38,10 +38,17 @@ module rru_top
 );
   // RESET
   // The port's own reset clears the output valids and req_ready; this registered copy resets the rest and the banks.
+  // The north band gets copies of its own of rst_n_q and running, so that no gate that combines one of them with
+  // rst_n is shared between the north and south bands. A shared gate took the reset's north paths through the
+  // south band (routed timing: -204 ps at SS). running_north lags running by one edge, which cannot be seen
+  // because rst_n is low for at least four edges and no request is accepted before running rises.
   logic rst_n_q;
+  logic rst_n_q_north;
+  logic running_north;
 
   always_ff @(posedge clk) begin
-    rst_n_q <= rst_n;
+    rst_n_q       <= rst_n;
+    rst_n_q_north <= rst_n;
   end
 
   // INTERNAL BUSES
@@ -146,7 +153,7 @@ module rru_top
     rru_refresh u_refresh (
       .clk              (clk),
       .rst_n            (rst_n),
-      .rst_n_q          (rst_n_q),
+      .rst_n_q          (rst_n_q_north),
       .std_interval     (std_interval),
       .relaxed_interval (relaxed_interval),
       .relaxed_enable   (relaxed_enable),
@@ -171,6 +178,10 @@ module rru_top
     .relaxed_interval (relaxed_interval),
     .relaxed_enable   (relaxed_enable)
   );
+
+  always_ff @(posedge clk) begin
+    running_north <= running;
+  end
 
   // REQUEST CROSSBAR
   rru_req_xbar u_req_xbar (
@@ -198,13 +209,14 @@ module rru_top
   // RETURN CROSSBAR
   rru_ret_xbar u_ret_xbar (
     .clk        (clk),
-    .rst_n      (rst_n),
-    .running    (running),
-    .lkr_valid  (lkr_valid),
-    .lkr_ch     (lkr_ch),
-    .lkr_data   (lkr_data),
-    .xreq_valid (xreq_valid),
-    .xreq_data  (xreq_data)
+    .rst_n         (rst_n),
+    .running       (running),
+    .running_north (running_north),
+    .lkr_valid     (lkr_valid),
+    .lkr_ch        (lkr_ch),
+    .lkr_data      (lkr_data),
+    .xreq_valid    (xreq_valid),
+    .xreq_data     (xreq_data)
   );
 
   // MIGRATION HUB
@@ -213,6 +225,7 @@ module rru_top
     .rst_n          (rst_n),
     .rst_n_q        (rst_n_q),
     .running        (running),
+    .running_north  (running_north),
     .bank_out_valid (bank_mig_valid),
     .bank_out_cmd   (bank_mig_cmd),
     .bank_out_data  (bank_mig_data),
