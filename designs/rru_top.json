@@ -19,6 +19,7 @@
     "rtl/rru_refresh.sv",
     "rtl/rru_cfg.sv",
     "rtl/rru_pt_station.sv",
+    "rtl/rru_reset_buffer.sv",
     "rtl/rru_top.sv"
   ],
   "inc": [],

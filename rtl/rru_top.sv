@@ -42,9 +42,23 @@ module rru_top
   // rst_n is shared between the north and south bands. A shared gate took the reset's north paths through the
   // south band (routed timing: -204 ps at SS). running_north lags running by one edge, which cannot be seen
   // because rst_n is low for at least four edges and no request is accepted before running rises.
+  // Each band's raw reset also has a buffer of its own at the input, so that even the inverter of rst_n is not
+  // shared between the bands; one shared inverter in the south band still took the north paths there (-96 ps).
   logic rst_n_q;
   logic rst_n_q_north;
   logic running_north;
+  logic rst_n_north;
+  logic rst_n_south;
+
+  rru_reset_buffer u_reset_north (
+    .rst_n_in  (rst_n),
+    .rst_n_out (rst_n_north)
+  );
+
+  rru_reset_buffer u_reset_south (
+    .rst_n_in  (rst_n),
+    .rst_n_out (rst_n_south)
+  );
 
   always_ff @(posedge clk) begin
     rst_n_q       <= rst_n;
@@ -108,7 +122,7 @@ module rru_top
       .CHANNEL (c)
     ) u_req_port (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (rst_n_south),
       .rst_n_q           (rst_n_q),
       .scan_en           (scan_en),
       .open              (port_open[c]),
@@ -152,7 +166,7 @@ module rru_top
 
     rru_refresh u_refresh (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (rst_n_north),
       .rst_n_q          (rst_n_q_north),
       .std_interval     (std_interval),
       .relaxed_interval (relaxed_interval),
@@ -208,8 +222,8 @@ module rru_top
 
   // RETURN CROSSBAR
   rru_ret_xbar u_ret_xbar (
-    .clk        (clk),
-    .rst_n         (rst_n),
+    .clk           (clk),
+    .rst_n         (rst_n_north),
     .running       (running),
     .running_north (running_north),
     .lkr_valid     (lkr_valid),
@@ -222,7 +236,7 @@ module rru_top
   // MIGRATION HUB
   rru_mig_hub u_mig_hub (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_n_north),
     .rst_n_q        (rst_n_q),
     .running        (running),
     .running_north  (running_north),

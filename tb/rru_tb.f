@@ -16,7 +16,9 @@ rtl/rru_req_xbar.sv
 rtl/rru_ret_xbar.sv
 rtl/rru_sram_256x64.sv
 rtl/rru_sram_64x256.sv
+rtl/rru_reset_buffer.sv
 rtl/rru_top.sv
+models/BUFx12f_ASAP7_75t_R.v
 models/ICGx1_ASAP7_75t_R.v
 models/fakeram7_64x256.v
 models/fakeram_256x64.v
