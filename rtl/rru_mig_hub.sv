@@ -28,14 +28,13 @@ module rru_mig_hub
 );
   // OUTBOUND GRANT
   // A grant is given only while the stage register and the output queue have room for every beat that may still
-  // land, counting the output register as full until it has left, so mig_out_ready reaches no grant logic.
+  // land, counting an entry of the output queue as full until it has left, so mig_out_ready reaches no grant logic.
   logic                 stage_valid;
-  logic                 skid_valid;
   logic [NUM_BANKS-1:0] priority_mask;
   logic [NUM_BANKS-1:0] pick;
   logic                 room;
 
-  assign room = 3'(mig_out_valid) + 3'(skid_valid) + 3'(stage_valid) + 3'(bank_grant != '0) <= 3'd1;
+  assign room = 3'(count) + 3'(stage_valid) + 3'(bank_grant != '0) <= 3'd1;
 
   always_comb begin
     logic [NUM_BANKS-1:0] preferred;
@@ -98,43 +97,41 @@ module rru_mig_hub
     stage_data <= data;
   end
 
-  // OUTPUT REGISTER AND SKID BUFFER
+  // OUTPUT QUEUE
+  // Two entries, written from the stage by a write pointer and read out through a multiplexer on the read pointer,
+  // so mig_out_ready reaches only the pointers and the count. As an output register with a skid buffer, its fan-out
+  // to the enables of 324 data bits missed by 31 ps at SS.
   logic                  leave;
-  logic [MIG_CMD_W-1:0]  skid_cmd;
-  logic [MIG_DATA_W-1:0] skid_data;
+  logic [1:0]            count;
+  logic                  write_ptr;
+  logic                  read_ptr;
+  logic [MIG_CMD_W-1:0]  queue_cmd  [2];
+  logic [MIG_DATA_W-1:0] queue_data [2];
 
-  assign leave = mig_out_valid && mig_out_ready;
+  assign mig_out_valid = count != 2'd0;
+  assign leave         = mig_out_valid && mig_out_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !running_north) begin
-      mig_out_valid <= 1'b0;
-      skid_valid    <= 1'b0;
-    end else if (!mig_out_valid || leave) begin
-      mig_out_valid <= skid_valid || stage_valid;
-      skid_valid    <= skid_valid && stage_valid;
+      count     <= 2'd0;
+      write_ptr <= 1'b0;
+      read_ptr  <= 1'b0;
     end else begin
-      skid_valid    <= skid_valid || stage_valid;
+      count     <= count + 2'(stage_valid) - 2'(leave);
+      write_ptr <= write_ptr ^ stage_valid;
+      read_ptr  <= read_ptr ^ leave;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!mig_out_valid || leave) begin
-      if (skid_valid) begin
-        mig_out_cmd  <= skid_cmd;
-        mig_out_data <= skid_data;
-      end else begin
-        mig_out_cmd  <= stage_cmd;
-        mig_out_data <= stage_data;
-      end
+    if (stage_valid) begin
+      queue_cmd[write_ptr]  <= stage_cmd;
+      queue_data[write_ptr] <= stage_data;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid && (skid_valid || (mig_out_valid && !leave))) begin
-      skid_cmd  <= stage_cmd;
-      skid_data <= stage_data;
-    end
-  end
+  assign mig_out_cmd  = queue_cmd[read_ptr];
+  assign mig_out_data = queue_data[read_ptr];
 
   // INBOUND
   // Two registers towards the banks; the second decodes the source bank of the tag into that bank's valid.
