@@ -21,6 +21,7 @@ for {set i 0} {$i < $rru_top::bump_columns} {incr i} {
   }
 }
 set out [open $::env(RESULTS_DIR)/power_sources.toml w]
+puts $out "# Feed points for sign-off's drop analysis, written by flow/rru_top/bumps.tcl at the floorplan."
 puts $out "\[power\]"
 foreach net {VDD VSS} {
   puts $out "sources.$net = \[[join [dict get $sources $net] {, }]\]"

@@ -3,7 +3,9 @@ RRU_TOP_FLOW := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
 export DESIGN_NAME = rru_top
 export DESIGN_NICKNAME = rru_top
 export PLATFORM = asap7
-export ASAP7_USE_VT = RVT LVT
+# RVT comes first, so flip-flops and clock buffers are RVT. SLVT is for repair alone: the crossbar's arbitration
+# loop, twenty gates deep, missed by 54 ps with RVT and LVT.
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 
 # PARTITION VIEWS AND CONSTRAINTS
@@ -56,6 +58,9 @@ export LAYER_PARASITICS_FILE = $(RRU_TOP_FLOW)/set_rc.tcl
 # CLOCK TREE
 # Port budgets follow the tree, so timing repair waits until the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
+# The tree is held to 30 ps of skew, the partitions' insertion delay counted, so that the partitions' flops are
+# clocked with the top's. Unbounded, the builder spent skew on timing and clocked them 50 to 90 ps after the top's.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
 export POST_CTS_TCL = $(RRU_TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export MIN_CLK_ROUTING_LAYER = M4

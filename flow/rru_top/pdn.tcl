@@ -9,7 +9,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TOP GRID
 # M8 and M9 pairs repeat four times a bump pitch, so one strap of each net lies under every pad.
 set mesh_pitch [expr {$rru_top::bump_pitch / 4}]
-set mesh_width 1.6
+# 2.0 um is the widest strap that M8 takes.
+set mesh_width 2.0
 set mesh_gap [expr {$mesh_pitch / 2 - $mesh_width}]
 set core [[ord::get_db_block] getCoreArea]
 set core_x [expr {[$core xMin] / double($rru_top::dbu)}]
@@ -20,8 +21,11 @@ set mesh_y [expr {fmod($rru_top::bump_y0 - $mesh_pitch / 4 - $core_y + 4 * $mesh
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.5
+# M5 pairs every 2.7 um and M6 pairs every 5.4 um feed the crossbar in the middle of the centre channel. At 10.8 um
+# each, with M8 and M9 straps of 1.6 um, the drop there was 3.05% on VDD by the flow's own analysis; with these it was
+# 1.58%.
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.5
 # M7 pairs every 5.4 um: at 10.8 um the slow corner's drop from the bumps was 2.32% on VSS, over the budget.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing [expr {2.7 - 0.544}] -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing $mesh_gap -pitch $mesh_pitch -offset $mesh_y

@@ -96,3 +96,13 @@ namespace eval rru_top {
   set west [concat [slice scan_in 0 15] [slice rst_n 0 0] [slice clk 0 0] [slice scan_en 0 0] [slice scan_out 0 15]]
   pin_row $west west M4 $centre_y $channel_pitch
 }
+
+# RESET BUFFERS
+# Each band's reset buffer stays as the RTL has it, so that repair never joins the bands' reset logic again.
+foreach name {u_reset_north.u_buffer u_reset_south.u_buffer} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "pins: no reset buffer $name"
+  }
+  $inst setDoNotTouch 1
+}

@@ -16,7 +16,7 @@ namespace eval rru_top {
     {^u_ret_xbar\.xreq_(data|valid)\[(\d+)\]}              north    {xreq_data 58 xreq_valid 1}
     {^g_channel\[(\d)\]\.u_refresh\.ref_}                  north    channel
     {^g_channel\[(\d)\]\.u_refresh\.}                      centre   channel
-    {^u_mig_hub\.(in_|mig_out_|skid_)}                     edge     {}
+    {^u_mig_hub\.(in_|queue_|count|read_ptr|write_ptr)}   edge     {}
     {^u_mig_hub\.}                                         hub      {}
     {^u_cfg\.}                                             config   {}
   }
@@ -46,27 +46,33 @@ namespace eval rru_top {
     }
   }
 
-  # LOGIC IN FRONT OF THE MIDDLE REGISTERS
-  # Back from their data pins through plain gates, up to registers, ports and partitions.
-  set todo [dict get $members middle]
+  # LOGIC IN FRONT OF THE MIDDLE AND SOUTH REGISTERS
+  # Back from their data pins through plain gates, up to registers, ports and partitions. In the south band this
+  # keeps the port's ready logic beside req_valid, which otherwise went to the centre and back.
   set seen {}
-  while {[llength $todo]} {
-    set inst [lindex $todo end]
-    set todo [lrange $todo 0 end-1]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach driver [[$iterm getNet] getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set gate [$driver getInst]
-        set master [$gate getMaster]
-        if {[$master isSequential] || [$master isBlock] || [$gate getGroup] ne "NULL" || [dict exists $seen $gate]} continue
-        dict set seen $gate 1
-        lappend todo $gate
+  foreach key [dict keys $members] {
+    if {$key ne "middle" && ![string match south_* $key]} continue
+    set todo [dict get $members $key]
+    set gates {}
+    while {[llength $todo]} {
+      set inst [lindex $todo end]
+      set todo [lrange $todo 0 end-1]
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set gate [$driver getInst]
+          set master [$gate getMaster]
+          if {[$master isSequential] || [$master isBlock] || [$gate getGroup] ne "NULL" || [dict exists $seen $gate]} continue
+          dict set seen $gate 1
+          lappend gates $gate
+          lappend todo $gate
+        }
       }
     }
+    dict set members $key [concat [dict get $members $key] $gates]
+    puts "Region $key: [llength $gates] gates in front of its registers"
   }
-  dict set members middle [concat [dict get $members middle] [dict keys $seen]]
-  puts "Region middle: [dict size $seen] gates in front of its registers"
 
   # BOXES
   # x0 x1 y0 y1 in um: the area the place allows, from which a box of the needed width is taken about its centre.
