@@ -23,24 +23,27 @@ RRU_TOP_BANK_GDS   ?= $(BUILD)/rru_bank/final.gds
 RRU_TOP_BANK       := $(RRU_TOP_BANK_LEF) $(RRU_TOP_BANK_LIB) $(RRU_TOP_BANK_FAST)
 
 RRU_TOP_SYNTH_LIBS := $(call asap7-libs,SS,RVT LVT)
+# Repair may also take SLVT cells, so every session on the layout reads all three.
+RRU_TOP_LAYOUT_LIBS := $(call asap7-libs,SS,RVT LVT SLVT)
 RRU_TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
 RRU_TOP_ORFS = RRU_BANK_LEF=$(abspath $(RRU_TOP_BANK_LEF)) RRU_BANK_GDS=$(abspath $(RRU_TOP_BANK_GDS)) \
   RRU_BANK_LIB=$(abspath $(RRU_TOP_BANK_LIB)) RRU_BANK_LIB_FAST=$(abspath $(RRU_TOP_BANK_FAST)) \
   RRU_TOP_FLOW_SDC=$(abspath $(RRU_TOP_SDC_FLOW)) $(RRU_TOP_PIN) $(call orfs,rru_top,$(RRU_TOP_THREADS),$1)
 KLAYOUT ?= klayout
 RRU_TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(RRU_TOP_BANK_LEF))
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(abspath $(RRU_TOP_BANK_LEF))
 RRU_TOP_RESULTS := $(RRU_TOP_BUILD)/orfs/results/asap7/rru_top/base
 
 # $(call rru_top_restore,STAGE,STEP) puts a saved stage back where the stock flow's next step reads it, since a
 # rerun of an earlier stage clears the flow's folder.
 rru_top_restore = mkdir -p $(RRU_TOP_RESULTS) && cp $(RRU_TOP_BUILD)/$1.odb $(RRU_TOP_RESULTS)/$2.odb && \
   cp $(RRU_TOP_BUILD)/$1.sdc $(RRU_TOP_RESULTS)/$2.sdc
-RRU_TOP_LAYPNR = PLATFORM_DIR=$(PLATFORM_DIR) RRU_LIBS='$(RRU_TOP_SYNTH_LIBS) $(abspath $(RRU_TOP_BANK_LIB))' \
+RRU_TOP_LAYPNR = PLATFORM_DIR=$(PLATFORM_DIR) RRU_LIBS='$(RRU_TOP_LAYOUT_LIBS) $(abspath $(RRU_TOP_BANK_LIB))' \
   RRU_SDC=$(RRU_TOP_SDC_FLOW) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit
 
 .PHONY: synth-rru_top floorplan-rru_top place-rru_top groute-rru_top cts-rru_top route-rru_top gds-rru_top \
-        ir-rru_top early-rru_top image-rru_top clean-rru_top
+        ir-rru_top bumps-rru_top early-rru_top image-rru_top clean-rru_top
 
 synth-rru_top: $(RRU_TOP_BUILD)/synth.v
 floorplan-rru_top: $(RRU_TOP_BUILD)/floorplan.def
@@ -78,6 +81,8 @@ $(RRU_TOP_BUILD)/floorplan.def: $(RRU_TOP_BUILD)/floorplan.sum
 	cp $(RRU_TOP_RESULTS)/2_floorplan.odb $(RRU_TOP_BUILD)/floorplan.odb
 	cp $(RRU_TOP_RESULTS)/2_floorplan.sdc $(RRU_TOP_BUILD)/floorplan.sdc
 	cp $(RRU_TOP_RESULTS)/power_sources.toml $(RRU_TOP_BUILD)/power_sources.toml
+	cmp -s $(RRU_TOP_BUILD)/power_sources.toml signoff/rru_top.bumps.toml || { \
+	  echo "rru_top: the bump sites differ from signoff/rru_top.bumps.toml; 'make bumps-rru_top' copies them"; exit 1; }
 	RRU_DB=$(RRU_TOP_BUILD)/floorplan.odb RRU_OUT=$(RRU_TOP_BUILD)/floorplan \
 	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/floorplan.views.log 2>&1
 
@@ -161,6 +166,10 @@ ir-rru_top: $(RRU_TOP_BUILD)/cts.def
 	  $(RRU_TOP_LAYPNR) flow/rru_top/ir.tcl > $(RRU_TOP_BUILD)/ir.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/ir.log; exit 1; }
 	grep -E 'PSM|Worstcase|Average|drop|Total' $(RRU_TOP_BUILD)/ir.log
 
+# The committed feed points of sign-off, from the floorplan's bump sites.
+bumps-rru_top:
+	cp $(RRU_TOP_BUILD)/power_sources.toml signoff/rru_top.bumps.toml
+
 early-rru_top: $(RRU_TOP_BUILD)/place.def
 	$(SIGNOFF) run $(or $(RRU_TOP_SIGNOFF),signoff/rru_top.toml) --early $(or $(RRU_TOP_EARLY),$<)
 
@@ -178,3 +187,35 @@ image-rru_top:
 
 clean-rru_top:
 	rm -rf $(RRU_TOP_BUILD)
+
+# HAND-OFF SET
+# Layout, abstract, one Liberty a corner (each from a session of its own), netlists, parasitics, constraints and the
+# pin table of the top, with the partition's views. The small views are also committed under handoff/, and sign-off
+# compares them with these ([[rebuilt]]); 'make handoff-commit' copies them there.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := rru_top.lef rru_top_SS.lib rru_top_TT.lib rru_top_FF.lib rru_top.pins.csv \
+                 rru_bank.lef rru_bank_SS.lib rru_bank_TT.lib rru_bank_FF.lib
+.PHONY: handoff handoff-commit
+
+handoff: $(RRU_TOP_BUILD)/final.gds $(RRU_TOP_BANK_LEF)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	set -e; for corner in SS TT FF; do \
+	  RRU_DB=$(RRU_TOP_BUILD)/final.odb RRU_CORNER=$$corner RRU_OUT=$(HANDOFF) RRU_SDC=$(RRU_TOP_SDC_FLOW) \
+	  RRU_LIBS="$$(echo '$(call asap7-libs,CORNER,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_VIEWS))/rru_bank_CORNER.lib' | \
+	    sed s/CORNER/$$corner/g)" FLOW_HOME=$(FLOW_HOME) \
+	    $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit flow/rru_top/write_abstract.tcl \
+	    > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	  cp $(RRU_TOP_BANK_VIEWS)/rru_bank_$$corner.lib $(RRU_TOP_BANK_VIEWS)/rru_bank_$$corner.spef $(HANDOFF)/; \
+	done
+	cp $(RRU_TOP_BUILD)/final.gds $(HANDOFF)/rru_top.gds
+	cp $(RRU_TOP_BUILD)/final.v $(HANDOFF)/rru_top.v
+	cp $(BUILD)/rru_bank/final.v $(HANDOFF)/rru_bank.v
+	cp $(RRU_TOP_BANK_LEF) $(HANDOFF)/rru_bank.lef
+	cp $(RRU_TOP_BANK_GDS) $(HANDOFF)/rru_bank.gds
+	cp $(RRU_TOP_SDCS) $(HANDOFF)/
+	$(PYTHON) scripts/pin_table.py $(RRU_TOP_BUILD)/final.def $(HANDOFF)/rru_top.pins.csv
+	cd $(HANDOFF) && ls $(HANDOFF_VIEWS) rru_top.gds rru_top.v rru_bank.v rru_bank.gds rru_top_SS.spef > /dev/null
+
+handoff-commit:
+	mkdir -p handoff
+	cd $(HANDOFF) && cp $(HANDOFF_VIEWS) $(CURDIR)/handoff/
