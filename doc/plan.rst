@@ -263,8 +263,11 @@ ICG whose test enable is ``scan_en``.
 ``clk`` enters on the west edge at the height of the centre channel and runs as a
 trunk along it, with leaf trees in the bands reached through the plain channels.
 Each partition's clock pin is in the middle of its pin edge. The top tree is
-balanced to the partition's insertion delay, so that registers on the two sides
-of every partition boundary are within 30 ps of each other at SS in flat timing.
+balanced to the partition's insertion delay, which the partition's timing view
+states (about 210 to 250 ps at SS), and the tree builder is held to 30 ps of
+skew, so that registers on the two sides of every partition boundary are within
+30 ps of each other at SS in flat timing. Unbounded, it spent skew on timing and
+clocked the partitions' registers 50 to 90 ps after the top's.
 The partition's SRAMs are clocked from the register tree, not from a separate
 macro tree.
 
@@ -282,10 +285,41 @@ opens the ports only after every bank has been seen not ready and then ready
 after the reset, so a stale ``bank_ready`` or a slot granted before the reset can
 never leak out. The pass-through station has no reset.
 
+The raw reset has to reach the far corners of the die within one cycle, about
+610 um from the west pin with a 400 ps input budget. It therefore enters each
+band through a buffer cell of its own (``rru_reset_buffer``) that synthesis and
+repair keep, and the north band has its own copies of the registered reset and
+of ``running``. No gate is then shared between the bands' reset logic, and each
+band's reset tree runs straight from the pin.
+
 Floorplan
 ---------
 
-First sizes, corrected at trial synthesis (runs/):
+The outlines at RTL freeze are in the table below. The sizes that follow them
+are the first plan's, corrected at trial synthesis (runs/).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - partition cells (placed and routed, SS sign-off run)
+     - 3,528 um2
+   * - partition SRAMs
+     - 2,961 um2 (2 x 16.72 x 42.0 um and 33.25 x 46.8 um)
+   * - partition core at 53% utilization
+     - 12,194 um2, 53.55% used
+   * - ``rru_bank`` outline
+     - 104.004 x 121.77 um (1.17:1 by itself; the pin edge is the 104 um side)
+   * - plain channels and sides
+     - 10 um each
+   * - centre channel
+     - 96 um
+   * - south and north bands
+     - 14 um and 24 um
+   * - ``rru_top`` outline
+     - 466.016 x 377.54 um (4 x 104.004 + 5 x 10, and 2 x 121.77 + 96 + 14 +
+       24), 1.23:1
 
 - Partition: 3,750 um2 of cells, plus 15% for the tree and repair, plus 2,960 um2
   of SRAM (2 x 16.72 x 42 um and 33.25 x 46.8 um), at 53% utilization of the core
@@ -316,6 +350,11 @@ the ``xreq``, refresh and migration registers.
 Wires and layers
 ----------------
 
+The centre channel and the north band were widened from the first plan's 64 um
+and 14 um after the first routed top, whose worst cut needed 2,700 of the
+channel's 3,083 horizontal tracks and whose north band overflowed at the
+migration pins (runs/). At 96 um the worst cut uses about 60% of its tracks.
+
 Partitions route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only power.
 A partition's LEF blocks M1 to M6, so the top routes over it on M7. The crossbar
 runs horizontally on M4 and M6 in the centre channel. The vertical buses between
@@ -345,7 +384,11 @@ Power
 The partition grid has M1 and M2 rails, M5 and M6 straps, supply pins on M6, and
 M5 straps over the SRAMs' M4 supply pins. The top grid is an M8 and M9 mesh fed
 from microbumps on a 55 um checkerboard, with M7 straps down to the partitions'
-M6 pins and to the top's own M6.
+M6 pins and to the top's own M6. In the top's channels and bands, M5 straps
+stand every 2.7 um and M6 straps every 5.4 um, and the M8 and M9 straps are
+2.0 um wide, the most that M8 takes. With the first plan's 10.8 um pitches and
+1.6 um straps the flow's own analysis gave 3.05% at the middle of the centre
+channel, where the crossbar draws most of the top's current.
 
 The 3% static IR limit is shared, because the drops of the two levels add: 0.75%
 in the partition (4.7 mV of 0.63 V at SS) and 2.25% at the top (14.2 mV). Each
