@@ -36,7 +36,9 @@
       "rtl/rru_refresh.sv",
       "rtl/rru_cfg.sv",
       "rtl/rru_pt_station.sv",
+      "rtl/rru_reset_buffer.sv",
       "rtl/rru_top.sv",
+      "models/BUFx12f_ASAP7_75t_R.v",
       "tb/rru_model_pkg.sv",
       "tb/rru_tb.sv"
     ],
