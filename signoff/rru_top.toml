@@ -34,9 +34,15 @@ model = ["models/fakeram7_64x256.v"]
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement, each top chain through one partition chain, so the partitions' scan inputs are rewired"
+
+# SCAN LOCKUPS
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1) where each top chain enters and leaves a partition chain, so that shift holds across the two clock trees; they lie on scan paths only"
 
 # HAND-OFF VIEWS
 # The committed views are written by 'make handoff' and copied by 'make handoff-commit'.

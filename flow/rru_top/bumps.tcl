@@ -13,7 +13,8 @@ for {set i 0} {$i < $rru_top::bump_columns} {incr i} {
         if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
         set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $rru_top::dbu}]
         if {abs($x - $bx) > $rru_top::bump_pad / 2} continue
-        foreach dy {-6.0 0.0 6.0} {
+        # A point stands for 2 um of strap, so eight of them cover the strap over the pad's whole width.
+        foreach dy {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0} {
           dict lappend sources $net [format {["M9", %.3f, %.3f]} $x [expr {$by + $dy}]]
         }
       }
