@@ -77,8 +77,36 @@ proc result {text {failed 0}} {
   if {$failed} { lappend failures $text }
 }
 
-# Every driver needs parasitics. Boundary nets are only partly covered by each level's file, so those are counted only.
-report_parasitic_annotation > [file join $out annotation.txt]
+# Every driver needs parasitics. Boundary nets are only partly covered by each level's file, so those are counted
+# only. A net whose pins touch, such as an adder's CON on the inverter beside it, has no wire: the extractor names
+# it in the file's map and writes no D_NET for it, and it is counted apart.
+proc wireless_nets {file prefix} {
+  set names {}
+  set wired {}
+  set section ""
+  set handle [open $file]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line -> section]} {
+      if {$section eq "D_NET" && [regexp {^\*D_NET \*(\d+) } $line -> index]} { dict set wired $index 1 }
+    } elseif {$section eq "NAME_MAP" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
+      dict set names $index [string map {\\ {}} $name]
+    }
+  }
+  close $handle
+  set result {}
+  dict for {index name} $names {
+    if {![dict exists $wired $index]} { dict set result $prefix$name 1 }
+  }
+  return $result
+}
+set wireless {}
+if {[dict exists $parasitics FLAT_TOP_SPEF]} {
+  set wireless [wireless_nets $::env(FLAT_TOP_SPEF) ""]
+}
+if {[dict exists $parasitics FLAT_BANK_SPEF]} {
+  foreach bank $banks { set wireless [dict merge $wireless [wireless_nets $::env(FLAT_BANK_SPEF) $bank/]] }
+}
+report_parasitic_annotation -report_unannotated > [file join $out annotation.txt]
 set handle [open [file join $out annotation.txt]]
 set annotation [read $handle]
 close $handle
@@ -86,7 +114,19 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   result "parasitics: annotation report not understood" 1
 } else {
-  result "parasitics: $unannotated drivers without, $partial in part" [expr {$unannotated > 0 && !$trial}]
+  set touching 0
+  set missing {}
+  foreach line [split $annotation \n] {
+    if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
+    set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    if {[dict exists $wireless $net]} { incr touching } else { lappend missing $pin_name }
+  }
+  if {$touching + [llength $missing] != $unannotated} {
+    result "parasitics: $unannotated drivers without, but [expr {$touching + [llength $missing]}] listed" 1
+  } else {
+    result "parasitics: [llength $missing] drivers without, $touching on nets with no wire, $partial in part\
+      [lrange $missing 0 4]" [expr {[llength $missing] > 0 && !$trial}]
+  }
 }
 
 # WHOLE DESIGN
@@ -159,6 +199,13 @@ set groups {
   trk_freed {trk_freed[*]}
   mig       {mig_out_valid mig_out_cmd[*] mig_out_data[*] mig_grant mig_in_valid mig_in_tag[*] mig_in_data[*]}
 }
+# Only flip-flops count. A clock gate's check is taken at its clock pin, ahead of the tree it gates, so a pair that
+# ends at one shows that tree's own insertion and not a skew between registers; such pairs are counted apart.
+set flop_clock_pins {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set flop_clock_pins [get_full_name $pin] 1
+}
+set gate_pairs 0
 set skew_report [open [file join $out skew.txt] w]
 puts $skew_report [format "%-10s %-8s %6s %8s  %s" group bank pairs "skew ps" "launch > capture"]
 dict for {group patterns} $groups {
@@ -195,6 +242,11 @@ dict for {group patterns} $groups {
     set bank_text ""
     foreach pair [dict keys $pairs] {
       lassign $pair launch capture
+      if {![dict exists $flop_clock_pins $launch] || ![dict exists $flop_clock_pins $capture]} {
+        incr gate_pairs
+        dict unset pairs $pair
+        continue
+      }
       set latency {}
       foreach register [list $launch $capture] {
         set times {}
@@ -222,6 +274,7 @@ dict for {group patterns} $groups {
     $skew_limit $worst_text] [expr {abs($worst_skew) > $skew_limit}]
 }
 close $skew_report
+result "skew: $gate_pairs pairs through the boundaries end at a clock gate or latch and are not counted"
 
 # VERDICT
 if {$trial} {
