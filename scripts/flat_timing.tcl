@@ -78,33 +78,36 @@ proc result {text {failed 0}} {
 }
 
 # Every driver needs parasitics. Boundary nets are only partly covered by each level's file, so those are counted
-# only. A net whose pins touch, such as an adder's CON on the inverter beside it, has no wire: the extractor names
-# it in the file's map and writes no D_NET for it, and it is counted apart.
+# only. A net whose pins touch, such as an adder's CON on the inverter beside it, has no wire in the layout and none
+# in the parasitics; it is counted apart when the layout's DEF shows it unrouted.
 proc wireless_nets {file prefix} {
-  set names {}
-  set wired {}
-  set section ""
+  set result {}
+  set inside 0
+  set name ""
   set handle [open $file]
   while {[gets $handle line] >= 0} {
-    if {[regexp {^\*(NAME_MAP|PORTS|D_NET)} $line -> section]} {
-      if {$section eq "D_NET" && [regexp {^\*D_NET \*(\d+) } $line -> index]} { dict set wired $index 1 }
-    } elseif {$section eq "NAME_MAP" && [regexp {^\*(\d+) (\S+)$} $line -> index name]} {
-      dict set names $index [string map {\\ {}} $name]
+    if {!$inside} {
+      set inside [regexp {^NETS \d+ ;} $line]
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set name [string map {\\ {}} $name]
+      set routed 0
+    }
+    if {[regexp {\m(ROUTED|FIXED|COVER)\M} $line]} { set routed 1 }
+    if {$name ne "" && [regexp {;\s*$} $line]} {
+      if {!$routed} { dict set result $prefix$name 1 }
+      set name ""
     }
   }
   close $handle
-  set result {}
-  dict for {index name} $names {
-    if {![dict exists $wired $index]} { dict set result $prefix$name 1 }
-  }
   return $result
 }
 set wireless {}
-if {[dict exists $parasitics FLAT_TOP_SPEF]} {
-  set wireless [wireless_nets $::env(FLAT_TOP_SPEF) ""]
-}
-if {[dict exists $parasitics FLAT_BANK_SPEF]} {
-  foreach bank $banks { set wireless [dict merge $wireless [wireless_nets $::env(FLAT_BANK_SPEF) $bank/]] }
+foreach {name prefixes} [list FLAT_TOP_DEF {{}} FLAT_BANK_DEF [lmap bank $banks { string cat $bank / }]] {
+  if {![info exists ::env($name)] || ![file readable $::env($name)]} continue
+  foreach prefix $prefixes { set wireless [dict merge $wireless [wireless_nets $::env($name) $prefix]] }
 }
 report_parasitic_annotation -report_unannotated > [file join $out annotation.txt]
 set handle [open [file join $out annotation.txt]]
