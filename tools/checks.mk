@@ -125,6 +125,8 @@ FLAT_TOP_VIEWS  ?= $(BUILD)/signoff/rru_top
 FLAT_BANK_VIEWS ?= $(BUILD)/signoff/rru_bank
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_VIEWS)/layout/final.v
 FLAT_BANK_NETLIST ?= $(FLAT_BANK_VIEWS)/layout/final.v
+FLAT_TOP_DEF  ?= $(FLAT_TOP_VIEWS)/layout/final.def
+FLAT_BANK_DEF ?= $(FLAT_BANK_VIEWS)/layout/final.def
 FLAT_TOP_SPEF  ?= $(FLAT_TOP_VIEWS)/parasitics/CORNER.spef
 FLAT_BANK_SPEF ?= $(FLAT_BANK_VIEWS)/parasitics/CORNER.spef
 FLAT_SDC     ?= constraints/rru_top.func.sdc
@@ -140,6 +142,7 @@ flat-timing:
 	  FLAT_LIBS="$$(echo '$(FLAT_LIBS)' | sed s/CORNER/$$corner/g)" \
 	  FLAT_PHYSICAL_VERILOG=$(PLATFORM_DIR)/verilog/stdcell/empty.v \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_BANK_DEF=$(FLAT_BANK_DEF) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BANK_SPEF=$(subst CORNER,$$corner,$(FLAT_BANK_SPEF)) \
 	  RRU_BANK_SDC_DIR=$(CURDIR)/constraints \
 	    timeout $(CHECKS_TIMEOUT) $(FLAT_TOOL) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$corner.log 2>&1; \
@@ -159,8 +162,8 @@ flat-timing-trial:
 	  FLAT_TOP_SPEF=$(FLAT_TRIAL_TOP_SPEF) FLAT_BANK_SPEF=$(FLAT_TRIAL_BANK_SPEF) \
 	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) FLAT_BANK_NETLIST=$(FLAT_TRIAL_BANK)
 
-# A missing view must fail, with the others present. So must a clock of 300 ps in a copy of the constraints, once the
-# routed views exist.
+# A missing view must fail, with the others present. So must, once the routed views exist, a partition read with a
+# parasitics file that holds one net, and a clock of 300 ps in a copy of the constraints.
 FLAT_FAULT := $(FLAT_BUILD)/selftest
 
 flat-timing-selftest:
@@ -177,5 +180,8 @@ flat-timing-selftest:
 
 .PHONY: flat-timing-fast-clock
 flat-timing-fast-clock:
+	awk '/^\*D_NET/ {nets++} nets < 2' $(subst CORNER,SS,$(FLAT_BANK_SPEF)) > $(FLAT_FAULT)/one_net.spef
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/unannotated \
+	  FLAT_BANK_SPEF=$(FLAT_FAULT)/one_net.spef,$(FLAT_FAULT)/unannotated/SS.log,parasitics: [1-9][0-9]* drivers without)
 	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/slack \
 	  FLAT_SDC=$(FLAT_FAULT)/fast_clock.sdc,$(FLAT_FAULT)/slack/SS.log,setup  WNS  *-)
