@@ -33,10 +33,10 @@ model = ["models/fakeram7_64x256.v"]
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_bank*/scan_in*"]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement, each top chain through one partition chain, so the partitions' scan inputs are rewired"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement, each top chain through one partition chain; the partitions' scan inputs are rewired to the chains and, with scan_en low, reach nothing inside the partitions, so they are held for the comparison"
 
 # SCAN LOCKUPS
 [[allow]]
