@@ -162,3 +162,13 @@ interface note, and the test or run that covers it. Bench runs are named by thei
        setting the hold, after every earlier grant is in its S3.
      - ``migration``: a write in each cycle around the hold;
        ``migration_pipeline`` model with S1 and the hold registers
+   * - R3-1
+     - The spec clears the output valids at the edge after the first low edge
+       of ``rst_n``, so the raw reset must cross about 610 um from the west pin
+       to the far corners within one cycle, after its 400 ps input budget. With
+       one reset gate shared by both bands it missed by 204 ps.
+     - serious
+     - Each band takes ``rst_n`` through a kept buffer, and the north band has
+       its own copies of ``rst_n_q`` and ``running``, so no reset gate is shared.
+     - routed timing of ``rru_top`` at sign-off, runs/ (rru_top-03);
+       ``reset``: outputs low from the edge after the first low edge

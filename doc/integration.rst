@@ -2,7 +2,7 @@ Integration notes
 =================
 
 The base die carries four copies of rru_top, one per quadrant. Each copy is a
-hard block of about 466 x 336 um, with its request side to the south (host PHY)
+hard block of 466.016 x 377.54 um, with its request side to the south (host PHY)
 and its translated-request side to the north (TSV field). This note gives what
 base-die integration needs to place, connect, power and time it. The behaviour at
 the ports is in the interface note.
@@ -11,6 +11,9 @@ Hand-off set
 ------------
 
 ``make handoff`` builds the set into ``build/handoff/`` from a clean checkout.
+The abstracts, the timing views and the pin table are also kept under
+``handoff/`` in the repository, and sign-off checks that a fresh build gives the
+same views.
 
 .. list-table::
    :header-rows: 1
@@ -98,7 +101,9 @@ Clock, reset and test
 
 ``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan shift.
 Its tree is built inside the block and balanced to the partitions' insertion
-delay, so the die's tree sees one sink pin on the west edge. ``rst_n`` is
+delay, so the die's tree sees one sink pin on the west edge. The timing views
+give the block's insertion delay at that pin, about 470 to 620 ps at SS and 270
+to 360 ps at FF, as ``min_clock_tree_path`` and ``max_clock_tree_path``. ``rst_n`` is
 synchronous and must be low for at least four edges. In functional mode
 ``scan_en`` is held low. There are sixteen scan chains, ``scan_in[i]`` to
 ``scan_out[i]``, each passing one partition chain, and every chain inverts at
@@ -108,8 +113,10 @@ Power
 -----
 
 The block has one supply, VDD, and ground, VSS. Its grid is an M8 and M9 mesh
-meant to be fed from the die's microbumps on a 55 um checkerboard, with M7 straps
-down to the partitions and the block's own M6. The block keeps its static IR
+of 1.6 um straps every 6.875 um, two of each net under every 16 um microbump of
+the die's 55 um checkerboard, with M7 straps down to the partitions and the block's own M5 and
+M6. The bump sites that the block assumes are in ``signoff/rru_top.bumps.toml``;
+a die grid that puts the bumps elsewhere must be checked again for drop. The block keeps its static IR
 drop within 2.25% of the supply at its feed points, and each partition within
 0.75% at its pins, so the die's own share must be counted on top of 3%. The
 assumed SRAM power is 2.5 mW for each 256x64 and 4 mW for each 64x256 at full

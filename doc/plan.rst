@@ -265,9 +265,13 @@ trunk along it, with leaf trees in the bands reached through the plain channels.
 Each partition's clock pin is in the middle of its pin edge. The top tree is
 balanced to the partition's insertion delay, which the partition's timing view
 states (about 210 to 250 ps at SS), and the tree builder is held to 30 ps of
-skew, so that registers on the two sides of every partition boundary are within
-30 ps of each other at SS in flat timing. Unbounded, it spent skew on timing and
-clocked the partitions' registers 50 to 90 ps after the top's.
+skew. The aim is that registers on the two sides of every partition boundary
+are within 30 ps of each other at SS in flat timing. Unbounded, the builder spent
+skew on timing and clocked the partitions' registers 50 to 90 ps after the
+top's. Bounded, every boundary is within 24.6 ps but the lookup results, whose
+output registers inside the partition are clocked up to 70.7 ps before the top's
+return registers (runs/, rru_top-03). That miss is open; setup and hold hold
+across it in flat timing.
 The partition's SRAMs are clocked from the register tree, not from a separate
 macro tree.
 
@@ -385,10 +389,13 @@ The partition grid has M1 and M2 rails, M5 and M6 straps, supply pins on M6, and
 M5 straps over the SRAMs' M4 supply pins. The top grid is an M8 and M9 mesh fed
 from microbumps on a 55 um checkerboard, with M7 straps down to the partitions'
 M6 pins and to the top's own M6. In the top's channels and bands, M5 straps
-stand every 2.7 um and M6 straps every 5.4 um, and the M8 and M9 straps are
-2.0 um wide, the most that M8 takes. With the first plan's 10.8 um pitches and
-1.6 um straps the flow's own analysis gave 3.05% at the middle of the centre
-channel, where the crossbar draws most of the top's current.
+stand every 2.7 um and M6 straps every 5.4 um, so that the crossbar in the middle
+of the centre channel, which draws most of the top's own current, is fed densely.
+The M8 and M9 straps are 1.6 um wide and repeat every 6.875 um, an eighth of the
+bump pitch, so that two straps of each net lie under every 16 um pad. M9 has
+0.4 ohm a square at sign-off, and with one 2.0 um strap of each net under a pad
+the partitions saw 2.82% of drop on VSS (2.22% with the pad's whole width as the
+feed). With two, sign-off's analysis of the same layout gave 1.35%.
 
 The 3% static IR limit is shared, because the drops of the two levels add: 0.75%
 in the partition (4.7 mV of 0.63 V at SS) and 2.25% at the top (14.2 mV). Each
@@ -446,3 +453,33 @@ Where this plan differs from the first plan
   because the decoder retires an ACTIVATE only after its PRECHARGE.
 - The bank waits ``HOLD_SETTLE`` cycles after setting a hold before it checks for
   matching requests, so that a grant made while the hold travels is seen.
+
+RTL changes after the trial netlist
+-----------------------------------
+
+Each change below came from a report of the routed top at sign-off's timing
+(run records rru_top-03 in runs/). None changes what the ports do.
+
+- The port's ``req_ready`` picks one of three room flags, registered beside the
+  queue, by its own ``s0_valid`` and ``accept``. Summed at the south band, the
+  cone was rebuilt next to the queue and ``req_valid`` ran to the centre and back
+  (-177 ps).
+- The port's data register loads on valid and ready without ``rst_n``, and the
+  hub's inbound first stage loads every cycle, so neither the reset nor
+  ``mig_in_valid`` drives a wide enable.
+- The hub selects the banks' buses by its grant register alone (-140.8 ps on a
+  bank's valid at the first global route of the wide floorplan).
+- The north band has its own copies of ``rst_n_q`` and ``running``, and each band
+  takes ``rst_n`` through a kept buffer (-204 ps, then -96 ps, on ``rst_n`` to
+  ``xreq_valid``).
+- The hub's output register and skid buffer became a two-entry queue read
+  through a multiplexer, so ``mig_out_ready`` reaches three flops (-31 ps).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 806ec95. The outlines that follow from it are in
+the floorplan table above: the partition at 104.004 x 121.77 um, with 3,528 um2
+of cells and 2,961 um2 of SRAM in a core of 12,194 um2 at 53.55%, and the top at
+466.016 x 377.54 um. A later RTL change needs a reason from a report, a review or
+a failing test, and is listed above.

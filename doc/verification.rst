@@ -82,15 +82,16 @@ Runs
 
 The twelve runs take about 13 s in Verilator after an 85 s build, and pass in the
 simulator and in Verilator alike. The workload run gives 8.000 lookups a cycle
-with a latency of 9 on all 64 port-bank pairs, and the random run 4.99 lookups a
-cycle (seeds 2 and 3: 4.92 and 4.98). Figures for the current commit are in the
-README.
+with a latency of 9 on all 64 port-bank pairs, and the random run 4.858 lookups a
+cycle since the bench's last change of its random stream (4.99 before). Figures
+for the current commit are in the README.
 
 Coverage and mutants
 --------------------
 
 The twelve runs reach 100% of lines and branches at both levels, with no
-exclusion. The first mutant draw left 21 of 30 caught at the top and 18 of 30 in
+exclusion. On the frozen RTL, sign-off's mutant check passes at both levels in
+the full sign-off runs (runs/). The first mutant draw left 21 of 30 caught at the top and 18 of 30 in
 the partition, with survivors in the tracker's retire match, the free list and
 the copy's hold. Each survivor got a directed check from the interface note, and
 the same draw is now caught in full (30 of 30 at both levels, 20 and 19 of 20 in
@@ -131,9 +132,10 @@ was seen to fail once on a damaged input.
      - a copy of the netlist with two scan inputs swapped
    * - ``flat-timing``
      - both levels flat with extracted parasitics at SS and FF, one corner a
-       session: setup, hold, the pass-through budgets and the skew across every
-       partition boundary
-     - a missing partition SPEF
+       session: every driver annotated (nets that the layout leaves unrouted,
+       whose pins touch, counted apart), setup, hold, the pass-through budgets and
+       the skew between flip-flops across every partition boundary, at most 30 ps
+     - a missing partition SPEF, a partition SPEF of one net, a 300 ps clock
    * - ``check-rru_bank``
      - placed layout and flow settings against the floorplan and scan targets
      - a pin off its edge, a turned macro, a cut scan input

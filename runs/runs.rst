@@ -71,3 +71,40 @@ violations after detailed routing. Each run has its record beside this table.
      - 479
      -
      - die 466.0 x 377.5 um
+   * - rru_bank-05
+     - rru_bank
+     - rebuilt from a clean build folder, full sign-off before and after the
+       top's RTL changes
+     - +59.6
+     - 0
+     - +13.0
+     -
+     - 0
+     - SIGNOFF PASS, final DEF identical to rru_bank-04
+   * - rru_top-03 a to f
+     - rru_top
+     - six routed tops, sign-off timing only
+     - -41.6 to +18.0
+     -
+     - +7.9 (f)
+     - 576 (a)
+     - 0
+     - die 466.0 x 377.5 um
+   * - rru_top-04
+     - rru_top
+     - full sign-off of run f
+     - +18.0
+     - 0
+     - +7.9
+     -
+     - 0
+     - FAIL: drop 2.82% on VSS, scan pins and lockups unlisted
+   * - rru_top-05
+     - rru_top
+     - denser M8 and M9, sign-off timing and drop
+     - +26.0
+     - 0
+     - +8.4
+     -
+     - 0
+     - drop 1.36% VDD, 1.37% VSS
