@@ -80,7 +80,8 @@ violations after detailed routing. Each run has its record beside this table.
      - +13.0
      -
      - 0
-     - SIGNOFF PASS, final DEF identical to rru_bank-04
+     - SIGNOFF PASS, final DEF identical to rru_bank-04; excerpt of the
+       second run in rru_bank-05-signoff.txt
    * - rru_top-03 a to f
      - rru_top
      - six routed tops, sign-off timing only
@@ -108,3 +109,12 @@ violations after detailed routing. Each run has its record beside this table.
      -
      - 0
      - drop 1.36% VDD, 1.37% VSS
+   * - rru_top-06
+     - rru_top
+     - full sign-off of rru_top-05, recorded
+     - +26.0
+     - 0
+     - +8.4
+     -
+     - 0
+     - SIGNOFF PASS; 191.97 mW; excerpt in rru_top-06-signoff.txt
