@@ -357,8 +357,11 @@ is refused with WAY_RESERVED when that way is reserved by an active migration.
 
 FREE_PUSH adds a spare index for one channel and DRAM bank to the bank's free
 list of 16 entries, in the lowest empty slot. It is refused with LIST_FULL when
-all 16 are in use. The host pushes a spare index only where that spare row is
-unused in that channel and DRAM bank.
+all 16 are in use. A bank compares a pushed index with nothing: not with its own
+list, not with other banks' lists and not with the table, so an index that is
+pushed twice, or while a table entry or a migration uses it, is given out again.
+The host therefore pushes each spare row of a channel and DRAM bank to one bank's
+list, once, and only while no table entry, migration or free-list entry holds it.
 
 Response codes
 ~~~~~~~~~~~~~~

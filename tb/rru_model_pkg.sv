@@ -234,6 +234,7 @@ package rru_model_pkg;
 
     // coverage notes
     int          writes_mirrored, writes_held, drain_done_seen;
+    int          pushes_in_use;   // FREE_PUSH of a spare already on a list, in the table or in a migration
 
     function new();
       clear();
@@ -417,6 +418,10 @@ package rru_model_pkg;
           for (int i = 15; i >= 0; i--) if (!f_valid[k][i]) slot_free = i;
           if (slot_free < 0) code = RESP_LIST_FULL;
           else begin
+            // The unit compares a pushed index with nothing: an index pushed twice, or while a table entry or a
+            // migration uses it, is given out again, as the interface note settles. The host keeps each spare on
+            // one list, once; the bench breaks that rule on purpose and counts it.
+            if (spare_uses(p[30:28], p[27:23], p[7:0]) > 0) pushes_in_use++;
             f_valid[k][slot_free] = 1; f_ch[k][slot_free] = p[30:28]; f_db[k][slot_free] = p[27:23];
             f_spare[k][slot_free] = p[7:0];
             res_row = 15'(free_count(k));
@@ -521,6 +526,20 @@ package rru_model_pkg;
 
     function bit mig_active(int k);
       return mstate[k] == ST_COPY || mstate[k] == ST_DRAIN;
+    endfunction
+
+    // Free-list entries, table entries and active migrations that hold spare index s of one channel and DRAM bank
+    function int spare_uses(bit [2:0] ch, bit [4:0] db, bit [7:0] s);
+      int n = 0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        for (int i = 0; i < 16; i++)
+          if (f_valid[b][i] && f_ch[b][i] == ch && f_db[b][i] == db && f_spare[b][i] == s) n++;
+        for (int set = 0; set < 256; set++)
+          for (int w = 0; w < 4; w++)
+            if (t_valid[b][set][w] && t_stag[b][set][w][11:4] == {ch, db} && t_spare[b][set][w] == s) n++;
+        if ((mig_active(b) || mstate[b] == ST_COPIED) && mkey[b][22:15] == {ch, db} && mspare_row[b][7:0] == s) n++;
+      end
+      return n;
     endfunction
 
     function int free_count(int k);

@@ -2171,6 +2171,9 @@ module rru_tb;
 
   function automatic void finish_run();
     foreach (passes[name]) $display("CHECK %s passed %0d", name, passes[name]);
+    if (model.pushes_in_use > 0)
+      $display("COVER %0d FREE_PUSHes of a spare already listed or in use, given out again as the unit does",
+               model.pushes_in_use);
     $display("RUN %s ended at edge %0d with %0d errors", test_name, edge_now, errors);
     if (errors == 0) $display("BENCH PASS");
     else begin
