@@ -185,3 +185,82 @@ flat-timing-fast-clock:
 	  FLAT_BANK_SPEF=$(FLAT_FAULT)/one_net.spef,$(FLAT_FAULT)/unannotated/SS.log,parasitics: [1-9][0-9]* drivers without)
 	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/slack \
 	  FLAT_SDC=$(FLAT_FAULT)/fast_clock.sdc,$(FLAT_FAULT)/slack/SS.log,setup  WNS  *-)
+
+# DESIGN REVIEW CASES
+# The second reading of the plan found five cases (doc/design_review.rst, R2-1 to R2-5). review-cases runs the bench
+# tests that show them on the RTL; review-selftest plants, in copies of the RTL, a fault that takes out each case's fix
+# (scripts/plant_fault.py) and expects the test to fail with the named check. A run passes only on the bench's own
+# BENCH PASS line; a planted fault counts as found only with BENCH FAIL and the check's name in the log, so a fault
+# that fails to compile or a bench that stops early is not taken for a find.
+REVIEW_BUILD ?= $(CHECKS_BUILD)/review
+REVIEW_SEED  ?= 1
+REVIEW_TESTS := config migration reset
+# fault:test:check that must fail
+REVIEW_FAULTS := override_lifted_at_commit:migration:open_row_write_mirrored \
+                 drain_holds_every_request:migration:request_leaves \
+                 free_list_any_bank:config:migrate_no_spare_other_channel_bank \
+                 port0_translates_before_enable:reset:waiting_read_not_enabled \
+                 no_hold_settle:migration:copy_read_after_writes
+
+# $(call review-bench,FILE LIST,TEST,LOG)
+define review-bench
+	@mkdir -p $(dir $3)
+	@echo "$(POPPY) sim +test=$2 > $3"
+	@timeout $(CHECKS_TIMEOUT) $(POPPY) sim -f $1 --top rru_tb --seed $(REVIEW_SEED) --threads $(CHECKS_THREADS) \
+	  +test=$2 +seed=$(REVIEW_SEED) > $3 2>&1; echo "exit $$?" >> $3
+endef
+
+.PHONY: review-cases review-selftest $(addprefix review-case-,$(REVIEW_TESTS)) \
+        $(addprefix review-fault-,$(foreach f,$(REVIEW_FAULTS),$(word 1,$(subst :, ,$f))))
+
+review-cases: $(addprefix review-case-,$(REVIEW_TESTS))
+$(addprefix review-case-,$(REVIEW_TESTS)): review-case-%:
+	$(call review-bench,tb/rru_tb.f,$*,$(REVIEW_BUILD)/design/$*.log)
+	@if grep -q '^exit 0$$' $(REVIEW_BUILD)/design/$*.log && grep -q '^BENCH PASS' $(REVIEW_BUILD)/design/$*.log; then \
+	  echo "review case $*: PASS"; else grep '^BENCH ERROR' $(REVIEW_BUILD)/design/$*.log | head -5; \
+	  echo "review case $*: FAIL, see $(REVIEW_BUILD)/design/$*.log"; exit 1; fi
+
+REVIEW_FAULT_TARGETS := $(addprefix review-fault-,$(foreach f,$(REVIEW_FAULTS),$(word 1,$(subst :, ,$f))))
+review-selftest: $(REVIEW_FAULT_TARGETS)
+$(REVIEW_FAULT_TARGETS): review-fault-%:
+	@set -- $(subst :, ,$(filter $*:%,$(REVIEW_FAULTS))); test -n "$$3" || { echo "review: no fault $*"; exit 1; }
+	rm -rf $(REVIEW_BUILD)/$*
+	$(PYTHON) scripts/plant_fault.py $* rtl $(REVIEW_BUILD)/$*/rtl
+	sed 's|^rtl/|$(REVIEW_BUILD)/$*/rtl/|' tb/rru_tb.f > $(REVIEW_BUILD)/$*/files.f
+	@set -- $(subst :, ,$(filter $*:%,$(REVIEW_FAULTS))); \
+	  timeout $(CHECKS_TIMEOUT) $(POPPY) sim -f $(REVIEW_BUILD)/$*/files.f --top rru_tb --seed $(REVIEW_SEED) \
+	    --threads $(CHECKS_THREADS) +test=$$2 +seed=$(REVIEW_SEED) > $(REVIEW_BUILD)/$*/$$2.log 2>&1; \
+	  log=$(REVIEW_BUILD)/$*/$$2.log; \
+	  if grep -q '^BENCH FAIL' $$log && grep -q "^BENCH ERROR .*\[$$3\]" $$log; then \
+	    echo "selftest: fault $* found by +test=$$2 with [$$3]: $$(grep -m1 "\[$$3\]" $$log)"; \
+	  else echo "selftest: fault $* not found by +test=$$2 with [$$3], see $$log"; exit 1; fi
+
+# GRANT LOOP
+# The routed top's database with the sign-off run's parasitics, at SS (scripts/grant_loop.tcl).
+LOOP_DB   ?= $(BUILD)/rru_top/final.odb
+LOOP_SPEF ?= $(FLAT_TOP_VIEWS)/parasitics/SS.spef
+LOOP_SDC  ?= constraints/rru_top.func.sdc
+LOOP_OUT  ?= $(CHECKS_BUILD)/grant_loop
+LOOP_MAX_WIRE ?= 380
+LOOP_LIBS  = $(call asap7-libs,SS,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_LIB))
+
+.PHONY: grant-loop grant-loop-selftest
+grant-loop:
+	@mkdir -p $(LOOP_OUT)
+	@LOOP_LIBS='$(LOOP_LIBS)' LOOP_MAX_WIRE=$(LOOP_MAX_WIRE) LOOP_DB=$(LOOP_DB) LOOP_SDC=$(LOOP_SDC) LOOP_SPEF=$(LOOP_SPEF) LOOP_CORNER=SS \
+	  LOOP_OUT=$(LOOP_OUT)/SS.rpt timeout $(CHECKS_TIMEOUT) $(LAYPNR) -threads $(CHECKS_THREADS) -exit \
+	  scripts/grant_loop.tcl > $(LOOP_OUT)/SS.log 2>&1; result=$$?; grep -E '^(port|grant loop)' $(LOOP_OUT)/SS.log; \
+	  grep -q '^grant loop SS: PASS' $(LOOP_OUT)/SS.log && [ $$result -eq 0 ] \
+	    || { echo "grant loop SS: FAIL (exit $$result), see $(LOOP_OUT)/SS.log"; exit 1; }
+
+# A clock of 300 ps in a copy of the constraints must fail, and so must a wire limit of 100 um and a missing
+# parasitics file.
+grant-loop-selftest:
+	rm -rf $(LOOP_OUT)/selftest && mkdir -p $(LOOP_OUT)/selftest
+	sed 's/-period 1000/-period 300/' $(LOOP_SDC) > $(LOOP_OUT)/selftest/fast_clock.sdc
+	$(call expect-failure,$(MAKE) --no-print-directory grant-loop LOOP_OUT=$(LOOP_OUT)/selftest/slack \
+	  LOOP_SDC=$(LOOP_OUT)/selftest/fast_clock.sdc,$(LOOP_OUT)/selftest/slack/SS.log,grant loop SS: FAIL$(comma) port 0: slack -)
+	$(call expect-failure,$(MAKE) --no-print-directory grant-loop LOOP_OUT=$(LOOP_OUT)/selftest/wire \
+	  LOOP_MAX_WIRE=100,$(LOOP_OUT)/selftest/wire/SS.log,um of wire in the loop$(comma) over 100 um)
+	$(call expect-failure,$(MAKE) --no-print-directory grant-loop LOOP_OUT=$(LOOP_OUT)/selftest/missing \
+	  LOOP_SPEF=$(LOOP_OUT)/selftest/none.spef,$(LOOP_OUT)/selftest/missing/SS.log,FAIL$(comma) missing $(LOOP_OUT)/selftest/none.spef)
