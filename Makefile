@@ -15,7 +15,7 @@ ci-flow: place-rru_bank
 signoff:
 	@status=0; \
 	for step in "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_top handoff" "signoff-rru_top" \
-	    "xcheck" "scan-shift-rru_bank" "scan-shift-rru_top" "flat-timing"; do \
+	    "xcheck" "scan-shift-rru_bank" "scan-shift-rru_top" "flat-timing" "grant-loop" "review-cases"; do \
 	  echo "=== make $$step"; $(MAKE) --no-print-directory $$step || { echo "=== make $$step: FAIL"; status=1; }; \
 	done; exit $$status
 

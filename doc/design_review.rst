@@ -7,6 +7,13 @@ case that they worked through, with the fix taken into the plan and the
 interface note, and the test or run that covers it. Bench runs are named by their
 ``+test`` argument. A second reading of the plan later added the cases marked R2.
 
+The R2 cases were then run again on the design as it stands (runs/, review
+cases): each case's bench test passes on the RTL (``make review-cases``), each
+fails with its named check on a copy of the RTL with that case's fix taken out
+(``make review-selftest``, faults written by scripts/plant_fault.py), and the
+grant loop of R2-2 is timed on the routed top (``make grant-loop``). All five
+held for the plan and are handled in the design; none needed an RTL change.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 8 30 28
@@ -132,28 +139,40 @@ interface note, and the test or run that covers it. Bench runs are named by thei
        requests keep the mirrored old translation, and DONE waits until nothing
        to ``R`` is outstanding.
      - ``migration``: ACTIVATE outstanding, COMMIT, WRITE, PRECHARGE, ACTIVATE
-       held until DONE, read back
+       held until DONE, read back. Planted faults: the override lifted at COMMIT
+       fails ``open_row_write_mirrored``; every request to ``R`` held in DRAIN
+       hangs the port (``request_leaves``). Models: ``pipeline_no_drain``,
+       ``messages_done_waits_for_port``
    * - R2-2
      - With queues at each channel's eighth and arbiters in front of each
        column, the arbitration loop crossed about 750 um of wire in one cycle.
      - serious
      - Queues and arbiters together in the middle of the centre channel. S0 to
        S1 and S2 to S3 each carry one long wire.
-     - placed timing of ``rru_top``, runs/
+     - ``make grant-loop`` on the routed top (rru_top-05, sign-off parasitics of
+       rru_top-06) at SS: every port's loop met, worst slack 100.6 ps, at most
+       158 um of wire out and back; fails with a 300 ps clock
    * - R2-3
      - Free-list entries had no channel or DRAM bank, so a migration could copy
        over a live spare row of another DRAM bank.
      - serious
      - Entries carry channel and DRAM bank, and MIGRATE takes only a matching
        one, else NO_SPARE.
-     - ``config``: MIGRATE with only another bank's spare on the list
+     - ``config``: MIGRATE with only another bank's spare on the list;
+       ``migration``: the right spare behind two wrong ones. Planted fault: a
+       match without channel and DRAM bank fails
+       ``migrate_no_spare_other_channel_bank``. An index pushed to two banks'
+       lists is a host error, now stated in the interface note; the model
+       counts such pushes
    * - R2-4
      - A READ waiting on port 0 through a reset either blocked the CONFIG
        packets behind it or reached a weak row.
      - serious
      - Before ENABLE, port 0 accepts every request and answers non-CONFIG ones
        with ``error`` and code NOT_ENABLED.
-     - ``reset``: READ held on port 0 through reset, then CONFIG behind it
+     - ``reset``: READ held on port 0 through reset, then CONFIG behind it.
+       Planted fault: port 0 translating before ENABLE fails
+       ``waiting_read_not_enabled``
    * - R2-5
      - The hold reached the ports a cycle after it was set, so a write granted
        in that cycle escaped the copy's check and was lost.
@@ -161,7 +180,10 @@ interface note, and the test or run that covers it. Bench runs are named by thei
      - The bank checks for matching requests only ``HOLD_SETTLE`` cycles after
        setting the hold, after every earlier grant is in its S3.
      - ``migration``: a write in each cycle around the hold;
-       ``migration_pipeline`` model with S1 and the hold registers
+       ``migration_pipeline`` model with S1 and the hold registers. Planted
+       fault: ``HOLD_SETTLE`` 0 fails ``copy_read_after_writes``. At 2 the
+       pipeline model and the migration run with seed 2 fail (seed 1 passes), at
+       3 both pass, so the 4 in use leaves one cycle
    * - R3-1
      - The spec clears the output valids at the edge after the first low edge
        of ``rst_n``, so the raw reset must cross about 610 um from the west pin

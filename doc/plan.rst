@@ -372,9 +372,16 @@ nets crossing the middle of the centre channel are the return buses (8 x 62, eac
 spanning the channel), the retire broadcast (104), the migration buses (about 300
 after the hub's AND-OR), the hold keys and credits (about 130) and half of the
 slot and port buses, about 1,300 in all. M4 and M6 give 36.5 tracks a micron, so
-at 60% use they need about 60 um, which the 64 um channel holds with the top's M6
-straps and the clock trunk. The nets are counted at every cut at the first global
+at 60% use they need about 60 um, which the first plan's 64 um channel was to hold
+with the top's M6 straps and the clock trunk; the routed top needed more, and the
+channel is 96 um (above). The nets are counted at every cut at the first global
 route of the top (runs/).
+
+The grant loop, from a queue head through the hold compare, the credit check and
+the arbiter back to the queue as the pop, stays in the middle of the channel,
+where the queues and arbiters lie together. On the routed top it runs at most
+158 um of wire out and back, no cell more than 64 um from the head, with at
+least 100.6 ps of slack at SS (``make grant-loop``, runs/, review cases).
 
 On both long edges channel ``c``'s pins lie in the ``c``-th eighth from the west.
 The pass-through bits are spread in sixteen groups of 32, so that each column
@@ -419,7 +426,8 @@ Budgets
      - 1000 ps, 30 ps setup and 8 ps hold uncertainty, 5% OCV, 10% on the
        typical-only SRAM views
    * - longest wire in one stage
-     - about 380 um (S0 to S1 and S6 to S7)
+     - about 380 um (S0 to S1 and S6 to S7); the grant loop at S1 and S2 at most
+       380 um out and back (158 um routed)
    * - S4 to S5
      - about 650 ps with setup, uncertainty and OCV
    * - partition ports

@@ -17,6 +17,9 @@ per row and burst. A WRITE is executed at its retire, which is the latest point
 the interface note allows, and a copy read takes its data when its transfer is
 made. Every READ must return the token of the last write to its logical row, so
 a lost or misdirected write during a migration is seen as a wrong token.
+The model checks no host rule on the stimulus: a FREE_PUSH of a spare that is
+already listed or in use is given out again, as the unit does, and counted in a
+COVER line (the config run makes 224 such pushes on purpose).
 
 The scoreboard in ``tb/rru_tb.sv`` cannot see grants, so it takes each grant to be
 seven edges before its ``xreq`` and replays every bank's slots in that order. On
@@ -136,6 +139,17 @@ was seen to fail once on a damaged input.
        whose pins touch, counted apart), setup, hold, the pass-through budgets and
        the skew between flip-flops across every partition boundary, at most 30 ps
      - a missing partition SPEF, a partition SPEF of one net, a 300 ps clock
+   * - ``review-cases``, ``review-selftest``
+     - the bench runs that show the design review's R2 cases (config, migration,
+       reset) pass on the RTL, and each case is found again when its fix is taken
+       out of a copy of the RTL (scripts/plant_fault.py), by the named check
+     - the five planted faults fail ``review-cases``' tests; ``review-selftest``
+       counts a fault as found only on BENCH FAIL with the named check
+   * - ``grant-loop``
+     - each port's arbitration loop on the routed top at SS with extracted
+       parasitics (queue head, hold compare, credit, arbiter, pop): slack at
+       least 0 and at most 380 um of wire out and back, measured cell to cell
+     - a 300 ps clock, a 100 um wire limit, a missing parasitics file
    * - ``check-rru_bank``
      - placed layout and flow settings against the floorplan and scan targets
      - a pin off its edge, a turned macro, a cut scan input
