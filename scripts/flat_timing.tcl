@@ -193,7 +193,10 @@ foreach {label direction ports} {from_pt_in -from pt_in to_pt_out -to pt_out} {
 }
 
 # SKEW ACROSS THE PARTITION BOUNDARIES
-# Each register's latency is the mean of its late and early arrivals, so that the 5% derates are not taken for skew.
+# Each register's latency is the mean of the late and early clock arrivals at its own clock pin, so that the 5%
+# derates are not taken for skew. The paths only tell which registers face each other across a boundary. (Arrivals
+# taken from the reported paths left a register with only its early arrival where no worst setup path started or
+# ended there, which read up to 41 ps of derate as skew on the lookup results.)
 set groups {
   lkq       {lkq_valid lkq_data[*]}
   lkr       {lkr_valid lkr_ch[*] lkr_data[*]}
@@ -206,8 +209,16 @@ set groups {
 # ends at one shows that tree's own insertion and not a skew between registers; such pairs are counted apart.
 set flop_clock_pins {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  dict set flop_clock_pins [get_full_name $pin] 1
+  dict set flop_clock_pins [get_full_name $pin] $pin
 }
+# Mean of the late and early rising arrivals at a clock pin, or an empty string where the clock does not arrive
+proc clock_latency {pin} {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} { return "" }
+  return [expr {($late + $early) / 2.0}]
+}
+set unclocked {}
 set gate_pairs 0
 set skew_report [open [file join $out skew.txt] w]
 puts $skew_report [format "%-10s %-8s %6s %8s  %s" group bank pairs "skew ps" "launch > capture"]
@@ -221,8 +232,6 @@ dict for {group patterns} $groups {
       result "skew $group $bank: no boundary pins" 1
       continue
     }
-    array unset late
-    array unset early
     set pairs {}
     foreach side {max min} {
       set paths [timing_paths -through $pins -path_delay $side -group_path_count 100000 \
@@ -230,14 +239,6 @@ dict for {group patterns} $groups {
       foreach path $paths {
         lassign $path slack launch launch_time capture capture_time
         if {$launch eq "" || $capture eq ""} continue
-        # Setup takes late launch and early capture, hold the reverse.
-        if {$side eq "max"} {
-          lappend late($launch) $launch_time
-          lappend early($capture) $capture_time
-        } else {
-          lappend early($launch) $launch_time
-          lappend late($capture) $capture_time
-        }
         dict set pairs "$launch $capture" 1
       }
     }
@@ -252,10 +253,12 @@ dict for {group patterns} $groups {
       }
       set latency {}
       foreach register [list $launch $capture] {
-        set times {}
-        if {[info exists late($register)]} { lappend times [tcl::mathfunc::max {*}$late($register)] }
-        if {[info exists early($register)]} { lappend times [tcl::mathfunc::min {*}$early($register)] }
-        lappend latency [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        lappend latency [clock_latency [dict get $flop_clock_pins $register]]
+        if {[lindex $latency end] eq ""} { dict set unclocked $register 1 }
+      }
+      if {[lindex $latency 0] eq "" || [lindex $latency 1] eq ""} {
+        dict unset pairs $pair
+        continue
       }
       set skew [expr {[lindex $latency 1] - [lindex $latency 0]}]
       if {abs($skew) >= abs($bank_worst)} {
@@ -278,6 +281,9 @@ dict for {group patterns} $groups {
 }
 close $skew_report
 result "skew: $gate_pairs pairs through the boundaries end at a clock gate or latch and are not counted"
+if {[dict size $unclocked]} {
+  result "skew: [dict size $unclocked] boundary registers have no clock arrival, such as [lindex [dict keys $unclocked] 0]" 1
+}
 
 # VERDICT
 if {$trial} {
