@@ -131,6 +131,7 @@ FLAT_TOP_SPEF  ?= $(FLAT_TOP_VIEWS)/parasitics/CORNER.spef
 FLAT_BANK_SPEF ?= $(FLAT_BANK_VIEWS)/parasitics/CORNER.spef
 FLAT_SDC     ?= constraints/rru_top.func.sdc
 FLAT_CORNERS ?= SS FF
+FLAT_SKEW_LIMIT ?= 30
 FLAT_BUILD   ?= $(CHECKS_BUILD)/flat
 FLAT_TOOL    ?= $(LAYPNR) -threads $(CHECKS_THREADS) -exit
 FLAT_LIBS = $(call asap7-libs,CORNER,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)
@@ -139,6 +140,7 @@ flat-timing:
 	@status=0; for corner in $(FLAT_CORNERS); do \
 	  mkdir -p $(FLAT_BUILD)/$$corner; \
 	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$corner FLAT_SDC=$(FLAT_SDC) FLAT_TRIAL=$(FLAT_TRIAL) \
+	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	  FLAT_LIBS="$$(echo '$(FLAT_LIBS)' | sed s/CORNER/$$corner/g)" \
 	  FLAT_PHYSICAL_VERILOG=$(PLATFORM_DIR)/verilog/stdcell/empty.v \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
@@ -163,7 +165,7 @@ flat-timing-trial:
 	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) FLAT_BANK_NETLIST=$(FLAT_TRIAL_BANK)
 
 # A missing view must fail, with the others present. So must, once the routed views exist, a partition read with a
-# parasitics file that holds one net, and a clock of 300 ps in a copy of the constraints.
+# parasitics file that holds one net, a clock of 300 ps in a copy of the constraints, and a skew limit of 10 ps.
 FLAT_FAULT := $(FLAT_BUILD)/selftest
 
 flat-timing-selftest:
@@ -185,6 +187,8 @@ flat-timing-fast-clock:
 	  FLAT_BANK_SPEF=$(FLAT_FAULT)/one_net.spef,$(FLAT_FAULT)/unannotated/SS.log,parasitics: [1-9][0-9]* drivers without)
 	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/slack \
 	  FLAT_SDC=$(FLAT_FAULT)/fast_clock.sdc,$(FLAT_FAULT)/slack/SS.log,setup  WNS  *-)
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/skew \
+	  FLAT_SKEW_LIMIT=10,$(FLAT_FAULT)/skew/SS.log,skew lkr .*(limit 10))
 
 # DESIGN REVIEW CASES
 # The second reading of the plan found five cases (doc/design_review.rst, R2-1 to R2-5). review-cases runs the bench
