@@ -268,10 +268,13 @@ states (about 210 to 250 ps at SS), and the tree builder is held to 30 ps of
 skew. The aim is that registers on the two sides of every partition boundary
 are within 30 ps of each other at SS in flat timing. Unbounded, the builder spent
 skew on timing and clocked the partitions' registers 50 to 90 ps after the
-top's. Bounded, every boundary is within 24.6 ps but the lookup results, whose
-output registers inside the partition are clocked up to 70.7 ps before the top's
-return registers (runs/, rru_top-03). That miss is open; setup and hold hold
-across it in flat timing.
+top's. Bounded, every boundary holds: the lookup results at 29.7 ps at SS (25.0 ps
+at FF), whose output registers inside the partition are clocked ahead of the
+top's return registers, and every other boundary within 24.6 ps (flat timing on
+the views of rru_top-06). An earlier reading of 70.7 ps on the lookup results
+(runs/, rru_top-03) was an error of the measuring script, which took some
+registers' early arrival alone; the 50 to 90 ps of the unbounded tree were read
+the same way and may be up to about 40 ps high.
 The partition's SRAMs are clocked from the register tree, not from a separate
 macro tree.
 

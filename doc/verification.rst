@@ -137,8 +137,11 @@ was seen to fail once on a damaged input.
      - both levels flat with extracted parasitics at SS and FF, one corner a
        session: every driver annotated (nets that the layout leaves unrouted,
        whose pins touch, counted apart), setup, hold, the pass-through budgets and
-       the skew between flip-flops across every partition boundary, at most 30 ps
-     - a missing partition SPEF, a partition SPEF of one net, a 300 ps clock
+       the skew between flip-flops across every partition boundary, at most 30 ps,
+       each register's latency the mean of its late and early clock arrival at
+       its own clock pin
+     - a missing partition SPEF, a partition SPEF of one net, a 300 ps clock, a
+       10 ps skew limit
    * - ``review-cases``, ``review-selftest``
      - the bench runs that show the design review's R2 cases (config, migration,
        reset) pass on the RTL, and each case is found again when its fix is taken

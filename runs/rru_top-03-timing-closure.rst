@@ -125,3 +125,23 @@ boundaries are within 24.6 ps. The first try also counted 468 adder CON nets as
 unannotated; their pins touch and the layout routes no wire for them, which the
 script now reads from the DEF, and 16 pairs that end at a partition's clock gate
 (-122 ps, the gate's own tree) are no longer counted as register skew.
+
+Correction: the skew figures above were wrong. The script took each register's
+late and early clock arrival from the worst paths that the timer reported, one per
+endpoint, so a lookup result register that started no worst setup path kept only
+its early arrival, with the 5% early derate in it. For the pair above its clock
+arrives at 565.6 ps late and 483.6 ps early, the return register's at 593.0 and
+515.6 ps: 29.7 ps apart, not 70.7. With each register's latency taken at its own
+clock pin, the same views read (``make flat-timing``, commit e615151):
+
+.. code-block:: text
+
+   flat timing SS: skew lkr        7545 pairs, worst    29.7 ps (limit 30)  u_bank5/u_lookup.lkr_data[56]$_DFF_P_/CLK > u_ret_xbar.s7_data[230]$_DFF_P_/CLK
+   flat timing SS: PASS
+   flat timing FF: skew lkr        7545 pairs, worst    25.0 ps (limit 30)  u_bank5/u_lookup.lkr_data[16]$_DFF_P_/CLK > u_ret_xbar.s7_data[248]$_DFF_P_/CLK
+   flat timing FF: PASS
+
+The other boundaries read as before (lkq -21.0, ret -17.7, hold 24.5, trk_freed
+24.6, mig -22.4 ps at SS). Skew figures in the earlier records of this run were
+read with the old script and may be up to about 40 ps high where one side had no
+worst setup path.
