@@ -95,3 +95,14 @@ Port 0's queue head lies at x = 203 um on the 466 um die. The check's
 self-test (``make grant-loop-selftest``) fails it with a 300 ps clock (port 0
 slack -544.9 ps), with a wire limit of 100 um, and with a missing parasitics
 file.
+
+Migration models (``make model``, ``make -C model seeded``)
+-----------------------------------------------------------
+
+Rerun with the review cases: the three runs that must pass passed
+(``messages`` 546,224 states in 8 s, ``messages_no_reset`` 71,776 states,
+``pipeline`` 928,942 states in 64 s), and all sixteen seeded faults were found,
+among them ``pipeline_no_settle`` (7 steps) and ``pipeline_stale_hold_compare``
+(12 steps) for R2-5, and ``pipeline_no_drain`` (29 steps, a WRITE after the copy
+of its burst not mirrored) and ``messages_done_waits_for_port`` (18 steps,
+deadlock) for R2-1.
