@@ -121,3 +121,29 @@ drop within 2.25% of the supply at its feed points, and each partition within
 0.75% at its pins, so the die's own share must be counted on top of 3%. The
 assumed SRAM power is 2.5 mW for each 256x64 and 4 mW for each 64x256 at full
 rate.
+
+Rules for the decoders and the host
+-----------------------------------
+
+The unit relies on its neighbours for these, and checks none of them. Each is
+stated in full in the interface note (Interface of rru_top), in the section
+named.
+
+- A decoder keeps a tag to one outstanding request per channel, retires every
+  non-CONFIG request exactly once, refused ones included, and retires an
+  ACTIVATE only after the ``xreq`` of the PRECHARGE that closes its row (Retire).
+  DONE of a migration waits for that retire, so an open row keeps its old
+  translation until it closes.
+- After a reset, a decoder starts each row with an ACTIVATE and does not retire
+  requests that had no ``xreq`` before the reset (Reset).
+- The host loads the table and then sends ENABLE; until then port 0 answers
+  every non-CONFIG request with NOT_ENABLED and ports 1 to 7 stay closed (Reset).
+- The host pushes each spare row of a channel and DRAM bank to one bank's free
+  list, once, and only while no table entry, migration or free-list entry holds
+  it; the unit compares a push with nothing (Configuration).
+- The host sends COMMIT only after a STATUS granted after the last completion
+  has returned COPIED, maps ``R`` to ``S`` after an unplanned reset exactly when
+  such a COMMIT was accepted, and starts no MIGRATE after a reset until the data
+  path has finished every earlier command (Migration, Reset).
+- The channel data path answers a source bank's migration commands in order,
+  at least one cycle after each transfer (Migration bus).
