@@ -11,6 +11,9 @@ PYTHON ?= python3
 
 BUILD ?= build
 
+# The flow's scripts read these from the environment, which a clean CI shell may not set.
+export FLOW_HOME PLATFORM_DIR
+
 .PHONY: FORCE
 FORCE:
 
