@@ -118,3 +118,15 @@ violations after detailed routing. Each run has its record beside this table.
      -
      - 0
      - SIGNOFF PASS; 191.97 mW; excerpt in rru_top-06-signoff.txt
+   * - clean
+     - both
+     - ``make signoff`` from a clean clone of 3aa311e: both levels to GDS,
+       both full sign-offs, reset-from-X, scan shift, flat timing, grant loop,
+       review cases
+     - +26.0
+     - 0
+     - +8.4
+     -
+     - 0
+     - exit 0, SIGNOFF PASS at both levels, same DEFs; excerpt in
+       clean-signoff.txt
