@@ -25,3 +25,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE AT RTL FREEZE
+# The partition's outline at 53% utilization of its core: 104.004 x 121.77 um at the frozen RTL.
+[[goal]]
+figure = "die_area_um2"
+max = 12720

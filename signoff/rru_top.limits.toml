@@ -99,3 +99,9 @@ max = 0
 [[goal]]
 figure = "bench_port_bank_pairs"
 min = 64
+
+# OUTLINE AT RTL FREEZE
+# Four columns of partitions with plain channels, the centre channel and the two bands: 466.016 x 377.54 um.
+[[goal]]
+figure = "die_area_um2"
+max = 176000
