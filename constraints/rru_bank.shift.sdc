@@ -13,8 +13,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_64x256}]
 
 # MODE
-# The chains shift with scan_en held high.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free and timed as an input, so its tree to every SE pin, the chains and the capture
+# paths are all timed at the shift clock.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

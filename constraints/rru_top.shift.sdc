@@ -4,8 +4,8 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode holds the scan enable high, so only the chains and the paths around them are timed.
-set_case_analysis 1 [get_ports scan_en]
+# The scan enable is left free and timed as an input, so its tree to every SE pin, the chains and the capture
+# paths are all timed at the shift clock.
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,6 +1,7 @@
 # ABSTRACT OF THE FINAL LAYOUT AT ONE CORNER
 # Each corner is written in a session of its own, so that no view takes another corner's clock-to-output. The
-# constraints leave out the port drivers, whose delay would otherwise be counted into every arc.
+# constraints leave out the port drivers, whose delay would otherwise be counted into every arc, and leave scan_en
+# free, so that the views carry its arcs.
 foreach lib $::env(RRU_LIBS) {
   read_liberty $lib
 }
@@ -11,7 +12,7 @@ set text [read $sdc]
 close $sdc
 set views_sdc $::env(RRU_OUT)/rru_top.abstract.sdc
 set out [open $views_sdc w]
-puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell}] \n]
+puts $out [join [lsearch -all -inline -not -regexp [split $text \n] {^\s*(set_driving_cell|set_case_analysis .*scan_en)}] \n]
 close $out
 read_sdc $views_sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
