@@ -5,7 +5,7 @@ RRU_BANK_DESIGN  := designs/rru_bank.json
 RRU_BANK_RTL ?= $(or $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                   $(RRU_BANK_DESIGN) 2>/dev/null),$(filter-out rtl/rru_top%,$(sort $(wildcard rtl/rru_pkg.sv) $(wildcard rtl/*.sv))))
 RRU_BANK_SDC_FLOW := constraints/rru_bank.flow.sdc
-RRU_BANK_SDCS     := constraints/rru_bank.func.sdc constraints/rru_bank.shift.sdc $(RRU_BANK_SDC_FLOW)
+RRU_BANK_SDCS     := constraints/rru_bank.func.sdc $(RRU_BANK_SDC_FLOW)
 RRU_BANK_CONFIG   := flow/rru_bank/config.mk tools/common.mk tools/rru_bank.mk
 RRU_BANK_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeram_256x64.lib $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 RRU_BANK_SYNTH_LIBS := $(call asap7-libs,SS,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)

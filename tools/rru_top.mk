@@ -6,8 +6,11 @@ RRU_TOP_PIN     := taskset -c $(RRU_TOP_CPUS)
 RRU_TOP_DESIGN  := designs/rru_top.json
 RRU_TOP_RTL ?= $(or $(shell $(PYTHON) -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
                  $(RRU_TOP_DESIGN) 2>/dev/null),rtl/rru_pkg.sv $(filter-out rtl/rru_pkg.sv,$(sort $(wildcard rtl/*.sv))))
-RRU_TOP_SDC_FLOW := constraints/rru_top.func.sdc
-RRU_TOP_SDCS     := constraints/rru_top.func.sdc constraints/rru_top.shift.sdc
+RRU_TOP_SDC_SYNTH  := constraints/rru_top.func.sdc
+RRU_TOP_SDC_FLOW   := constraints/rru_top.flow.sdc
+RRU_TOP_SDCS       := constraints/rru_top.func.sdc constraints/rru_top.shift.sdc
+RRU_TOP_SDCS_FLOW  := constraints/rru_top.func.sdc $(RRU_TOP_SDC_FLOW)
+export RRU_TOP_SDC_DIR := $(CURDIR)/constraints
 RRU_TOP_FLOORPLAN_FLOW := $(addprefix flow/rru_top/,config.mk geometry.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl \
                             set_rc.tcl scan_swap.tcl)
 RRU_TOP_PLACE_FLOW     := $(addprefix flow/rru_top/,config.mk geometry.tcl station.tcl regions.tcl release.tcl \
@@ -55,21 +58,21 @@ gds-rru_top: $(RRU_TOP_BUILD)/final.gds
 
 # SYNTHESIS, PARTITIONS AS MACROS
 $(RRU_TOP_BUILD)/synth.sum: FORCE
-	$(call content-stamp,$@,$(RRU_TOP_RTL) $(RRU_TOP_SDCS) tools/synth_rru_top.tcl $(RRU_TOP_BANK_LIB) \
+	$(call content-stamp,$@,$(RRU_TOP_RTL) $(RRU_TOP_SDC_SYNTH) tools/synth_rru_top.tcl $(RRU_TOP_BANK_LIB) \
 	  $(RRU_TOP_SYNTH_LIBS),$(RRU_TOP_RTL) | $(RRU_TOP_SYNTH_DONT_USE) | $(RRU_TOP_THREADS))
 
 $(RRU_TOP_BUILD)/synth.v: $(RRU_TOP_BUILD)/synth.sum
 	rm -rf $(RRU_TOP_BUILD)/synth && mkdir -p $(RRU_TOP_BUILD)/synth
 	RRU_TOP_SYNTH_LIBS='$(RRU_TOP_SYNTH_LIBS)' RRU_TOP_SYNTH_DONT_USE='$(RRU_TOP_SYNTH_DONT_USE)' \
 	RRU_TOP_BANK_LIB=$(RRU_TOP_BANK_LIB) RRU_TOP_THREADS=$(RRU_TOP_THREADS) \
-	  $(RRU_TOP_PIN) $(GATESYN) tools/synth_rru_top.tcl $(RRU_TOP_BUILD)/synth $(RRU_TOP_SDC_FLOW) $(RRU_TOP_RTL) \
+	  $(RRU_TOP_PIN) $(GATESYN) tools/synth_rru_top.tcl $(RRU_TOP_BUILD)/synth $(RRU_TOP_SDC_SYNTH) $(RRU_TOP_RTL) \
 	  > $(RRU_TOP_BUILD)/synth/synth.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/synth/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]' $(RRU_TOP_BUILD)/synth/synth.log
 	cp $(RRU_TOP_BUILD)/synth/synth.v $@
 
 # FLOORPLAN: DIE, PARTITIONS, PINS, TAPS AND GRID
 $(RRU_TOP_BUILD)/floorplan.sum: $(RRU_TOP_BUILD)/synth.v FORCE
-	$(call content-stamp,$@,$< $(RRU_TOP_SDCS) $(RRU_TOP_FLOORPLAN_FLOW) $(RRU_TOP_BANK),\
+	$(call content-stamp,$@,$< $(RRU_TOP_SDCS_FLOW) $(RRU_TOP_FLOORPLAN_FLOW) $(RRU_TOP_BANK),\
 	  $(RRU_TOP_THREADS))
 
 $(RRU_TOP_BUILD)/floorplan.def: $(RRU_TOP_BUILD)/floorplan.sum
@@ -187,35 +190,3 @@ image-rru_top:
 
 clean-rru_top:
 	rm -rf $(RRU_TOP_BUILD)
-
-# HAND-OFF SET
-# Layout, abstract, one Liberty a corner (each from a session of its own), netlists, parasitics, constraints and the
-# pin table of the top, with the partition's views. The small views are also committed under handoff/, and sign-off
-# compares them with these ([[rebuilt]]); 'make handoff-commit' copies them there.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := rru_top.lef rru_top_SS.lib rru_top_TT.lib rru_top_FF.lib rru_top.pins.csv \
-                 rru_bank.lef rru_bank_SS.lib rru_bank_TT.lib rru_bank_FF.lib
-.PHONY: handoff handoff-commit
-
-handoff: $(RRU_TOP_BUILD)/final.gds $(RRU_TOP_BANK_LEF)
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	set -e; for corner in SS TT FF; do \
-	  RRU_DB=$(RRU_TOP_BUILD)/final.odb RRU_CORNER=$$corner RRU_OUT=$(HANDOFF) RRU_SDC=$(RRU_TOP_SDC_FLOW) \
-	  RRU_LIBS="$$(echo '$(call asap7-libs,CORNER,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_VIEWS))/rru_bank_CORNER.lib' | \
-	    sed s/CORNER/$$corner/g)" FLOW_HOME=$(FLOW_HOME) \
-	    $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit flow/rru_top/write_abstract.tcl \
-	    > $(HANDOFF)/$$corner.log 2>&1 || { tail -20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	  cp $(RRU_TOP_BANK_VIEWS)/rru_bank_$$corner.lib $(RRU_TOP_BANK_VIEWS)/rru_bank_$$corner.spef $(HANDOFF)/; \
-	done
-	cp $(RRU_TOP_BUILD)/final.gds $(HANDOFF)/rru_top.gds
-	cp $(RRU_TOP_BUILD)/final.v $(HANDOFF)/rru_top.v
-	cp $(BUILD)/rru_bank/final.v $(HANDOFF)/rru_bank.v
-	cp $(RRU_TOP_BANK_LEF) $(HANDOFF)/rru_bank.lef
-	cp $(RRU_TOP_BANK_GDS) $(HANDOFF)/rru_bank.gds
-	cp $(RRU_TOP_SDCS) $(HANDOFF)/
-	$(PYTHON) scripts/pin_table.py $(RRU_TOP_BUILD)/final.def $(HANDOFF)/rru_top.pins.csv
-	cd $(HANDOFF) && ls $(HANDOFF_VIEWS) rru_top.gds rru_top.v rru_bank.v rru_bank.gds rru_top_SS.spef > /dev/null
-
-handoff-commit:
-	mkdir -p handoff
-	cd $(HANDOFF) && cp $(HANDOFF_VIEWS) $(CURDIR)/handoff/
