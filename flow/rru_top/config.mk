@@ -68,8 +68,5 @@ export MIN_CLK_ROUTING_LAYER = M4
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-# The centre channel is full at its middle (see the cut counts); the detailed router gets the few overfull gcells
-# that the global route leaves rather than a stop.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Twenty passes show whether the faults fall; the stock 64 take over an hour on this congestion.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Global routing stops on any overflow, and the make stage stops on any violation that detailed routing leaves.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose

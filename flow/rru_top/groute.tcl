@@ -7,7 +7,8 @@ read_sdc $::env(RRU_SDC)
 source [file join [file dirname [info script]] set_rc.tcl]
 
 # GLOBAL ROUTE
-# M8 and M9 carry only power.
+# M8 and M9 carry only power. This exploratory route only maps the congestion of a placement, so it goes on past
+# overflow; the layout's own global route stops on it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -guide_file $::env(RRU_OUT).guide -congestion_report_file $::env(RRU_OUT).congestion.rpt \
