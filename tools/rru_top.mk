@@ -37,6 +37,7 @@ RRU_TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(abspath $(RRU_TOP_BANK_LEF))
 RRU_TOP_RESULTS := $(RRU_TOP_BUILD)/orfs/results/asap7/rru_top/base
+RRU_TOP_LOGS    := $(RRU_TOP_BUILD)/orfs/logs/asap7/rru_top/base
 
 # $(call rru_top_restore,STAGE,STEP) puts a saved stage back where the stock flow's next step reads it, since a
 # rerun of an earlier stage clears the flow's folder.
@@ -72,7 +73,7 @@ $(RRU_TOP_BUILD)/synth.v: $(RRU_TOP_BUILD)/synth.sum
 
 # FLOORPLAN: DIE, PARTITIONS, PINS, TAPS AND GRID
 $(RRU_TOP_BUILD)/floorplan.sum: $(RRU_TOP_BUILD)/synth.v FORCE
-	$(call content-stamp,$@,$< $(RRU_TOP_SDCS_FLOW) $(RRU_TOP_FLOORPLAN_FLOW) $(RRU_TOP_BANK),\
+	$(call content-stamp,$@,$< $(RRU_TOP_SDCS_FLOW) $(RRU_TOP_FLOORPLAN_FLOW) $(RRU_TOP_BANK) tools/rru_top_parts.tcl,\
 	  $(RRU_TOP_THREADS))
 
 $(RRU_TOP_BUILD)/floorplan.def: $(RRU_TOP_BUILD)/floorplan.sum
@@ -81,6 +82,9 @@ $(RRU_TOP_BUILD)/floorplan.def: $(RRU_TOP_BUILD)/floorplan.sum
 	cp $(RRU_TOP_BUILD)/synth.v $(RRU_TOP_RESULTS)/1_2_yosys.v
 	cp $(RRU_TOP_SDC_FLOW) $(RRU_TOP_RESULTS)/1_2_yosys.sdc
 	$(call RRU_TOP_ORFS,do-1_synth do-floorplan)
+	RRU_DB=$(RRU_TOP_RESULTS)/2_floorplan.odb $(RRU_TOP_PIN) $(LAYPNR) -exit tools/rru_top_parts.tcl \
+	  > $(RRU_TOP_BUILD)/floorplan.parts.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/floorplan.parts.log; exit 1; }
+	grep -q 'LPN-0371.*noise_cures' $(RRU_TOP_BUILD)/floorplan.parts.log
 	cp $(RRU_TOP_RESULTS)/2_floorplan.odb $(RRU_TOP_BUILD)/floorplan.odb
 	cp $(RRU_TOP_RESULTS)/2_floorplan.sdc $(RRU_TOP_BUILD)/floorplan.sdc
 	cp $(RRU_TOP_RESULTS)/power_sources.toml $(RRU_TOP_BUILD)/power_sources.toml
@@ -140,6 +144,10 @@ $(RRU_TOP_BUILD)/route.sum: $(RRU_TOP_BUILD)/cts.def FORCE
 $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	$(call rru_top_restore,cts,4_cts)
 	$(call RRU_TOP_ORFS,do-route)
+	@grep -h -E 'GRT-0096|^Total ' $(RRU_TOP_LOGS)/5_1_grt.log | tail -1
+	@violations=$$(grep -h 'Number of violations' $(RRU_TOP_LOGS)/5_2_route.log | tail -1 | awk '{print $$NF}' | tr -d .); \
+	  test -n "$$violations" || { echo "rru_top: no violation count in the router's log"; exit 1; }; \
+	  echo "rru_top: $$violations violations after detailed routing"; test "$$violations" -eq 0
 	cp $(RRU_TOP_RESULTS)/5_route.odb $(RRU_TOP_BUILD)/route.odb
 	cp $(RRU_TOP_RESULTS)/5_route.sdc $(RRU_TOP_BUILD)/route.sdc
 	RRU_DB=$(RRU_TOP_BUILD)/route.odb RRU_OUT=$(RRU_TOP_BUILD)/route \
