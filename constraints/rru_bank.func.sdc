@@ -21,8 +21,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # PORT BUDGETS
-# Every signal port is registered at the pin, so the top takes 600 ps of the cycle for the long wire between
-# its centre channel and this pin edge, and the partition keeps 400 ps for the pin's buffer and the register.
+# Every signal port is registered at the pin, apart from mig_grant, the load enable of the migration output
+# registers. The top takes 600 ps of the cycle for the long wire between its centre channel and this pin edge, and
+# the partition keeps 400 ps for the pin's buffer and the register.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [delete_from_list [all_inputs] [get_ports clk]]

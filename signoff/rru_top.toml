@@ -42,7 +42,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains are 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches (DLLx1) where each top chain enters and leaves a partition chain, so that shift holds across the two clock trees; they lie on scan paths only"
+reason = "scan lockup latches (DLLx1), one where each top chain enters its partition chain, so that shift holds across the two clock trees; a chain leaves the partition without one; they lie on scan paths only"
 
 # HAND-OFF VIEWS
 # The committed views are written by 'make handoff' and copied by 'make handoff-commit'.
