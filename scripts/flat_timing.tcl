@@ -285,6 +285,38 @@ if {[dict size $unclocked]} {
   result "skew: [dict size $unclocked] boundary registers have no clock arrival, such as [lindex [dict keys $unclocked] 0]" 1
 }
 
+# SCAN ENABLE
+# In shift mode the enable is a timed input: its worst slack to the SE pins of both levels, the slew there and the
+# buffers of its tree. Functional mode holds it low.
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
+set enable [get_ports -quiet scan_en]
+if {![llength $enable]} {
+  result "scan enable: no port scan_en" 1
+} else {
+  set enable_cells [get_fanout -from $enable -flat -only_cells]
+  set enable_buffers 0
+  foreach cell $enable_cells {
+    if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} { incr enable_buffers }
+  }
+  set enable_ends [get_fanout -from $enable -flat -endpoints_only]
+  set enable_slew 0.0
+  foreach pin $enable_ends {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $enable_slew} { set enable_slew $slew }
+  }
+  result [format "scan enable: %d buffers, %d ends, worst slew at an end %.1f ps" $enable_buffers \
+    [llength $enable_ends] $enable_slew]
+  foreach side {max min} check {setup hold} {
+    set paths [timing_paths -from $enable -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+      result "scan enable $check: no constrained path in mode $mode" [expr {$mode ne "func"}]
+      continue
+    }
+    set slack [lindex $paths 0 0]
+    result [format "scan enable %-5s slack %8.1f ps at %s" $check $slack [lindex $paths 0 3]] [expr {$slack < 0}]
+  }
+}
+
 # VERDICT
 if {$trial} {
   result "trial run, not a sign-off result" 1

@@ -57,3 +57,19 @@ load_ff = 10.0
 what = "unread_input"
 names = ["mig_in_tag[6]", "mig_in_tag[7]", "mig_in_tag[8]"]
 reason = "the source-bank field of the broadcast tag is decoded by the hub into each bank's own mig_in_valid, so the bank does not read it"
+
+# PLANTED FAULTS
+# A valid register without its reset must fail the reset-from-X run.
+[[fault]]
+name = "lkr_valid_no_reset"
+patch = "tests/faults/lkr_valid_no_reset.patch"
+command = "make xcheck-bank-rtl"
+says = "xcheck rru_bank: FAIL"
+
+# Two scan flip-flops' SI connections exchanged in the routed netlist must fail the chain trace.
+[[fault]]
+name = "scan_chain_exchanged"
+build = "python3 scripts/scan_fault.py build/rru_bank/final.v build/rru_bank/final.v"
+command = "make scan-shift-rru_bank SCAN_BANK_NETLIST=build/rru_bank/final.v"
+says = "error:"
+needs = ["build/rru_bank/final.v"]

@@ -57,3 +57,42 @@ built = "build/handoff/*.lib"
 [[rebuilt]]
 committed = "handoff/*.csv"
 built = "build/handoff/*.csv"
+
+# PLANTED FAULTS
+# The design review's cases, each with its fix taken out of the RTL, must fail the bench test that shows the case.
+[[fault]]
+name = "override_lifted_at_commit"
+patch = "tests/faults/override_lifted_at_commit.patch"
+command = "make review-case-migration"
+says = "open_row_write_mirrored"
+
+[[fault]]
+name = "drain_holds_every_request"
+patch = "tests/faults/drain_holds_every_request.patch"
+command = "make review-case-migration"
+says = "request_leaves"
+
+[[fault]]
+name = "free_list_any_bank"
+patch = "tests/faults/free_list_any_bank.patch"
+command = "make review-case-config"
+says = "migrate_no_spare_other_channel_bank"
+
+[[fault]]
+name = "port0_translates_before_enable"
+patch = "tests/faults/port0_translates_before_enable.patch"
+command = "make review-case-reset"
+says = "waiting_read_not_enabled"
+
+[[fault]]
+name = "no_hold_settle"
+patch = "tests/faults/no_hold_settle.patch"
+command = "make review-case-migration"
+says = "copy_read_after_writes"
+
+# A valid register without its reset must fail the reset-from-X run.
+[[fault]]
+name = "ref_valid_no_reset"
+patch = "tests/faults/ref_valid_no_reset.patch"
+command = "make xcheck-top-rtl"
+says = "xcheck rru_top: FAIL"
