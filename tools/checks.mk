@@ -129,7 +129,9 @@ FLAT_TOP_DEF  ?= $(FLAT_TOP_VIEWS)/layout/final.def
 FLAT_BANK_DEF ?= $(FLAT_BANK_VIEWS)/layout/final.def
 FLAT_TOP_SPEF  ?= $(FLAT_TOP_VIEWS)/parasitics/CORNER.spef
 FLAT_BANK_SPEF ?= $(FLAT_BANK_VIEWS)/parasitics/CORNER.spef
-FLAT_SDC     ?= constraints/rru_top.func.sdc
+FLAT_MODES   ?= func shift
+FLAT_SDC_func  ?= constraints/rru_top.func.sdc
+FLAT_SDC_shift ?= constraints/rru_top.shift.sdc
 FLAT_CORNERS ?= SS FF
 FLAT_SKEW_LIMIT ?= 30
 FLAT_BUILD   ?= $(CHECKS_BUILD)/flat
@@ -137,9 +139,10 @@ FLAT_TOOL    ?= $(LAYPNR) -threads $(CHECKS_THREADS) -exit
 FLAT_LIBS = $(call asap7-libs,CORNER,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)
 
 flat-timing:
-	@status=0; for corner in $(FLAT_CORNERS); do \
-	  mkdir -p $(FLAT_BUILD)/$$corner; \
-	  FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$corner FLAT_SDC=$(FLAT_SDC) FLAT_TRIAL=$(FLAT_TRIAL) \
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  mkdir -p $(FLAT_BUILD)/$$mode/$$corner; \
+	  case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; *) echo "flat timing: no mode $$mode"; exit 1;; esac; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$mode/$$corner FLAT_SDC=$$sdc FLAT_TRIAL=$(FLAT_TRIAL) \
 	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	  FLAT_LIBS="$$(echo '$(FLAT_LIBS)' | sed s/CORNER/$$corner/g)" \
 	  FLAT_PHYSICAL_VERILOG=$(PLATFORM_DIR)/verilog/stdcell/empty.v \
@@ -147,11 +150,11 @@ flat-timing:
 	  FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_BANK_DEF=$(FLAT_BANK_DEF) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BANK_SPEF=$(subst CORNER,$$corner,$(FLAT_BANK_SPEF)) \
 	  RRU_BANK_SDC_DIR=$(CURDIR)/constraints \
-	    timeout $(CHECKS_TIMEOUT) $(FLAT_TOOL) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$corner.log 2>&1; \
-	  result=$$?; grep '^flat timing' $(FLAT_BUILD)/$$corner.log; \
-	  grep -q "^flat timing $$corner: PASS" $(FLAT_BUILD)/$$corner.log && [ $$result -eq 0 ] \
-	    || { echo "flat timing $$corner: FAIL (exit $$result), see $(FLAT_BUILD)/$$corner.log"; status=1; }; \
-	done; exit $$status
+	    timeout $(CHECKS_TIMEOUT) $(FLAT_TOOL) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$mode/$$corner.log 2>&1; \
+	  result=$$?; grep '^flat timing' $(FLAT_BUILD)/$$mode/$$corner.log | sed "s/^/$$mode: /"; \
+	  grep -q "^flat timing $$corner: PASS" $(FLAT_BUILD)/$$mode/$$corner.log && [ $$result -eq 0 ] \
+	    || { echo "flat timing $$mode $$corner: FAIL (exit $$result), see $(FLAT_BUILD)/$$mode/$$corner.log"; status=1; }; \
+	done; done; exit $$status
 
 # A try of the script on the views that exist before routing, with parasitics of one level or none, and never a pass.
 FLAT_TRIAL_TOP  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,floorplan.v place.v final.v))
@@ -171,11 +174,11 @@ FLAT_FAULT := $(FLAT_BUILD)/selftest
 flat-timing-selftest:
 	rm -rf $(FLAT_FAULT) && mkdir -p $(FLAT_FAULT)
 	touch $(FLAT_FAULT)/empty.spef
-	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/missing \
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/missing \
 	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) FLAT_BANK_NETLIST=$(FLAT_TRIAL_BANK) \
 	  FLAT_TOP_SPEF=$(FLAT_FAULT)/empty.spef FLAT_BANK_SPEF=$(FLAT_FAULT)/none.spef,\
-	  $(FLAT_FAULT)/missing/SS.log,FAIL$(comma) missing $(FLAT_FAULT)/none.spef$$)
-	sed 's/-period 1000/-period 300/' $(FLAT_SDC) > $(FLAT_FAULT)/fast_clock.sdc
+	  $(FLAT_FAULT)/missing/func/SS.log,FAIL$(comma) missing $(FLAT_FAULT)/none.spef$$)
+	sed 's/-period 1000/-period 300/' $(FLAT_SDC_func) > $(FLAT_FAULT)/fast_clock.sdc
 	@if [ -f $(FLAT_TOP_NETLIST) ] && [ -f $(FLAT_BANK_NETLIST) ]; then \
 	  $(MAKE) --no-print-directory flat-timing-fast-clock; \
 	else echo "selftest: no routed views yet, the fast clock is left out"; fi
@@ -183,12 +186,15 @@ flat-timing-selftest:
 .PHONY: flat-timing-fast-clock
 flat-timing-fast-clock:
 	awk '/^\*D_NET/ {nets++} nets < 2' $(subst CORNER,SS,$(FLAT_BANK_SPEF)) > $(FLAT_FAULT)/one_net.spef
-	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/unannotated \
-	  FLAT_BANK_SPEF=$(FLAT_FAULT)/one_net.spef,$(FLAT_FAULT)/unannotated/SS.log,parasitics: [1-9][0-9]* drivers without)
-	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/slack \
-	  FLAT_SDC=$(FLAT_FAULT)/fast_clock.sdc,$(FLAT_FAULT)/slack/SS.log,setup  WNS  *-)
-	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/skew \
-	  FLAT_SKEW_LIMIT=10,$(FLAT_FAULT)/skew/SS.log,skew lkr .*(limit 10))
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_BUILD=$(FLAT_FAULT)/unannotated FLAT_BANK_SPEF=$(FLAT_FAULT)/one_net.spef,$(FLAT_FAULT)/unannotated/func/SS.log,parasitics: [1-9][0-9]* drivers without)
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/slack \
+	  FLAT_SDC_func=$(FLAT_FAULT)/fast_clock.sdc,$(FLAT_FAULT)/slack/func/SS.log,setup  WNS  *-)
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/skew \
+	  FLAT_SKEW_LIMIT=10,$(FLAT_FAULT)/skew/func/SS.log,skew lkr .*(limit 10))
+	sed 's/-max 3000 $$inputs/-max 9900 $$inputs/' $(FLAT_SDC_shift) > $(FLAT_FAULT)/late_enable.sdc
+	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=shift FLAT_CORNERS=SS \
+	  FLAT_BUILD=$(FLAT_FAULT)/enable FLAT_SDC_shift=$(FLAT_FAULT)/late_enable.sdc,$(FLAT_FAULT)/enable/shift/SS.log,scan enable setup slack *-)
 
 # DESIGN REVIEW CASES
 # The second reading of the plan found five cases (doc/design_review.rst, R2-1 to R2-5). review-cases runs the bench
@@ -222,7 +228,9 @@ $(addprefix review-case-,$(REVIEW_TESTS)): review-case-%:
 	$(call review-bench,tb/rru_tb.f,$*,$(REVIEW_BUILD)/design/$*.log)
 	@if grep -q '^exit 0$$' $(REVIEW_BUILD)/design/$*.log && grep -q '^BENCH PASS' $(REVIEW_BUILD)/design/$*.log; then \
 	  echo "review case $*: PASS"; else grep '^BENCH ERROR' $(REVIEW_BUILD)/design/$*.log | head -5; \
-	  echo "review case $*: FAIL, see $(REVIEW_BUILD)/design/$*.log"; exit 1; fi
+	  checks=$$(grep -o '^BENCH ERROR edge [0-9]* \[[A-Za-z0-9_]*\]' $(REVIEW_BUILD)/design/$*.log | \
+	    sed 's/.*\[//; s/\]//' | sort -u | tr '\n' ' ' | sed 's/ $$//'); \
+	  echo "review case $*: FAIL on [$$checks], see $(REVIEW_BUILD)/design/$*.log"; exit 1; fi
 
 REVIEW_FAULT_TARGETS := $(addprefix review-fault-,$(foreach f,$(REVIEW_FAULTS),$(word 1,$(subst :, ,$f))))
 review-selftest: $(REVIEW_FAULT_TARGETS)
