@@ -58,9 +58,12 @@ export LAYER_PARASITICS_FILE = $(RRU_TOP_FLOW)/set_rc.tcl
 # CLOCK TREE
 # Port budgets follow the tree, so timing repair waits until the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree is held to 30 ps of skew, the partitions' insertion delay counted, so that the partitions' flops are
-# clocked with the top's. Unbounded, the builder spent skew on timing and clocked them 50 to 90 ps after the top's.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30
+# The trunk and its taps are built before the tree (clock_trunk.tcl), which adds -clk_nets with the leaf taps and
+# the clock gates' outputs, so the builder grows only the leaves, each held to 30 ps. post_cts.tcl then delays each
+# tap to the partitions' registers. Grown from the pin as one tree, the registers came 266 ps after the partition
+# pins, but the pins themselves only at about 320 ps.
+export PRE_CTS_TCL = $(RRU_TOP_FLOW)/clock_trunk.tcl
+export CTS_ARGS = -max_skew 30
 export POST_CTS_TCL = $(RRU_TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export MIN_CLK_ROUTING_LAYER = M4
