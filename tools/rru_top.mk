@@ -124,7 +124,7 @@ $(RRU_TOP_BUILD)/groute.def: $(RRU_TOP_BUILD)/groute.sum
 
 # CLOCK TREE AND REPAIR
 $(RRU_TOP_BUILD)/cts.sum: $(RRU_TOP_BUILD)/place.def FORCE
-	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb flow/rru_top/post_cts.tcl,cts)
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb flow/rru_top/clock_trunk.tcl flow/rru_top/post_cts.tcl,cts)
 
 $(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
 	$(call rru_top_restore,place,3_place)
