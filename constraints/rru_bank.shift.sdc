@@ -28,3 +28,10 @@ set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# The tester's 3.0 ns holds at the block's pins. Inside the block the enable then crosses its buffer tree, each
+# chain enters the partition from a lockup latch that passes on the falling edge, half a cycle late, and leaves it
+# for the top's wiring to the next flop, so these pins get the top's share on top of the tester's.
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -max 6000 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
