@@ -1,0 +1,113 @@
+# TOP-LEVEL OWN CHECKS: FLOORPLAN, PORT BUDGETS PER PLACEMENT, UNIT FIGURES
+TOP_CHECKS_BUILD   ?= $(BUILD)/checks/top
+TOP_CHECKS_CPUS    ?= 12-13
+TOP_CHECKS_THREADS ?= 2
+TOP_CHECKS_TIMEOUT ?= 1800
+TOP_CHECKS_PIN     := taskset -c $(TOP_CHECKS_CPUS)
+
+.PHONY: check-rru_top check-rru_top-selftest port-budgets port-budgets-selftest unit-figures unit-figures-selftest
+
+# FLOORPLAN OF THE TOP
+# The placed top as CI has it, or with RRU_TOP_CHECKED=final the routed layouts of both levels, as make signoff
+# leaves them. The partition is always its final layout, from which the top's abstract was written.
+RRU_TOP_CHECKED    ?= place
+TOP_CHECK_DEF      ?= $(BUILD)/rru_top/$(RRU_TOP_CHECKED).def
+TOP_CHECK_BANK_DEF ?= $(BUILD)/rru_bank/final.def
+TOP_CHECK_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(RRU_BANK_LEFS) $(RRU_TOP_BANK_LEF)
+TOP_CHECK_ARGS      = --bank-def $(TOP_CHECK_BANK_DEF) --bank-config flow/rru_bank/config.mk \
+                      $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef))
+
+check-rru_top:
+	$(TOP_CHECKS_PIN) $(PYTHON) scripts/check_top.py --def $(TOP_CHECK_DEF) $(TOP_CHECK_ARGS) \
+	  --stage $(if $(filter final,$(RRU_TOP_CHECKED)),final,placed)
+
+# Copies of the final top, each with one fact against the plan, must each fail with the check's words for it.
+TOP_FAULT     := $(TOP_CHECKS_BUILD)/selftest
+TOP_FAULT_DEF ?= $(BUILD)/rru_top/final.def
+
+# $(call top-fault,FAULT,WORDS)
+define top-fault
+	$(TOP_CHECKS_PIN) $(PYTHON) scripts/check_top.py --plant $1 --def $(TOP_FAULT_DEF) --out $(TOP_FAULT)/$1.def \
+	  $(TOP_CHECK_ARGS)
+	$(call expect-failure,$(MAKE) --no-print-directory check-rru_top RRU_TOP_CHECKED=final \
+	  TOP_CHECK_DEF=$(TOP_FAULT)/$1.def > $(TOP_FAULT)/$1.log 2>&1,$(TOP_FAULT)/$1.log,$2)
+	rm -f $(TOP_FAULT)/$1.def
+endef
+
+check-rru_top-selftest:
+	rm -rf $(TOP_FAULT) && mkdir -p $(TOP_FAULT)
+	$(call top-fault,south-pin-north,FAIL south edge: .* on the north edge)
+	$(call top-fault,north-row-fs,FAIL u_bank0 in FS)
+	$(call top-fault,wide-channel,FAIL plain channel u_bank0 to u_bank1: 14.000 um)
+	$(call top-fault,wire-m8,FAIL top: signal wires on M1 to M7 only.* on M8)
+	$(call top-fault,slvt,FAIL SLVT share top: )
+
+# PORT BUDGETS OF EVERY PARTITION INSTANCE ON THE ROUTED TOP
+# One layout-tool session a mode and corner: setup at SS, hold at FF. CORNER and MODE stand for each run's own.
+BUDGET_RUNS     ?= func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
+BUDGET_DB       ?= $(BUILD)/rru_top/final.odb
+BUDGET_SPEF     ?= $(BUILD)/signoff/rru_top/parasitics/CORNER.spef
+BUDGET_BANK_LIB ?= $(BUILD)/rru_bank/abstract/rru_bank_CORNER.lib
+BUDGET_TOP_SDC  ?= constraints/rru_top.MODE.sdc
+BUDGET_BANK_SDC ?= constraints/rru_bank.MODE.sdc
+BUDGET_OUT      ?= $(TOP_CHECKS_BUILD)/budgets
+BUDGET_TABLE    ?= $(TOP_CHECKS_BUILD)/port_budgets.tsv
+
+port-budgets:
+	@mkdir -p $(BUDGET_OUT) $(dir $(BUDGET_TABLE)) && rm -f $(BUDGET_TABLE)
+	@status=0; for run in $(BUDGET_RUNS); do \
+	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; log=$(BUDGET_OUT)/$$mode.$$corner.log; \
+	  BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_CHECK=$$check BUDGET_TABLE=$(BUDGET_TABLE) \
+	  BUDGET_LIBS="$$(echo '$(call asap7-libs,CORNER,RVT LVT SLVT)' | sed s/CORNER/$$corner/g)" \
+	  BUDGET_BANK_LIB=$(subst CORNER,$$corner,$(BUDGET_BANK_LIB)) BUDGET_DB=$(BUDGET_DB) \
+	  BUDGET_SPEF=$(subst CORNER,$$corner,$(BUDGET_SPEF)) \
+	  BUDGET_TOP_SDC=$(subst MODE,$$mode,$(BUDGET_TOP_SDC)) BUDGET_BANK_SDC=$(subst MODE,$$mode,$(BUDGET_BANK_SDC)) \
+	    timeout $(TOP_CHECKS_TIMEOUT) $(TOP_CHECKS_PIN) $(LAYPNR) -threads $(TOP_CHECKS_THREADS) -exit \
+	    scripts/port_budgets.tcl > $$log 2>&1; \
+	  result=$$?; grep "^port budgets $$mode $$corner:" $$log; \
+	  grep -q "^port budgets $$mode $$corner: PASS" $$log && [ $$result -eq 0 ] \
+	    || { echo "port budgets $$mode $$corner: FAIL (exit $$result), see $$log"; status=1; }; \
+	done; echo "port budgets: table in $(BUDGET_TABLE)"; exit $$status
+
+# A hold budget of 950 ps on the inputs must fail at FF, a setup budget of 100 ps at SS, and a missing parasitics
+# file must fail. An input delay of 950 ps as the setup budget would give the top more room, not less.
+BUDGET_FAULT := $(TOP_CHECKS_BUILD)/budgets_selftest
+
+port-budgets-selftest:
+	rm -rf $(BUDGET_FAULT) && mkdir -p $(BUDGET_FAULT)
+	sed 's/^\(set_input_delay .*\) -min [0-9.]* /\1 -min 950 /' constraints/rru_bank.func.sdc > $(BUDGET_FAULT)/late.func.sdc
+	sed 's/^\(set_input_delay .*\) -max [0-9.]* /\1 -max 100 /' constraints/rru_bank.func.sdc > $(BUDGET_FAULT)/early.func.sdc
+	grep -q -- '-min 950' $(BUDGET_FAULT)/late.func.sdc && grep -q -- '-max 100' $(BUDGET_FAULT)/early.func.sdc
+	$(call expect-failure,$(MAKE) --no-print-directory port-budgets BUDGET_RUNS=func:FF:hold \
+	  BUDGET_OUT=$(BUDGET_FAULT)/hold BUDGET_TABLE=$(BUDGET_FAULT)/hold.tsv BUDGET_BANK_SDC=$(BUDGET_FAULT)/late.MODE.sdc,\
+	  $(BUDGET_FAULT)/hold/func.FF.log,^FAIL u_bank[0-7]/lkq_valid margin -)
+	$(call expect-failure,$(MAKE) --no-print-directory port-budgets BUDGET_RUNS=func:SS:setup \
+	  BUDGET_OUT=$(BUDGET_FAULT)/setup BUDGET_TABLE=$(BUDGET_FAULT)/setup.tsv BUDGET_BANK_SDC=$(BUDGET_FAULT)/early.MODE.sdc,\
+	  $(BUDGET_FAULT)/setup/func.SS.log,^FAIL u_bank[0-7]/lkq_valid margin -)
+	$(call expect-failure,$(MAKE) --no-print-directory port-budgets BUDGET_RUNS=func:SS:setup \
+	  BUDGET_OUT=$(BUDGET_FAULT)/missing BUDGET_TABLE=$(BUDGET_FAULT)/missing.tsv BUDGET_SPEF=$(BUDGET_FAULT)/none.spef,\
+	  $(BUDGET_FAULT)/missing/func.SS.log,FAIL. missing $(BUDGET_FAULT)/none.spef)
+
+# UNIT FIGURES
+# Cells of both final layouts and power by part from both levels' sign-off runs.
+UNIT_TOP_DEF    ?= $(BUILD)/rru_top/final.def
+UNIT_BANK_DEF   ?= $(BUILD)/rru_bank/final.def
+UNIT_POWER      ?= $(BUILD)/signoff/rru_top/power
+UNIT_BANK_POWER ?= $(BUILD)/signoff/rru_bank/power
+UNIT_TSV        ?= $(TOP_CHECKS_BUILD)/unit_figures.tsv
+
+unit-figures:
+	@mkdir -p $(dir $(UNIT_TSV))
+	$(TOP_CHECKS_PIN) $(PYTHON) scripts/unit_figures.py --def $(UNIT_TOP_DEF) --bank-def $(UNIT_BANK_DEF) \
+	  $(foreach lef,$(RRU_BANK_LEFS),--lef $(lef)) --power $(UNIT_POWER) --bank-power $(UNIT_BANK_POWER) \
+	  --signoff signoff/rru_top.toml --bank-signoff signoff/rru_bank.toml --tsv $(UNIT_TSV)
+
+# A partition power folder without its clock groups must fail, not count the clock network as nothing.
+UNIT_FAULT := $(TOP_CHECKS_BUILD)/unit_selftest
+
+unit-figures-selftest:
+	rm -rf $(UNIT_FAULT) && mkdir -p $(UNIT_FAULT)/power
+	cp $(UNIT_BANK_POWER)/instances.tsv $(UNIT_FAULT)/power/
+	grep -v '^GROUP clock ' $(UNIT_BANK_POWER)/clocks.log > $(UNIT_FAULT)/power/clocks.log
+	$(call expect-failure,$(MAKE) --no-print-directory unit-figures UNIT_BANK_POWER=$(UNIT_FAULT)/power \
+	  UNIT_TSV=$(UNIT_FAULT)/unit_figures.tsv > $(UNIT_FAULT)/run.log 2>&1,$(UNIT_FAULT)/run.log,unit figures: missing clock)
