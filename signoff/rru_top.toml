@@ -55,8 +55,16 @@ committed = "handoff/*.lib"
 built = "build/handoff/*.lib"
 
 [[rebuilt]]
-committed = "handoff/*.csv"
-built = "build/handoff/*.csv"
+committed = "handoff/*.pins.csv"
+built = "build/handoff/*.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.scan.txt"
+built = "build/handoff/*.scan.txt"
 
 # PLANTED FAULTS
 # The design review's cases, each with its fix taken out of the RTL, must fail the bench test that shows the case.
