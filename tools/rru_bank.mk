@@ -23,7 +23,7 @@ restore = mkdir -p $(RRU_BANK_RESULTS) && cp $(RRU_BANK_BUILD)/$1.odb $(RRU_BANK
   && cp $(RRU_BANK_BUILD)/$1.sdc $(RRU_BANK_RESULTS)/$2.sdc
 
 .PHONY: synth-rru_bank floorplan-rru_bank gplace-rru_bank place-rru_bank cts-rru_bank route-rru_bank gds-rru_bank \
-        abstract-rru_bank eqcheck-rru_bank early-rru_bank check-rru_bank image-rru_bank clean-rru_bank
+        abstract-rru_bank equiv-rru_bank early-rru_bank check-rru_bank image-rru_bank clean-rru_bank
 
 synth-rru_bank: $(RRU_BANK_BUILD)/synth.v
 floorplan-rru_bank: $(RRU_BANK_BUILD)/floorplan.odb
@@ -141,7 +141,7 @@ $(RRU_BANK_BUILD)/abstract/rru_bank.lef: $(RRU_BANK_BUILD)/abstract.sum
 
 # EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL, SCAN OFF
 RRU_BANK_EQ := $(RRU_BANK_BUILD)/eqcheck
-eqcheck-rru_bank: $(RRU_BANK_BUILD)/place.def
+equiv-rru_bank: $(RRU_BANK_BUILD)/place.def
 	rm -rf $(RRU_BANK_EQ) && mkdir -p $(RRU_BANK_EQ)/in
 	$(GATESYN) ref --top rru_bank $(foreach lib,$(RRU_BANK_SYNTH_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(RRU_BANK_EQ)/in/ref.v $(RRU_BANK_RTL) > $(RRU_BANK_EQ)/ref.log 2>&1
