@@ -93,17 +93,62 @@ Coverage and mutants
 --------------------
 
 The twelve runs reach 100% of lines and branches at both levels, with no
-exclusion. On the frozen RTL, sign-off's mutant check passes at both levels in
-the full sign-off runs (runs/). The first mutant draw left 21 of 30 caught at the top and 18 of 30 in
+exclusion. The first mutant draw left 21 of 30 caught at the top and 18 of 30 in
 the partition, with survivors in the tracker's retire match, the free list and
-the copy's hold. Each survivor got a directed check from the interface note, and
-the same draw is now caught in full (30 of 30 at both levels, 20 and 19 of 20 in
-control logic). A second draw (``--seed 2``) catches 29 and 26 of 30. One
-survivor of the first draw (a copy-completion burst compare stuck at 1) cannot be
-seen with legal inputs, because the data path answers only the bank's current
-command and no MIGRATE starts before earlier commands are answered. The check
-that a copy moves on within 200 edges of the last release of its hold is a bound
-of the bench, not of the interface note.
+the copy's hold. Each of those got a directed check from the interface note. The
+check that a copy moves on within 200 edges of the last release of its hold is a
+bound of the bench, not of the interface note. A second draw (``--seed 2``)
+catches 29 and 26 of 30.
+
+The check passes at both levels. The same draw gives these counts in the last
+full sign-off runs (rru_bank-05, rru_top-06), and again in runs of the bench,
+coverage and mutant checks alone on the RTL and bench of commit 1ca831e
+(build/mutants/rru_bank and build/mutants/rru_top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules
+     - Control logic
+     - Survivor
+   * - partition
+     - 30 of 30
+     - 19 of 20
+     - 96, ``in_tag[5:1] == burst`` stuck at 1 in ``in_burst_ok``
+   * - top
+     - 30 of 30
+     - 19 of 20
+     - 94, ``step == STEP_LOAD`` stuck at 0 in ``buffer_ce`` of ``u_bank3``
+
+Both survivors are in the copy sequencer (rtl/rru_bank_migseq.sv), and neither
+changes an output under inputs that the interface note allows, so the bench
+has no test for them.
+
+The burst compare matters only when an answer reaches a bank that waits for read
+data or a completion and carries another burst. The hub decodes the source bank,
+so another bank's answers never reach it. A bank has one copy command open at a
+time, the data path answers only the commands it was given and serves those of
+one bank in order, and the host starts no MIGRATE after a reset before every
+earlier command has been answered. Every answer that a waiting bank sees is
+therefore for its current burst. A scratch copy of the bench, not kept, put a
+read beat of the next burst ahead of the real one four times per run, which the
+interface note does not allow. With the mutant in every bank, the config,
+migration and reset runs then fail on ``mig_write_data``. The design passes the
+config and reset runs with the extra beats, and the migration run fails only on
+the bench's own count of writes around a hold, since the real beat comes one
+cycle later.
+
+The copy buffer's enable in the load step decides only whether the memory reads
+the same word a second time. With the enable low, the memory model's read output
+is unknown in the next cycle, so beat 1 would be wrong if beat 0 were taken in
+the first cycle of the write step. The hub grants a bank only from a register of
+its valid, which is low in the load step, so beat 0 leaves in the second cycle
+at the earliest, after a read with the enable high has restored the word.
+``mig_out_ready`` can only delay that grant. A scratch copy of the bench that
+watches every bank found all 4,630 beat-0 transfers of the twelve runs two or
+more cycles into the write step, and the twelve runs pass with the mutant in
+every bank. Both scratch benches were run in the simulator.
 
 Migration models
 ----------------
