@@ -112,6 +112,7 @@ module rru_tb;
   longint           win_xreqs = 0;
   longint           lat_min = 1000, lat_max = 0;
   bit               pair_seen[NUM_CH][NUM_BANKS];
+  longint           pair_min[NUM_CH][NUM_BANKS], pair_max[NUM_CH][NUM_BANKS];
   longint           lat9_from = -1, lat9_to = -1;
   bit [22:0]        lat9_skip_key[$];
   int               lat9_count, lat_over9;
@@ -293,6 +294,8 @@ module rru_tb;
     if (q.accept_edge >= win_start && q.accept_edge < win_end) begin
       if (lat < lat_min) lat_min = lat;
       if (lat > lat_max) lat_max = lat;
+      if (!pair_seen[q.port][q.bank] || lat < pair_min[q.port][q.bank]) pair_min[q.port][q.bank] = lat;
+      if (!pair_seen[q.port][q.bank] || lat > pair_max[q.port][q.bank]) pair_max[q.port][q.bank] = lat;
       pair_seen[q.port][q.bank] = 1;
     end
     if (q.accept_edge >= lat9_from && q.accept_edge <= lat9_to) begin
@@ -804,6 +807,8 @@ module rru_tb;
     $display("FIGURE latency_min_cycles %0d", lat_min);
     $display("FIGURE latency_max_cycles %0d", lat_max);
     $display("FIGURE port_bank_pairs %0d", pairs());
+    foreach (pair_seen[c, k])
+      if (pair_seen[c][k]) $display("PAIR port %0d bank %0d latency %0d to %0d cycles", c, k, pair_min[c][k], pair_max[c][k]);
     $display("COVER window %0d edges from %0d, %0d xreqs, %0d reads checked against the data path",
              WINDOW, win_start, win_xreqs, model.reads_checked);
     check(pairs() == 64, "all_port_bank_pairs", $sformatf("%0d port-bank pairs measured", pairs()));
