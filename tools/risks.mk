@@ -42,8 +42,8 @@ risks:
 	exit $$status
 
 # ROUND TRIP: LATENCY FROM THE BENCH
-# The bench prints the least and greatest latency over the measured window and the number of port-bank pairs seen,
-# not a latency for each pair.
+# The bench prints the least and greatest latency over the measured window, the number of port-bank pairs seen and
+# a PAIR line with each pair's least and greatest latency.
 risks-bench:
 	@mkdir -p $(dir $(RISKS_WORKLOAD_LOG))
 	timeout $(RISKS_TIMEOUT) $(RISKS_PIN) $(POPPY) sim -f tb/rru_tb.f --top rru_tb --seed $(RISKS_SEED) --threads 1 \
@@ -51,6 +51,7 @@ risks-bench:
 
 define RISKS_LATENCY_AWK
 $$1 == "FIGURE" { figure[$$2] = $$3 }
+$$1 == "PAIR" { pairs++; low[$$3, $$5] = $$7; high[$$3, $$5] = $$9; if ($$7 != $$9 || $$9 > 9) uneven++ }
 /^BENCH PASS/ { passed = 1 }
 /^exit / { code = $$2 }
 END {
@@ -62,6 +63,8 @@ END {
   else if (figure["latency_min_cycles"] != figure["latency_max_cycles"] || figure["latency_max_cycles"] > 9) \
     verdict = "FAIL, latency " figure["latency_min_cycles"] " to " figure["latency_max_cycles"] " cycles"
   else if (figure["port_bank_pairs"] < 64) verdict = "FAIL, only " figure["port_bank_pairs"] " port-bank pairs measured"
+  else if (pairs < 64) verdict = "FAIL, " pairs + 0 " PAIR lines, not 64, in " bench_log
+  else if (uneven) verdict = "FAIL, " uneven " port-bank pairs with a latency other than 9 throughout"
   else verdict = "PASS, latency " figure["latency_max_cycles"] " cycles on every one of " figure["port_bank_pairs"] " port-bank pairs"
   source = "Made by tools/risks.mk from the simulator's run of tb/rru_tb.sv, +test=workload +seed=" seed \
     " on the RTL (" bench_log "), checkout " checkout "."
@@ -69,6 +72,15 @@ END {
   table = rule "\nfigure              value\n" rule
   for (i = 1; i <= 4; i++) table = table sprintf("\n%-18s  %s", names[i], (names[i] in figure) ? figure[names[i]] : "-")
   table = table "\n" rule
+  grid = "====  " ; head = "port  "
+  for (b = 0; b < 8; b++) { grid = grid "======  "; head = head sprintf("bank %d  ", b) }
+  table = table "\n\nLatency in cycles of each port-bank pair (least to greatest over the window):\n\n" grid "\n" head "\n" grid
+  for (p = 0; p < 8; p++) {
+    line = sprintf("%-4d  ", p)
+    for (b = 0; b < 8; b++) line = line sprintf("%-6s  ", ((p, b) in low) ? (low[p, b] == high[p, b] ? low[p, b] : low[p, b] "-" high[p, b]) : "-")
+    table = table "\n" line
+  }
+  table = table "\n" grid
   print "Latency of the workload run\n" source "\n\n" table "\n\nlatency: " verdict > txt
   print source "\n\n" table "\n\nWorkload run: " verdict "." > rst
   print "latency: " verdict
@@ -174,6 +186,12 @@ risks-selftest:
 	  > $(RISKS_FAULT)/workload.log
 	$(call expect-failure,$(MAKE) --no-print-directory risks-latency RISKS_BUILD=$(RISKS_FAULT) \
 	  RISKS_WORKLOAD_LOG=$(RISKS_FAULT)/workload.log,$(RISKS_FAULT)/latency.txt,latency: FAIL$(comma) latency 9 to 10)
+	{ printf 'FIGURE lookups_per_cycle 8.000\nFIGURE latency_min_cycles 9\nFIGURE latency_max_cycles 9\nFIGURE port_bank_pairs 64\n'; \
+	  for p in 0 1 2 3 4 5 6 7; do for b in 0 1 2 3 4 5 6 7; do \
+	    echo "PAIR port $$p bank $$b latency 9 to $$([ $$p$$b = 75 ] && echo 10 || echo 9) cycles"; done; done; \
+	  printf 'BENCH PASS\nexit 0\n'; } > $(RISKS_FAULT)/workload.log
+	$(call expect-failure,$(MAKE) --no-print-directory risks-latency RISKS_BUILD=$(RISKS_FAULT) \
+	  RISKS_WORKLOAD_LOG=$(RISKS_FAULT)/workload.log,$(RISKS_FAULT)/latency.txt,latency: FAIL$(comma) 1 port-bank pairs with)
 
 # PICTURE OF THE ROUTED TOP FROM ITS GDS
 picture-rru_top:
