@@ -18,15 +18,23 @@ foreach lib $::env(RRU_LIBS) {
 if {$bank_lib eq ""} {
   error "clock report: RRU_LIBS holds no view of the partition"
 }
-read_db $::env(RRU_DB)
+if {[info exists ::env(RRU_DEF)]} {
+  foreach lef $::env(RRU_LEFS) { read_lef $lef }
+  read_def $::env(RRU_DEF)
+} else {
+  read_db $::env(RRU_DB)
+}
 set ::clock_tree_built 1
 read_sdc $::env(RRU_SDC)
 source [file join [file dirname [info script]] .. flow rru_top set_rc.tcl]
 set_propagated_clock [all_clocks]
 
 # WIRES
-# By the placement, or with RRU_GLOBAL_ROUTE set by a global route as in the flow's own, M8 and M9 left to power.
-if {[info exists ::env(RRU_GLOBAL_ROUTE)]} {
+# From a parasitics file (RRU_SPEF), by a global route as in the flow's own (RRU_GLOBAL_ROUTE, M8 and M9 left to
+# power), or by the placement.
+if {[info exists ::env(RRU_SPEF)]} {
+  read_spef $::env(RRU_SPEF)
+} elseif {[info exists ::env(RRU_GLOBAL_ROUTE)]} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 0.25
   global_route -congestion_report_file $::env(RRU_OUT).congestion_$::env(RRU_CORNER).rpt -allow_congestion -verbose

@@ -88,7 +88,9 @@ namespace eval rru_top {
       dict lappend gate_xy $column [list $x $y]
       lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     } else {
-      set key [region_of $y]_$column
+      # The return crossbar's S7 registers take the partitions' lookup results and get taps of their own.
+      set region [expr {[string match u_ret_xbar.s7* [$inst getName]] ? "return" : [region_of $y]}]
+      set key ${region}_$column
       dict lappend leaf_pins $key [pin_name $iterm]
       dict lappend leaf_xy $key [list $x $y]
     }

@@ -55,17 +55,25 @@ export PLACE_DENSITY = 0.45
 # WIRE ESTIMATES
 export LAYER_PARASITICS_FILE = $(RRU_TOP_FLOW)/set_rc.tcl
 
+# REPAIR
+# Nets from the centre channel over the north row to the north band came out up to 6% over the 320 ps slew limit at
+# sign-off with a tenth kept in hand, since no repeater can stand over a partition; repair keeps a fifth.
+export SLEW_MARGIN = 20
+
 # CLOCK TREE
 # Port budgets follow the tree, so timing repair waits until the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 # The trunk and its taps are built before the tree (clock_trunk.tcl), which adds -clk_nets with the leaf taps and
-# the clock gates' outputs, so the builder grows only the leaves, each held to 30 ps. post_cts.tcl then delays each
+# the clock gates' outputs, so the builder grows only the leaves, each held to 15 ps. post_cts.tcl then delays each
 # tap to the partitions' registers. Grown from the pin as one tree, the registers came 266 ps after the partition
 # pins, but the pins themselves only at about 320 ps.
 export PRE_CTS_TCL = $(RRU_TOP_FLOW)/clock_trunk.tcl
-export CTS_ARGS = -max_skew 30
+export CTS_ARGS = -max_skew 15
 export POST_CTS_TCL = $(RRU_TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export POST_GLOBAL_ROUTE_TCL = $(RRU_TOP_FLOW)/post_groute.tcl
+# Sign-off's hold at FF read up to 36 ps below the flow's on the migration inputs of the first trunk layout, where
+# the ports' short paths meet the hub's late leaves, and the slew ECO after routing speeds up some input paths.
+export HOLD_SLACK_MARGIN = 50
 export MIN_CLK_ROUTING_LAYER = M4
 
 # ROUTING
