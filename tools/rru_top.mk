@@ -47,7 +47,7 @@ RRU_TOP_LAYPNR = PLATFORM_DIR=$(PLATFORM_DIR) RRU_LIBS='$(RRU_TOP_LAYOUT_LIBS) $
   RRU_SDC=$(RRU_TOP_SDC_FLOW) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit
 
 .PHONY: synth-rru_top floorplan-rru_top place-rru_top groute-rru_top cts-rru_top route-rru_top gds-rru_top \
-        ir-rru_top bumps-rru_top early-rru_top image-rru_top clean-rru_top
+        congestion-rru_top ir-rru_top bumps-rru_top early-rru_top image-rru_top clean-rru_top
 
 synth-rru_top: $(RRU_TOP_BUILD)/synth.v
 floorplan-rru_top: $(RRU_TOP_BUILD)/floorplan.def
@@ -124,7 +124,8 @@ $(RRU_TOP_BUILD)/groute.def: $(RRU_TOP_BUILD)/groute.sum
 
 # CLOCK TREE AND REPAIR
 $(RRU_TOP_BUILD)/cts.sum: $(RRU_TOP_BUILD)/place.def FORCE
-	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb flow/rru_top/clock_trunk.tcl flow/rru_top/post_cts.tcl,cts)
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb flow/rru_top/clock_trunk.tcl flow/rru_top/post_cts.tcl \
+	  flow/rru_top/clock_taps.tcl,cts)
 
 $(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
 	$(call rru_top_restore,place,3_place)
@@ -139,7 +140,8 @@ $(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
 
 # ROUTING
 $(RRU_TOP_BUILD)/route.sum: $(RRU_TOP_BUILD)/cts.def FORCE
-	$(call content-stamp,$@,$(RRU_TOP_BUILD)/cts.odb,route)
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/cts.odb flow/rru_top/post_groute.tcl flow/rru_top/clock_taps.tcl \
+	  flow/rru_top/eco_slew.tcl flow/rru_top/eco_taps.tcl flow/rru_top/eco_route.tcl,route)
 
 $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	$(call rru_top_restore,cts,4_cts)
@@ -148,6 +150,13 @@ $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	@violations=$$(grep -h 'Number of violations' $(RRU_TOP_LOGS)/5_2_route.log | tail -1 | awk '{print $$NF}' | tr -d .); \
 	  test -n "$$violations" || { echo "rru_top: no violation count in the router's log"; exit 1; }; \
 	  echo "rru_top: $$violations violations after detailed routing"; test "$$violations" -eq 0
+	RRU_DB=$(RRU_TOP_RESULTS)/5_route.odb $(RRU_TOP_LAYPNR) flow/rru_top/eco_slew.tcl > $(RRU_TOP_BUILD)/route.eco.log 2>&1 \
+	  || { tail -20 $(RRU_TOP_BUILD)/route.eco.log; exit 1; }
+	grep -E '^slew eco: round|^worst slack' $(RRU_TOP_BUILD)/route.eco.log
+	RRU_DB=$(RRU_TOP_RESULTS)/5_route.odb RRU_BANK_LIB=$(abspath $(RRU_TOP_BANK_LIB)) \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/eco_taps.tcl > $(RRU_TOP_BUILD)/route.taps.log 2>&1 \
+	  || { tail -20 $(RRU_TOP_BUILD)/route.taps.log; exit 1; }
+	grep -E '^tap eco: round|^worst slack' $(RRU_TOP_BUILD)/route.taps.log
 	cp $(RRU_TOP_RESULTS)/5_route.odb $(RRU_TOP_BUILD)/route.odb
 	cp $(RRU_TOP_RESULTS)/5_route.sdc $(RRU_TOP_BUILD)/route.sdc
 	RRU_DB=$(RRU_TOP_BUILD)/route.odb RRU_OUT=$(RRU_TOP_BUILD)/route \
@@ -176,6 +185,16 @@ ir-rru_top: $(RRU_TOP_BUILD)/cts.def
 	RRU_DB=$(RRU_TOP_BUILD)/cts.odb RRU_OUT=$(RRU_TOP_BUILD)/ir RRU_BANK_MW=$(RRU_TOP_BANK_MW) RRU_VDD=0.63 \
 	  $(RRU_TOP_LAYPNR) flow/rru_top/ir.tcl > $(RRU_TOP_BUILD)/ir.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/ir.log; exit 1; }
 	grep -E 'PSM|Worstcase|Average|drop|Total' $(RRU_TOP_BUILD)/ir.log
+
+# The final global route's congestion map and the nets at each cut of the centre channel, from the flow's own
+# guides and congestion report (the layout's global route, not the exploratory one above).
+RRU_TOP_REPORTS := $(RRU_TOP_BUILD)/orfs/reports/asap7/rru_top/base
+congestion-rru_top: $(RRU_TOP_BUILD)/final.gds
+	$(PYTHON) flow/rru_top/count_cuts.py --guides $(RRU_TOP_RESULTS)/route.guide --def $(RRU_TOP_BUILD)/final.def \
+	  --lef $(RRU_TOP_BANK_LEF) --congestion $(RRU_TOP_REPORTS)/congestion_post_recover_power.rpt \
+	  --table $(RRU_TOP_BUILD)/final.cuts.tsv --png $(RRU_TOP_BUILD)/final.congestion.png > $(RRU_TOP_BUILD)/final.cuts.txt
+	grep -h -E '^Total |GRT-9010|GRT-9011' $(RRU_TOP_LOGS)/5_1_grt.log | tail -3 | tee $(RRU_TOP_BUILD)/final.overflow.txt
+	cat $(RRU_TOP_BUILD)/final.cuts.txt
 
 # The committed feed points of sign-off, from the floorplan's bump sites.
 bumps-rru_top:
