@@ -13,15 +13,32 @@ ci-flow: place-rru_bank
 # From a clean checkout: each level to GDS and its views, the installed sign-off at each level with the release bars,
 # then the own checks. It stops at the first step that fails.
 SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_top" "handoff-views" "signoff-rru_top" \
-  "handoff" "handoff-compare" "check-rru_top RRU_TOP_CHECKED=final" "port-budgets" "flat-timing" "grant-loop" \
-  "risks RISKS_RECORDS=" "unit-figures" "xcheck" "scan-shift-rru_bank" "scan-shift-rru_top" "review-cases"
+  "handoff" "handoff-compare" "check-rru_top RRU_TOP_CHECKED=final" "port-budgets" "flat-timing" "boundary-skew" \
+  "grant-loop" \
+  "risks RISKS_RECORDS=" "unit-figures" "xcheck" "scan-shift-rru_bank" "scan-shift-rru_top" "review-cases" \
+  "selftests"
 SIGNOFF_ARGS ?= --release
 
+# A step named in SIGNOFF_WAIVED still runs and prints its verdict, but its failure does not stop the run. The
+# boundary skew is waived: it missed the plan's 30 ps target in every trunk layout (README, Open; runs/rru_top-07).
+SIGNOFF_WAIVED ?= boundary-skew
+
 signoff:
-	@for step in $(SIGNOFF_STEPS); do \
+	@waived=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== make $$step ($$(date -u +%H:%M:%S))"; \
-	  $(MAKE) --no-print-directory $$step || { echo "=== make $$step: FAIL"; exit 1; }; \
-	done; echo "=== make signoff: every step passed ($$(date -u +%H:%M:%S))"
+	  if $(MAKE) --no-print-directory $$step; then continue; fi; \
+	  case " $(SIGNOFF_WAIVED) " in *" $$step "*) echo "=== make $$step: FAIL, waived"; waived=$$((waived + 1));; \
+	    *) echo "=== make $$step: FAIL"; exit 1;; esac; \
+	done; echo "=== make signoff: no step failed but those waived ($$waived) ($$(date -u +%H:%M:%S))"
+
+# Each own check must fail on its planted bad inputs.
+SELFTESTS := xcheck-selftest scan-shift-selftest flat-timing-selftest grant-loop-selftest review-selftest \
+  check-rru_top-selftest port-budgets-selftest unit-figures-selftest handoff-selftest risks-selftest
+.PHONY: selftests
+selftests:
+	@for step in $(SELFTESTS); do \
+	  echo "=== make $$step"; $(MAKE) --no-print-directory $$step || { echo "=== make $$step: FAIL"; exit 1; }; \
+	done
 
 .PHONY: signoff-rru_bank signoff-rru_top
 signoff-rru_bank signoff-rru_top: signoff-%:

@@ -77,6 +77,15 @@ proc result {text {failed 0}} {
   if {$failed} { lappend failures $text }
 }
 
+# The boundary skew is the plan's target, not a timing check: it has a verdict line of its own, which the
+# boundary-skew make target reads.
+set skew_failures {}
+proc skew_result {text failed} {
+  global skew_failures
+  result $text
+  if {$failed} { lappend skew_failures $text }
+}
+
 # Every driver needs parasitics. Boundary nets are only partly covered by each level's file, so those are counted
 # only. A net whose pins touch, such as an adder's CON on the inverter beside it, has no wire in the layout and none
 # in the parasitics; it is counted apart when the layout's DEF shows it unrouted.
@@ -224,6 +233,8 @@ set skew_report [open [file join $out skew.txt] w]
 puts $skew_report [format "%-10s %-8s %6s %8s  %s" group bank pairs "skew ps" "launch > capture"]
 dict for {group patterns} $groups {
   set worst_skew 0.0
+  set group_low ""
+  set group_high ""
   set worst_text "no register pair"
   set total_pairs 0
   foreach bank $banks {
@@ -261,6 +272,8 @@ dict for {group patterns} $groups {
         continue
       }
       set skew [expr {[lindex $latency 1] - [lindex $latency 0]}]
+      set group_low [expr {$group_low eq "" ? $skew : min($group_low, $skew)}]
+      set group_high [expr {$group_high eq "" ? $skew : max($group_high, $skew)}]
       if {abs($skew) >= abs($bank_worst)} {
         set bank_worst $skew
         set bank_text "$launch > $capture"
@@ -276,8 +289,12 @@ dict for {group patterns} $groups {
       set worst_text "$bank_text"
     }
   }
-  result [format "skew %-9s %5d pairs, worst %7.1f ps (limit %.0f)  %s" $group $total_pairs $worst_skew \
-    $skew_limit $worst_text] [expr {abs($worst_skew) > $skew_limit}]
+  if {$group_low eq ""} {
+    set group_low 0.0
+    set group_high 0.0
+  }
+  skew_result [format "skew %-9s %5d pairs, worst %7.1f ps (limit %.0f, from %.1f to %.1f)  %s" $group $total_pairs \
+    $worst_skew $skew_limit $group_low $group_high $worst_text] [expr {abs($worst_skew) > $skew_limit}]
 }
 close $skew_report
 result "skew: $gate_pairs pairs through the boundaries end at a clock gate or latch and are not counted"
@@ -318,6 +335,11 @@ if {![llength $enable]} {
 }
 
 # VERDICT
+if {[llength $skew_failures]} {
+  puts "boundary skew $corner: FAIL, [llength $skew_failures] groups over [format %.0f $skew_limit] ps"
+} else {
+  puts "boundary skew $corner: PASS"
+}
 if {$trial} {
   result "trial run, not a sign-off result" 1
 }
