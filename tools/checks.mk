@@ -156,6 +156,19 @@ flat-timing:
 	    || { echo "flat timing $$mode $$corner: FAIL (exit $$result), see $(FLAT_BUILD)/$$mode/$$corner.log"; status=1; }; \
 	done; done; exit $$status
 
+# BOUNDARY SKEW
+# The plan's target for registers on the two sides of every partition boundary, read from the last flat timing run
+# of each mode and corner. A log without its verdict line fails.
+.PHONY: boundary-skew
+boundary-skew:
+	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	  log=$(FLAT_BUILD)/$$mode/$$corner.log; \
+	  line=$$(grep -h "^boundary skew $$corner: " $$log 2>/dev/null); \
+	  test -n "$$line" || { echo "boundary skew $$mode $$corner: FAIL, no verdict in $$log"; status=1; continue; }; \
+	  echo "$$mode: $$line"; grep '^flat timing .*: skew ' $$log | sed "s/^/$$mode: /"; \
+	  case "$$line" in *": PASS") ;; *) status=1;; esac; \
+	done; done; exit $$status
+
 # A try of the script on the views that exist before routing, with parasitics of one level or none, and never a pass.
 FLAT_TRIAL_TOP  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,floorplan.v place.v final.v))
 FLAT_TRIAL_BANK ?= $(call newest-file,$(addprefix $(BUILD)/rru_bank/,place.v final.v))
@@ -190,8 +203,10 @@ flat-timing-fast-clock:
 	  FLAT_BUILD=$(FLAT_FAULT)/unannotated FLAT_BANK_SPEF=$(FLAT_FAULT)/one_net.spef,$(FLAT_FAULT)/unannotated/func/SS.log,parasitics: [1-9][0-9]* drivers without)
 	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/slack \
 	  FLAT_SDC_func=$(FLAT_FAULT)/fast_clock.sdc,$(FLAT_FAULT)/slack/func/SS.log,setup  WNS  *-)
-	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/skew \
-	  FLAT_SKEW_LIMIT=10,$(FLAT_FAULT)/skew/func/SS.log,skew lkr .*(limit 10))
+	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/skew \
+	  FLAT_SKEW_LIMIT=10 || true
+	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_BUILD=$(FLAT_FAULT)/skew,$(FLAT_FAULT)/skew/func/SS.log,boundary skew SS: FAIL.*over 10 ps)
 	sed 's/-max 3000 $$inputs/-max 9900 $$inputs/' $(FLAT_SDC_shift) > $(FLAT_FAULT)/late_enable.sdc
 	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=shift FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/enable FLAT_SDC_shift=$(FLAT_FAULT)/late_enable.sdc,$(FLAT_FAULT)/enable/shift/SS.log,scan enable setup slack *-)
