@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. Each finding below is a failing
 case that they worked through, with the fix taken into the plan and the
 interface note, and the test or run that covers it. Bench runs are named by their
-``+test`` argument. A second reading of the plan later added the cases marked R2.
+``+test`` argument. A second reading of the plan later added the cases marked R2. The case
+marked L1 was found while closing the top's timing, and a third reading, of the
+constraints, flow scripts and run records against the requirements, added the
+cases marked R3.
 
 The R2 cases were then run again on the design as it stands (runs/, review
 cases): each case's bench test passes on the RTL (``make review-cases``), each
@@ -184,7 +187,7 @@ held for the plan and are handled in the design; none needed an RTL change.
        fault: ``HOLD_SETTLE`` 0 fails ``copy_read_after_writes``. At 2 the
        pipeline model and the migration run with seed 2 fail (seed 1 passes), at
        3 both pass, so the 4 in use leaves one cycle
-   * - R3-1
+   * - L1
      - The spec clears the output valids at the edge after the first low edge
        of ``rst_n``, so the raw reset must cross about 610 um from the west pin
        to the far corners within one cycle, after its 400 ps input budget. With
@@ -194,3 +197,80 @@ held for the plan and are handled in the design; none needed an RTL change.
        its own copies of ``rst_n_q`` and ``running``, so no reset gate is shared.
      - routed timing of ``rru_top`` at sign-off, runs/ (rru_top-03);
        ``reset``: outputs low from the edge after the first low edge
+   * - R3-1
+     - Both modes held ``scan_en`` constant, so the enable's net from the west
+       pin to every SE pin of eight partitions and the top was timed nowhere,
+       the views had no arc on it, and die integration could not time the pin.
+       Once timed, the first layout missed hold on it by 49.5 ps at the station
+       flops in shift mode.
+     - serious
+     - The shift SDCs leave ``scan_en`` free within the 3.0 ns shift budget
+       (5.0 ns at the partition's pin, behind the top's tree), the layout flow
+       gives it a 7.4 ns maximum delay with the functional hold, and the views
+       of both levels are written with it free, so they carry its arcs.
+     - Flat timing in both modes at SS and FF reports the enable's tree, worst
+       slew and slack; ``make handoff`` fails on a Liberty view without arcs on
+       ``scan_en`` (runs/, rru_top-07)
+   * - R3-2
+     - The top's tree was the stock builder's: the partitions' clock pins were
+       reached at about 320 ps and the top's registers at 470 to 620 ps at SS,
+       so a south-band to centre-channel path lost about 30 ps to OCV and the
+       neighbours had to be clocked about 600 ps late.
+     - serious
+     - A scripted trunk (flow/rru_top/clock_trunk.tcl): an H-tree along the
+       centre channel on M6 and M7 to a tap at each column, balanced leaf taps
+       by region, tap delays set after the tree and again on the global routes.
+     - ``scripts/clock_report.tcl``, flat timing's boundary skew; the latency,
+       skew and buffer figures before and after are in runs/ (rru_top-07)
+   * - R3-3
+     - Only the partition's placed DEF was checked, so a top pin on the wrong
+       edge, a partition in the wrong orientation, a plain channel over 12 um or
+       a top SLVT share over 32% passed every committed check.
+     - serious
+     - ``make check-rru_top`` (scripts/check_top.py): pins by edge, partition
+       rows and orientation, channels, signal layers, SLVT share at each level
+       and over the unit, the partition's utilization.
+     - In CI on the placed top and in ``make signoff`` on both final DEFs;
+       ``check-rru_top-selftest`` plants five faults, each found with its words
+   * - R3-4
+     - Global routing was allowed to end congested and detailed routing was cut
+       to 20 passes; on an earlier floorplan that path ended with 5,857 router
+       violations, caught only at sign-off. The signed-off top's global route
+       had 254 edges over the router's reserve, recorded nowhere.
+     - serious
+     - Global routing of the layout stops on overflow, detailed routing runs the
+       stock passes, and the route stage stops on any violation left. The final
+       global route's congestion map and the nets at each cut are made by
+       ``make congestion-rru_top``; the exploratory map keeps going past overflow.
+     - Route stage of ``make gds-rru_top``; runs/ (rru_top-07,
+       risk-pass-through)
+   * - R3-5
+     - Top sign-off times each boundary path through the partition's Liberty
+       arcs, so a top path over the partition's 600 ps budget into a copy with a
+       short internal path passed, and one set of budgets in all eight
+       placements was unshown. Measured, the top took up to 738 ps.
+     - serious
+     - ``make port-budgets`` holds every boundary pin of each copy to the
+       partition's budgets in both modes at SS and FF; the budgets were split
+       again by group from the measurement (plan, Partition boundary).
+     - ``port-budgets`` in ``make signoff``; ``port-budgets-selftest`` (a tight
+       budget at each check and a missing parasitics file must fail)
+   * - R3-6
+     - README figures without records or against them: cells at first
+       synthesis, pass-through budgets on one of four checks, CI without a log,
+       a placement map called the routed top.
+     - moderate
+     - Every README figure names its run and commit; all four pass-through
+       checks at both corners; a CI excerpt; the routed top drawn from its GDS;
+       cells over the unit and power by part (``make unit-figures``).
+     - runs/ (release-1.0, ci), README
+   * - R3-7
+     - Texts that disagreed with the design: lockups at chain entry and exit,
+       every partition port registered, mutant survivors called unreachable
+       and the draw caught in full.
+     - minor
+     - The lockup reason says entry only, the partition SDC names
+       ``mig_grant`` as unregistered, and the verification note gives the
+       counts as run and why each survivor cannot be reached within the
+       interface note.
+     - signoff/rru_top.toml, constraints/rru_bank.func.sdc, doc/verification.rst

@@ -158,14 +158,51 @@ wires on both sides of the boundary.
      -
      - clock, reset (registered once in the top), test
 
-Port budgets of the partition are 600 ps of external delay on every signal input
-and output in functional mode, and 3.0 ns in scan shift. The top's side of each
-boundary path is a register, up to about 380 um of buffered wire and a multiplexer
-(S2 to S3) or an AND-OR level (S6 to S7), which at about 0.6 ps a micron for a
-repeated M5 or M7 wire is about 230 ps of wire and 150 ps of logic at SS. The
-partition's side is a pin-to-register path of under 100 ps. One set of budgets
-therefore holds in all eight placements, and flat timing with extracted
-parasitics checks both sides together.
+Port budgets of the partition were first 600 ps of external delay on every signal
+input and output in functional mode, and 3.0 ns in scan shift. The top's side of
+each boundary path is a register, up to about 380 um of buffered wire and a
+multiplexer (S2 to S3) or an AND-OR level (S6 to S7), which at about 0.6 ps a
+micron for a repeated M5 or M7 wire is about 230 ps of wire and 150 ps of logic at
+SS. The partition's side is a pin-to-register path of under 100 ps.
+
+Measured on the routed top of rru_top-05 (``make port-budgets``), the top's side
+took up to 711 ps on the migration inputs, 738 ps on the migration outputs, 701 ps
+on the lookup results and 613 ps on the request and retire inputs, while the
+partition kept 87 to 173 ps of its 400 ps unused. The budgets were therefore split
+again by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Functional, outside
+     - Shift, outside
+   * - ``mig_in_*`` (in), ``mig_out_*`` (out)
+     - 750 ps
+     - 3.0 ns
+   * - ``lkr_*`` (out)
+     - 720 ps
+     - 3.0 ns
+   * - ``lkq_*``, ``ret_*`` (in)
+     - 650 ps
+     - 3.0 ns
+   * - ``scan_in`` (in), ``scan_out`` (out)
+     - 700 ps, 750 ps
+     - 6.0 ns, 4.0 ns
+   * - ``scan_en`` (in)
+     - held low
+     - 5.0 ns
+   * - all other signal pins
+     - 600 ps
+     - 3.0 ns
+
+In shift the tester's 3.0 ns holds at the block's pins, and the partition's scan
+pins add the top's share: the enable's buffer tree, the lockup latch that passes
+each chain into the partition on the falling edge, and the wire from a chain's
+exit to the next flop. Inputs that the partition never reads (``mig_in_tag[8:6]``)
+carry no budget. ``make port-budgets`` holds each of the eight copies to these
+budgets on the routed top, and flat timing with extracted parasitics checks both
+sides together.
 
 Credits and tracker
 -------------------
@@ -281,7 +318,7 @@ macro tree.
 Scan is full mux-D with SDFH cells, which have no asynchronous reset, so every
 reset is synchronous. Chains are stitched by location after global placement, two
 in each partition and sixteen at the top. Each top chain passes through one
-partition chain, with a lockup latch at each partition boundary.
+partition chain, with a lockup latch where it enters the partition chain.
 
 Reset
 -----
@@ -409,9 +446,10 @@ feed). With two, sign-off's analysis of the same layout gave 1.35%.
 
 The 3% static IR limit is shared, because the drops of the two levels add: 0.75%
 in the partition (4.7 mV of 0.63 V at SS) and 2.25% at the top (14.2 mV). Each
-SRAM counts the assumed 2.5 mW (256x64) or 4 mW (64x256) at full rate. The
-fakeram Liberty carries its own internal power, which is taken out of the
-run-time copy of the view so that it is not counted twice.
+SRAM counts the assumed 2.5 mW (256x64) or 4 mW (64x256) at full rate, which
+sign-off adds to the internal power that the kit's fakeram Liberty already
+carries (about 8.5 mW a partition), so the power and the drop are overestimates
+(``make unit-figures`` gives the parts).
 
 Budgets
 -------

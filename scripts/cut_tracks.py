@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 
 LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
-BUFFER_MASTER = re.compile(r"^(BUF|INV|HB\d)")
+BUFFER_MASTER = re.compile(r"^(BUF|INV|CKINV|HB\d)")
 
 
 def fail(message):
