@@ -196,9 +196,8 @@ not from the edge at the ``clk`` pin. The SDCs take this reference from
 neighbour's register that launches into the block or captures from it must
 therefore be clocked that long after the edge at ``clk`` for the budgets to hold
 as written. The clock note gives this alignment at each corner. On the hand-off
-of the layout with DEF d9734abec54e it is 544.3 ps at SS, 388.8 ps at TT and
-300.6 ps at FF, within 0.2 ps of the mean arrival that the sign-off run of that
-layout reports. A die-level run without the sign-off tool can set the same
+of release 1.0 (layout rru_top-08) it is 455.8 ps at SS, 347.1 ps at TT and
+286.5 ps at FF. A die-level run without the sign-off tool can set the same
 delays against ``clk`` with the clock note's alignment as the neighbours' clock
 latency.
 
@@ -206,8 +205,10 @@ Clock
 -----
 
 ``clk`` is the only clock, 1.0 GHz in functional mode and 100 MHz in scan shift.
-Its tree is built inside the block and balanced to the partitions' insertion
-delay, so the die's tree sees one sink pin on the west edge. The timing views
+Its tree is built inside the block: a trunk along the centre channel to a tap
+at each column, which drives the two partitions' clock pins and leaf trees by
+region, each tap balanced to the partitions' insertion delay. The die's tree sees
+one sink pin on the west edge. The timing views
 give the block's insertion delay at that pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path``. The clock note gives, at each corner, the insertion
 delay of every flip-flop of the top and of the partitions, read flat on the final
@@ -278,7 +279,7 @@ than the assumption. The power note shows both parts for each SRAM.
 Open, waived and listed items
 -----------------------------
 
-These are to be updated at release.
+These are the items open, waived or listed at release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -293,18 +294,17 @@ These are to be updated at release.
        take their layouts from the memory provider.
    * - clock latency
      - open
-     - The top's clock latency is about 600 ps, because the tree is balanced to
-       the partitions' insertion delay. It was not shortened. The clock note
-       gives it at each corner.
-   * - boundary skew of the lookup results
-     - open
-     - 29.7 ps at SS in flat timing of rru_top-06, 0.3 ps within the 30 ps limit.
-   * - order of ``make signoff``
-     - open
-     - The clock and power notes read the sign-off runs of the same layout, so on
-       a new layout ``make handoff`` stops at the notes until ``make
-       signoff-rru_top`` has run. ``make handoff-views`` writes the views that
-       sign-off compares, without the notes, and should come before it.
+     - The top's registers are clocked 476 to 504 ps after ``clk`` at SS (aim
+       about 440 ps); the partitions' pins 201 to 207 ps. The clock note gives it
+       at each corner.
+   * - boundary skew
+     - waived in ``make signoff``
+     - 40.9 ps at SS in flat timing against the plan's 30 ps (25.9 ps at FF).
+       Setup and hold are met across every boundary (runs/rru_top-07-closure.rst).
+   * - port budget hold at ``u_bank4/bank_ready``
+     - waived in ``make signoff``
+     - Misses the output's 0 ps minimum budget by 4.4 ps at FF; flat timing meets
+       hold on the path.
    * - unread partition inputs
      - waived
      - ``mig_in_tag[8:6]`` of the partition are unread: the hub decodes the

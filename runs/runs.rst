@@ -130,3 +130,31 @@ violations after detailed routing. Each run has its record beside this table.
      - 0
      - exit 0, SIGNOFF PASS at both levels, same DEFs; excerpt in
        clean-signoff.txt
+   * - rru_bank-06
+     - rru_bank
+     - port budgets split by group, full sign-off, recorded
+     - +11.8
+     - 0
+     - +9.6
+     -
+     - 0
+     - SIGNOFF PASS; 20.28 mW; rru_top-07-closure.rst
+   * - rru_top-07 a to i
+     - rru_top
+     - clock trunk, tap balancing, slew ECO; slack and electrical checks
+     - +12.9 to +52.8
+     - 0
+     - -20.8 to +23.3
+     - 0
+     - 0
+     - boundary skew 33.4 to 60.3 ps; rru_top-07-closure.rst
+   * - rru_top-08
+     - rru_top
+     - route, GDS; sign-off checks recorded; own checks
+     - +12.9
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 185.5 mW; skew 40.9 ps; rru_top-07-closure.rst
+
