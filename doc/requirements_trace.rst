@@ -4,21 +4,28 @@ Requirements trace
 walnut-rru is built as eight copies of the hardened remap-bank partition
 (``rru_bank``) around a top (``rru_top``) that holds the request and return
 crossbars, the migration hub, refresh, configuration and the 512-bit
-pass-through. Both levels are signed off. The tables below take each numbered
-requirement of the customer's requirements, in its own numbering, and each exit
-criterion, and name the check or run that shows it and the figure it gave.
+pass-through. The tables below take each numbered requirement of the customer's
+requirements, in its own numbering, and each exit criterion, and name the check
+or run that shows it and the figure it gave.
 
 Checks are named as they are run: a make target (``make flat-timing``), a check
 of the sign-off command with its configuration (sign-off ``slack``, from
 signoff/rru_top.toml), a bench test (``+test=workload``) or a record in runs/.
-Unless a row says otherwise, the figures are those of the README's runs: the
-partition's sign-off run rru_bank-05, the top's sign-off run rru_top-06 on the
-layout of rru_top-05, flat timing with the script of commit e615151 and the
-clean rebuild of commit 3aa311e (runs/clean-signoff.txt). The risk analyses are
-from ``make risks`` on the same layout (the risk records in runs/). The checks
-``check-rru_top``, ``port-budgets``, ``unit-figures``, the hand-off's own checks
-and the clock report are new, and no run of them is recorded yet, so their rows
-give the figure that other runs already show or are listed as open.
+The figures are those of release 1.0 (commit 4653540), whose layout is rru_top-08
+with the partition run rru_bank-06. Each row names the run that its figure comes
+from:
+
+- rru_bank-06, the partition's full sign-off with ``--record`` (SIGNOFF PASS).
+- rru_top-08, the top's sign-off ``slack`` and ``electrical`` checks, with the
+  top's recorded figures in runs/signoff.csv (runs/rru_top-07-closure.rst).
+- The own checks on the build of rru_top-08 (``make check-rru_top``,
+  ``port-budgets``, ``flat-timing``, ``grant-loop``, ``unit-figures`` and the
+  clock report), and ``make risks`` on the same layout with its sign-off
+  parasitics (the risk records in runs/).
+
+The full sign-off of both levels from a clean clone, with DRC and LVS of the top,
+is the release run (runs/release-1.0.txt). Rows that only this run shows name it
+and give no figure, because the run had not ended when the trace was written.
 
 Requirements
 ------------
@@ -36,31 +43,38 @@ Requirements
        retire ports
      - sign-off ``bench`` (every run of designs/rru_top.json), ``design``,
        ``gatesim``; ``make xcheck``
-     - every bench run passes on the RTL and on both netlists (rru_top-06)
+     - every bench run passes on the RTL and on both netlists (rru_bank-06). The
+       top's runs and ``make xcheck`` are in the release run
+       (runs/release-1.0.txt)
    * - 1
      - Each request hashed by channel, DRAM bank and row to one of eight remap
        banks through an 8 x 8 crossbar
      - ``+test=workload`` and ``+test=random`` against the reference model;
        sign-off ``goals`` (``bench_port_bank_pairs``)
-     - 64 port-bank pairs seen; every ``xreq`` equal to the model's
-       (rru_top-06)
+     - 64 port-bank pairs seen and every ``xreq`` equal to the model's
+       (rru_top-08, runs/signoff.csv, and the workload run of ``make risks``)
    * - 1
      - Each bank holds its remap table, tracker and free list
      - ``+test=config``, ``+test=tracker_full``, ``+test=migration``,
        ``+test=parity``; sign-off ``coverage`` and ``mutants``; partition
        sign-off ``equiv`` and ``rtl``
-     - 100% of lines and branches, mutants caught (rru_bank-05, rru_top-06)
+     - 100% of lines and branches at both levels, 30 of 30 mutants and 19 of 20
+       control mutants caught (rru_bank-06, rru_top-08)
    * - 2
      - Partition about 22,000 cells plus three SRAMs
-     - sign-off ``size`` (signoff/rru_bank.limits.toml); ``unit-figures``
-       (cells over the unit, new)
-     - 15,514 cells at first synthesis, 20,969 placed (rru_bank-05,
-       rru_bank-03); two fakeram_256x64 and one fakeram7_64x256
+     - sign-off ``size`` (signoff/rru_bank.limits.toml); ``make unit-figures``
+       (cells by part)
+     - 15,545 cells at synthesis (rru_bank-06), 20,783 placed and three SRAMs
+       (``unit-figures`` on rru_top-08), two fakeram_256x64 and one
+       fakeram7_64x256
    * - 2
      - Top about 18,000 cells of its own
-     - sign-off ``size`` (signoff/rru_top.limits.toml); ``unit-figures`` (new)
-     - 24,330 cells at synthesis with the partitions as macros (rru_top-06),
-       35% over the estimate and inside the limit of ``size``
+     - sign-off ``size`` (signoff/rru_top.limits.toml); ``make unit-figures``
+     - 24,490 cells at synthesis with the partitions as macros (rru_top-08,
+       runs/signoff.csv). 51,588 placed, 287% of the estimate, with 16,191 hold
+       buffers from the 50 ps hold margin. The unit has 217,852 against 194,000
+       and 24 SRAMs (``unit-figures`` on rru_top-08). The top's ``size`` check
+       is in the release run
    * - 2
      - Tracker depth 48 planned, 32 to 64 accepted
      - ``TRACKER_DEPTH`` in rtl/rru_pkg.sv, chosen in the plan (Credits and
@@ -68,91 +82,114 @@ Requirements
      - 64; 15,428 cells at 64 and 12,850 at 48 (rru_bank-01)
    * - 3
      - Fixed latency of at most 9 cycles, the same for every port and bank
-     - ``+test=workload`` (FIGURE lines); sign-off ``goals``
+     - ``+test=workload`` (FIGURE and PAIR lines); sign-off ``goals``
        (``bench_latency_max_cycles``, ``latency_spread_cycles``); ``make
        risks``, runs/risk-round-trip.rst
-     - 9 to 9 cycles over 64 pairs (rru_top-06); every round-trip stage of
-       ports 0 and 7 met at SS and FF (``make risks``). The bench gives no
-       figure for each pair, only the bounds and the pair count
+     - 9 cycles on each of the 64 port-bank pairs, spread 0 (rru_top-08,
+       runs/signoff.csv, and the PAIR lines of the workload run). Every
+       round-trip stage of ports 0 and 7 to all eight partitions is met, at
+       least 12.8 ps setup at SS and 33.2 ps hold at FF, both at a port's input
+       register (``make risks`` on rru_top-08)
    * - 4
      - Pass-through of 512 bits north to south through one station of 512
        flops, 450 ps input and output delay
      - ``+test=passthrough``; constraints/rru_top.func.sdc checked by sign-off
        ``sdc`` against signoff/rru_top.limits.toml; ``make flat-timing``;
        ``make risks``, runs/risk-pass-through.rst
-     - 512 station flops; least margin 19.0 ps, hold from ``pt_in`` at SS
-       (flat timing on the views of rru_top-05, build/checks/flat); the
-       README's 36.1 ps is the least setup margin
+     - 512 station flops, all 512 bits traced from ``pt_in`` to ``pt_out``.
+       Flat timing: ``pt_in`` setup +82.2 ps, hold +11.6 ps at SS and +7.3 ps at
+       FF, ``pt_out`` setup +42.8 ps, hold +154.0 ps at SS and +81.8 ps at FF
+       (rru_top-08). The top's ``sdc`` check is in the release run
    * - 5
      - 1.0 GHz: setup at SS (0.63 V, 100 C), hold at FF, both modes
      - sign-off ``slack``, ``corners``, ``clocks``, ``sdc`` at both levels
-     - partition +59.6 ps and +13.0 ps, top +26.0 ps and +8.4 ps
-       (rru_bank-05, rru_top-06)
+     - partition +11.8 ps and +9.6 ps (rru_bank-06), top +12.9 ps and +17.1 ps
+       (rru_top-08, runs/signoff.csv). The top's ``corners``, ``clocks`` and
+       ``sdc`` are in the release run
    * - 5
      - Eight lookups a cycle
      - ``+test=workload``; sign-off ``goals`` (``bench_lookups_per_cycle``)
-     - 8.000; uniform random banks 4.858 (rru_top-06)
+     - 8.000, uniform random banks 4.858 (rru_top-08, runs/signoff.csv)
    * - 5
      - SLVT at most 32% of cells
-     - ``make check-rru_bank`` (scripts/slvt_share.py); ``check-rru_top``
-       (SLVT share, new)
-     - partition 4.8% of placed cells (rru_bank-05); top open, see below
+     - ``make check-rru_bank`` (scripts/slvt_share.py); ``make check-rru_top``
+       (SLVT share at each level and over the unit)
+     - partition 1.2% of 20,783 cells, top 5.0% of 51,588, unit 2.1% of
+       217,852 (``check-rru_top`` on the final layouts of rru_top-08 and
+       rru_bank-06)
    * - 5
      - Static IR drop within 0.75% in the partition and 2.25% at the top
      - sign-off ``ir`` with the limits files' ``ir_drop_pct``
-     - partition 0.36%; top 1.36% on VDD, 1.37% on VSS (rru_bank-05,
-       rru_top-06)
+     - partition 0.36% (rru_bank-06), top 1.34% on VDD and 1.35% on VSS
+       (rru_top-08)
    * - 5
      - Outline aspect 1.2:1 to 1.5:1
-     - sign-off ``goals`` (``die_area_um2``); ``check-rru_top`` (new)
-     - top 466.0 x 377.5 um, 1.23:1 (rru_top-06); the partition alone is
-       104.0 x 121.8 um, 1.17:1, see below
+     - sign-off ``goals`` (``die_area_um2``)
+     - top 466.0 x 377.5 um, 1.23:1, 175,940 um2 (rru_top-08,
+       runs/signoff.csv). The partition alone is 104.0 x 121.8 um, 1.17:1
+       (rru_bank-06), see Open
    * - 5
      - Partition utilization 53%
-     - ``make check-rru_bank`` (scripts/utilization.py, target 53)
-     - 53.55% of the core (rru_bank-05)
+     - ``make check-rru_bank`` (scripts/utilization.py, target 53); ``make
+       check-rru_top`` (51 to 55%)
+     - 53.53% of the core, 6,528 of 12,194 um2 (rru_bank-06)
    * - 5
      - Power
-     - sign-off ``power`` on the sign-off workload at SS; ``unit-figures``
-       (power by part, new)
-     - partition 20.4 mW; top 192 mW with the eight partitions (rru_bank-05,
-       rru_top-06)
+     - sign-off ``power`` on the sign-off workload at SS; ``make
+       unit-figures`` (power by part)
+     - partition 20.28 mW, of which logic 2.26, clock 0.55, SRAMs 8.46 from the
+       kit Liberty and 9.0 assumed (rru_bank-06). Top 185.5 mW with the eight
+       partitions and 23.3 mW of its own (rru_top-08)
    * - 6
      - Pins by edge: requests, retires and ``pt_out`` south, ``xreq``, refresh,
        ``pt_in`` and the migration bus north, clock, reset and scan west, each
        channel in its eighth
-     - ``check-rru_top`` (pins by edge, new); pin table of ``make handoff``
-     - open, see below
+     - ``make check-rru_top`` (pins by edge); pin table of ``make handoff``
+       (each pin's edge, layer and centre)
+     - every signal pin on its planned edge, 952 south, 1,342 north and 35 west
+       (``check-rru_top`` on rru_top-08). The eighths are not checked, see Open
    * - 6
      - Two rows of four partitions, the north row R0 and the south row MX
-     - ``check-rru_top`` (partition rows and orientation, new); sign-off
+     - ``make check-rru_top`` (partition rows and orientation); sign-off
        ``macros``
-     - u_bank0 to u_bank3 at N and u_bank4 to u_bank7 at FS in the final DEF
-       of rru_top-05; the check's own run is open
+     - u_bank0 to u_bank3 west to east at N in the north row, u_bank4 to
+       u_bank7 at FS in the south row (``check-rru_top`` on rru_top-08). The
+       top's ``macros`` check is in the release run
    * - 6
      - Plain channels at most 12 um
-     - ``check-rru_top`` (plain channels, new)
-     - 10 um (rru_top-05)
+     - ``make check-rru_top`` (channels and bands)
+     - plain channels 9.996 um and sides 9.980 to 10.032 um, centre channel
+       96.0 um, bands 14.0 and 24.0 um (``check-rru_top`` on rru_top-08)
    * - 6
      - Signal layers: M1 to M6 in the partition, M1 to M7 at the top, M8 and M9
        for power only
-     - sign-off ``routing`` with ``top_layer`` of each limits file;
-       ``check-rru_top`` (layers, new); wires per layer at every cut in
+     - sign-off ``routing`` with ``top_layer`` of each limits file; ``make
+       check-rru_top`` (wires); wires per layer at every cut in
        runs/risk-pass-through.rst
-     - no wire on M8 or M9 at the top (rru_top-06 figures); routing clean at
-       both levels
+     - top signals on M1 to M7 and only VDD and VSS above, partition signals on
+       M1 to M6 (``check-rru_top`` on rru_top-08 and rru_bank-06). Routing of
+       rru_top-08 ended with 0 violations and no gcell edge over its tracks. At
+       most 87% of the free tracks of M5 to M7 are used at any cut, on M6 in the
+       north band (``make risks`` on rru_top-08)
    * - 7
      - One abstract and one set of port budgets, good in all eight placements
-     - ``port-budgets`` (budgets per placement, new); the partition's budgets
-       of 600 ps in signoff/rru_bank.toml; ``make handoff``
-     - open, see below
+     - ``make port-budgets`` (every boundary pin of each copy, both modes, SS
+       and FF) against the partition's budgets by group (plan, Partition
+       boundary); ``make handoff``
+     - setup met at every pin of the eight copies, worst +12.2 ps at
+       ``u_bank0/scan_in[0]`` and +515.4 ps in shift. Hold at FF missed by
+       4.4 ps at ``u_bank4/bank_ready`` in both modes, open and waived by name
+       in ``make signoff`` (rru_top-08). The hand-off is in the release run
    * - 7
      - Flat timing across both levels
-     - ``make flat-timing`` (scripts/flat_timing.tcl), with the skew at each
-       partition boundary; the clock report (new)
-     - setup +20.0 ps, hold +8.4 ps; boundary skew 29.7 ps at SS and 25.0 ps
-       at FF on the lookup results, other boundaries within 24.6 ps (script of
-       e615151 on the views of rru_top-06)
+     - ``make flat-timing`` (scripts/flat_timing.tcl) with the skew at each
+       partition boundary (``make boundary-skew``); the clock report
+       (scripts/clock_report.tcl)
+     - least over both modes: setup +19.1 ps at SS, hold +11.6 ps at SS and
+       +7.3 ps at FF. Boundary skew 40.9 ps at SS on the lookup results against 30 ps,
+       and 25.9 ps at FF, open and waived by name in ``make signoff``. Clock at
+       SS: partition pins 200.7 to 207.4 ps, top registers 476 to 504 ps (median
+       488 ps). All on rru_top-08 with the views of rru_bank-06
 
 Exit criteria
 -------------
@@ -166,45 +203,60 @@ Exit criteria
      - Figure (run)
    * - Both levels signed off
      - ``make signoff``: ``signoff run signoff/rru_bank.toml`` and
-       ``signoff/rru_top.toml``, then the own checks
-     - SIGNOFF PASS at both levels (rru_bank-05, rru_top-06), and again from a
-       clean clone of 3aa311e (runs/clean-signoff.txt)
+       ``signoff/rru_top.toml`` with ``--release``, then the own checks, with
+       ``boundary-skew`` and ``port-budgets`` waived by name
+       (``SIGNOFF_WAIVED``)
+     - partition SIGNOFF PASS with DRC, LVS and routing clean (rru_bank-06). Top
+       ``slack`` and ``electrical`` pass (rru_top-08). The full sign-off of both
+       levels from a clean clone of 4653540, and DRC and LVS of rru_top-08:
+       release run (runs/release-1.0.txt)
    * - The hand-off set
-     - ``make handoff`` and ``make handoff-compare``; sign-off ``rebuilt``
-       against handoff/
-     - ``rebuilt`` passed (rru_top-06); the hand-off's own checks are new and
-       not yet run, see below
+     - ``make handoff``, ``make handoff-compare`` and ``make
+       handoff-selftest``; sign-off ``rebuilt`` against handoff/
+     - the clock note of rru_top-08 asks for the neighbours to be clocked
+       455.8 ps after ``clk`` at SS, 347.1 ps at TT and 286.5 ps at FF. The
+       hand-off's own checks, ``handoff-compare`` and ``rebuilt``: release run
+       (runs/release-1.0.txt)
    * - The risk analyses
      - ``make risks`` and ``make risks-selftest`` (tools/risks.mk);
        runs/risk-round-trip.rst, runs/risk-pass-through.rst,
        runs/risk-migration-bus.rst
-     - all three pass on the layout of rru_top-05 with the SPEF of its sign-off
-       run; figures in the records
+     - all three pass on rru_top-08 with the SPEF of its sign-off run. Round
+       trip at least 12.8 ps setup (SS) and 33.2 ps hold (FF), pass-through
+       budgets at least 11.0 ps with no cut over its tracks, migration bus at
+       least 72.0 ps setup (SS) and 32.5 ps hold (FF) over both modes
    * - The design review rows
-     - doc/design_review.rst: rows 1 to 15 by their bench tests; R2-1 to R2-5
+     - doc/design_review.rst: rows 1 to 15 by their bench tests, R2-1 to R2-5
        by ``make review-cases``, ``make review-selftest`` and ``make
-       grant-loop``; L1 by sign-off ``slack`` and ``+test=reset``
-     - every case passes and every planted fault is found; grant loop slack
-       100.6 ps or more at SS (runs/review-cases.rst)
+       grant-loop``, L1 by sign-off ``slack`` and ``+test=reset``, R3-1 to
+       R3-7 by the checks that each row names
+     - grant loop slack 82.9 ps or more at SS with at most 166 um of wire.
+       Scan enable in shift mode at SS (R3-1): 3,615 buffers to 42,624 ends,
+       slew 185.5 ps, setup +4,975 ps, hold +259 ps. ``check-rru_top`` passes
+       (R3-3), routing ends with 0 violations (R3-4), and the budgets per
+       placement are as in requirement 7 (R3-5). All on rru_top-08. The review
+       cases and every self-test: release run (runs/release-1.0.txt)
 
 Open
 ----
 
-- Top's SLVT share: ``check-rru_top`` reports it, and no run is recorded. The
-  README gives no figure for the top, where repair may use SLVT.
-- Pins by edge and the partitions' rows and orientation: no run of
-  ``check-rru_top`` is recorded. The final DEF places the partitions as the
-  plan says, which the picture doc/rru_top_routed.png shows
-  (``make picture-rru_top``).
-- One set of port budgets in all eight placements: ``port-budgets`` is new and
-  not yet run. Flat timing already times every boundary path of the eight
-  placements together and meets them.
-- Cells over the unit and power by part: ``unit-figures`` is new and not yet
-  run.
-- Hand-off set: its own checks and the clock report are new and not yet run.
-- Latency of each port-bank pair: the bench prints only the least and greatest
-  latency and the pair count (runs/risk-round-trip.rst says what print would
-  give each pair).
-- Outline aspect of the partition: 1.17:1 by itself. The plan reads the
-  1.2:1 to 1.5:1 target as the unit's, which the top meets at 1.23:1; this
+- Boundary skew: 40.9 ps at SS against the plan's 30 ps, after eight layouts of
+  the clock trunk (runs/rru_top-07-closure.rst, Clock trunk). ``make
+  boundary-skew`` fails on it and ``make signoff`` waives it by name. Flat
+  timing meets setup and hold across every boundary.
+- Port budgets: hold at FF misses by 4.4 ps at ``u_bank4/bank_ready`` against the
+  output's 0 ps minimum, because the top's registers are clocked at the
+  partition's latest insertion, about 31 ps after the mean that the budget
+  counts from. ``make port-budgets`` fails on it and ``make signoff`` waives it
+  by name. Flat timing meets hold on the path.
+- Top clock insertion: 488 ps at SS against an aim of about 440 ps. The
+  farthest partition pin is about 450 um of wire and four trunk stages from the
+  clock pin.
+- Full sign-off of both levels and DRC and LVS of rru_top-08: the release run
+  (runs/release-1.0.txt) had not ended when this trace was written.
+- Each channel in its eighth of the edge: ``check-rru_top`` checks the edge of
+  every pin but not its place along it. The pin table of the hand-off gives each
+  pin's centre, and no check reads it against the eighths.
+- Outline aspect of the partition: 1.17:1 by itself. The plan (Floorplan) reads
+  the 1.2:1 to 1.5:1 target as the unit's, which the top meets at 1.23:1. This
   reading is not confirmed against the requirement.

@@ -230,13 +230,13 @@ At FF, mode shift: PASS, worst slack 32.5 ps (port to hub hold), farthest u_bank
 Reading
 -------
 
-On the layout of run rru_top-05 the bus meets setup and hold at both corners in
+On the layout of run rru_top-08 the bus meets setup and hold at both corners in
 both modes. The tree is deep rather than slow: every bit reaches its eight
 partitions through several levels of buffers, with much of the trunk shared,
-and the worst slew in the tree stays well under the kit's limit of 320 ps. The
-least setup margin is on the fan-in, from a partition's
-``mig_out`` pins to the hub's stage register, where the grant's AND-OR adds its
-levels to the wire.
+and the worst slew in the tree stays under the kit's limit of 320 ps. The least
+setup margin in functional mode is from ``mig_out_ready`` to the hub (72.0 ps at
+SS), and the least hold margin from the port to the hub's input register
+(32.5 ps at FF).
 
 Not covered
 -----------

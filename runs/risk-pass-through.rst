@@ -157,19 +157,17 @@ At FF, mode func: PASS, worst slack 11.0 ps.
 Reading
 -------
 
-On the layout of run rru_top-05 every cut has free tracks left on every layer.
-The busiest layers are M4 and M6 in the north band and at the middle of the
-centre channel, where the pass-through is a few wires of each cut. The global route of the same
-floorplan put the worst centre-channel cut at about 60% of its tracks, and the
-routed wires agree.
+On the layout of run rru_top-08 every cut has free tracks left on every layer.
+The busiest layers are M4 and M6 in the north band (83% and 87% of their free
+tracks) and at the middle of the centre channel (61% and 73%), where the
+pass-through is a few wires of each cut. The final global route put the centre
+channel's worst cut at 2,825 nets on 4,625 usable tracks of M2, M4 and M6
+(``make congestion-rru_top``).
 
 In the north row all 512 ``pt_in`` wires cross on M7, all but a few over the
-partitions, and the plain channels there carry almost nothing but a few dozen
-wires in the middle one. In the south row about two thirds of the ``pt_out``
-wires stay on M7 and the rest drop to M5 and M3 in the plain channels and sides,
-where they make up a fifth to a quarter of each channel's vertical wires. The plain
-channels of the south row are therefore the tightest place for the bus, at up to
-about 70% of M7's free tracks, still with room.
+partitions. In the south row 502 of the ``pt_out`` wires stay on M7 over the
+partitions, and the plain channels there use at most 27% of any layer's free
+tracks.
 
 The budgets hold at both corners. The least margin is hold from ``pt_in`` to the
 station at both corners, where the minimum input delay is zero and a short path

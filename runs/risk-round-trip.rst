@@ -74,14 +74,9 @@ Workload run: PASS, latency 9 cycles on every one of 64 port-bank pairs.
 
 .. risks end latency.rst
 
-The bench prints the least and the greatest latency over the 2,000-edge window
-and the number of port-bank pairs seen in it, not a latency for each pair. With
-all 64 pairs seen and both bounds at 9, every pair is at 9 cycles in this run,
-but no single figure names a pair. A figure for each pair needs two 8 x 8 arrays
-in tb/rru_tb.sv: ``note_latency`` would keep the least and greatest latency of
-``pair_seen[q.port][q.bank]`` where it sets that flag, and ``test_workload``
-would print one line a pair after its FIGURE lines, for example
-``FIGURE latency_port3_bank5 9``. The bench was not changed.
+The bench prints each port-bank pair's least and greatest latency over the
+2,000-edge window (its PAIR lines). Every one of the 64 pairs is at 9 cycles in
+this run.
 
 Stages at SS, setup
 -------------------
@@ -252,7 +247,7 @@ At FF, mode func: PASS, worst hold slack 33.2 ps (port 0 port to S0), longest sp
 Reading
 -------
 
-On the layout of run rru_top-05 every stage of the round trip meets setup at SS
+On the layout of run rru_top-08 every stage of the round trip meets setup at SS
 and hold at FF for both corner ports and all eight partitions. The smallest
 margins are at the ports' own input registers (``port to S0``), which the 400 ps
 input budget sets, and not on the long wires to the far partitions. The return
