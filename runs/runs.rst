@@ -158,3 +158,13 @@ violations after detailed routing. Each run has its record beside this table.
      - 0
      - 185.5 mW; skew 40.9 ps; rru_top-07-closure.rst
 
+   * - release-1.0
+     - both
+     - ``make signoff`` from a clean clone of 4653540; own checks after it
+     - +12.9
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - partition SIGNOFF PASS (release bars); top 30 checks passed, record
+       failed on two unrecorded figures; same DEFs; release-1.0.txt
