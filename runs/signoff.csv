@@ -25,12 +25,12 @@ rru_top,cell_area_um2,6592.83
 rru_top,core_area_um2,174066
 rru_top,die_area_um2,175940
 rru_top,excepted_endpoints,0
-rru_top,exceptions,2
+rru_top,exceptions,1
 rru_top,hold_slack_ns,0.017142
 rru_top,latency_spread_cycles,0
 rru_top,period_ns,1
 rru_top,power_mw,185.497
 rru_top,setup_slack_ns,0.012858
 rru_top,synth_cells,24490
-rru_top,timed_endpoints,31618
+rru_top,timed_endpoints,37722
 rru_top,wire_length_um,1.37786e+06
