@@ -115,7 +115,7 @@ with no edge over its tracks; 692 gcell edges use the router's 25% reserve, by 7
 tracks (the signed-off rru_top-05 had 254). Detailed routing ended with 0
 violations. At the centre channel's worst cut (x = 220.6 um) 2,825 nets cross
 4,625 usable tracks on M2, M4 and M6 (``make congestion-rru_top``, map
-build/rru_top/final.congestion.png). The highest use of M5 to M7 at any cut is 87%
+doc/rru_top_congestion.png). The highest use of M5 to M7 at any cut is 87%
 of the free tracks, on M6 in the north band (runs/, risk-pass-through).
 
 Budgets per placement (R3-5)
