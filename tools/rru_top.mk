@@ -45,8 +45,12 @@ rru_top_restore = mkdir -p $(RRU_TOP_RESULTS) && cp $(RRU_TOP_BUILD)/$1.odb $(RR
   cp $(RRU_TOP_BUILD)/$1.sdc $(RRU_TOP_RESULTS)/$2.sdc
 RRU_TOP_LAYPNR = PLATFORM_DIR=$(PLATFORM_DIR) RRU_LIBS='$(RRU_TOP_LAYOUT_LIBS) $(abspath $(RRU_TOP_BANK_LIB))' \
   RRU_SDC=$(RRU_TOP_SDC_FLOW) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit
+# A session at the fast corner alone, with the partition's fast view.
+RRU_TOP_LAYPNR_FAST = PLATFORM_DIR=$(PLATFORM_DIR) \
+  RRU_LIBS='$(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))' \
+  RRU_SDC=$(RRU_TOP_SDC_FLOW) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit
 
-.PHONY: synth-rru_top floorplan-rru_top place-rru_top groute-rru_top cts-rru_top route-rru_top gds-rru_top \
+.PHONY: synth-rru_top floorplan-rru_top place-rru_top groute-rru_top cts-rru_top route-rru_top eco-rru_top gds-rru_top \
         congestion-rru_top ir-rru_top bumps-rru_top early-rru_top image-rru_top clean-rru_top
 
 synth-rru_top: $(RRU_TOP_BUILD)/synth.v
@@ -55,6 +59,7 @@ place-rru_top: $(RRU_TOP_BUILD)/place.def
 groute-rru_top: $(RRU_TOP_BUILD)/groute.def
 cts-rru_top: $(RRU_TOP_BUILD)/cts.def
 route-rru_top: $(RRU_TOP_BUILD)/route.def
+eco-rru_top: $(RRU_TOP_BUILD)/eco.def
 gds-rru_top: $(RRU_TOP_BUILD)/final.gds
 
 # SYNTHESIS, PARTITIONS AS MACROS
@@ -162,14 +167,36 @@ $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	RRU_DB=$(RRU_TOP_BUILD)/route.odb RRU_OUT=$(RRU_TOP_BUILD)/route \
 	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/route.views.log 2>&1
 
+# HOLD BUDGETS AT THE PARTITIONS' PINS
+# An ECO on the routed top at the fast corner alone: a boundary pin whose top-side hold time is short of the
+# partition's budget gets buffers on the top's side, which are then routed.
+$(RRU_TOP_BUILD)/eco.sum: $(RRU_TOP_BUILD)/route.def FORCE
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb flow/rru_top/eco_budgets.tcl flow/rru_top/eco_route.tcl \
+	  scripts/budget_procs.tcl constraints/rru_bank.func.sdc $(RRU_TOP_BANK_FAST),eco)
+
+$(RRU_TOP_BUILD)/eco.def: $(RRU_TOP_BUILD)/eco.sum
+	cp $(RRU_TOP_BUILD)/route.odb $(RRU_TOP_BUILD)/eco.work.odb
+	cp $(RRU_TOP_BUILD)/route.sdc $(RRU_TOP_BUILD)/eco.sdc
+	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb RRU_BANK_LIB=$(abspath $(RRU_TOP_BANK_FAST)) \
+	  RRU_BANK_SDC=constraints/rru_bank.func.sdc \
+	  $(RRU_TOP_LAYPNR_FAST) flow/rru_top/eco_budgets.tcl > $(RRU_TOP_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(RRU_TOP_BUILD)/eco.log; exit 1; }
+	grep -E '^budget eco|^worst slack' $(RRU_TOP_BUILD)/eco.log
+	@violations=$$(grep -h 'Number of violations' $(RRU_TOP_BUILD)/eco.log | tail -1 | awk '{print $$NF}' | tr -d .); \
+	  test -n "$$violations" || { echo "rru_top: the budget ECO routed nothing"; exit 1; }; \
+	  echo "rru_top: $$violations violations after the budget ECO"; test "$$violations" -eq 0
+	mv $(RRU_TOP_BUILD)/eco.work.odb $(RRU_TOP_BUILD)/eco.odb
+	RRU_DB=$(RRU_TOP_BUILD)/eco.odb RRU_OUT=$(RRU_TOP_BUILD)/eco \
+	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/eco.views.log 2>&1
+
 # FINAL DATABASE AND GDS, WITH THE PARTITIONS' GDS MERGED
 # The final report extracts parasitics, which stops at shorts. The database and DEF are written before that, so the
 # GDS is still merged while routing faults remain, and the report's failure is told.
-$(RRU_TOP_BUILD)/final.sum: $(RRU_TOP_BUILD)/route.def FORCE
-	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb $(RRU_TOP_BANK_GDS),final)
+$(RRU_TOP_BUILD)/final.sum: $(RRU_TOP_BUILD)/eco.def FORCE
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/eco.odb $(RRU_TOP_BANK_GDS),final)
 
 $(RRU_TOP_BUILD)/final.gds: $(RRU_TOP_BUILD)/final.sum
-	$(call rru_top_restore,route,5_route)
+	$(call rru_top_restore,eco,5_route)
 	$(call RRU_TOP_ORFS,do-finish) || { echo "rru_top: final report failed, see $(RRU_TOP_BUILD)/orfs/logs"; \
 	  test -f $(RRU_TOP_RESULTS)/6_final.def; }
 	$(call RRU_TOP_ORFS,do-gds)
