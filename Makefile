@@ -19,11 +19,10 @@ SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_to
   "selftests"
 SIGNOFF_ARGS ?= --release
 
-# A step named in SIGNOFF_WAIVED still runs and prints its verdict, but its failure does not stop the run. Two are
-# waived, each listed open in the README with its figure (runs/rru_top-07): the boundary skew, which missed the
-# plan's 30 ps in every trunk layout, and the port budgets, whose hold at one partition output missed by 4.4 ps at
-# FF while flat timing meets hold there.
-SIGNOFF_WAIVED ?= boundary-skew port-budgets
+# A step named in SIGNOFF_WAIVED still runs and prints its verdict, but its failure does not stop the run. One is
+# waived, listed open in the README with its figure (runs/rru_top-07-closure.rst): the boundary skew, which missed
+# the plan's 30 ps in every trunk layout.
+SIGNOFF_WAIVED ?= boundary-skew
 
 signoff:
 	@waived=0; for step in $(SIGNOFF_STEPS); do \
