@@ -252,9 +252,12 @@ held for the plan and are handled in the design; none needed an RTL change.
      - serious
      - ``make port-budgets`` holds every boundary pin of each copy to the
        partition's budgets in both modes at SS and FF; the budgets were split
-       again by group from the measurement (plan, Partition boundary).
-     - ``port-budgets`` in ``make signoff``; ``port-budgets-selftest`` (a tight
-       budget at each check and a missing parasitics file must fail)
+       again by group from the measurement (plan, Partition boundary). A hold
+       miss of 4.4 ps at one output is mended on the top's side by the budget
+       ECO after routing (flow/rru_top/eco_budgets.tcl, 8 buffers).
+     - ``port-budgets`` in ``make signoff`` (PASS on rru_top-09, worst hold
+       +11.6 ps); ``port-budgets-selftest`` (a tight budget at each check and a
+       missing parasitics file must fail); runs/rru_top-07-closure.rst
    * - R3-6
      - README figures without records or against them: cells at first
        synthesis, pass-through budgets on one of four checks, CI without a log,

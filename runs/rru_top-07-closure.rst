@@ -1,5 +1,5 @@
-rru_top-07 and -08: scan enable, clock trunk, routing stops, budgets per placement
-===================================================================================
+rru_top-07 to -09: scan enable, clock trunk, routing stops, budgets per placement
+=================================================================================
 
 A reading of the constraints, flow scripts and records against the requirements
 found the faults R3-1 to R3-7 (doc/design_review.rst). This record covers the
@@ -123,15 +123,54 @@ Budgets per placement (R3-5)
 
 ``make port-budgets`` on rru_top-08: functional setup at SS met at every pin of the
 eight copies (worst margin +12.2 ps at ``u_bank0/scan_in[0]``), shift setup met
-(+515.4 ps). Hold at FF misses by 4.4 ps at ``u_bank4/bank_ready`` in both modes,
+(+515.4 ps). Hold at FF missed by 4.4 ps at ``u_bank4/bank_ready`` in both modes,
 against the output's 0 ps minimum budget: the trunk clocks the top's registers at
 the partition's latest insertion, about 31 ps after its mean, which the hold budget
-counts from. Flat timing meets hold on that path. The budget check is waived by
-name in ``make signoff`` and listed open.
+counts from. Flat timing met hold on that path, since the partition's real
+clock-to-output is longer than its budget.
+
+Hold budget ECO (rru_top-09)
+----------------------------
+
+The miss is the top's: the partition keeps its budget, and the top must then meet
+hold with the output at its budget, not at its real arc. A stage after routing
+(flow/rru_top/eco_budgets.tcl, ``eco`` in the top's flow) loads the routed top at
+the fast corner alone with the partition's fast view, extracts it, times every
+boundary pin with the procedures that the check uses (scripts/budget_procs.tcl),
+and puts buffers on the top's side of each pin under its budget plus 10 ps: before
+the loads of an output's net, or before an input pin. The buffers are legalised and
+routed (eco_route.tcl) and the stage stops on any router violation left. It is
+rru_top-08 with this stage, built from the files of c33bbc1 and 98a04b1.
+
+On rru_top-08 the stage read 8 pins under 10 ps (its own extraction: -4.7 ps at
+``u_bank4/bank_ready``, -3.0 at ``u_bank0/bank_ready``, 4.4 to 9.6 ps at
+``u_bank5/hold_key[2]``, ``u_bank1/hold_key[10]`` and ``u_bank1/trk_freed[0..3]``),
+added one BUFx2 (RVT) before each, 8 cells in all, and routed them with 0
+violations; one round was enough (each cell added 11 to 26 ps). With sign-off's
+parasitics (``--only parasitics,slack,corners,electrical,clocks``, own output
+folder), on rru_top-09:
+
+===============  =======  ======  ==================================================
+Mode, corner     Check    Result  Worst margin
+===============  =======  ======  ==================================================
+func SS          setup    PASS    +12.2 ps at ``u_bank0/scan_in[0]``
+func FF          hold     PASS    +11.6 ps at ``u_bank1/hold_key[19]`` (was -4.4)
+shift SS         setup    PASS    +515.4 ps at ``u_bank7/scan_en``
+shift FF         hold     PASS    +11.6 ps at ``u_bank1/hold_key[19]`` (was -4.4)
+===============  =======  ======  ==================================================
+
+Sign-off's slack check read setup +12.9 ps at SS and hold +17.1 ps at FF, as on
+rru_top-08; electrical and clocks passed. Flat timing of both levels with those
+parasitics is unchanged: setup +19.1 ps at SS, hold +11.6 ps at SS and +7.3 ps at
+FF in both modes, pass-through and scan enable figures as above, boundary skew
+40.9 ps at SS. The full sign-off of rru_top-09 and its record are in
+runs/runs.rst.
 
 Not done
 --------
 
-- The full top sign-off of rru_top-08 is the release run (runs/release-1.0.txt).
-- No partition re-split of the hold budget on outputs was tried, since it would
-  rebuild the partition.
+- No partition re-split of the hold budget on outputs was tried: the budget ECO
+  mends the top's side without rebuilding the partition.
+- The ECO's margin of 10 ps over the budget is not derived from a measured gap
+  between its extraction and sign-off's; on the five pins that both tables show
+  before the ECO, the two read within 3.3 ps of each other.

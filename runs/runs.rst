@@ -168,3 +168,23 @@ violations after detailed routing. Each run has its record beside this table.
      - 0
      - partition SIGNOFF PASS (release bars); top 30 checks passed, record
        failed on two unrecorded figures; same DEFs; release-1.0.txt
+   * - release candidate f30cca7
+     - both
+     - ``make signoff`` from a clean clone of f30cca7 (rru_top-08, rru_bank-06)
+     - +12.9
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (release bars, record included); port-budgets
+       and boundary-skew failed, waived by name; release-candidate-f30cca7.txt
+   * - rru_top-09
+     - rru_top
+     - rru_top-08 with the hold budget ECO after routing (8 buffers)
+     - +12.9
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - port budgets PASS (hold +11.6 ps); flat timing as rru_top-08;
+       rru_top-07-closure.rst
