@@ -301,10 +301,6 @@ These are the items open, waived or listed at release 1.0.
      - waived in ``make signoff``
      - 40.9 ps at SS in flat timing against the plan's 30 ps (25.9 ps at FF).
        Setup and hold are met across every boundary (runs/rru_top-07-closure.rst).
-   * - port budget hold at ``u_bank4/bank_ready``
-     - waived in ``make signoff``
-     - Misses the output's 0 ps minimum budget by 4.4 ps at FF; flat timing meets
-       hold on the path.
    * - unread partition inputs
      - waived
      - ``mig_in_tag[8:6]`` of the partition are unread: the hub decodes the

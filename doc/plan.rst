@@ -204,6 +204,14 @@ carry no budget. ``make port-budgets`` holds each of the eight copies to these
 budgets on the routed top, and flat timing with extracted parasitics checks both
 sides together.
 
+The minimum budget of every signal pin is 0 ps from the mean register clock: an
+output changes no earlier, and an input is read no later. The top's hold repair
+times the boundary through the partition's real arcs, which are longer, so it can
+leave a top path that needs more of the partition than this. A stage after
+routing (flow/rru_top/eco_budgets.tcl) therefore times every boundary pin at FF
+against its budget and buffers the top's side of each pin within 10 ps of it; on
+rru_top-09 it buffered 8 pins (runs/rru_top-07-closure.rst).
+
 Credits and tracker
 -------------------
 

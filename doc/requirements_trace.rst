@@ -11,21 +11,23 @@ or run that shows it and the figure it gave.
 Checks are named as they are run: a make target (``make flat-timing``), a check
 of the sign-off command with its configuration (sign-off ``slack``, from
 signoff/rru_top.toml), a bench test (``+test=workload``) or a record in runs/.
-The figures are those of release 1.0 (commit 4653540), whose layout is rru_top-08
-with the partition run rru_bank-06. Each row names the run that its figure comes
-from:
+The figures are those of the release candidate rru_top-09 with the partition run
+rru_bank-06 (rru_top-09 is rru_top-08 with a hold budget ECO after routing). Each
+row names the run that its figure comes from:
 
 - rru_bank-06, the partition's full sign-off with ``--record`` (SIGNOFF PASS).
-- rru_top-08, the top's sign-off ``slack`` and ``electrical`` checks, with the
-  top's recorded figures in runs/signoff.csv (runs/rru_top-07-closure.rst).
-- The own checks on the build of rru_top-08 (``make check-rru_top``,
+- rru_top-09 and rru_top-08: the top's full sign-off of rru_top-09 with
+  ``--record`` (SIGNOFF PASS, runs/signoff.csv), and the checks of rru_top-08
+  whose figures the ECO did not move (runs/rru_top-07-closure.rst).
+- The own checks on the development build (``make check-rru_top``,
   ``port-budgets``, ``flat-timing``, ``grant-loop``, ``unit-figures`` and the
-  clock report), and ``make risks`` on the same layout with its sign-off
-  parasitics (the risk records in runs/).
+  clock report), and ``make risks`` on rru_top-09 with its sign-off parasitics
+  (the risk records in runs/).
 
-The full sign-off of both levels from a clean clone, with DRC and LVS of the top,
-is the release run (runs/release-1.0.txt). Rows that only this run shows name it
-and give no figure, because the run had not ended when the trace was written.
+The full sign-off of both levels from a clean clone and the own checks that only
+``make signoff`` runs (``xcheck``, the review cases, the self-tests) are the
+release runs: runs/release-candidate-f30cca7.txt for rru_top-08, and
+runs/release-1.0.txt for the release.
 
 Requirements
 ------------
@@ -176,10 +178,11 @@ Requirements
      - ``make port-budgets`` (every boundary pin of each copy, both modes, SS
        and FF) against the partition's budgets by group (plan, Partition
        boundary); ``make handoff``
-     - setup met at every pin of the eight copies, worst +12.2 ps at
-       ``u_bank0/scan_in[0]`` and +515.4 ps in shift. Hold at FF missed by
-       4.4 ps at ``u_bank4/bank_ready`` in both modes, open and waived by name
-       in ``make signoff`` (rru_top-08). The hand-off is in the release run
+     - met at every pin of the eight copies in both modes (rru_top-09): setup
+       worst +12.2 ps at ``u_bank0/scan_in[0]`` and +515.4 ps in shift, hold at
+       FF worst +11.6 ps at ``u_bank1/hold_key[19]``, after the budget ECO put 8
+       buffers on the top's side (rru_top-08 had missed hold by 4.4 ps at
+       ``u_bank4/bank_ready``). The hand-off is in the release run
    * - 7
      - Flat timing across both levels
      - ``make flat-timing`` (scripts/flat_timing.tcl) with the skew at each
@@ -244,11 +247,6 @@ Open
   the clock trunk (runs/rru_top-07-closure.rst, Clock trunk). ``make
   boundary-skew`` fails on it and ``make signoff`` waives it by name. Flat
   timing meets setup and hold across every boundary.
-- Port budgets: hold at FF misses by 4.4 ps at ``u_bank4/bank_ready`` against the
-  output's 0 ps minimum, because the top's registers are clocked at the
-  partition's latest insertion, about 31 ps after the mean that the budget
-  counts from. ``make port-budgets`` fails on it and ``make signoff`` waives it
-  by name. Flat timing meets hold on the path.
 - Top clock insertion: 488 ps at SS against an aim of about 440 ps. The
   farthest partition pin is about 450 um of wire and four trunk stages from the
   clock pin.

@@ -42,7 +42,7 @@ Fan-out tree
 
 .. risks begin migration_tree.func.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
 
 Fan-out tree from the hub's output registers: 1195 buffers and inverters in all, 1074 of them shared by more than one partition.
 
@@ -66,7 +66,7 @@ Functional mode
 
 .. risks begin migration.func.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
 
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode  corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
@@ -76,15 +76,15 @@ u_bank0             mig_out    pin to hub  func  SS      175.0     129.0    231.
 u_bank1             mig_in     hub to pin  func  SS      236.2     133.2    221.4    82.1     4      74       68
 u_bank1             mig_out    pin to hub  func  SS      257.2     129.0    157.9    55.7     8      136      95
 u_bank2             mig_in     hub to pin  func  SS      296.9     157.7    201.5    151.9    2      60       60
-u_bank2             mig_out    pin to hub  func  SS      192.3     206.2    150.6    114.4    8      139      39
+u_bank2             mig_out    pin to hub  func  SS      192.2     206.2    150.6    114.4    8      139      39
 u_bank3             mig_in     hub to pin  func  SS      194.8     227.2    325.0    142.6    3      181      174
 u_bank3             mig_out    pin to hub  func  SS      127.4     129.0    242.2    161.0    10     253      153
 u_bank4 (farthest)  mig_in     hub to pin  func  SS      186.4     162.3    341.1    123.2    5      301      283
 u_bank4 (farthest)  mig_out    pin to hub  func  SS      169.3     205.8    241.4    99.0     4      292      292
-u_bank5             mig_in     hub to pin  func  SS      270.9     137.1    238.2    82.1     5      214      186
+u_bank5             mig_in     hub to pin  func  SS      271.0     136.9    238.2    82.1     5      214      186
 u_bank5             mig_out    pin to hub  func  SS      262.5     129.0    191.0    128.8    7      180      171
 u_bank6             mig_in     hub to pin  func  SS      223.2     189.9    214.6    151.9    3      113      111
-u_bank6             mig_out    pin to hub  func  SS      226.0     170.7    219.0    170.9    7      183      115
+u_bank6             mig_out    pin to hub  func  SS      226.0     170.7    219.1    170.9    7      183      115
 u_bank7             mig_in     hub to pin  func  SS      175.9     227.2    345.4    189.4    3      268      256
 u_bank7             mig_out    pin to hub  func  SS      116.1     229.6    312.5    175.5    8      296      229
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
@@ -93,7 +93,7 @@ u_bank7             mig_out    pin to hub  func  SS      116.1     229.6    312.
 direction  stage               mode  corner  setup ps  slew ps  hold ps  slew ps
 =========  ==================  ====  ======  ========  =======  =======  =======
 mig_in     port to hub         func  SS      121.5     163.5    127.8    38.5
-mig_in     hub to hub outputs  func  SS      263.0     202.1    116.3    130.8
+mig_in     hub to hub outputs  func  SS      262.9     202.1    116.3    130.8
 mig_out    hub stage to queue  func  SS      178.9     281.2    139.0    117.1
 mig_out    queue to port       func  SS      93.4      82.2     116.0    138.9
 mig_out    ready to hub        func  SS      72.0      98.5     138.9    40.4
@@ -105,26 +105,26 @@ At SS, mode func: PASS, worst slack 72.0 ps (ready to hub setup), farthest u_ban
 
 .. risks begin migration.func.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
 
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode  corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 u_bank0             mig_in     hub to pin  func  FF      507.2     125.6    180.9    104.5    4      189      180
-u_bank0             mig_out    pin to hub  func  FF      557.4     85.5     125.7    145.3    10     250      209
+u_bank0             mig_out    pin to hub  func  FF      557.4     85.5     125.8    145.3    10     250      209
 u_bank1             mig_in     hub to pin  func  FF      572.2     77.2     117.6    71.1     4      74       68
 u_bank1             mig_out    pin to hub  func  FF      610.5     68.7     70.1     31.6     8      136      95
 u_bank2             mig_in     hub to pin  func  FF      619.0     75.2     100.8    75.7     2      60       60
 u_bank2             mig_out    pin to hub  func  FF      566.5     154.5    61.1     16.9     8      139      39
-u_bank3             mig_in     hub to pin  func  FF      526.3     142.5    159.1    94.4     5      239      171
-u_bank3             mig_out    pin to hub  func  FF      532.7     98.2     130.0    96.5     10     253      153
+u_bank3             mig_in     hub to pin  func  FF      526.5     142.4    159.1    94.4     5      239      171
+u_bank3             mig_out    pin to hub  func  FF      532.7     98.3     130.0    96.5     10     253      153
 u_bank4 (farthest)  mig_in     hub to pin  func  FF      525.0     132.6    191.6    95.9     4      255      256
-u_bank4 (farthest)  mig_out    pin to hub  func  FF      567.0     134.0    131.3    82.7     6      311      312
-u_bank5             mig_in     hub to pin  func  FF      597.3     141.6    132.7    71.1     4      153      154
-u_bank5             mig_out    pin to hub  func  FF      607.3     102.8    101.0    86.1     8      178      177
+u_bank4 (farthest)  mig_out    pin to hub  func  FF      567.0     134.0    131.4    82.7     6      311      312
+u_bank5             mig_in     hub to pin  func  FF      597.5     141.5    132.7    71.1     4      153      154
+u_bank5             mig_out    pin to hub  func  FF      607.2     102.8    101.0    86.1     8      178      177
 u_bank6             mig_in     hub to pin  func  FF      590.8     111.7    113.0    75.7     2      204      141
 u_bank6             mig_out    pin to hub  func  FF      601.6     113.1    107.8    91.2     7      183      115
-u_bank7             mig_in     hub to pin  func  FF      507.4     142.9    177.4    86.2     5      327      246
+u_bank7             mig_in     hub to pin  func  FF      507.6     142.9    177.4    86.2     5      327      246
 u_bank7             mig_out    pin to hub  func  FF      512.4     219.7    175.1    93.2     8      296      229
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 
@@ -151,7 +151,7 @@ is the check that matters.
 
 .. risks begin migration.shift.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.shift.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.shift.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
 
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode   corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
@@ -161,15 +161,15 @@ u_bank0             mig_out    pin to hub  shift  SS      9175.0    129.0    231
 u_bank1             mig_in     hub to pin  shift  SS      9236.2    133.2    221.4    82.1     4      74       68
 u_bank1             mig_out    pin to hub  shift  SS      9257.2    129.0    157.9    55.7     8      136      95
 u_bank2             mig_in     hub to pin  shift  SS      9296.9    157.7    201.5    151.9    2      60       60
-u_bank2             mig_out    pin to hub  shift  SS      9192.3    206.2    150.6    114.4    8      139      39
+u_bank2             mig_out    pin to hub  shift  SS      9192.2    206.2    150.6    114.4    8      139      39
 u_bank3             mig_in     hub to pin  shift  SS      9194.8    227.2    325.0    142.6    3      181      174
 u_bank3             mig_out    pin to hub  shift  SS      9127.4    129.0    242.2    161.0    10     253      153
 u_bank4 (farthest)  mig_in     hub to pin  shift  SS      9186.4    162.3    341.1    123.2    5      301      283
 u_bank4 (farthest)  mig_out    pin to hub  shift  SS      9169.3    205.8    241.4    99.0     4      292      292
-u_bank5             mig_in     hub to pin  shift  SS      9270.9    137.1    238.2    82.1     5      214      186
+u_bank5             mig_in     hub to pin  shift  SS      9271.0    136.9    238.2    82.1     5      214      186
 u_bank5             mig_out    pin to hub  shift  SS      9262.5    129.0    191.0    128.8    7      180      171
 u_bank6             mig_in     hub to pin  shift  SS      9223.2    189.9    214.6    151.9    3      113      111
-u_bank6             mig_out    pin to hub  shift  SS      9226.0    170.7    219.0    170.9    7      183      115
+u_bank6             mig_out    pin to hub  shift  SS      9226.0    170.7    219.1    170.9    7      183      115
 u_bank7             mig_in     hub to pin  shift  SS      9175.9    227.2    345.4    189.4    3      268      256
 u_bank7             mig_out    pin to hub  shift  SS      9116.1    229.6    312.5    175.5    8      296      229
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
@@ -178,7 +178,7 @@ u_bank7             mig_out    pin to hub  shift  SS      9116.1    229.6    312
 direction  stage               mode   corner  setup ps  slew ps  hold ps  slew ps
 =========  ==================  =====  ======  ========  =======  =======  =======
 mig_in     port to hub         shift  SS      6571.5    163.5    127.8    38.5
-mig_in     hub to hub outputs  shift  SS      9263.0    202.1    116.3    130.8
+mig_in     hub to hub outputs  shift  SS      9262.9    202.1    116.3    130.8
 mig_out    hub stage to queue  shift  SS      9178.9    281.2    139.0    117.1
 mig_out    queue to port       shift  SS      6543.4    82.2     116.0    138.9
 mig_out    ready to hub        shift  SS      6522.0    98.5     138.9    40.4
@@ -190,26 +190,26 @@ At SS, mode shift: PASS, worst slack 116.0 ps (queue to port hold), farthest u_b
 
 .. risks begin migration.shift.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.shift.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.shift.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
 
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode   corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 u_bank0             mig_in     hub to pin  shift  FF      9507.2    125.6    180.9    104.5    4      189      180
-u_bank0             mig_out    pin to hub  shift  FF      9557.4    85.5     125.7    145.3    10     250      209
+u_bank0             mig_out    pin to hub  shift  FF      9557.4    85.5     125.8    145.3    10     250      209
 u_bank1             mig_in     hub to pin  shift  FF      9572.2    77.2     117.6    71.1     4      74       68
 u_bank1             mig_out    pin to hub  shift  FF      9610.5    68.7     70.1     31.6     8      136      95
 u_bank2             mig_in     hub to pin  shift  FF      9619.0    75.2     100.8    75.7     2      60       60
 u_bank2             mig_out    pin to hub  shift  FF      9566.5    154.5    61.1     16.9     8      139      39
-u_bank3             mig_in     hub to pin  shift  FF      9526.3    142.5    159.1    94.4     5      239      171
-u_bank3             mig_out    pin to hub  shift  FF      9532.7    98.2     130.0    96.5     10     253      153
+u_bank3             mig_in     hub to pin  shift  FF      9526.5    142.4    159.1    94.4     5      239      171
+u_bank3             mig_out    pin to hub  shift  FF      9532.7    98.3     130.0    96.5     10     253      153
 u_bank4 (farthest)  mig_in     hub to pin  shift  FF      9525.0    132.6    191.6    95.9     4      255      256
-u_bank4 (farthest)  mig_out    pin to hub  shift  FF      9567.0    134.0    131.3    82.7     6      311      312
-u_bank5             mig_in     hub to pin  shift  FF      9597.3    141.6    132.7    71.1     4      153      154
-u_bank5             mig_out    pin to hub  shift  FF      9607.3    102.8    101.0    86.1     8      178      177
+u_bank4 (farthest)  mig_out    pin to hub  shift  FF      9567.0    134.0    131.4    82.7     6      311      312
+u_bank5             mig_in     hub to pin  shift  FF      9597.5    141.5    132.7    71.1     4      153      154
+u_bank5             mig_out    pin to hub  shift  FF      9607.2    102.8    101.0    86.1     8      178      177
 u_bank6             mig_in     hub to pin  shift  FF      9590.8    111.7    113.0    75.7     2      204      141
 u_bank6             mig_out    pin to hub  shift  FF      9601.6    113.1    107.8    91.2     7      183      115
-u_bank7             mig_in     hub to pin  shift  FF      9507.4    142.9    177.4    86.2     5      327      246
+u_bank7             mig_in     hub to pin  shift  FF      9507.6    142.9    177.4    86.2     5      327      246
 u_bank7             mig_out    pin to hub  shift  FF      9512.4    219.7    175.1    93.2     8      296      229
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 

@@ -39,7 +39,7 @@ the pass-through split into ``pt_in`` and ``pt_out`` is in cuts.txt.
 
 .. risks begin cuts.rst
 
-Made by scripts/cut_tracks.py from build/rru_top/final.def (54795 routed nets), build/rru_bank/abstract/rru_bank.lef and /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef, cuts every 1 um, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/cut_tracks.py from build/rru_top/final.def (54803 routed nets), build/rru_bank/abstract/rru_bank.lef and /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef, cuts every 1 um, run rru_top-09, checkout d549169 with local changes.
 
 Pass-through: 4046 nets traced from pt_in to the station and from the station to pt_out (0 bits not traced). Each row is the cut of the region with the highest use of that layer.
 
@@ -47,10 +47,10 @@ Pass-through: 4046 nets traced from pt_in to the station and from the station to
 region                      cut at  um     layer  wires  pt_in  pt_out  free tracks  use
 ==========================  ======  =====  =====  =====  =====  ======  ===========  ===
 centre channel              x       220.0  M2     909    8      2       2136         43%
-centre channel              x       219.0  M4     1221   7      8       2000         61%
-centre channel              x       220.0  M6     947    6      2       1304         73%
+centre channel              x       219.0  M4     1222   7      8       2000         61%
+centre channel              x       220.0  M6     946    6      2       1304         73%
 centre channel              y       221.8  M3     2349   71     0       12945        18%
-centre channel              y       222.8  M5     2193   177    0       8566         26%
+centre channel              y       222.8  M5     2194   177    0       8566         26%
 centre channel              y       214.8  M7     1474   239    0       5659         26%
 south band                  x       376.0  M2     83     0      1       317          26%
 south band                  x       376.0  M4     112    0      12      292          38%
@@ -122,7 +122,7 @@ at both corners. The bit and its group of 32 are those of the worst path.
 
 .. risks begin pass_through.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
 
 =================  ======  =====  ========  ===  =====  =======  =====
 path               corner  check  slack ps  bit  group  wire um  cells
@@ -139,7 +139,7 @@ At SS, mode func: PASS, worst slack 23.6 ps.
 
 .. risks begin pass_through.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
 
 =================  ======  =====  ========  ===  =====  =======  =====
 path               corner  check  slack ps  bit  group  wire um  cells

@@ -44,7 +44,7 @@ Latency from the bench
 
 .. risks begin latency.rst
 
-Made by tools/risks.mk from the simulator's run of tb/rru_tb.sv, +test=workload +seed=1 on the RTL (build/checks/risks/workload.log), checkout 5252c2a with local changes.
+Made by tools/risks.mk from the simulator's run of tb/rru_tb.sv, +test=workload +seed=1 on the RTL (build/checks/risks/workload.log), checkout d549169 with local changes.
 
 ==================  =====
 figure              value
@@ -83,33 +83,33 @@ Stages at SS, setup
 
 .. risks begin round_trip.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
 
 ====  ==================  =========  ======  ==============  =======  =======  ======================
 port  bank                direction  corner  setup slack ps  wire um  span um  worst stage
 ====  ==================  =========  ======  ==============  =======  =======  ======================
-0     u_bank0             request    SS      146.8           120      61       S1 to S2
+0     u_bank0             request    SS      146.5           120      61       S1 to S2
 0     u_bank0             return     SS      67.5            525      41       pin to S7
 0     u_bank0             retire     SS      278.0           247      236      centre register to pin
-0     u_bank1             request    SS      139.4           121      12       S1 to S2
+0     u_bank1             request    SS      139.1           121      12       S1 to S2
 0     u_bank1             return     SS      121.7           410      156      pin to S7
 0     u_bank1             retire     SS      402.5           129      126      centre register to pin
-0     u_bank2             request    SS      94.6            117      56       S1 to S2
+0     u_bank2             request    SS      94.3            117      56       S1 to S2
 0     u_bank2             return     SS      233.5           333      295      pin to S7
 0     u_bank2             retire     SS      273.8           165      163      centre register to pin
-0     u_bank3             request    SS      87.0            151      83       S1 to S2
+0     u_bank3             request    SS      86.7            151      83       S1 to S2
 0     u_bank3             return     SS      130.1           421      384      pin to S7
 0     u_bank3             retire     SS      209.9           307      292      centre register to pin
-0     u_bank4             request    SS      173.9           122      68       S1 to S2
-0     u_bank4             return     SS      100.0           529      136      pin to S7
+0     u_bank4             request    SS      173.6           122      68       S1 to S2
+0     u_bank4             return     SS      99.9            529      136      pin to S7
 0     u_bank4             retire     SS      290.6           159      152      centre register to pin
-0     u_bank5             request    SS      134.4           133      29       S1 to S2
+0     u_bank5             request    SS      134.1           133      29       S1 to S2
 0     u_bank5             return     SS      147.1           453      236      pin to S7
 0     u_bank5             retire     SS      489.0           38       38       centre register to pin
-0     u_bank6             request    SS      148.4           115      56       S1 to S2
+0     u_bank6             request    SS      148.1           115      56       S1 to S2
 0     u_bank6             return     SS      180.8           351      350      pin to S7
 0     u_bank6             retire     SS      325.1           92       92       centre register to pin
-0     u_bank7 (farthest)  request    SS      144.6           119      59       S1 to S2
+0     u_bank7 (farthest)  request    SS      144.3           119      59       S1 to S2
 0     u_bank7 (farthest)  return     SS      145.0           489      490      pin to S7
 0     u_bank7 (farthest)  retire     SS      219.0           248      199      centre register to pin
 7     u_bank0             request    SS      135.3           131      50       S1 to S2
@@ -166,7 +166,7 @@ Stages at FF, hold
 
 .. risks begin round_trip.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-08, checkout 5252c2a with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
 
 ====  ==================  =========  ======  =============  =======  =======  ======================
 port  bank                direction  corner  hold slack ps  wire um  span um  worst stage
