@@ -196,7 +196,7 @@ not from the edge at the ``clk`` pin. The SDCs take this reference from
 neighbour's register that launches into the block or captures from it must
 therefore be clocked that long after the edge at ``clk`` for the budgets to hold
 as written. The clock note gives this alignment at each corner. On the hand-off
-of release 1.0 (layout rru_top-08) it is 455.8 ps at SS, 347.1 ps at TT and
+of release 1.0 (layout rru_top-09) it is 455.8 ps at SS, 347.1 ps at TT and
 286.5 ps at FF. A die-level run without the sign-off tool can set the same
 delays against ``clk`` with the clock note's alignment as the neighbours' clock
 latency.

@@ -54,29 +54,29 @@ Requirements
      - ``+test=workload`` and ``+test=random`` against the reference model;
        sign-off ``goals`` (``bench_port_bank_pairs``)
      - 64 port-bank pairs seen and every ``xreq`` equal to the model's
-       (rru_top-08, runs/signoff.csv, and the workload run of ``make risks``)
+       (rru_top-09, runs/signoff.csv, and the workload run of ``make risks``)
    * - 1
      - Each bank holds its remap table, tracker and free list
      - ``+test=config``, ``+test=tracker_full``, ``+test=migration``,
        ``+test=parity``; sign-off ``coverage`` and ``mutants``; partition
        sign-off ``equiv`` and ``rtl``
      - 100% of lines and branches at both levels, 30 of 30 mutants and 19 of 20
-       control mutants caught (rru_bank-06, rru_top-08)
+       control mutants caught (rru_bank-06, rru_top-09)
    * - 2
      - Partition about 22,000 cells plus three SRAMs
      - sign-off ``size`` (signoff/rru_bank.limits.toml); ``make unit-figures``
        (cells by part)
      - 15,545 cells at synthesis (rru_bank-06), 20,783 placed and three SRAMs
-       (``unit-figures`` on rru_top-08), two fakeram_256x64 and one
+       (``unit-figures`` on rru_top-09), two fakeram_256x64 and one
        fakeram7_64x256
    * - 2
      - Top about 18,000 cells of its own
      - sign-off ``size`` (signoff/rru_top.limits.toml); ``make unit-figures``
-     - 24,490 cells at synthesis with the partitions as macros (rru_top-08,
-       runs/signoff.csv). 51,588 placed, 287% of the estimate, with 16,191 hold
-       buffers from the 50 ps hold margin. The unit has 217,852 against 194,000
-       and 24 SRAMs (``unit-figures`` on rru_top-08). The top's ``size`` check
-       is in the release run
+     - 24,490 cells at synthesis with the partitions as macros (rru_top-09,
+       runs/signoff.csv). 51,596 placed, 287% of the estimate, with 16,191 hold
+       buffers from the 50 ps hold margin and 8 from the budget ECO. The unit
+       has 217,860 against 194,000 and 24 SRAMs (``unit-figures`` on
+       rru_top-09). The top's ``size`` check passed (rru_top-09)
    * - 2
      - Tracker depth 48 planned, 32 to 64 accepted
      - ``TRACKER_DEPTH`` in rtl/rru_pkg.sv, chosen in the plan (Credits and
@@ -87,11 +87,11 @@ Requirements
      - ``+test=workload`` (FIGURE and PAIR lines); sign-off ``goals``
        (``bench_latency_max_cycles``, ``latency_spread_cycles``); ``make
        risks``, runs/risk-round-trip.rst
-     - 9 cycles on each of the 64 port-bank pairs, spread 0 (rru_top-08,
+     - 9 cycles on each of the 64 port-bank pairs, spread 0 (rru_top-09,
        runs/signoff.csv, and the PAIR lines of the workload run). Every
        round-trip stage of ports 0 and 7 to all eight partitions is met, at
        least 12.8 ps setup at SS and 33.2 ps hold at FF, both at a port's input
-       register (``make risks`` on rru_top-08)
+       register (``make risks`` on rru_top-09)
    * - 4
      - Pass-through of 512 bits north to south through one station of 512
        flops, 450 ps input and output delay
@@ -101,33 +101,33 @@ Requirements
      - 512 station flops, all 512 bits traced from ``pt_in`` to ``pt_out``.
        Flat timing: ``pt_in`` setup +82.2 ps, hold +11.6 ps at SS and +7.3 ps at
        FF, ``pt_out`` setup +42.8 ps, hold +154.0 ps at SS and +81.8 ps at FF
-       (rru_top-08). The top's ``sdc`` check is in the release run
+       (rru_top-09). The top's ``sdc`` check passed (rru_top-09)
    * - 5
      - 1.0 GHz: setup at SS (0.63 V, 100 C), hold at FF, both modes
      - sign-off ``slack``, ``corners``, ``clocks``, ``sdc`` at both levels
      - partition +11.8 ps and +9.6 ps (rru_bank-06), top +12.9 ps and +17.1 ps
-       (rru_top-08, runs/signoff.csv). The top's ``corners``, ``clocks`` and
-       ``sdc`` are in the release run
+       (rru_top-09, runs/signoff.csv), whose ``corners``, ``clocks`` and ``sdc``
+       checks passed
    * - 5
      - Eight lookups a cycle
      - ``+test=workload``; sign-off ``goals`` (``bench_lookups_per_cycle``)
-     - 8.000, uniform random banks 4.858 (rru_top-08, runs/signoff.csv)
+     - 8.000, uniform random banks 4.858 (rru_top-09, runs/signoff.csv)
    * - 5
      - SLVT at most 32% of cells
      - ``make check-rru_bank`` (scripts/slvt_share.py); ``make check-rru_top``
        (SLVT share at each level and over the unit)
-     - partition 1.2% of 20,783 cells, top 5.0% of 51,588, unit 2.1% of
-       217,852 (``check-rru_top`` on the final layouts of rru_top-08 and
+     - partition 1.2% of 20,783 cells, top 5.0% of 51,596, unit 2.1% of
+       217,860 (``check-rru_top`` on the final layouts of rru_top-09 and
        rru_bank-06)
    * - 5
      - Static IR drop within 0.75% in the partition and 2.25% at the top
      - sign-off ``ir`` with the limits files' ``ir_drop_pct``
      - partition 0.36% (rru_bank-06), top 1.34% on VDD and 1.35% on VSS
-       (rru_top-08)
+       (rru_top-09)
    * - 5
      - Outline aspect 1.2:1 to 1.5:1
      - sign-off ``goals`` (``die_area_um2``)
-     - top 466.0 x 377.5 um, 1.23:1, 175,940 um2 (rru_top-08,
+     - top 466.0 x 377.5 um, 1.23:1, 175,940 um2 (rru_top-09,
        runs/signoff.csv). The partition alone is 104.0 x 121.8 um, 1.17:1
        (rru_bank-06), see Open
    * - 5
@@ -141,7 +141,7 @@ Requirements
        unit-figures`` (power by part)
      - partition 20.28 mW, of which logic 2.26, clock 0.55, SRAMs 8.46 from the
        kit Liberty and 9.0 assumed (rru_bank-06). Top 185.5 mW with the eight
-       partitions and 23.3 mW of its own (rru_top-08)
+       partitions and 23.3 mW of its own (rru_top-09)
    * - 6
      - Pins by edge: requests, retires and ``pt_out`` south, ``xreq``, refresh,
        ``pt_in`` and the migration bus north, clock, reset and scan west, each
@@ -149,19 +149,19 @@ Requirements
      - ``make check-rru_top`` (pins by edge); pin table of ``make handoff``
        (each pin's edge, layer and centre)
      - every signal pin on its planned edge, 952 south, 1,342 north and 35 west
-       (``check-rru_top`` on rru_top-08). The eighths are not checked, see Open
+       (``check-rru_top`` on rru_top-09). The eighths are not checked, see Open
    * - 6
      - Two rows of four partitions, the north row R0 and the south row MX
      - ``make check-rru_top`` (partition rows and orientation); sign-off
        ``macros``
      - u_bank0 to u_bank3 west to east at N in the north row, u_bank4 to
-       u_bank7 at FS in the south row (``check-rru_top`` on rru_top-08). The
-       top's ``macros`` check is in the release run
+       u_bank7 at FS in the south row (``check-rru_top`` on rru_top-09). The
+       top's ``macros`` check passed (rru_top-09)
    * - 6
      - Plain channels at most 12 um
      - ``make check-rru_top`` (channels and bands)
      - plain channels 9.996 um and sides 9.980 to 10.032 um, centre channel
-       96.0 um, bands 14.0 and 24.0 um (``check-rru_top`` on rru_top-08)
+       96.0 um, bands 14.0 and 24.0 um (``check-rru_top`` on rru_top-09)
    * - 6
      - Signal layers: M1 to M6 in the partition, M1 to M7 at the top, M8 and M9
        for power only
@@ -169,10 +169,11 @@ Requirements
        check-rru_top`` (wires); wires per layer at every cut in
        runs/risk-pass-through.rst
      - top signals on M1 to M7 and only VDD and VSS above, partition signals on
-       M1 to M6 (``check-rru_top`` on rru_top-08 and rru_bank-06). Routing of
-       rru_top-08 ended with 0 violations and no gcell edge over its tracks. At
-       most 87% of the free tracks of M5 to M7 are used at any cut, on M6 in the
-       north band (``make risks`` on rru_top-08)
+       M1 to M6 (``check-rru_top`` on rru_top-09 and rru_bank-06). Routing of
+       rru_top-08 ended with 0 violations and no gcell edge over its tracks, and
+       the budget ECO of rru_top-09 with 0 violations. At most 87% of the free
+       tracks of M5 to M7 are used at any cut, on M6 in the north band (``make
+       risks`` on rru_top-09)
    * - 7
      - One abstract and one set of port budgets, good in all eight placements
      - ``make port-budgets`` (every boundary pin of each copy, both modes, SS
@@ -192,7 +193,8 @@ Requirements
        +7.3 ps at FF. Boundary skew 40.9 ps at SS on the lookup results against 30 ps,
        and 25.9 ps at FF, open and waived by name in ``make signoff``. Clock at
        SS: partition pins 200.7 to 207.4 ps, top registers 476 to 504 ps (median
-       488 ps). All on rru_top-08 with the views of rru_bank-06
+       488 ps, clock report on rru_top-08, whose clock nets the ECO did not
+       touch). Flat timing and skew on rru_top-09 with the views of rru_bank-06
 
 Exit criteria
 -------------
@@ -216,7 +218,7 @@ Exit criteria
    * - The hand-off set
      - ``make handoff``, ``make handoff-compare`` and ``make
        handoff-selftest``; sign-off ``rebuilt`` against handoff/
-     - the clock note of rru_top-08 asks for the neighbours to be clocked
+     - the clock note of rru_top-09 asks for the neighbours to be clocked
        455.8 ps after ``clk`` at SS, 347.1 ps at TT and 286.5 ps at FF. The
        hand-off's own checks, ``handoff-compare`` and ``rebuilt``: release run
        (runs/release-1.0.txt)
@@ -224,7 +226,7 @@ Exit criteria
      - ``make risks`` and ``make risks-selftest`` (tools/risks.mk);
        runs/risk-round-trip.rst, runs/risk-pass-through.rst,
        runs/risk-migration-bus.rst
-     - all three pass on rru_top-08 with the SPEF of its sign-off run. Round
+     - all three pass on rru_top-09 with the SPEF of its sign-off run. Round
        trip at least 12.8 ps setup (SS) and 33.2 ps hold (FF), pass-through
        budgets at least 11.0 ps with no cut over its tracks, migration bus at
        least 72.0 ps setup (SS) and 32.5 ps hold (FF) over both modes
@@ -237,7 +239,7 @@ Exit criteria
        Scan enable in shift mode at SS (R3-1): 3,615 buffers to 42,624 ends,
        slew 185.5 ps, setup +4,975 ps, hold +259 ps. ``check-rru_top`` passes
        (R3-3), routing ends with 0 violations (R3-4), and the budgets per
-       placement are as in requirement 7 (R3-5). All on rru_top-08. The review
+       placement are as in requirement 7 (R3-5). All on rru_top-09. The review
        cases and every self-test: release run (runs/release-1.0.txt)
 
 Open
