@@ -32,6 +32,9 @@ PIN_EDGES = {
     "north": lambda base: base.startswith(("xreq_", "mig_", "ref_")) or base == "pt_in",
     "west": lambda base: base in ("clk", "rst_n", "scan_en", "scan_in", "scan_out"),
 }
+# Channel c's pins lie in the c-th eighth of their long edge from the west (plan, Floorplan).
+CHANNELS = 8
+CHANNEL_PREFIXES = ("req_", "ret_", "xreq_", "ref_")
 VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -342,6 +345,41 @@ def check_slvt(top, bank, findings):
 
 
 # PLANTED FAULTS
+def channel_of(names):
+    """Each per-channel pin's channel: a bus of N bits holds N / 8 bits a channel, channel 0 in its low bits."""
+    buses = collections.defaultdict(list)
+    for name in names:
+        match = re.match(r"(\w+)\[(\d+)\]$", name)
+        if match and match.group(1).startswith(CHANNEL_PREFIXES):
+            buses[match.group(1)].append((int(match.group(2)), name))
+    channels, uneven = {}, []
+    for base, bits in sorted(buses.items()):
+        if len(bits) % CHANNELS:
+            uneven.append(f"{base} has {len(bits)} bits")
+            continue
+        width = len(bits) // CHANNELS
+        for index, name in bits:
+            channels[name] = index // width
+    return channels, uneven
+
+
+def check_eighths(design, findings):
+    names = [name for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND") and pin["box"]]
+    channels, uneven = channel_of(names)
+    findings.check(not uneven, f"every per-channel bus splits into {CHANNELS} channels{such_as(uneven)}")
+    west, east = design.die[0], design.die[2]
+    eighth = (east - west) / CHANNELS
+    off = []
+    for name, channel in sorted(channels.items()):
+        box = design.pins[name]["box"]
+        centre = (box[0] + box[2]) / 2.0
+        low, high = west + channel * eighth, west + (channel + 1) * eighth
+        if not low <= centre <= high:
+            off.append(f"{name} at x {centre:.3f} um, channel {channel} spans {low:.3f} to {high:.3f}")
+    findings.check(bool(channels) and not off,
+                   f"channel pins in their eighth: {len(channels) - len(off)} of {len(channels)}{such_as(off)}")
+
+
 def plant(kind, source, target, macros):
     """A copy of the top's DEF with one fact against the plan."""
     design = Def(source)
@@ -369,6 +407,15 @@ def plant(kind, source, target, macros):
         top = round(die[3] * units) - height
         text = text[:match.start()] + f"{match.group(1)}{top}{match.group(6)}N" + text[match.end():]
         print(f"plant: {name} moved to the north edge")
+    elif kind == "pin-far-eighth":
+        name = "req_valid[0]"
+        pattern = re.compile(rf"(-\s+{re.escape(name)}\s+\+\s+NET[^;]*?\+\s+(?:FIXED|PLACED)\s+\(\s*)(-?\d+)(\s+-?\d+\s*\))", re.S)
+        match = pattern.search(text)
+        if not match:
+            sys.exit(f"plant: pin {name} not found")
+        x = round((die[0] + (die[2] - die[0]) * 15 / 16) * units)
+        text = text[:match.start()] + f"{match.group(1)}{x}{match.group(3)}" + text[match.end():]
+        print(f"plant: {name} moved to x {x / units:.3f} um, in the last eighth of its edge")
     elif kind == "north-row-fs":
         name = NORTH_ROW[0]
         comp = partitions[name]
@@ -424,7 +471,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=("placed", "final"), default="placed", help="stage of the top's DEF")
     parser.add_argument("--bank-stage", choices=("placed", "final"), default="final")
-    parser.add_argument("--plant", choices=("south-pin-north", "north-row-fs", "wide-channel", "wire-m8", "slvt"))
+    parser.add_argument("--plant", choices=("south-pin-north", "pin-far-eighth", "north-row-fs", "wide-channel", "wire-m8",
+                                            "slvt"))
     parser.add_argument("--out", help="the planted copy")
     args = parser.parse_args()
 
@@ -448,6 +496,7 @@ def main():
 
     print("pins")
     check_pins(top, findings)
+    check_eighths(top, findings)
     print("partitions")
     rows = check_partitions(top, macros, findings)
     print("channels and bands")
