@@ -37,6 +37,7 @@ endef
 check-rru_top-selftest:
 	rm -rf $(TOP_FAULT) && mkdir -p $(TOP_FAULT)
 	$(call top-fault,south-pin-north,FAIL south edge: .* on the north edge)
+	$(call top-fault,pin-far-eighth,FAIL channel pins in their eighth: 967 of 968 .*req_valid.0. at x)
 	$(call top-fault,north-row-fs,FAIL u_bank0 in FS)
 	$(call top-fault,wide-channel,FAIL plain channel u_bank0 to u_bank1: 14.000 um)
 	$(call top-fault,wire-m8,FAIL top: signal wires on M1 to M7 only.* on M8)
