@@ -26,8 +26,8 @@ row names the run that its figure comes from:
 
 The full sign-off of both levels from a clean clone and the own checks that only
 ``make signoff`` runs (``xcheck``, the review cases, the self-tests) are the
-release runs: runs/release-candidate-f30cca7.txt for rru_top-08, and
-runs/release-1.0.txt for the release.
+release run of 2f2d7b8 (runs/release-1.0.txt), and before it that of f30cca7 on
+rru_top-08 (runs/release-candidate-f30cca7.txt).
 
 Requirements
 ------------
@@ -45,8 +45,8 @@ Requirements
        retire ports
      - sign-off ``bench`` (every run of designs/rru_top.json), ``design``,
        ``gatesim``; ``make xcheck``
-     - every bench run passes on the RTL and on both netlists (rru_bank-06). The
-       top's runs and ``make xcheck`` are in the release run
+     - every bench run passes on the RTL and on both netlists (rru_bank-06,
+       rru_top-09); ``make xcheck`` passes in the release run
        (runs/release-1.0.txt)
    * - 1
      - Each request hashed by channel, DRAM bank and row to one of eight remap
@@ -146,10 +146,11 @@ Requirements
      - Pins by edge: requests, retires and ``pt_out`` south, ``xreq``, refresh,
        ``pt_in`` and the migration bus north, clock, reset and scan west, each
        channel in its eighth
-     - ``make check-rru_top`` (pins by edge); pin table of ``make handoff``
+     - ``make check-rru_top`` (pins by edge and by eighth); pin table of ``make handoff``
        (each pin's edge, layer and centre)
-     - every signal pin on its planned edge, 952 south, 1,342 north and 35 west
-       (``check-rru_top`` on rru_top-09). The eighths are not checked, see Open
+     - every signal pin on its planned edge, 952 south, 1,342 north and 35 west,
+       and all 968 channel pins in their channel's eighth (``check-rru_top`` on
+       rru_top-09; the eighths rule was added after the release commit)
    * - 6
      - Two rows of four partitions, the north row R0 and the south row MX
      - ``make check-rru_top`` (partition rows and orientation); sign-off
@@ -183,7 +184,7 @@ Requirements
        worst +12.2 ps at ``u_bank0/scan_in[0]`` and +515.4 ps in shift, hold at
        FF worst +11.6 ps at ``u_bank1/hold_key[19]``, after the budget ECO put 8
        buffers on the top's side (rru_top-08 had missed hold by 4.4 ps at
-       ``u_bank4/bank_ready``). The hand-off is in the release run
+       ``u_bank4/bank_ready``). The hand-off passes in the release run
    * - 7
      - Flat timing across both levels
      - ``make flat-timing`` (scripts/flat_timing.tcl) with the skew at each
@@ -209,18 +210,18 @@ Exit criteria
    * - Both levels signed off
      - ``make signoff``: ``signoff run signoff/rru_bank.toml`` and
        ``signoff/rru_top.toml`` with ``--release``, then the own checks, with
-       ``boundary-skew`` and ``port-budgets`` waived by name
-       (``SIGNOFF_WAIVED``)
-     - partition SIGNOFF PASS with DRC, LVS and routing clean (rru_bank-06). Top
-       ``slack`` and ``electrical`` pass (rru_top-08). The full sign-off of both
-       levels from a clean clone of 4653540, and DRC and LVS of rru_top-08:
-       release run (runs/release-1.0.txt)
+       ``boundary-skew`` waived by name (``SIGNOFF_WAIVED``)
+     - SIGNOFF PASS at both levels with the release bars, DRC, LVS and routing
+       clean, from a clean clone of 2f2d7b8 with the same final DEFs as the
+       development build; every own check and self-test passed but the waived
+       boundary skew (release run, runs/release-1.0.txt)
    * - The hand-off set
      - ``make handoff``, ``make handoff-compare`` and ``make
        handoff-selftest``; sign-off ``rebuilt`` against handoff/
      - the clock note of rru_top-09 asks for the neighbours to be clocked
-       455.8 ps after ``clk`` at SS, 347.1 ps at TT and 286.5 ps at FF. The
-       hand-off's own checks, ``handoff-compare`` and ``rebuilt``: release run
+       455.8 ps after ``clk`` at SS, 347.1 ps at TT and 286.5 ps at FF.
+       ``make handoff``, ``handoff-compare`` (31 views equal to the committed
+       manifest), ``handoff-selftest`` and ``rebuilt`` pass in the release run
        (runs/release-1.0.txt)
    * - The risk analyses
      - ``make risks`` and ``make risks-selftest`` (tools/risks.mk);
@@ -240,7 +241,8 @@ Exit criteria
        slew 185.5 ps, setup +4,975 ps, hold +259 ps. ``check-rru_top`` passes
        (R3-3), routing ends with 0 violations (R3-4), and the budgets per
        placement are as in requirement 7 (R3-5). All on rru_top-09. The review
-       cases and every self-test: release run (runs/release-1.0.txt)
+       cases and every self-test pass in the release run
+       (runs/release-1.0.txt)
 
 Open
 ----
@@ -252,11 +254,6 @@ Open
 - Top clock insertion: 488 ps at SS against an aim of about 440 ps. The
   farthest partition pin is about 450 um of wire and four trunk stages from the
   clock pin.
-- Full sign-off of both levels and DRC and LVS of rru_top-08: the release run
-  (runs/release-1.0.txt) had not ended when this trace was written.
-- Each channel in its eighth of the edge: ``check-rru_top`` checks the edge of
-  every pin but not its place along it. The pin table of the hand-off gives each
-  pin's centre, and no check reads it against the eighths.
 - Outline aspect of the partition: 1.17:1 by itself. The plan (Floorplan) reads
   the 1.2:1 to 1.5:1 target as the unit's, which the top meets at 1.23:1. This
   reading is not confirmed against the requirement.

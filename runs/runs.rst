@@ -158,7 +158,7 @@ violations after detailed routing. Each run has its record beside this table.
      - 0
      - 185.5 mW; skew 40.9 ps; rru_top-07-closure.rst
 
-   * - release-1.0
+   * - release candidate 4653540
      - both
      - ``make signoff`` from a clean clone of 4653540; own checks after it
      - +12.9
@@ -167,7 +167,8 @@ violations after detailed routing. Each run has its record beside this table.
      - 0
      - 0
      - partition SIGNOFF PASS (release bars); top 30 checks passed, record
-       failed on two unrecorded figures; same DEFs; release-1.0.txt
+       failed on two unrecorded figures; same DEFs (its excerpt was replaced by
+       the release's; the commit that held it is 2f98f9b)
    * - release candidate f30cca7
      - both
      - ``make signoff`` from a clean clone of f30cca7 (rru_top-08, rru_bank-06)
@@ -188,3 +189,14 @@ violations after detailed routing. Each run has its record beside this table.
      - 0
      - port budgets PASS (hold +11.6 ps); flat timing as rru_top-08;
        rru_top-07-closure.rst
+   * - release-1.0
+     - both
+     - ``make signoff`` from a clean clone of 2f2d7b8 (rru_top-09, rru_bank-06)
+     - +12.9
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (release bars, record included); every own
+       check and self-test passed but the waived boundary-skew; same DEFs;
+       release-1.0.txt
