@@ -163,8 +163,8 @@ Sign-off's slack check read setup +12.9 ps at SS and hold +17.1 ps at FF, as on
 rru_top-08; electrical and clocks passed. Flat timing of both levels with those
 parasitics is unchanged: setup +19.1 ps at SS, hold +11.6 ps at SS and +7.3 ps at
 FF in both modes, pass-through and scan enable figures as above, boundary skew
-40.9 ps at SS. The full sign-off of rru_top-09 and its record are in
-runs/runs.rst.
+40.9 ps at SS. The full sign-off of rru_top-09 with ``--record`` passed every
+check (SIGNOFF PASS, runs/rru_top-09-signoff.txt, figures in runs/signoff.csv).
 
 Not done
 --------

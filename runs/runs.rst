@@ -187,8 +187,8 @@ violations after detailed routing. Each run has its record beside this table.
      - +17.1
      - 0
      - 0
-     - port budgets PASS (hold +11.6 ps); flat timing as rru_top-08;
-       rru_top-07-closure.rst
+     - SIGNOFF PASS, recorded (rru_top-09-signoff.txt); port budgets PASS
+       (hold +11.6 ps); flat timing as rru_top-08; rru_top-07-closure.rst
    * - release-1.0
      - both
      - ``make signoff`` from a clean clone of 2f2d7b8 (rru_top-09, rru_bank-06)
