@@ -5,7 +5,8 @@ TOP_CHECKS_THREADS ?= 2
 TOP_CHECKS_TIMEOUT ?= 1800
 TOP_CHECKS_PIN     := taskset -c $(TOP_CHECKS_CPUS)
 
-.PHONY: check-rru_top check-rru_top-selftest port-budgets port-budgets-selftest unit-figures unit-figures-selftest
+.PHONY: check-rru_top check-rru_top-selftest port-budgets port-budgets-selftest unit-figures unit-figures-selftest \
+        cell-kinds cell-kinds-selftest
 
 # FLOORPLAN OF THE TOP
 # The placed top as CI has it, or with RRU_TOP_CHECKED=final the routed layouts of both levels, as make signoff
@@ -112,3 +113,34 @@ unit-figures-selftest:
 	grep -v '^GROUP clock ' $(UNIT_BANK_POWER)/clocks.log > $(UNIT_FAULT)/power/clocks.log
 	$(call expect-failure,$(MAKE) --no-print-directory unit-figures UNIT_BANK_POWER=$(UNIT_FAULT)/power \
 	  UNIT_TSV=$(UNIT_FAULT)/unit_figures.tsv > $(UNIT_FAULT)/run.log 2>&1,$(UNIT_FAULT)/run.log,unit figures: missing clock)
+
+# CELL KINDS
+# Cells of both final layouts by kind, and the hold buffers by the pin and the block that each protects.
+CELL_KINDS_LEFS ?= $(RRU_BANK_LEFS) $(RRU_TOP_BANK_LEF)
+CELL_KINDS_TSV  ?= $(TOP_CHECKS_BUILD)/cell_kinds.tsv
+
+cell-kinds:
+	@mkdir -p $(dir $(CELL_KINDS_TSV))
+	$(TOP_CHECKS_PIN) $(PYTHON) scripts/cell_kinds.py --def $(UNIT_TOP_DEF) --bank-def $(UNIT_BANK_DEF) \
+	  $(foreach lef,$(CELL_KINDS_LEFS),--lef $(lef)) --tsv $(CELL_KINDS_TSV)
+
+# Copies of the partition's layout with a master that no LEF holds, with a hold buffer under a name that no rule
+# knows, and without its nets must each fail, not count the odd cell as logic.
+KINDS_FAULT := $(TOP_CHECKS_BUILD)/cell_kinds_selftest
+
+# $(call kinds-fault,NAME,WORDS)
+define kinds-fault
+	$(call expect-failure,$(MAKE) --no-print-directory cell-kinds UNIT_BANK_DEF=$(KINDS_FAULT)/$1.def \
+	  CELL_KINDS_TSV=$(KINDS_FAULT)/$1.tsv > $(KINDS_FAULT)/$1.log 2>&1,$(KINDS_FAULT)/$1.log,$2)
+	rm -f $(KINDS_FAULT)/$1.def
+endef
+
+cell-kinds-selftest:
+	rm -rf $(KINDS_FAULT) && mkdir -p $(KINDS_FAULT)
+	sed '0,/ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_X /' $(UNIT_BANK_DEF) > $(KINDS_FAULT)/master.def
+	sed '0,/^\( *- \)hold\([0-9]*\) /s//\1spare\2 /' $(UNIT_BANK_DEF) > $(KINDS_FAULT)/name.def
+	sed '/^NETS /,/^END NETS/d' $(UNIT_BANK_DEF) > $(KINDS_FAULT)/nets.def
+	grep -q ' INVx1_ASAP7_75t_X ' $(KINDS_FAULT)/master.def && grep -q '^ *- spare[0-9]* ' $(KINDS_FAULT)/name.def
+	$(call kinds-fault,master,cell kinds: no rule for the master INVx1_ASAP7_75t_X)
+	$(call kinds-fault,name,cell kinds: no rule for the instance spare[0-9]*)
+	$(call kinds-fault,nets,cell kinds: no NETS section)
