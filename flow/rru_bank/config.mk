@@ -40,12 +40,14 @@ export POST_PDN_TCL        = $(DESIGN_DIR)/pdn_checks.tcl
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 
 # CLOCK TREE
 # Port budgets follow the tree, so timing repair waits for the constraints to be read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(DESIGN_DIR)/post_cts.tcl
+# On rru_bank-07 the repair's placement estimate read hold at FF above sign-off's by 14.5 ps at the 99th percentile
+# of the endpoints under 60 ps (26.7 ps at most, on an SRAM address pin), and the routed extraction within 5.7 ps
+# (runs/hold-recovery.rst).
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 

@@ -4,6 +4,10 @@ set ::clock_tree_built 1
 source $::env(SDC_FILE_FLOW)
 estimate_parasitics -placement
 
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+
 # TIMING REPAIR
 repair_timing_helper
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

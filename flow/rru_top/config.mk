@@ -41,7 +41,8 @@ export PDN_TCL = $(RRU_TOP_FLOW)/pdn.tcl
 export POST_PDN_TCL = $(RRU_TOP_FLOW)/bumps.tcl
 
 # SCAN
-# The flops become scan flops after the floorplan; the chains are stitched by location after global placement.
+# The flops become scan flops after the floorplan; the chains are stitched by clock leaf once the tree stands
+# (post_cts.tcl).
 export POST_FLOORPLAN_TCL = $(RRU_TOP_FLOW)/scan_swap.tcl
 
 # PLACEMENT
@@ -71,9 +72,14 @@ export PRE_CTS_TCL = $(RRU_TOP_FLOW)/clock_trunk.tcl
 export CTS_ARGS = -max_skew 15
 export POST_CTS_TCL = $(RRU_TOP_FLOW)/post_cts.tcl
 export POST_GLOBAL_ROUTE_TCL = $(RRU_TOP_FLOW)/post_groute.tcl
-# Sign-off's hold at FF read up to 36 ps below the flow's on the migration inputs of the first trunk layout, where
-# the ports' short paths meet the hub's late leaves, and the slew ECO after routing speeds up some input paths.
-export HOLD_SLACK_MARGIN = 50
+# Hold is repaired on the global routes only, once the taps are balanced on them (post_groute.tcl); the stock repair
+# after global routing would come before that balance. On the placement's estimate the trunk's wires read hold at FF
+# up to 34 ps above sign-off's, which the 50 ps margin of release 1.0 paid for on every path. On the global routes the
+# gap to sign-off's reading of the finished top was 16.4 ps at the 99th percentile of the endpoints under 60 ps, and
+# its tail (up to 39.5 ps) lies where the routed tap and slew ECOs moved the clock. The margin keeps about that
+# percentile, and the hold ECO on the extracted routed top (eco_hold.tcl) mends the tail (runs/hold-recovery.rst).
+export SKIP_INCREMENTAL_REPAIR = 1
+export HOLD_SLACK_MARGIN = 15
 export MIN_CLK_ROUTING_LAYER = M4
 
 # ROUTING

@@ -28,8 +28,7 @@ source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] .. .. scripts budget_procs.tcl]
 
 namespace eval rru_budgets {
-  # Sign-off's extraction and this one differ on these short nets by a few ps; the margin keeps the check's
-  # reading above zero.
+  # The margin of the hold ECO (eco_hold.tcl), from the same comparison of this extraction with sign-off's.
   variable margin 10.0
   # the top's hold repair cell, which added 15 to 19 ps a cell at the fast corner in the first run of this stage
   variable cell BUFx2_ASAP7_75t_R

@@ -98,8 +98,14 @@ namespace eval rru_top {
 source $::env(RRU_TOP_FLOW_SDC)
 estimate_parasitics -placement
 
-# TIMING REPAIR
-repair_timing_helper
+# SCAN CHAINS
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+
+# SETUP REPAIR
+# Hold waits for the global routes. On the placement's estimate the trunk's wires came out up to 22 ps short of
+# sign-off's, differently on each branch, so hold cells placed here were both missing and wasted (config.mk).
+repair_timing_helper -setup
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement

@@ -2,7 +2,7 @@
 # The taps were balanced on the placement's wire estimate. The global routes run longer where the bands are crowded
 # (on the first trunk layout the north band's middle leaves came 30 to 60 ps late at sign-off), so each tap is
 # balanced again on them. Fine SLVT buffers go in front of an early tap; a late tap loses its last pad buffer or
-# takes a faster one. Hold is then repaired again, since the tap delays move the clock.
+# takes a faster one.
 source [file join [file dirname [info script]] clock_taps.tcl]
 namespace eval rru_top {
   set fine BUFx2_ASAP7_75t_SL
@@ -73,11 +73,23 @@ namespace eval rru_top {
   }
 }
 
-# HOLD AGAIN
+# REPAIR ON GLOBAL ROUTES
+# The stock repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR), so that it comes here, after the taps are
+# balanced on the same routes. Hold is repaired here for the first time, each end up to the margin and no further.
 global_route -start_incremental
-repair_timing_helper
+repair_design_helper
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing_helper -hold_missed_only
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# HOLD AS REPAIR LEFT IT
+# Each endpoint's hold slack at the fast corner on the global routes, for comparison with sign-off's.
+source [file join [file dirname [info script]] .. .. scripts hold_table.tcl]
+write_hold_table $::env(REPORTS_DIR)/groute_hold.tsv "global routes, after repair" fast

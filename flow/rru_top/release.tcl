@@ -12,5 +12,3 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "Regions released: [llength [$block getRegions]] left"
-
-source [file join [file dirname [info script]] scan_stitch.tcl]

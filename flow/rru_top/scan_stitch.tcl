@@ -1,11 +1,15 @@
-# SCAN CHAINS BY LOCATION
-# Sixteen chains, two into each partition. Chain n runs from scan_in[n] through a share of the top's flops, then a
-# lockup latch, into scan_in[n % 2] of u_bank(n / 2), whose scan_out[n % 2] drives scan_out[n] as before. SDFH has
-# only QN, so every stage inverts.
+# SCAN CHAINS BY CLOCK LEAF
+# Sixteen chains, two into each partition, stitched once the clock tree stands. Chain n runs from scan_in[n] through a
+# share of the top's flops, then a lockup latch, into scan_in[n % 2] of u_bank(n / 2), whose scan_out[n % 2] drives
+# scan_out[n] as before. Within a share the flops on one leaf of the tree follow one another, so that most shift paths
+# start and end on the same leaf net. SDFH has only QN, so every stage inverts.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(4.32 * $dbu)}]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+
+# A chain that steps to a leaf whose clock comes this much later than its own goes through a lockup latch.
+set lockup_skew 25.0
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -22,23 +26,55 @@ proc pin_net {inst pin} {
   return $net
 }
 
+proc clock_arrival {inst} {
+  get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise
+}
+
+proc leaf_of {inst} {
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [[$iterm getInst] getName] }
+  }
+  return ""
+}
+
 # items sorted by one coordinate (0 for x, 1 for y), names breaking ties
 proc by_axis {flops axis} {
   set keyed [lmap inst $flops { list [lindex [centre $inst] $axis] [$inst getName] $inst }]
   lmap item [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $item 2 }
 }
 
-# Serpentine in bands of rows, the bands taken upwards or downwards.
-proc serpentine {flops band upwards} {
+# Serpentine in bands of rows, the bands taken upwards or downwards, by the items' given points {x y name ...}.
+proc serpentine {items band upwards} {
   set keyed {}
-  foreach inst $flops {
-    lassign [centre $inst] x y
+  foreach item $items {
+    lassign $item x y name
     set row [expr {$y / $band}]
     if {!$upwards} { set row [expr {-$row}] }
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $inst]
+    lappend keyed [list $row $along $name $item]
   }
-  lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $keyed]]] { lindex $entry 3 }
+}
+
+# Flops in runs by leaf: the leaves in serpentine order of their centres, the flops of each in serpentine order.
+proc leaf_runs {flops band upwards} {
+  set groups {}
+  foreach inst $flops {
+    dict lappend groups [leaf_of $inst] $inst
+  }
+  set points {}
+  dict for {leaf members} $groups {
+    set xs [lmap inst $members { lindex [centre $inst] 0 }]
+    set ys [lmap inst $members { lindex [centre $inst] 1 }]
+    lappend points [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] $leaf]
+  }
+  set order {}
+  foreach point [serpentine $points $band $upwards] {
+    set items [lmap inst [dict get $groups [lindex $point 2]] { concat [centre $inst] [list [$inst getName] $inst] }]
+    lappend order {*}[lmap item [serpentine $items [expr {$band / 2}] $upwards] { lindex $item 3 }]
+  }
+  return $order
 }
 
 # PARTITIONS
@@ -100,15 +136,33 @@ for {set chain 0} {$chain < 2 * [llength $banks]} {incr chain} {
       lappend inside $inst
     }
   }
-  set order [concat [serpentine $beyond $band [expr {!$north}]] [serpentine $inside $band $north]]
+  set order [concat [leaf_runs $beyond $band [expr {!$north}]] [leaf_runs $inside $band $north]]
 
   # The partition's entry is taken off the scan input, which now feeds the first flop.
   set source [$entry getNet]
   $entry disconnect
   set previous $source
+  set previous_inst ""
+  set lockups 0
+  set runs 0
   foreach inst $order {
+    if {$previous_inst eq "" || [[$inst findITerm CLK] getNet] ne [[$previous_inst findITerm CLK] getNet]} {
+      incr runs
+    }
+    if {$previous_inst ne "" && [clock_arrival $inst] - [clock_arrival $previous_inst] > $lockup_skew} {
+      set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+      [$lockup findITerm D] connect $previous
+      [$lockup findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+      [$lockup findITerm Q] connect $previous
+      lassign [centre $inst] x y
+      $lockup setLocation $x $y
+      $lockup setPlacementStatus PLACED
+      incr lockups
+    }
     [$inst findITerm SI] connect $previous
     set previous [pin_net $inst QN]
+    set previous_inst $inst
   }
 
   # Lockup latch at the partition's pin, open while the clock is low, so the partition's later clock still
@@ -124,9 +178,10 @@ for {set chain 0} {$chain < 2 * [llength $banks]} {incr chain} {
   $lockup setLocation $pin_x $lockup_y
   $lockup setPlacementStatus PLACED
 
-  puts $report "chain $chain length [llength $order] lockup [$lockup getName] into [$bank getName]/[[$entry getMTerm] getName] \
-first [[lindex $order 0] getName] last [$last getName]"
-  puts "scan: chain $chain stitched through [llength $order] flip-flops into [$bank getName]"
+  puts $report "chain $chain length [llength $order] leaves $runs lockups $lockups lockup [$lockup getName] into\
+ [$bank getName]/[[$entry getMTerm] getName] first [[lindex $order 0] getName] last [$last getName]"
+  puts "scan: chain $chain stitched through [llength $order] flip-flops on $runs leaf runs, $lockups lockup latches\
+ on the way, into [$bank getName]"
 }
 close $report
 

@@ -1,0 +1,63 @@
+# HOLD ECO ON THE ROUTED TOP
+# Routing and the slew ECO move some hold slack after the repair on global routes. Here, with both corners on the
+# extracted routed top, every endpoint short of the margin gets hold cells, and the new cells and the nets they cut
+# are routed again. This extraction read the hold slack of every endpoint under 60 ps within 10.2 ps of sign-off's at
+# FF on rru_top-09, and within 9.1 ps on the first layout with this stage (runs/hold-recovery.rst), so the margin is
+# 10 ps.
+foreach name {RRU_SLOW_LIBS RRU_FAST_LIBS RRU_DB RRU_SDC RRU_DONT_USE} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
+    puts "hold eco: FAIL, \$$name is not set"
+    exit 1
+  }
+}
+set margin 10.0
+
+# SESSION
+define_corners slow fast
+foreach lib $::env(RRU_SLOW_LIBS) { read_liberty -corner slow $lib }
+foreach lib $::env(RRU_FAST_LIBS) { read_liberty -corner fast $lib }
+read_db $::env(RRU_DB)
+set ::clock_tree_built 1
+read_sdc $::env(RRU_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(RRU_DONT_USE)
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set block [ord::get_db_block]
+source [file join [file dirname [info script]] eco_route.tcl]
+
+# REPAIR
+# The repair times its new cells on estimated wires; once they are routed and extracted a few ends can still fall
+# short, so it runs again, at most five rounds.
+set before [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "hold eco: before, worst hold slack %.1f ps at the fast corner" $before]
+set worst $before
+for {set round 0} {$round < 5 && $worst < $margin} {incr round} {
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set fillers [filler_masters]
+  remove_fillers
+  # Without -hold_missed_only the repair also pads ends that already meet the margin: on the first run of this stage
+  # it put 1,011 more cells in after the worst end had passed the margin.
+  repair_timing -hold -hold_margin $margin -hold_missed_only -verbose
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $name
+    }
+  }
+  reroute $changed $fillers
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+  puts [format "hold eco: round %d, %d cells added or resized, worst hold slack %.1f ps" $round [llength $changed] $worst]
+}
+set after [expr {[sta::worst_slack_cmd min] * 1e12}]
+puts [format "hold eco: after, worst hold slack %.1f ps at the fast corner" $after]
+if {$after < 0} {
+  puts "hold eco: FAIL, an endpoint still misses hold"
+  exit 1
+}
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(RRU_DB)
