@@ -79,10 +79,11 @@ xcheck-selftest:
 	  XCHECK_TOP_RTL='$(addprefix $(XCHECK_FAULT)/rtl/,$(notdir $(XCHECK_TOP_RTL)))',$(XCHECK_FAULT)/top_rtl.log,xcheck rru_top: FAIL)
 
 # SCAN SHIFT
-# The newest stitched netlist of each level, unless named on the command line.
+# The stitched netlists, unless named on the command line: the partition's final one, and the top's newest from the
+# clock tree on.
 newest-file = $(firstword $(if $(wildcard $1),$(shell ls -t $(wildcard $1))))
-SCAN_BANK_NETLIST ?= $(call newest-file,$(addprefix $(BUILD)/rru_bank/,gplace.v place.v final.v))
-SCAN_TOP_NETLIST  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,place.v cts.v route.v final.v))
+SCAN_BANK_NETLIST ?= $(wildcard $(BUILD)/rru_bank/final.v)
+SCAN_TOP_NETLIST  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,cts.v route.v final.v))
 SCAN_TOP_BANK_NETLIST ?= $(SCAN_BANK_NETLIST)
 SCAN_BUILD ?= $(CHECKS_BUILD)/scan
 

@@ -62,10 +62,10 @@ $(RRU_BANK_BUILD)/floorplan.odb: $(RRU_BANK_BUILD)/floorplan.sum
 	cp $(RRU_BANK_RESULTS)/2_floorplan.sdc $(RRU_BANK_BUILD)/floorplan.sdc
 	cp $(RRU_BANK_RESULTS)/2_floorplan.odb $@
 
-# GLOBAL PLACEMENT AND SCAN STITCH
+# GLOBAL PLACEMENT
 # The flow stops here on a constraint that matches nothing, which the timer only warns of.
 $(RRU_BANK_BUILD)/gplace.sum: $(RRU_BANK_BUILD)/floorplan.odb FORCE
-	$(call content-stamp,$@,$< $(RRU_BANK_CONFIG) $(addprefix flow/rru_bank/,scan_stitch.tcl timing_checks.tcl),\
+	$(call content-stamp,$@,$< $(RRU_BANK_CONFIG),\
 	  $(RRU_BANK_THREADS))
 
 $(RRU_BANK_BUILD)/gplace.def: $(RRU_BANK_BUILD)/gplace.sum
@@ -92,10 +92,10 @@ $(RRU_BANK_BUILD)/place.def: $(RRU_BANK_BUILD)/place.sum
 	  $(LAYPNR) -exit flow/rru_bank/report_timing.tcl > $(RRU_BANK_BUILD)/place.timing.log 2>&1
 	grep -A3 '^WNS' $(RRU_BANK_BUILD)/place.timing.log
 
-# CLOCK TREE AND REPAIR AT BOTH CORNERS
+# CLOCK TREE, SCAN CHAINS AND REPAIR AT BOTH CORNERS
 $(RRU_BANK_BUILD)/cts.sum: $(RRU_BANK_BUILD)/place.def FORCE
 	$(call content-stamp,$@,$(RRU_BANK_BUILD)/place.odb $(RRU_BANK_SDCS) $(RRU_BANK_CONFIG) \
-	  flow/rru_bank/post_cts.tcl,$(RRU_BANK_THREADS))
+	  $(addprefix flow/rru_bank/,post_cts.tcl scan_stitch.tcl timing_checks.tcl),$(RRU_BANK_THREADS))
 
 $(RRU_BANK_BUILD)/cts.odb: $(RRU_BANK_BUILD)/cts.sum
 	$(call restore,place,3_place)

@@ -14,7 +14,7 @@ export RRU_TOP_SDC_DIR := $(CURDIR)/constraints
 RRU_TOP_FLOORPLAN_FLOW := $(addprefix flow/rru_top/,config.mk geometry.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl \
                             set_rc.tcl scan_swap.tcl)
 RRU_TOP_PLACE_FLOW     := $(addprefix flow/rru_top/,config.mk geometry.tcl station.tcl regions.tcl release.tcl \
-                            scan_stitch.tcl report_timing.tcl ends.tcl)
+                            report_timing.tcl ends.tcl)
 RRU_TOP_GROUTE_FLOW    := $(addprefix flow/rru_top/,groute.tcl set_rc.tcl ends.tcl count_cuts.py)
 
 # Partition views: the abstract of the partition's flow, one Liberty a corner.
@@ -130,7 +130,7 @@ $(RRU_TOP_BUILD)/groute.def: $(RRU_TOP_BUILD)/groute.sum
 # CLOCK TREE AND REPAIR
 $(RRU_TOP_BUILD)/cts.sum: $(RRU_TOP_BUILD)/place.def FORCE
 	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb flow/rru_top/clock_trunk.tcl flow/rru_top/post_cts.tcl \
-	  flow/rru_top/clock_taps.tcl,cts)
+	  flow/rru_top/clock_taps.tcl flow/rru_top/scan_stitch.tcl,cts)
 
 $(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
 	$(call rru_top_restore,place,3_place)
@@ -146,7 +146,7 @@ $(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
 # ROUTING
 $(RRU_TOP_BUILD)/route.sum: $(RRU_TOP_BUILD)/cts.def FORCE
 	$(call content-stamp,$@,$(RRU_TOP_BUILD)/cts.odb flow/rru_top/post_groute.tcl flow/rru_top/clock_taps.tcl \
-	  flow/rru_top/eco_slew.tcl flow/rru_top/eco_taps.tcl flow/rru_top/eco_route.tcl,route)
+	  flow/rru_top/eco_slew.tcl flow/rru_top/eco_taps.tcl flow/rru_top/eco_route.tcl scripts/hold_table.tcl,route)
 
 $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	$(call rru_top_restore,cts,4_cts)
@@ -167,16 +167,33 @@ $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	RRU_DB=$(RRU_TOP_BUILD)/route.odb RRU_OUT=$(RRU_TOP_BUILD)/route \
 	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/route.views.log 2>&1
 
-# HOLD BUDGETS AT THE PARTITIONS' PINS
-# An ECO on the routed top at the fast corner alone: a boundary pin whose top-side hold time is short of the
-# partition's budget gets buffers on the top's side, which are then routed.
+# HOLD, AND HOLD BUDGETS AT THE PARTITIONS' PINS
+# Three ECOs on the extracted routed top: hold cells where an endpoint is short of the margin, with both corners
+# loaded; the slew ECO again, since hold cells load nets whose drivers it had left alone (8 pins up to 415 ps at SS on
+# the first run); then at the fast corner alone buffers on the top's side of each boundary pin whose top-side hold time
+# is short of the partition's budget. The new cells are routed after each.
 $(RRU_TOP_BUILD)/eco.sum: $(RRU_TOP_BUILD)/route.def FORCE
-	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb flow/rru_top/eco_budgets.tcl flow/rru_top/eco_route.tcl \
-	  scripts/budget_procs.tcl constraints/rru_bank.func.sdc $(RRU_TOP_BANK_FAST),eco)
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb flow/rru_top/eco_hold.tcl flow/rru_top/eco_slew.tcl \
+	  flow/rru_top/eco_budgets.tcl \
+	  flow/rru_top/eco_route.tcl scripts/budget_procs.tcl constraints/rru_bank.func.sdc $(RRU_TOP_BANK),\
+	  eco $(RRU_TOP_SYNTH_DONT_USE))
 
 $(RRU_TOP_BUILD)/eco.def: $(RRU_TOP_BUILD)/eco.sum
 	cp $(RRU_TOP_BUILD)/route.odb $(RRU_TOP_BUILD)/eco.work.odb
 	cp $(RRU_TOP_BUILD)/route.sdc $(RRU_TOP_BUILD)/eco.sdc
+	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb RRU_SDC=$(RRU_TOP_SDC_FLOW) RRU_DONT_USE='$(RRU_TOP_SYNTH_DONT_USE)' \
+	  RRU_SLOW_LIBS='$(RRU_TOP_LAYOUT_LIBS) $(abspath $(RRU_TOP_BANK_LIB))' \
+	  RRU_FAST_LIBS='$(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit flow/rru_top/eco_hold.tcl \
+	  > $(RRU_TOP_BUILD)/eco.hold.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/eco.hold.log; exit 1; }
+	grep -E '^hold eco|^worst slack' $(RRU_TOP_BUILD)/eco.hold.log
+	@violations=$$(grep -h 'Number of violations' $(RRU_TOP_BUILD)/eco.hold.log | tail -1 | awk '{print $$NF}' | tr -d .); \
+	  test -z "$$violations" || { echo "rru_top: $$violations violations after the hold ECO"; test "$$violations" -eq 0; }
+	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb $(RRU_TOP_LAYPNR) flow/rru_top/eco_slew.tcl > $(RRU_TOP_BUILD)/eco.slew.log 2>&1 \
+	  || { tail -20 $(RRU_TOP_BUILD)/eco.slew.log; exit 1; }
+	grep -E '^slew eco: round|^worst slack' $(RRU_TOP_BUILD)/eco.slew.log
+	@violations=$$(grep -h 'Number of violations' $(RRU_TOP_BUILD)/eco.slew.log | tail -1 | awk '{print $$NF}' | tr -d .); \
+	  test -z "$$violations" || { echo "rru_top: $$violations violations after the slew ECO"; test "$$violations" -eq 0; }
 	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb RRU_BANK_LIB=$(abspath $(RRU_TOP_BANK_FAST)) \
 	  RRU_BANK_SDC=constraints/rru_bank.func.sdc \
 	  $(RRU_TOP_LAYPNR_FAST) flow/rru_top/eco_budgets.tcl > $(RRU_TOP_BUILD)/eco.log 2>&1 \

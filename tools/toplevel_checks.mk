@@ -144,3 +144,39 @@ cell-kinds-selftest:
 	$(call kinds-fault,master,cell kinds: no rule for the master INVx1_ASAP7_75t_X)
 	$(call kinds-fault,name,cell kinds: no rule for the instance spare[0-9]*)
 	$(call kinds-fault,nets,cell kinds: no NETS section)
+
+# HOLD SLACK AGAINST SIGN-OFF'S
+# Each endpoint's hold slack at FF on the routed top, read with sign-off's parasitics in both modes, with the layout
+# tool's extraction as the ECOs read it, and on the global routes as the flow's repair left it (its report), compared
+# endpoint by endpoint. The margins of the flow and the ECOs come from these gaps.
+GAP_DB     ?= $(BUILD)/rru_top/final.odb
+GAP_SPEF   ?= $(BUILD)/signoff/rru_top/parasitics/FF.spef
+GAP_GROUTE ?= $(RRU_TOP_BUILD)/orfs/reports/asap7/rru_top/base/groute_hold.tsv
+GAP_OUT    ?= $(TOP_CHECKS_BUILD)/hold_gap
+GAP_LIBS    = $(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))
+GAP_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(GAP_DB) HOLD_LIBS='$(GAP_LIBS)' \
+  timeout $(TOP_CHECKS_TIMEOUT) $(TOP_CHECKS_PIN) $(LAYPNR) -threads $(TOP_CHECKS_THREADS) -exit scripts/hold_gap.tcl
+
+.PHONY: hold-gap hold-gap-selftest
+hold-gap:
+	@mkdir -p $(GAP_OUT)
+	@test -f $(GAP_SPEF) || { echo "hold gap: FAIL, no sign-off parasitics $(GAP_SPEF)"; exit 1; }
+	set -e; for mode in func shift; do \
+	  HOLD_VIEW=spef HOLD_SPEF=$(GAP_SPEF) HOLD_SDC=constraints/rru_top.$$mode.sdc HOLD_OUT=$(GAP_OUT)/signoff_$$mode.tsv \
+	    $(GAP_SESSION) > $(GAP_OUT)/signoff_$$mode.log 2>&1 || { tail -5 $(GAP_OUT)/signoff_$$mode.log; exit 1; }; \
+	done
+	HOLD_VIEW=extract HOLD_SDC=$(RRU_TOP_SDC_FLOW) HOLD_OUT=$(GAP_OUT)/extract.tsv \
+	  $(GAP_SESSION) > $(GAP_OUT)/extract.log 2>&1 || { tail -5 $(GAP_OUT)/extract.log; exit 1; }
+	$(PYTHON) scripts/hold_gap.py --flow $(GAP_GROUTE) --signoff $(GAP_OUT)/signoff_func.tsv \
+	  --signoff $(GAP_OUT)/signoff_shift.tsv | tee $(GAP_OUT)/groute.txt
+	$(PYTHON) scripts/hold_gap.py --flow $(GAP_OUT)/extract.tsv --signoff $(GAP_OUT)/signoff_func.tsv \
+	  --signoff $(GAP_OUT)/signoff_shift.tsv | tee $(GAP_OUT)/extract.txt
+
+# A flow table that lost its header must fail, not be read as no endpoints.
+GAP_FAULT := $(TOP_CHECKS_BUILD)/hold_gap_selftest
+
+hold-gap-selftest:
+	rm -rf $(GAP_FAULT) && mkdir -p $(GAP_FAULT)
+	tail -n +3 $(GAP_OUT)/extract.tsv > $(GAP_FAULT)/extract.tsv
+	$(call expect-failure,$(PYTHON) scripts/hold_gap.py --flow $(GAP_FAULT)/extract.tsv \
+	  --signoff $(GAP_OUT)/signoff_func.tsv > $(GAP_FAULT)/run.log 2>&1,$(GAP_FAULT)/run.log,hold gap: missing the header)
