@@ -15,7 +15,7 @@ ci-flow: place-rru_bank
 SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_top" "handoff-views" "signoff-rru_top" \
   "handoff" "handoff-compare" "check-rru_top RRU_TOP_CHECKED=final" "port-budgets" "hold-gap" "flat-timing" "boundary-skew" \
   "grant-loop" \
-  "risks RISKS_RECORDS=" "unit-figures" "cell-kinds" "xcheck" "scan-shift-rru_bank" "scan-shift-rru_top" "review-cases" \
+  "risks RISKS_RECORDS=" "unit-figures" "cell-kinds" "clock-spread" "xcheck" "scan-shift-rru_bank" "scan-shift-rru_top" "review-cases" \
   "selftests"
 SIGNOFF_ARGS ?= --release
 
@@ -35,7 +35,7 @@ signoff:
 # Each own check must fail on its planted bad inputs.
 SELFTESTS := xcheck-selftest scan-shift-selftest flat-timing-selftest grant-loop-selftest review-selftest \
   check-rru_top-selftest port-budgets-selftest unit-figures-selftest cell-kinds-selftest \
-  hold-gap-selftest handoff-selftest risks-selftest
+  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest
 .PHONY: selftests
 selftests:
 	@for step in $(SELFTESTS); do \

@@ -313,8 +313,8 @@ These are the items open, waived or listed at release 1.0.
    * - scan insertion
      - listed
      - Scan flip-flops are swapped in after the floorplan and chains stitched
-       after global placement, at both levels, so the comparison with the RTL
-       holds ``scan_en`` at 0 (``[[inserted]]``).
+       by clock leaf once the tree stands, at both levels, so the comparison with
+       the RTL holds ``scan_en`` at 0 (``[[inserted]]``).
    * - sign-off's pending list
      - empty
      - ``signoff/pending`` lists nothing at either level.

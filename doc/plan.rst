@@ -324,9 +324,15 @@ The partition's SRAMs are clocked from the register tree, not from a separate
 macro tree.
 
 Scan is full mux-D with SDFH cells, which have no asynchronous reset, so every
-reset is synchronous. Chains are stitched by location after global placement, two
-in each partition and sixteen at the top. Each top chain passes through one
-partition chain, with a lockup latch where it enters the partition chain.
+reset is synchronous. Chains are stitched once the clock tree stands, two in each
+partition and sixteen at the top, with the flip-flops of one leaf net next to one
+another and the leaves in serpentine order, so that most shift paths start and end
+on the same leaf and need no hold cells. Each top chain passes through one
+partition chain, with a lockup latch where it enters the partition chain; a chain
+that steps to a leaf clocked more than 25 ps later would get one too, which no
+chain of release 1.1 needed. Stitched by location after global placement, as in
+release 1.0, the chains took 1,754 hold buffers in each partition and 11,201 at
+the top (runs/hold-recovery.rst).
 
 Reset
 -----
