@@ -180,3 +180,24 @@ hold-gap-selftest:
 	tail -n +3 $(GAP_OUT)/extract.tsv > $(GAP_FAULT)/extract.tsv
 	$(call expect-failure,$(PYTHON) scripts/hold_gap.py --flow $(GAP_FAULT)/extract.tsv \
 	  --signoff $(GAP_OUT)/signoff_func.tsv > $(GAP_FAULT)/run.log 2>&1,$(GAP_FAULT)/run.log,hold gap: missing the header)
+
+# CLOCK SPREAD INSIDE THE PARTITION
+# Each register's clock arrival behind the partition's pin at SS, with its sign-off parasitics, by kind, block and
+# tree depth. A missing parasitics file must fail.
+SPREAD_SPEF ?= $(BUILD)/signoff/rru_bank/parasitics/SS.spef
+SPREAD_OUT  ?= $(TOP_CHECKS_BUILD)/clock_spread.txt
+
+.PHONY: clock-spread clock-spread-selftest
+clock-spread:
+	@mkdir -p $(dir $(SPREAD_OUT))
+	SPREAD_LIBS='$(call asap7-libs,SS,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)' SPREAD_DB=$(BUILD)/rru_bank/final.odb \
+	  SPREAD_SDC=constraints/rru_bank.func.sdc SPREAD_SPEF=$(SPREAD_SPEF) RRU_BANK_SDC_DIR=$(CURDIR)/constraints \
+	  timeout $(TOP_CHECKS_TIMEOUT) $(TOP_CHECKS_PIN) $(LAYPNR) -threads $(TOP_CHECKS_THREADS) -exit \
+	  scripts/clock_spread.tcl > $(SPREAD_OUT).log 2>&1 || { tail -5 $(SPREAD_OUT).log; exit 1; }
+	grep -A30 '^group' $(SPREAD_OUT).log | tee $(SPREAD_OUT)
+
+clock-spread-selftest:
+	mkdir -p $(TOP_CHECKS_BUILD)/clock_spread_selftest
+	$(call expect-failure,$(MAKE) --no-print-directory clock-spread SPREAD_SPEF=$(TOP_CHECKS_BUILD)/none.spef \
+	  SPREAD_OUT=$(TOP_CHECKS_BUILD)/clock_spread_selftest/spread.txt \
+	  > $(TOP_CHECKS_BUILD)/clock_spread_selftest/run.log 2>&1,$(TOP_CHECKS_BUILD)/clock_spread_selftest/run.log,clock spread: FAIL$(comma) missing)
