@@ -5,9 +5,12 @@ include tools/common.mk
 all: place-rru_bank
 
 # CI FLOW
-# The partition through detailed placement, its equivalence with the RTL, early sign-off and the floorplan checks.
+# The partition through detailed placement and its early sign-off, then to its routed netlist, whose chains exist only
+# after the clock tree, for the equivalence with the RTL and the floorplan checks.
 ci-flow: place-rru_bank
-	$(MAKE) equiv-rru_bank early-rru_bank check-rru_bank
+	$(MAKE) early-rru_bank
+	$(MAKE) equiv-rru_bank
+	$(MAKE) check-rru_bank RRU_BANK_CHECKED=final
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: each level to GDS and its views, the installed sign-off at each level with the release bars,
