@@ -139,13 +139,14 @@ $(RRU_BANK_BUILD)/abstract/rru_bank.lef: $(RRU_BANK_BUILD)/abstract.sum
 	    || { tail -20 $(RRU_BANK_BUILD)/abstract/$$corner.log; exit 1; }; \
 	done
 
-# EQUIVALENCE OF THE PLACED NETLIST WITH THE RTL, SCAN OFF
+# EQUIVALENCE OF THE ROUTED NETLIST WITH THE RTL, SCAN OFF
+# The chains are stitched after the tree, and an open SI pin of the placed netlist is not compared.
 RRU_BANK_EQ := $(RRU_BANK_BUILD)/eqcheck
-equiv-rru_bank: $(RRU_BANK_BUILD)/place.def
+equiv-rru_bank: $(RRU_BANK_BUILD)/final.gds
 	rm -rf $(RRU_BANK_EQ) && mkdir -p $(RRU_BANK_EQ)/in
 	$(GATESYN) ref --top rru_bank $(foreach lib,$(RRU_BANK_SYNTH_LIBS),--lib $(lib)) \
 	  --remove-port scan_out -o $(RRU_BANK_EQ)/in/ref.v $(RRU_BANK_RTL) > $(RRU_BANK_EQ)/ref.log 2>&1
-	$(PYTHON) tools/drop_ports.py scan_out $(RRU_BANK_BUILD)/place.v $(RRU_BANK_EQ)/in/layout.v
+	$(PYTHON) tools/drop_ports.py scan_out $(RRU_BANK_BUILD)/final.v $(RRU_BANK_EQ)/in/layout.v
 	cp -r $(RRU_BANK_BUILD)/synth/stages $(RRU_BANK_EQ)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
