@@ -7,6 +7,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {int(4.32 * $dbu)}]
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
+set entry_lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_SL]
 
 # A chain that steps to a leaf whose clock comes this much later than its own goes through a lockup latch.
 set lockup_skew 25.0
@@ -166,15 +167,28 @@ for {set chain 0} {$chain < 2 * [llength $banks]} {incr chain} {
   }
 
   # Lockup latch at the partition's pin, open while the clock is low, so the partition's later clock still
-  # captures the last flop's old bit.
+  # captures the last flop's old bit. It takes its clock from the leaf of the top's flop nearest to it, and is SLVT:
+  # on the last flop's leaf, up to 30 ps of clock wire away, an RVT latch missed the scan inputs' func setup budget
+  # by up to 42 ps and the clock slew limit at TT; on the nearest leaf it still missed the budget by 22.4 ps, which
+  # SLVT gains back with 42.7 ps.
   set last [lindex $order end]
-  set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+  set lockup_y [expr {$north ? [$box yMin] - int(1.0 * $dbu) : [$box yMax] + int(0.5 * $dbu)}]
+  set nearest $last
+  set distance ""
+  foreach inst $flops {
+    lassign [centre $inst] x y
+    set d [expr {abs($x - $pin_x) + abs($y - $lockup_y)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+      set nearest $inst
+    }
+  }
+  set lockup [odb::dbInst_create $block $entry_lockup_master "scan_lockup_$chain"]
   [$lockup findITerm D] connect $previous
-  [$lockup findITerm CLK] connect [[$last findITerm CLK] getNet]
+  [$lockup findITerm CLK] connect [[$nearest findITerm CLK] getNet]
   set entry_net [odb::dbNet_create $block "scan_lockup_${chain}_q"]
   [$lockup findITerm Q] connect $entry_net
   $entry connect $entry_net
-  set lockup_y [expr {$north ? [$box yMin] - int(1.0 * $dbu) : [$box yMax] + int(0.5 * $dbu)}]
   $lockup setLocation $pin_x $lockup_y
   $lockup setPlacementStatus PLACED
 
