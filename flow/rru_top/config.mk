@@ -75,10 +75,10 @@ export POST_GLOBAL_ROUTE_TCL = $(RRU_TOP_FLOW)/post_groute.tcl
 # Hold is repaired on the global routes only, once the taps are balanced on them (post_groute.tcl); the stock repair
 # after global routing would come before that balance. On the placement's estimate the trunk's wires read hold at FF
 # up to 34 ps above sign-off's (rru_top-09), which the 50 ps margin of release 1.0 paid for on every path. On
-# rru_top-10 the global routes read it above sign-off's final reading by 19.5 ps at the 99th percentile of the
-# endpoints under 60 ps and by 34.5 ps at most, mostly at output ports and where the routed tap and slew ECOs move the
-# clock. The margin is 15 ps, and the hold ECO on the extracted routed top (eco_hold.tcl) mends the ends it leaves
-# short: 599 on rru_top-10, with 527 cells (runs/hold-recovery.rst).
+# rru_top-10 the global routes read it above sign-off's final reading by 16.6 ps at the 99th percentile of the
+# endpoints under 60 ps, mostly at output ports and where the routed tap and slew ECOs move the clock. The margin is
+# 15 ps (814 ends, 1,642 hold buffers), and the hold ECO on the extracted routed top (eco_hold.tcl) mends the ends it
+# leaves short: 988 on rru_top-10, with 1,420 buffers (runs/hold-recovery.rst).
 export SKIP_INCREMENTAL_REPAIR = 1
 export HOLD_SLACK_MARGIN = 15
 export MIN_CLK_ROUTING_LAYER = M4

@@ -24,11 +24,11 @@ set_dont_use $::env(RRU_DONT_USE)
 # INPUTS AS FLAT TIMING READS THEM
 # The inputs' minimum delays count from the register nearest the mean clock arrival. Read flat with the partitions,
 # that mean takes in the partitions' registers, and the reference came 17.7 ps earlier at FF on rru_top-10, where flat
-# timing then missed hold on the migration, request and pass-through inputs by up to 8.1 ps. Here every input is
-# held to 20 ps more than its budget.
+# timing then missed hold on the migration, request and pass-through inputs by up to 8.1 ps, and, once those were
+# held, on scan_in and rst_n by up to 6.5 ps. Here every input but the clock is held to 20 ps more than its budget.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -min -20 [get_ports {req_valid[*] req_data[*] ret_valid[*] ret_tag[*] pt_in[*]
-  mig_out_ready mig_in_valid mig_in_tag[*] mig_in_data[*]}]
+  mig_out_ready mig_in_valid mig_in_tag[*] mig_in_data[*] rst_n scan_en scan_in[*]}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 set block [ord::get_db_block]
