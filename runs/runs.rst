@@ -200,3 +200,25 @@ violations after detailed routing. Each run has its record beside this table.
      - SIGNOFF PASS at both levels (release bars, record included); every own
        check and self-test passed but the waived boundary-skew; same DEFs;
        release-1.0.txt
+   * - rru_bank-07
+     - rru_bank
+     - chains stitched by clock leaf after the tree; full sign-off, recorded
+     - +8.5
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - SIGNOFF PASS; 977 hold buffers (was 2,714), 107 on SI pins (was 1,754);
+       hold-recovery.rst
+   * - rru_top-10
+     - rru_top
+     - chains by clock leaf, hold repaired on global routes (15 ps), hold ECO
+       on the routed top (10 ps)
+     - +8.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - sign-off with ``--record`` passed every check it ran (decks and bench
+       left out); 3,062 hold buffers (was 16,191), 85 on SI pins (was
+       11,201); hold-recovery.rst
