@@ -42,21 +42,21 @@ Fan-out tree
 
 .. risks begin migration_tree.func.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-10, checkout 18a192c.
 
-Fan-out tree from the hub's output registers: 1195 buffers and inverters in all, 1074 of them shared by more than one partition.
+Fan-out tree from the hub's output registers: 1463 buffers and inverters in all, 1033 of them shared by more than one partition.
 
 =======  ====  =============  =======  =============
 bank     pins  buffer levels  buffers  worst slew ps
 =======  ====  =============  =======  =============
-u_bank0  140   2 to 7         623      244.7
-u_bank1  140   1 to 4         376      244.7
-u_bank2  140   1 to 4         224      244.7
-u_bank3  140   1 to 6         482      268.8
-u_bank4  140   2 to 7         630      270.8
-u_bank5  140   2 to 5         392      270.8
-u_bank6  140   1 to 5         252      261.5
-u_bank7  140   2 to 6         487      268.8
+u_bank0  140   2 to 6         560      234.4
+u_bank1  140   1 to 5         316      234.4
+u_bank2  140   1 to 4         229      233.0
+u_bank3  140   2 to 7         508      239.6
+u_bank4  140   2 to 7         595      250.8
+u_bank5  140   1 to 5         419      250.8
+u_bank6  140   1 to 7         384      232.6
+u_bank7  140   2 to 7         549      239.6
 =======  ====  =============  =======  =============
 
 .. risks end migration_tree.func.SS.rst
@@ -66,79 +66,79 @@ Functional mode
 
 .. risks begin migration.func.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-10, checkout 18a192c.
 
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode  corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
-u_bank0             mig_in     hub to pin  func  SS      136.3     188.3    326.1    157.3    4      189      180
-u_bank0             mig_out    pin to hub  func  SS      175.0     129.0    231.4    183.9    10     250      209
-u_bank1             mig_in     hub to pin  func  SS      236.2     133.2    221.4    82.1     4      74       68
-u_bank1             mig_out    pin to hub  func  SS      257.2     129.0    157.9    55.7     8      136      95
-u_bank2             mig_in     hub to pin  func  SS      296.9     157.7    201.5    151.9    2      60       60
-u_bank2             mig_out    pin to hub  func  SS      192.2     206.2    150.6    114.4    8      139      39
-u_bank3             mig_in     hub to pin  func  SS      194.8     227.2    325.0    142.6    3      181      174
-u_bank3             mig_out    pin to hub  func  SS      127.4     129.0    242.2    161.0    10     253      153
-u_bank4 (farthest)  mig_in     hub to pin  func  SS      186.4     162.3    341.1    123.2    5      301      283
-u_bank4 (farthest)  mig_out    pin to hub  func  SS      169.3     205.8    241.4    99.0     4      292      292
-u_bank5             mig_in     hub to pin  func  SS      271.0     136.9    238.2    82.1     5      214      186
-u_bank5             mig_out    pin to hub  func  SS      262.5     129.0    191.0    128.8    7      180      171
-u_bank6             mig_in     hub to pin  func  SS      223.2     189.9    214.6    151.9    3      113      111
-u_bank6             mig_out    pin to hub  func  SS      226.0     170.7    219.1    170.9    7      183      115
-u_bank7             mig_in     hub to pin  func  SS      175.9     227.2    345.4    189.4    3      268      256
-u_bank7             mig_out    pin to hub  func  SS      116.1     229.6    312.5    175.5    8      296      229
+u_bank0             mig_in     hub to pin  func  SS      161.4     157.8    316.7    190.1    4      198      189
+u_bank0             mig_out    pin to hub  func  SS      159.5     173.3    257.1    108.6    14     248      210
+u_bank1             mig_in     hub to pin  func  SS      147.5     142.1    205.3    93.1     4      70       66
+u_bank1             mig_out    pin to hub  func  SS      228.6     173.3    168.5    119.2    11     134      96
+u_bank2             mig_in     hub to pin  func  SS      297.7     80.7     205.7    136.6    3      64       62
+u_bank2             mig_out    pin to hub  func  SS      244.0     164.3    169.9    99.8     4      159      30
+u_bank3             mig_in     hub to pin  func  SS      152.3     198.1    339.6    162.0    4      178      178
+u_bank3             mig_out    pin to hub  func  SS      141.6     165.7    287.6    97.4     5      235      144
+u_bank4 (farthest)  mig_in     hub to pin  func  SS      165.8     159.0    320.1    89.2     5      282      269
+u_bank4 (farthest)  mig_out    pin to hub  func  SS      179.1     199.9    277.4    129.4    5      299      300
+u_bank5             mig_in     hub to pin  func  SS      210.2     150.6    283.2    134.8    5      145      145
+u_bank5             mig_out    pin to hub  func  SS      221.9     173.3    227.9    119.1    11     181      172
+u_bank6             mig_in     hub to pin  func  SS      170.4     99.3     230.3    161.4    7      204      145
+u_bank6             mig_out    pin to hub  func  SS      180.3     206.2    216.7    146.3    4      219      114
+u_bank7             mig_in     hub to pin  func  SS      169.8     140.3    325.2    124.2    6      282      266
+u_bank7             mig_out    pin to hub  func  SS      117.6     173.3    272.6    152.0    14     299      228
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 
 =========  ==================  ====  ======  ========  =======  =======  =======
 direction  stage               mode  corner  setup ps  slew ps  hold ps  slew ps
 =========  ==================  ====  ======  ========  =======  =======  =======
-mig_in     port to hub         func  SS      121.5     163.5    127.8    38.5
-mig_in     hub to hub outputs  func  SS      262.9     202.1    116.3    130.8
-mig_out    hub stage to queue  func  SS      178.9     281.2    139.0    117.1
-mig_out    queue to port       func  SS      93.4      82.2     116.0    138.9
-mig_out    ready to hub        func  SS      72.0      98.5     138.9    40.4
+mig_in     port to hub         func  SS      71.0      126.5    102.2    36.0
+mig_in     hub to hub outputs  func  SS      232.9     259.5    117.1    82.4
+mig_out    hub stage to queue  func  SS      149.6     155.7    155.6    139.2
+mig_out    queue to port       func  SS      147.6     112.3    107.3    123.3
+mig_out    ready to hub        func  SS      108.4     77.8     123.7    77.8
 =========  ==================  ====  ======  ========  =======  =======  =======
 
-At SS, mode func: PASS, worst slack 72.0 ps (ready to hub setup), farthest u_bank4 at 283 um from the hub.
+At SS, mode func: PASS, worst slack 71.0 ps (port to hub setup), farthest u_bank4 at 269 um from the hub.
 
 .. risks end migration.func.SS.rst
 
 .. risks begin migration.func.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-10, checkout 18a192c.
 
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode  corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
-u_bank0             mig_in     hub to pin  func  FF      507.2     125.6    180.9    104.5    4      189      180
-u_bank0             mig_out    pin to hub  func  FF      557.4     85.5     125.8    145.3    10     250      209
-u_bank1             mig_in     hub to pin  func  FF      572.2     77.2     117.6    71.1     4      74       68
-u_bank1             mig_out    pin to hub  func  FF      610.5     68.7     70.1     31.6     8      136      95
-u_bank2             mig_in     hub to pin  func  FF      619.0     75.2     100.8    75.7     2      60       60
-u_bank2             mig_out    pin to hub  func  FF      566.5     154.5    61.1     16.9     8      139      39
-u_bank3             mig_in     hub to pin  func  FF      526.5     142.4    159.1    94.4     5      239      171
-u_bank3             mig_out    pin to hub  func  FF      532.7     98.3     130.0    96.5     10     253      153
-u_bank4 (farthest)  mig_in     hub to pin  func  FF      525.0     132.6    191.6    95.9     4      255      256
-u_bank4 (farthest)  mig_out    pin to hub  func  FF      567.0     134.0    131.4    82.7     6      311      312
-u_bank5             mig_in     hub to pin  func  FF      597.5     141.5    132.7    71.1     4      153      154
-u_bank5             mig_out    pin to hub  func  FF      607.2     102.8    101.0    86.1     8      178      177
-u_bank6             mig_in     hub to pin  func  FF      590.8     111.7    113.0    75.7     2      204      141
-u_bank6             mig_out    pin to hub  func  FF      601.6     113.1    107.8    91.2     7      183      115
-u_bank7             mig_in     hub to pin  func  FF      507.6     142.9    177.4    86.2     5      327      246
-u_bank7             mig_out    pin to hub  func  FF      512.4     219.7    175.1    93.2     8      296      229
+u_bank0             mig_in     hub to pin  func  FF      540.9     184.0    186.0    89.4     4      225      214
+u_bank0             mig_out    pin to hub  func  FF      562.4     87.2     127.4    69.5     14     248      210
+u_bank1             mig_in     hub to pin  func  FF      541.8     66.3     106.7    56.0     4      70       66
+u_bank1             mig_out    pin to hub  func  FF      599.8     87.2     73.4     62.5     11     134      96
+u_bank2             mig_in     hub to pin  func  FF      606.0     47.9     103.5    52.7     3      64       62
+u_bank2             mig_out    pin to hub  func  FF      598.0     122.8    60.8     44.8     10     138      39
+u_bank3             mig_in     hub to pin  func  FF      528.4     88.8     180.7    102.9    4      178      178
+u_bank3             mig_out    pin to hub  func  FF      564.3     87.2     140.8    68.5     13     252      153
+u_bank4 (farthest)  mig_in     hub to pin  func  FF      525.8     184.0    177.4    49.5     4      319      296
+u_bank4 (farthest)  mig_out    pin to hub  func  FF      565.2     98.6     141.7    98.6     11     295      286
+u_bank5             mig_in     hub to pin  func  FF      581.8     233.2    146.9    78.8     3      190      184
+u_bank5             mig_out    pin to hub  func  FF      594.6     87.2     101.6    104.8    11     181      172
+u_bank6             mig_in     hub to pin  func  FF      518.1     78.3     128.8    105.9    7      204      145
+u_bank6             mig_out    pin to hub  func  FF      572.8     89.2     104.9    78.1     12     186      114
+u_bank7             mig_in     hub to pin  func  FF      539.2     167.9    175.2    72.0     5      274      266
+u_bank7             mig_out    pin to hub  func  FF      539.8     87.2     135.7    79.5     14     299      228
 ==================  =========  ==========  ====  ======  ========  =======  =======  =======  =====  =======  =======
 
 =========  ==================  ====  ======  ========  =======  =======  =======
 direction  stage               mode  corner  setup ps  slew ps  hold ps  slew ps
 =========  ==================  ====  ======  ========  =======  =======  =======
-mig_in     port to hub         func  FF      314.1     96.9     32.5     17.8
-mig_in     hub to hub outputs  func  FF      590.3     115.6    59.8     59.0
-mig_out    hub stage to queue  func  FF      522.1     259.2    65.9     93.6
-mig_out    queue to port       func  FF      264.8     74.4     58.5     39.0
-mig_out    ready to hub        func  FF      315.2     50.4     36.9     21.6
+mig_in     port to hub         func  FF      279.3     102.9    31.8     16.0
+mig_in     hub to hub outputs  func  FF      593.3     180.9    54.1     75.8
+mig_out    hub stage to queue  func  FF      555.4     104.1    78.3     125.7
+mig_out    queue to port       func  FF      317.8     68.0     44.9     60.8
+mig_out    ready to hub        func  FF      321.3     40.6     40.2     36.5
 =========  ==================  ====  ======  ========  =======  =======  =======
 
-At FF, mode func: PASS, worst slack 32.5 ps (port to hub hold), farthest u_bank4 at 256 um from the hub.
+At FF, mode func: PASS, worst slack 31.8 ps (port to hub hold), farthest u_bank4 at 296 um from the hub.
 
 .. risks end migration.func.FF.rst
 
@@ -151,92 +151,92 @@ is the check that matters.
 
 .. risks begin migration.shift.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.shift.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.shift.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-10, checkout 18a192c.
 
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode   corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
-u_bank0             mig_in     hub to pin  shift  SS      9136.3    188.3    326.1    157.3    4      189      180
-u_bank0             mig_out    pin to hub  shift  SS      9175.0    129.0    231.4    183.9    10     250      209
-u_bank1             mig_in     hub to pin  shift  SS      9236.2    133.2    221.4    82.1     4      74       68
-u_bank1             mig_out    pin to hub  shift  SS      9257.2    129.0    157.9    55.7     8      136      95
-u_bank2             mig_in     hub to pin  shift  SS      9296.9    157.7    201.5    151.9    2      60       60
-u_bank2             mig_out    pin to hub  shift  SS      9192.2    206.2    150.6    114.4    8      139      39
-u_bank3             mig_in     hub to pin  shift  SS      9194.8    227.2    325.0    142.6    3      181      174
-u_bank3             mig_out    pin to hub  shift  SS      9127.4    129.0    242.2    161.0    10     253      153
-u_bank4 (farthest)  mig_in     hub to pin  shift  SS      9186.4    162.3    341.1    123.2    5      301      283
-u_bank4 (farthest)  mig_out    pin to hub  shift  SS      9169.3    205.8    241.4    99.0     4      292      292
-u_bank5             mig_in     hub to pin  shift  SS      9271.0    136.9    238.2    82.1     5      214      186
-u_bank5             mig_out    pin to hub  shift  SS      9262.5    129.0    191.0    128.8    7      180      171
-u_bank6             mig_in     hub to pin  shift  SS      9223.2    189.9    214.6    151.9    3      113      111
-u_bank6             mig_out    pin to hub  shift  SS      9226.0    170.7    219.1    170.9    7      183      115
-u_bank7             mig_in     hub to pin  shift  SS      9175.9    227.2    345.4    189.4    3      268      256
-u_bank7             mig_out    pin to hub  shift  SS      9116.1    229.6    312.5    175.5    8      296      229
+u_bank0             mig_in     hub to pin  shift  SS      9161.4    157.8    316.7    190.1    4      198      189
+u_bank0             mig_out    pin to hub  shift  SS      9159.5    173.3    257.1    108.6    14     248      210
+u_bank1             mig_in     hub to pin  shift  SS      9147.5    142.1    205.3    93.1     4      70       66
+u_bank1             mig_out    pin to hub  shift  SS      9228.6    173.3    168.5    119.2    11     134      96
+u_bank2             mig_in     hub to pin  shift  SS      9297.7    80.7     205.7    136.6    3      64       62
+u_bank2             mig_out    pin to hub  shift  SS      9244.0    164.3    169.9    99.8     4      159      30
+u_bank3             mig_in     hub to pin  shift  SS      9152.3    198.1    339.6    162.0    4      178      178
+u_bank3             mig_out    pin to hub  shift  SS      9141.6    165.7    287.6    97.4     5      235      144
+u_bank4 (farthest)  mig_in     hub to pin  shift  SS      9165.8    159.0    320.1    89.2     5      282      269
+u_bank4 (farthest)  mig_out    pin to hub  shift  SS      9179.1    199.9    277.4    129.4    5      299      300
+u_bank5             mig_in     hub to pin  shift  SS      9210.2    150.6    283.2    134.8    5      145      145
+u_bank5             mig_out    pin to hub  shift  SS      9221.9    173.3    227.9    119.1    11     181      172
+u_bank6             mig_in     hub to pin  shift  SS      9170.4    99.3     230.3    161.4    7      204      145
+u_bank6             mig_out    pin to hub  shift  SS      9180.3    206.2    216.7    146.3    4      219      114
+u_bank7             mig_in     hub to pin  shift  SS      9169.8    140.3    325.2    124.2    6      282      266
+u_bank7             mig_out    pin to hub  shift  SS      9117.6    173.3    272.6    152.0    14     299      228
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 
 =========  ==================  =====  ======  ========  =======  =======  =======
 direction  stage               mode   corner  setup ps  slew ps  hold ps  slew ps
 =========  ==================  =====  ======  ========  =======  =======  =======
-mig_in     port to hub         shift  SS      6571.5    163.5    127.8    38.5
-mig_in     hub to hub outputs  shift  SS      9262.9    202.1    116.3    130.8
-mig_out    hub stage to queue  shift  SS      9178.9    281.2    139.0    117.1
-mig_out    queue to port       shift  SS      6543.4    82.2     116.0    138.9
-mig_out    ready to hub        shift  SS      6522.0    98.5     138.9    40.4
+mig_in     port to hub         shift  SS      6521.0    126.5    102.2    36.0
+mig_in     hub to hub outputs  shift  SS      9232.9    259.5    117.1    82.4
+mig_out    hub stage to queue  shift  SS      9149.6    155.7    155.6    139.2
+mig_out    queue to port       shift  SS      6597.6    112.3    107.3    123.3
+mig_out    ready to hub        shift  SS      6558.4    77.8     123.7    77.8
 =========  ==================  =====  ======  ========  =======  =======  =======
 
-At SS, mode shift: PASS, worst slack 116.0 ps (queue to port hold), farthest u_bank4 at 283 um from the hub.
+At SS, mode shift: PASS, worst slack 102.2 ps (port to hub hold), farthest u_bank4 at 269 um from the hub.
 
 .. risks end migration.shift.SS.rst
 
 .. risks begin migration.shift.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.shift.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.shift.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-10, checkout 18a192c.
 
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 bank                direction  stage       mode   corner  setup ps  slew ps  hold ps  slew ps  cells  wire um  span um
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
-u_bank0             mig_in     hub to pin  shift  FF      9507.2    125.6    180.9    104.5    4      189      180
-u_bank0             mig_out    pin to hub  shift  FF      9557.4    85.5     125.8    145.3    10     250      209
-u_bank1             mig_in     hub to pin  shift  FF      9572.2    77.2     117.6    71.1     4      74       68
-u_bank1             mig_out    pin to hub  shift  FF      9610.5    68.7     70.1     31.6     8      136      95
-u_bank2             mig_in     hub to pin  shift  FF      9619.0    75.2     100.8    75.7     2      60       60
-u_bank2             mig_out    pin to hub  shift  FF      9566.5    154.5    61.1     16.9     8      139      39
-u_bank3             mig_in     hub to pin  shift  FF      9526.5    142.4    159.1    94.4     5      239      171
-u_bank3             mig_out    pin to hub  shift  FF      9532.7    98.3     130.0    96.5     10     253      153
-u_bank4 (farthest)  mig_in     hub to pin  shift  FF      9525.0    132.6    191.6    95.9     4      255      256
-u_bank4 (farthest)  mig_out    pin to hub  shift  FF      9567.0    134.0    131.4    82.7     6      311      312
-u_bank5             mig_in     hub to pin  shift  FF      9597.5    141.5    132.7    71.1     4      153      154
-u_bank5             mig_out    pin to hub  shift  FF      9607.2    102.8    101.0    86.1     8      178      177
-u_bank6             mig_in     hub to pin  shift  FF      9590.8    111.7    113.0    75.7     2      204      141
-u_bank6             mig_out    pin to hub  shift  FF      9601.6    113.1    107.8    91.2     7      183      115
-u_bank7             mig_in     hub to pin  shift  FF      9507.6    142.9    177.4    86.2     5      327      246
-u_bank7             mig_out    pin to hub  shift  FF      9512.4    219.7    175.1    93.2     8      296      229
+u_bank0             mig_in     hub to pin  shift  FF      9540.9    184.0    186.0    89.4     4      225      214
+u_bank0             mig_out    pin to hub  shift  FF      9562.4    87.2     127.4    69.5     14     248      210
+u_bank1             mig_in     hub to pin  shift  FF      9541.8    66.3     106.7    56.0     4      70       66
+u_bank1             mig_out    pin to hub  shift  FF      9599.8    87.2     73.4     62.5     11     134      96
+u_bank2             mig_in     hub to pin  shift  FF      9606.0    47.9     103.5    52.7     3      64       62
+u_bank2             mig_out    pin to hub  shift  FF      9598.0    122.8    60.8     44.8     10     138      39
+u_bank3             mig_in     hub to pin  shift  FF      9528.4    88.8     180.7    102.9    4      178      178
+u_bank3             mig_out    pin to hub  shift  FF      9564.3    87.2     140.8    68.5     13     252      153
+u_bank4 (farthest)  mig_in     hub to pin  shift  FF      9525.8    184.0    177.4    49.5     4      319      296
+u_bank4 (farthest)  mig_out    pin to hub  shift  FF      9565.2    98.6     141.7    98.6     11     295      286
+u_bank5             mig_in     hub to pin  shift  FF      9581.8    233.2    146.9    78.8     3      190      184
+u_bank5             mig_out    pin to hub  shift  FF      9594.6    87.2     101.6    104.8    11     181      172
+u_bank6             mig_in     hub to pin  shift  FF      9518.1    78.3     128.8    105.9    7      204      145
+u_bank6             mig_out    pin to hub  shift  FF      9572.8    89.2     104.9    78.1     12     186      114
+u_bank7             mig_in     hub to pin  shift  FF      9539.2    167.9    175.2    72.0     5      274      266
+u_bank7             mig_out    pin to hub  shift  FF      9539.8    87.2     135.7    79.5     14     299      228
 ==================  =========  ==========  =====  ======  ========  =======  =======  =======  =====  =======  =======
 
 =========  ==================  =====  ======  ========  =======  =======  =======
 direction  stage               mode   corner  setup ps  slew ps  hold ps  slew ps
 =========  ==================  =====  ======  ========  =======  =======  =======
-mig_in     port to hub         shift  FF      6764.1    96.9     32.5     17.8
-mig_in     hub to hub outputs  shift  FF      9590.3    115.6    59.8     59.0
-mig_out    hub stage to queue  shift  FF      9522.1    259.2    65.9     93.6
-mig_out    queue to port       shift  FF      6714.8    74.4     58.5     39.0
-mig_out    ready to hub        shift  FF      6765.2    50.4     36.9     21.6
+mig_in     port to hub         shift  FF      6729.3    102.9    31.8     16.0
+mig_in     hub to hub outputs  shift  FF      9593.3    180.9    54.1     75.8
+mig_out    hub stage to queue  shift  FF      9555.4    104.1    78.3     125.7
+mig_out    queue to port       shift  FF      6767.8    68.0     44.9     60.8
+mig_out    ready to hub        shift  FF      6771.3    40.6     40.2     36.5
 =========  ==================  =====  ======  ========  =======  =======  =======
 
-At FF, mode shift: PASS, worst slack 32.5 ps (port to hub hold), farthest u_bank4 at 256 um from the hub.
+At FF, mode shift: PASS, worst slack 31.8 ps (port to hub hold), farthest u_bank4 at 296 um from the hub.
 
 .. risks end migration.shift.FF.rst
 
 Reading
 -------
 
-On the layout of run rru_top-08 the bus meets setup and hold at both corners in
+On the layout of run rru_top-10 the bus meets setup and hold at both corners in
 both modes. The tree is deep rather than slow: every bit reaches its eight
 partitions through several levels of buffers, with much of the trunk shared,
 and the worst slew in the tree stays under the kit's limit of 320 ps. The least
-setup margin in functional mode is from ``mig_out_ready`` to the hub (72.0 ps at
+setup margin in functional mode is from ``mig_out_ready`` to the hub (71.0 ps at
 SS), and the least hold margin from the port to the hub's input register
-(32.5 ps at FF).
+(31.8 ps at FF). On rru_top-08 they were 72.0 and 32.5 ps.
 
 Not covered
 -----------

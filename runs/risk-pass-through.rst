@@ -39,68 +39,68 @@ the pass-through split into ``pt_in`` and ``pt_out`` is in cuts.txt.
 
 .. risks begin cuts.rst
 
-Made by scripts/cut_tracks.py from build/rru_top/final.def (54803 routed nets), build/rru_bank/abstract/rru_bank.lef and /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef, cuts every 1 um, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/cut_tracks.py from build/rru_top/final.def (43039 routed nets), build/rru_bank/abstract/rru_bank.lef and /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef, cuts every 1 um, run rru_top-10, checkout 18a192c.
 
-Pass-through: 4046 nets traced from pt_in to the station and from the station to pt_out (0 bits not traced). Each row is the cut of the region with the highest use of that layer.
+Pass-through: 3573 nets traced from pt_in to the station and from the station to pt_out (0 bits not traced). Each row is the cut of the region with the highest use of that layer.
 
 ==========================  ======  =====  =====  =====  =====  ======  ===========  ===
 region                      cut at  um     layer  wires  pt_in  pt_out  free tracks  use
 ==========================  ======  =====  =====  =====  =====  ======  ===========  ===
-centre channel              x       220.0  M2     909    8      2       2136         43%
-centre channel              x       219.0  M4     1222   7      8       2000         61%
-centre channel              x       220.0  M6     946    6      2       1304         73%
-centre channel              y       221.8  M3     2349   71     0       12945        18%
-centre channel              y       222.8  M5     2194   177    0       8566         26%
-centre channel              y       214.8  M7     1474   239    0       5659         26%
-south band                  x       376.0  M2     83     0      1       317          26%
-south band                  x       376.0  M4     112    0      12      292          38%
-south band                  x       362.0  M6     50     0      7       187          27%
-north band                  x       196.0  M2     329    2      0       539          61%
-north band                  x       197.0  M4     413    2      0       499          83%
-north band                  x       196.0  M6     287    1      0       331          87%
-south row, whole width      y       15.0   M3     123    0      1       1389         9%
-south row, whole width      y       110.0  M5     134    0      10      927          14%
-south row, whole width      y       125.0  M7     788    0      502     5659         14%
-west side, south row        y       15.0   M3     2      0      0       279          1%
-west side, south row        y       15.0   M5     10     0      1       183          5%
-west side, south row        y       15.0   M7     13     0      1       130          10%
-plain channel 1, south row  y       15.0   M3     36     0      0       278          13%
-plain channel 1, south row  y       34.0   M5     35     0      1       180          19%
-plain channel 1, south row  y       24.0   M7     27     0      2       128          21%
-plain channel 2, south row  y       21.0   M3     37     0      1       277          13%
-plain channel 2, south row  y       110.0  M5     46     0      5       186          25%
-plain channel 2, south row  y       125.0  M7     33     0      6       123          27%
-plain channel 3, south row  y       15.0   M3     49     0      0       278          18%
-plain channel 3, south row  y       22.0   M5     43     0      1       188          23%
-plain channel 3, south row  y       24.0   M7     27     0      6       118          23%
+centre channel              x       223.0  M2     938    1      0       2136         44%
+centre channel              x       219.0  M4     1131   10     2       2000         57%
+centre channel              x       223.0  M6     831    9      2       1304         64%
+centre channel              y       220.8  M3     2618   77     0       12945        20%
+centre channel              y       216.8  M5     2008   199    0       8566         23%
+centre channel              y       216.8  M7     1413   252    0       5659         25%
+south band                  x       206.0  M2     73     0      0       317          23%
+south band                  x       378.0  M4     79     0      1       292          27%
+south band                  x       357.0  M6     44     0      0       187          24%
+north band                  x       196.0  M2     310    1      0       539          58%
+north band                  x       197.0  M4     359    2      0       499          72%
+north band                  x       196.0  M6     247    2      0       331          75%
+south row, whole width      y       15.0   M3     111    0      0       1389         8%
+south row, whole width      y       128.0  M5     109    0      4       927          12%
+south row, whole width      y       108.0  M7     841    0      509     5659         15%
+west side, south row        y       15.0   M3     1      0      0       279          0%
+west side, south row        y       40.0   M5     11     0      0       183          6%
+west side, south row        y       15.0   M7     13     0      0       130          10%
+plain channel 1, south row  y       15.0   M3     37     0      0       278          13%
+plain channel 1, south row  y       107.0  M5     34     0      2       180          19%
+plain channel 1, south row  y       108.0  M7     26     0      0       128          20%
+plain channel 2, south row  y       15.0   M3     27     0      0       277          10%
+plain channel 2, south row  y       128.0  M5     33     0      1       186          18%
+plain channel 2, south row  y       56.0   M7     22     0      4       123          18%
+plain channel 3, south row  y       15.0   M3     46     0      0       278          17%
+plain channel 3, south row  y       24.0   M5     32     0      0       188          17%
+plain channel 3, south row  y       30.0   M7     31     0      0       118          26%
 east side, south row        y       15.0   M3     0      0      0       277          0%
-east side, south row        y       15.0   M5     2      0      2       190          1%
-east side, south row        y       15.0   M7     2      0      2       118          2%
-over u_bank4                y       15.0   M7     146    0      124     1257         12%
-over u_bank5                y       15.0   M7     210    0      122     1255         17%
-over u_bank6                y       15.0   M7     208    0      118     1263         16%
-over u_bank7                y       15.0   M7     124    0      121     1267         10%
-north row, whole width      y       232.8  M3     17     0      0       1389         1%
-north row, whole width      y       247.8  M5     44     1      0       927          5%
-north row, whole width      y       232.8  M7     1364   511    0       5659         24%
-west side, north row        y       232.8  M3     0      0      0       279          0%
+east side, south row        y       15.0   M5     1      0      1       190          1%
+east side, south row        y       15.0   M7     0      0      0       118          0%
+over u_bank4                y       15.0   M7     147    0      127     1257         12%
+over u_bank5                y       15.0   M7     233    0      125     1255         19%
+over u_bank6                y       15.0   M7     240    0      126     1263         19%
+over u_bank7                y       15.0   M7     130    0      127     1267         10%
+north row, whole width      y       232.8  M3     23     1      0       1389         2%
+north row, whole width      y       337.8  M5     52     0      0       927          6%
+north row, whole width      y       232.8  M7     1351   511    0       5659         24%
+west side, north row        y       232.8  M3     1      0      0       279          0%
 west side, north row        y       232.8  M5     1      0      0       183          1%
-west side, north row        y       232.8  M7     4      2      0       130          3%
+west side, north row        y       232.8  M7     1      0      0       130          1%
 plain channel 1, north row  y       232.8  M3     0      0      0       278          0%
 plain channel 1, north row  y       232.8  M5     0      0      0       180          0%
 plain channel 1, north row  y       232.8  M7     0      0      0       128          0%
-plain channel 2, north row  y       232.8  M3     17     0      0       277          6%
-plain channel 2, north row  y       247.8  M5     43     1      0       186          23%
-plain channel 2, north row  y       348.8  M7     36     2      0       123          29%
+plain channel 2, north row  y       232.8  M3     22     1      0       277          8%
+plain channel 2, north row  y       337.8  M5     51     0      0       186          27%
+plain channel 2, north row  y       232.8  M7     36     2      0       123          29%
 plain channel 3, north row  y       232.8  M3     0      0      0       278          0%
-plain channel 3, north row  y       233.8  M5     2      0      0       188          1%
+plain channel 3, north row  y       232.8  M5     1      0      0       188          1%
 plain channel 3, north row  y       232.8  M7     1      0      0       118          1%
 east side, north row        y       232.8  M3     0      0      0       277          0%
 east side, north row        y       232.8  M5     0      0      0       190          0%
 east side, north row        y       232.8  M7     0      0      0       118          0%
-over u_bank0                y       232.8  M7     270    126    0       1257         21%
-over u_bank1                y       232.8  M7     427    126    0       1255         34%
-over u_bank2                y       232.8  M7     351    127    0       1263         28%
+over u_bank0                y       232.8  M7     271    128    0       1257         22%
+over u_bank1                y       232.8  M7     399    125    0       1255         32%
+over u_bank2                y       232.8  M7     367    128    0       1263         29%
 over u_bank3                y       232.8  M7     276    128    0       1267         22%
 ==========================  ======  =====  =====  =====  =====  ======  ===========  ===
 
@@ -122,47 +122,48 @@ at both corners. The bit and its group of 32 are those of the worst path.
 
 .. risks begin pass_through.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-10, checkout 18a192c.
 
 =================  ======  =====  ========  ===  =====  =======  =====
 path               corner  check  slack ps  bit  group  wire um  cells
 =================  ======  =====  ========  ===  =====  =======  =====
-pt_in to station   SS      setup  75.9      252  7      201      2
-pt_in to station   SS      hold   23.6      235  7      201      2
-station to pt_out  SS      setup  83.2      163  5      227      3
-station to pt_out  SS      hold   142.8     410  12     186      2
+pt_in to station   SS      setup  108.4     249  7      237      2
+pt_in to station   SS      hold   44.4      462  14     196      1
+station to pt_out  SS      setup  78.5      331  10     191      3
+station to pt_out  SS      hold   144.7     504  15     184      2
 =================  ======  =====  ========  ===  =====  =======  =====
 
-At SS, mode func: PASS, worst slack 23.6 ps.
+At SS, mode func: PASS, worst slack 44.4 ps.
 
 .. risks end pass_through.SS.rst
 
 .. risks begin pass_through.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-10, checkout 18a192c.
 
 =================  ======  =====  ========  ===  =====  =======  =====
 path               corner  check  slack ps  bit  group  wire um  cells
 =================  ======  =====  ========  ===  =====  =======  =====
-pt_in to station   FF      setup  294.3     266  8      198      2
-pt_in to station   FF      hold   11.0      235  7      201      2
-station to pt_out  FF      setup  273.9     298  9      189      3
-station to pt_out  FF      hold   90.9      214  6      186      2
+pt_in to station   FF      setup  278.7     228  7      203      2
+pt_in to station   FF      hold   29.9      300  9      194      1
+station to pt_out  FF      setup  257.0     331  10     191      3
+station to pt_out  FF      hold   68.4      500  15     184      2
 =================  ======  =====  ========  ===  =====  =======  =====
 
-At FF, mode func: PASS, worst slack 11.0 ps.
+At FF, mode func: PASS, worst slack 29.9 ps.
 
 .. risks end pass_through.FF.rst
 
 Reading
 -------
 
-On the layout of run rru_top-08 every cut has free tracks left on every layer.
-The busiest layers are M4 and M6 in the north band (83% and 87% of their free
-tracks) and at the middle of the centre channel (61% and 73%), where the
-pass-through is a few wires of each cut. The final global route put the centre
-channel's worst cut at 2,825 nets on 4,625 usable tracks of M2, M4 and M6
-(``make congestion-rru_top``).
+On the layout of run rru_top-10 every cut has free tracks left on every layer.
+The busiest layers are M4 and M6 in the north band (72% and 75% of their free
+tracks) and in the centre channel (57% and 64%), where the pass-through is a few
+wires of each cut. On rru_top-08 the north band's were 83% and 87%. The centre
+channel's worst cut on the final global route, 2,825 nets on 4,625 usable tracks
+of M2, M4 and M6 (``make congestion-rru_top``), is rru_top-08's; the release
+run gives rru_top-10's (runs/release-1.1.txt).
 
 In the north row all 512 ``pt_in`` wires cross on M7, all but a few over the
 partitions. In the south row 502 of the ``pt_out`` wires stay on M7 over the

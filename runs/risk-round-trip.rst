@@ -44,7 +44,7 @@ Latency from the bench
 
 .. risks begin latency.rst
 
-Made by tools/risks.mk from the simulator's run of tb/rru_tb.sv, +test=workload +seed=1 on the RTL (build/checks/risks/workload.log), checkout d549169 with local changes.
+Made by tools/risks.mk from the simulator's run of tb/rru_tb.sv, +test=workload +seed=1 on the RTL (build/checks/risks/workload.log), checkout 18a192c.
 
 ==================  =====
 figure              value
@@ -83,59 +83,59 @@ Stages at SS, setup
 
 .. risks begin round_trip.SS.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/SS.spef, constraints/rru_top.func.sdc, ASAP7 LVT SS, ASAP7 RVT SS, ASAP7 SLVT SS, build/rru_bank/abstract/rru_bank_SS.lib, run rru_top-10, checkout 18a192c.
 
 ====  ==================  =========  ======  ==============  =======  =======  ======================
 port  bank                direction  corner  setup slack ps  wire um  span um  worst stage
 ====  ==================  =========  ======  ==============  =======  =======  ======================
-0     u_bank0             request    SS      146.5           120      61       S1 to S2
-0     u_bank0             return     SS      67.5            525      41       pin to S7
-0     u_bank0             retire     SS      278.0           247      236      centre register to pin
-0     u_bank1             request    SS      139.1           121      12       S1 to S2
-0     u_bank1             return     SS      121.7           410      156      pin to S7
-0     u_bank1             retire     SS      402.5           129      126      centre register to pin
-0     u_bank2             request    SS      94.3            117      56       S1 to S2
-0     u_bank2             return     SS      233.5           333      295      pin to S7
-0     u_bank2             retire     SS      273.8           165      163      centre register to pin
-0     u_bank3             request    SS      86.7            151      83       S1 to S2
-0     u_bank3             return     SS      130.1           421      384      pin to S7
-0     u_bank3             retire     SS      209.9           307      292      centre register to pin
-0     u_bank4             request    SS      173.6           122      68       S1 to S2
-0     u_bank4             return     SS      99.9            529      136      pin to S7
-0     u_bank4             retire     SS      290.6           159      152      centre register to pin
-0     u_bank5             request    SS      134.1           133      29       S1 to S2
-0     u_bank5             return     SS      147.1           453      236      pin to S7
-0     u_bank5             retire     SS      489.0           38       38       centre register to pin
-0     u_bank6             request    SS      148.1           115      56       S1 to S2
-0     u_bank6             return     SS      180.8           351      350      pin to S7
-0     u_bank6             retire     SS      325.1           92       92       centre register to pin
-0     u_bank7 (farthest)  request    SS      144.3           119      59       S1 to S2
-0     u_bank7 (farthest)  return     SS      145.0           489      490      pin to S7
-0     u_bank7 (farthest)  retire     SS      219.0           248      199      centre register to pin
-7     u_bank0             request    SS      135.3           131      50       S1 to S2
-7     u_bank0             return     SS      150.2           427      379      pin to S7
-7     u_bank0             retire     SS      207.6           342      307      centre register to pin
-7     u_bank1             request    SS      91.6            122      57       S1 to S2
-7     u_bank1             return     SS      154.8           315      266      pin to S7
-7     u_bank1             retire     SS      255.0           199      195      centre register to pin
-7     u_bank2             request    SS      74.0            155      20       S1 to S2
-7     u_bank2             return     SS      231.6           196      152      pin to S7
-7     u_bank2             retire     SS      355.9           97       97       centre register to pin
-7     u_bank3             request    SS      100.0           128      21       S1 to S2
-7     u_bank3             return     SS      130.3           301      37       pin to S7
-7     u_bank3             retire     SS      247.8           226      210      centre register to pin
-7     u_bank4 (farthest)  request    SS      128.5           143      105      S1 to S2
-7     u_bank4 (farthest)  return     SS      161.3           468      461      pin to S7
-7     u_bank4 (farthest)  retire     SS      231.3           232      229      centre register to pin
-7     u_bank5             request    SS      91.8            150      54       S1 to S2
-7     u_bank5             return     SS      177.8           347      347      pin to S7
-7     u_bank5             retire     SS      354.4           133      118      centre register to pin
-7     u_bank6             request    SS      143.4           113      42       S1 to S2
-7     u_bank6             return     SS      221.8           237      237      pin to S7
-7     u_bank6             retire     SS      459.6           17       16       centre register to pin
-7     u_bank7             request    SS      111.0           119      46       S1 to S2
-7     u_bank7             return     SS      227.9           358      119      pin to S7
-7     u_bank7             retire     SS      265.0           132      131      centre register to pin
+0     u_bank0             request    SS      139.2           107      24       S1 to S2
+0     u_bank0             return     SS      103.8           499      35       pin to S7
+0     u_bank0             retire     SS      302.3           252      215      centre register to pin
+0     u_bank1             request    SS      105.4           117      12       S1 to S2
+0     u_bank1             return     SS      122.0           404      148      pin to S7
+0     u_bank1             retire     SS      433.2           97       96       centre register to pin
+0     u_bank2             request    SS      104.7           144      59       S1 to S2
+0     u_bank2             return     SS      170.8           342      298      pin to S7
+0     u_bank2             retire     SS      381.5           172      166      centre register to pin
+0     u_bank3             request    SS      101.5           133      27       S1 to S2
+0     u_bank3             return     SS      177.7           457      412      pin to S7
+0     u_bank3             retire     SS      225.2           313      280      centre register to pin
+0     u_bank4             request    SS      83.1            121      34       S1 to S2
+0     u_bank4             return     SS      131.7           568      125      pin to S7
+0     u_bank4             retire     SS      283.8           166      162      centre register to pin
+0     u_bank5             request    SS      69.1            131      20       S1 to S2
+0     u_bank5             return     SS      147.5           425      258      pin to S7
+0     u_bank5             retire     SS      423.1           48       48       centre register to pin
+0     u_bank6             request    SS      122.1           124      82       S1 to S2
+0     u_bank6             return     SS      192.8           389      379      pin to S7
+0     u_bank6             retire     SS      392.8           103      103      centre register to pin
+0     u_bank7 (farthest)  request    SS      94.7            124      86       S1 to S2
+0     u_bank7 (farthest)  return     SS      176.6           495      495      pin to S7
+0     u_bank7 (farthest)  retire     SS      239.1           220      219      centre register to pin
+7     u_bank0             request    SS      161.7           85       45       S1 to S2
+7     u_bank0             return     SS      161.8           428      376      pin to S7
+7     u_bank0             retire     SS      189.4           325      308      centre register to pin
+7     u_bank1             request    SS      140.8           105      50       S1 to S2
+7     u_bank1             return     SS      187.3           292      262      pin to S7
+7     u_bank1             retire     SS      262.2           197      196      centre register to pin
+7     u_bank2             request    SS      161.2           110      49       S1 to S2
+7     u_bank2             return     SS      264.4           202      122      pin to S7
+7     u_bank2             retire     SS      446.1           94       93       centre register to pin
+7     u_bank3             request    SS      116.0           139      48       S1 to S2
+7     u_bank3             return     SS      241.0           285      34       pin to S7
+7     u_bank3             retire     SS      212.7           227      207      centre register to pin
+7     u_bank4 (farthest)  request    SS      154.6           112      51       S1 to S2
+7     u_bank4 (farthest)  return     SS      169.1           505      461      pin to S7
+7     u_bank4 (farthest)  retire     SS      209.3           243      231      centre register to pin
+7     u_bank5             request    SS      94.8            110      65       S1 to S2
+7     u_bank5             return     SS      201.7           320      321      pin to S7
+7     u_bank5             retire     SS      344.6           117      116      centre register to pin
+7     u_bank6             request    SS      169.4           184      63       S1 to S2
+7     u_bank6             return     SS      204.6           263      211      pin to S7
+7     u_bank6             retire     SS      458.9           19       18       centre register to pin
+7     u_bank7             request    SS      152.8           111      70       S1 to S2
+7     u_bank7             return     SS      210.6           376      95       pin to S7
+7     u_bank7             retire     SS      231.3           140      132      centre register to pin
 ====  ==================  =========  ======  ==============  =======  =======  ======================
 
 Stages of the corner ports that do not depend on the partition, at SS:
@@ -143,21 +143,21 @@ Stages of the corner ports that do not depend on the partition, at SS:
 ====  =========  ========================  ==============  =======  =======
 port  direction  stage                     setup slack ps  wire um  span um
 ====  =========  ========================  ==============  =======  =======
-0     request    port to S0                38.6            21       9
-0     request    S0 to S1                  174.9           396      392
-0     return     S7 to S8                  523.8           144      145
-0     return     S8 to port                109.7           23       22
-0     retire     port to south register    121.1           9        3
-0     retire     south to centre register  263.7           306      305
-7     request    port to S0                12.8            19       9
-7     request    S0 to S1                  171.6           385      384
-7     return     S7 to S8                  594.6           139      139
-7     return     S8 to port                100.0           21       19
-7     retire     port to south register    28.4            22       13
-7     retire     south to centre register  278.0           311      299
+0     request    port to S0                69.5            18       11
+0     request    S0 to S1                  164.4           392      390
+0     return     S7 to S8                  561.8           146      146
+0     return     S8 to port                145.7           16       17
+0     retire     port to south register    67.8            13       6
+0     retire     south to centre register  341.7           313      313
+7     request    port to S0                53.9            22       12
+7     request    S0 to S1                  158.5           382      381
+7     return     S7 to S8                  570.8           141      141
+7     return     S8 to port                168.4           16       16
+7     retire     port to south register    130.9           14       11
+7     retire     south to centre register  290.6           304      305
 ====  =========  ========================  ==============  =======  =======
 
-At SS, mode func: PASS, worst setup slack 12.8 ps (port 7 port to S0), longest span to a partition 490 um.
+At SS, mode func: PASS, worst setup slack 53.9 ps (port 7 port to S0), longest span to a partition 495 um.
 
 .. risks end round_trip.SS.rst
 
@@ -166,59 +166,59 @@ Stages at FF, hold
 
 .. risks begin round_trip.FF.rst
 
-Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-09, checkout d549169 with local changes.
+Made by scripts/risk_paths.tcl from build/rru_top/final.odb with build/signoff/rru_top/parasitics/FF.spef, constraints/rru_top.func.sdc, ASAP7 LVT FF, ASAP7 RVT FF, ASAP7 SLVT FF, build/rru_bank/abstract/rru_bank_FF.lib, run rru_top-10, checkout 18a192c.
 
 ====  ==================  =========  ======  =============  =======  =======  ======================
 port  bank                direction  corner  hold slack ps  wire um  span um  worst stage
 ====  ==================  =========  ======  =============  =======  =======  ======================
-0     u_bank0             request    FF      73.2           16       15       S1 to S2
-0     u_bank0             return     FF      238.2          491      59       pin to S7
-0     u_bank0             retire     FF      201.0          242      228      centre register to pin
-0     u_bank1             request    FF      67.6           23       20       S1 to S2
-0     u_bank1             return     FF      199.3          376      173      pin to S7
-0     u_bank1             retire     FF      119.0          114      114      centre register to pin
-0     u_bank2             request    FF      57.2           44       45       S1 to S2
-0     u_bank2             return     FF      157.0          293      272      pin to S7
-0     u_bank2             retire     FF      152.8          174      173      centre register to pin
-0     u_bank3             request    FF      59.4           61       49       S1 to S2
-0     u_bank3             return     FF      200.2          454      401      pin to S7
-0     u_bank3             retire     FF      205.0          301      287      centre register to pin
-0     u_bank4             request    FF      60.9           13       13       S1 to S2
-0     u_bank4             return     FF      224.5          518      141      pin to S7
-0     u_bank4             retire     FF      188.7          152      144      centre register to pin
-0     u_bank5             request    FF      51.3           23       18       S1 to S2
-0     u_bank5             return     FF      192.1          417      255      pin to S7
-0     u_bank5             retire     FF      103.2          35       35       centre register to pin
-0     u_bank6             request    FF      63.9           41       41       S1 to S2
-0     u_bank6             return     FF      164.8          367      368      pin to S7
-0     u_bank6             retire     FF      138.1          88       88       centre register to pin
-0     u_bank7 (farthest)  request    FF      60.5           29       30       S1 to S2
-0     u_bank7 (farthest)  return     FF      195.9          461      461      pin to S7
-0     u_bank7 (farthest)  retire     FF      190.2          202      202      centre register to pin
-7     u_bank0             request    FF      60.7           53       51       S1 to S2
-7     u_bank0             return     FF      191.8          361      354      pin to S7
-7     u_bank0             retire     FF      214.4          317      304      centre register to pin
-7     u_bank1             request    FF      59.3           61       60       S1 to S2
-7     u_bank1             return     FF      160.5          269      247      pin to S7
-7     u_bank1             retire     FF      154.1          191      190      centre register to pin
-7     u_bank2             request    FF      58.6           24       21       S1 to S2
-7     u_bank2             return     FF      103.5          147      144      pin to S7
-7     u_bank2             retire     FF      110.4          96       96       centre register to pin
-7     u_bank3             request    FF      54.2           23       21       S1 to S2
-7     u_bank3             return     FF      150.9          262      30       pin to S7
-7     u_bank3             retire     FF      177.5          214      214      centre register to pin
-7     u_bank4 (farthest)  request    FF      63.0           53       53       S1 to S2
-7     u_bank4 (farthest)  return     FF      204.4          437      438      pin to S7
-7     u_bank4 (farthest)  retire     FF      193.6          233      233      centre register to pin
-7     u_bank5             request    FF      53.2           83       84       S1 to S2
-7     u_bank5             return     FF      162.2          322      323      pin to S7
-7     u_bank5             retire     FF      142.8          119      119      centre register to pin
-7     u_bank6             request    FF      55.0           49       48       S1 to S2
-7     u_bank6             return     FF      111.3          240      220      pin to S7
-7     u_bank6             retire     FF      83.1           11       11       centre register to pin
-7     u_bank7             request    FF      54.1           47       45       S1 to S2
-7     u_bank7             return     FF      160.4          349      101      pin to S7
-7     u_bank7             retire     FF      164.7          132      125      centre register to pin
+0     u_bank0             request    FF      44.9           10       10       S1 to S2
+0     u_bank0             return     FF      229.0          498      53       pin to S7
+0     u_bank0             retire     FF      172.9          221      214      centre register to pin
+0     u_bank1             request    FF      48.3           10       9        S1 to S2
+0     u_bank1             return     FF      213.2          372      172      pin to S7
+0     u_bank1             retire     FF      110.6          99       99       centre register to pin
+0     u_bank2             request    FF      45.3           57       58       S1 to S2
+0     u_bank2             return     FF      156.4          280      275      pin to S7
+0     u_bank2             retire     FF      154.2          162      162      centre register to pin
+0     u_bank3             request    FF      38.9           42       41       S1 to S2
+0     u_bank3             return     FF      195.9          433      393      pin to S7
+0     u_bank3             retire     FF      225.8          317      279      centre register to pin
+0     u_bank4             request    FF      47.2           29       25       S1 to S2
+0     u_bank4             return     FF      217.1          517      144      pin to S7
+0     u_bank4             retire     FF      164.9          159      159      centre register to pin
+0     u_bank5             request    FF      18.0           3        3        S1 to S2
+0     u_bank5             return     FF      207.9          427      244      pin to S7
+0     u_bank5             retire     FF      100.4          48       48       centre register to pin
+0     u_bank6             request    FF      40.9           43       43       S1 to S2
+0     u_bank6             return     FF      165.1          361      361      pin to S7
+0     u_bank6             retire     FF      140.8          109      109      centre register to pin
+0     u_bank7 (farthest)  request    FF      40.6           40       41       S1 to S2
+0     u_bank7 (farthest)  return     FF      198.0          482      483      pin to S7
+0     u_bank7 (farthest)  retire     FF      212.4          235      229      centre register to pin
+7     u_bank0             request    FF      39.1           64       64       S1 to S2
+7     u_bank0             return     FF      192.1          412      350      pin to S7
+7     u_bank0             retire     FF      221.0          319      307      centre register to pin
+7     u_bank1             request    FF      38.3           47       45       S1 to S2
+7     u_bank1             return     FF      171.5          241      230      pin to S7
+7     u_bank1             retire     FF      163.4          191      191      centre register to pin
+7     u_bank2             request    FF      8.5            27       27       S1 to S2
+7     u_bank2             return     FF      111.2          186      132      pin to S7
+7     u_bank2             retire     FF      113.7          92       92       centre register to pin
+7     u_bank3             request    FF      23.9           16       15       S1 to S2
+7     u_bank3             return     FF      154.8          333      15       pin to S7
+7     u_bank3             retire     FF      181.9          202      201      centre register to pin
+7     u_bank4 (farthest)  request    FF      25.9           55       55       S1 to S2
+7     u_bank4 (farthest)  return     FF      202.0          446      447      pin to S7
+7     u_bank4 (farthest)  retire     FF      193.5          248      232      centre register to pin
+7     u_bank5             request    FF      39.0           52       52       S1 to S2
+7     u_bank5             return     FF      177.4          332      333      pin to S7
+7     u_bank5             retire     FF      138.9          122      118      centre register to pin
+7     u_bank6             request    FF      11.6           24       23       S1 to S2
+7     u_bank6             return     FF      105.6          237      221      pin to S7
+7     u_bank6             retire     FF      102.8          19       19       centre register to pin
+7     u_bank7             request    FF      27.8           19       17       S1 to S2
+7     u_bank7             return     FF      158.6          348      117      pin to S7
+7     u_bank7             retire     FF      167.1          131      132      centre register to pin
 ====  ==================  =========  ======  =============  =======  =======  ======================
 
 Stages of the corner ports that do not depend on the partition, at FF:
@@ -226,28 +226,28 @@ Stages of the corner ports that do not depend on the partition, at FF:
 ====  =========  ========================  =============  =======  =======
 port  direction  stage                     hold slack ps  wire um  span um
 ====  =========  ========================  =============  =======  =======
-0     request    port to S0                33.2           24       20
-0     request    S0 to S1                  123.5          324      322
-0     return     S7 to S8                  44.5           131      131
-0     return     S8 to port                58.5           15       15
-0     retire     port to south register    36.9           8        5
-0     retire     south to centre register  124.0          304      305
-7     request    port to S0                39.8           17       11
-7     request    S0 to S1                  123.4          344      343
-7     return     S7 to S8                  44.8           134      134
-7     return     S8 to port                73.2           22       23
-7     retire     port to south register    43.2           13       9
-7     retire     south to centre register  118.7          302      302
+0     request    port to S0                34.7           13       11
+0     request    S0 to S1                  136.2          364      318
+0     return     S7 to S8                  46.7           134      134
+0     return     S8 to port                37.5           15       15
+0     retire     port to south register    35.1           11       8
+0     retire     south to centre register  114.0          312      312
+7     request    port to S0                34.4           6        4
+7     request    S0 to S1                  117.1          322      320
+7     return     S7 to S8                  51.1           133      132
+7     return     S8 to port                27.2           20       20
+7     retire     port to south register    36.9           14       12
+7     retire     south to centre register  94.1           300      301
 ====  =========  ========================  =============  =======  =======
 
-At FF, mode func: PASS, worst hold slack 33.2 ps (port 0 port to S0), longest span to a partition 461 um.
+At FF, mode func: PASS, worst hold slack 8.5 ps (port 7 u_bank2 S1 to S2), longest span to a partition 483 um.
 
 .. risks end round_trip.FF.rst
 
 Reading
 -------
 
-On the layout of run rru_top-08 every stage of the round trip meets setup at SS
+On the layout of run rru_top-10 every stage of the round trip meets setup at SS
 and hold at FF for both corner ports and all eight partitions. The smallest
 margins are at the ports' own input registers (``port to S0``), which the 400 ps
 input budget sets, and not on the long wires to the far partitions. The return
@@ -257,7 +257,9 @@ span counts the climb from the south row's pins to the north side of the
 channel as well. The worst return paths mostly start at a partition's
 ``lkr_valid`` or ``lkr_ch`` pins, which select the partition's result onto all
 eight return buses, and they often run well out of their way (wire several times
-the span). This costs slack but leaves a margin of about 100 ps at SS.
+the span). This costs slack but leaves a margin of about 100 ps at SS. The
+least hold margin is 8.5 ps at FF, between stages S1 and S2 of port 7's
+request path to u_bank2.
 
 Not covered
 -----------
