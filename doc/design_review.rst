@@ -256,7 +256,7 @@ held for the plan and are handled in the design; none needed an RTL change.
        miss of 4.4 ps at one output is mended on the top's side by the budget
        ECO after routing (flow/rru_top/eco_budgets.tcl, 8 buffers).
      - ``port-budgets`` in ``make signoff`` (PASS on rru_top-09, worst hold
-       +11.6 ps); ``port-budgets-selftest`` (a tight budget at each check and a
+       +11.6 ps; PASS on rru_top-10, worst hold +9.6 ps); ``port-budgets-selftest`` (a tight budget at each check and a
        missing parasitics file must fail); runs/rru_top-07-closure.rst
    * - R3-6
      - README figures without records or against them: cells at first

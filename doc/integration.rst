@@ -196,10 +196,16 @@ not from the edge at the ``clk`` pin. The SDCs take this reference from
 neighbour's register that launches into the block or captures from it must
 therefore be clocked that long after the edge at ``clk`` for the budgets to hold
 as written. The clock note gives this alignment at each corner. On the hand-off
-of release 1.0 (layout rru_top-09) it is 455.8 ps at SS, 347.1 ps at TT and
-286.5 ps at FF. A die-level run without the sign-off tool can set the same
-delays against ``clk`` with the clock note's alignment as the neighbours' clock
-latency.
+of release 1.1 (layout rru_top-10) it is 454.1 ps at SS, 347.5 ps at TT and
+288.3 ps at FF (455.8, 347.1 and 286.5 ps in 1.0). A die-level run without the
+sign-off tool can set the same delays against ``clk`` with the clock note's
+alignment as the neighbours' clock latency.
+
+Read flat with the partitions, the mean arrival takes in the partitions'
+registers as well, and came 17.7 ps earlier at FF than the top's own. Every
+input of release 1.1 therefore meets hold with 20 ps beyond its minimum delay, so
+the budgets also hold against that earlier reference (``make flat-timing``
+passes at SS and FF in both modes).
 
 Clock
 -----
@@ -279,7 +285,7 @@ than the assumption. The power note shows both parts for each SRAM.
 Open, waived and listed items
 -----------------------------
 
-These are the items open, waived or listed at release 1.0.
+These are the items open, waived or listed at release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -294,13 +300,14 @@ These are the items open, waived or listed at release 1.0.
        take their layouts from the memory provider.
    * - clock latency
      - open
-     - The top's registers are clocked 476 to 504 ps after ``clk`` at SS (aim
-       about 440 ps); the partitions' pins 201 to 207 ps. The clock note gives it
-       at each corner.
+     - The top's registers are clocked 441.8 to 467.5 ps after ``clk`` at SS,
+       454.1 ps on average (aim about 440 ps). The clock note gives it at each
+       corner.
    * - boundary skew
      - waived in ``make signoff``
-     - 40.9 ps at SS in flat timing against the plan's 30 ps (25.9 ps at FF).
-       Setup and hold are met across every boundary (runs/rru_top-07-closure.rst).
+     - 31.8 ps at SS in flat timing against the plan's 30 ps (25.9 ps at FF), on
+       the lookup results; 40.9 ps in 1.0. Setup and hold are met across every
+       boundary (runs/rru_top-07-closure.rst, runs/hold-recovery.rst).
    * - unread partition inputs
      - waived
      - ``mig_in_tag[8:6]`` of the partition are unread: the hub decodes the
@@ -308,8 +315,9 @@ These are the items open, waived or listed at release 1.0.
        ``signoff/rru_bank.toml``). They have no timing arc.
    * - scan lockup latches
      - listed
-     - ``scan_lockup_*`` (DLLx1) where each top chain enters a partition chain,
-       on scan paths only (``[[allow]]`` in ``signoff/rru_top.toml``).
+     - ``scan_lockup_*`` (DLLx1, SLVT) where each top chain enters a partition
+       chain, clocked from the top's leaf nearest to it, on scan paths only
+       (``[[allow]]`` in ``signoff/rru_top.toml``).
    * - scan insertion
      - listed
      - Scan flip-flops are swapped in after the floorplan and chains stitched

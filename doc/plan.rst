@@ -210,7 +210,10 @@ times the boundary through the partition's real arcs, which are longer, so it ca
 leave a top path that needs more of the partition than this. A stage after
 routing (flow/rru_top/eco_budgets.tcl) therefore times every boundary pin at FF
 against its budget and buffers the top's side of each pin within 10 ps of it; on
-rru_top-09 it buffered 8 pins (runs/rru_top-07-closure.rst).
+rru_top-09 it buffered 8 pins (runs/rru_top-07-closure.rst), and on rru_top-10,
+whose repair no longer pads every path by 50 ps, 89 pins with 215 buffers
+(runs/hold-recovery.rst). The 10 ps rest on the largest gap measured between the
+layout tool's extraction and sign-off's, 8.4 ps at FF on rru_top-10.
 
 Credits and tracker
 -------------------
