@@ -160,10 +160,10 @@ Reading
 On the layout of run rru_top-10 every cut has free tracks left on every layer.
 The busiest layers are M4 and M6 in the north band (72% and 75% of their free
 tracks) and in the centre channel (57% and 64%), where the pass-through is a few
-wires of each cut. On rru_top-08 the north band's were 83% and 87%. The centre
-channel's worst cut on the final global route, 2,825 nets on 4,625 usable tracks
-of M2, M4 and M6 (``make congestion-rru_top``), is rru_top-08's; the release
-run gives rru_top-10's (runs/release-1.1.txt).
+wires of each cut. On rru_top-08 the north band's were 83% and 87%. The final
+global route of rru_top-10 put the centre channel's worst cut at 2,671 nets on
+4,625 usable tracks of M2, M4 and M6 (2,825 on rru_top-08), by
+flow/rru_top/count_cuts.py with the arguments of ``make congestion-rru_top``.
 
 In the north row all 512 ``pt_in`` wires cross on M7, all but a few over the
 partitions. In the south row 502 of the ``pt_out`` wires stay on M7 over the
