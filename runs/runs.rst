@@ -222,3 +222,14 @@ violations after detailed routing. Each run has its record beside this table.
      - sign-off with ``--record`` passed every check it ran (decks and bench
        left out); 3,062 hold buffers (was 16,191), 85 on SI pins (was
        11,201); hold-recovery.rst
+   * - release-1.1
+     - both
+     - ``make signoff`` from a clean clone of e93f693 (rru_top-10, rru_bank-07)
+     - +8.0
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (release bars, record included); every own
+       check and self-test passed but the waived boundary-skew (31.8 ps); same
+       DEFs; release-1.1.txt
