@@ -219,9 +219,10 @@ violations after detailed routing. Each run has its record beside this table.
      - +8.3
      - 0
      - 0
-     - sign-off with ``--record`` passed every check it ran (decks and bench
-       left out); 3,062 hold buffers (was 16,191), 85 on SI pins (was
-       11,201); hold-recovery.rst
+     - sign-off with ``--record`` passed every check it ran but goals, which
+       lacked the left-out bench's figures (rru_top-10-signoff.txt); 3,062
+       hold buffers (was 16,191), 85 on SI pins (was 11,201);
+       hold-recovery.rst
    * - release-1.1
      - both
      - ``make signoff`` from a clean clone of e93f693 (rru_top-10, rru_bank-07)
