@@ -10,7 +10,7 @@ all: place-rru_bank
 ci-flow: place-rru_bank
 	$(MAKE) early-rru_bank
 	$(MAKE) equiv-rru_bank
-	$(MAKE) check-rru_bank RRU_BANK_CHECKED=final
+	$(MAKE) check-rru_bank
 
 # SIGN-OFF OF EVERY LEVEL
 # From a clean checkout: each level to GDS and its views, the installed sign-off at each level with the release bars,
@@ -18,8 +18,8 @@ ci-flow: place-rru_bank
 SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_top" "handoff-views" "signoff-rru_top" \
   "handoff" "handoff-compare" "check-rru_top RRU_TOP_CHECKED=final" "port-budgets" "hold-gap" "flat-timing" "boundary-skew" \
   "grant-loop" \
-  "risks RISKS_RECORDS=" "unit-figures" "cell-kinds" "clock-spread" "xcheck" "scan-shift-rru_bank" "scan-shift-rru_top" "review-cases" \
-  "selftests"
+  "risks RISKS_RECORDS=" "unit-figures" "cell-kinds" "spares" "clock-spread" "xcheck" "scan-shift-rru_bank" \
+  "scan-shift-rru_top" "review-cases" "selftests"
 SIGNOFF_ARGS ?= --release
 
 # A step named in SIGNOFF_WAIVED still runs and prints its verdict, but its failure does not stop the run. One is
@@ -38,7 +38,7 @@ signoff:
 # Each own check must fail on its planted bad inputs.
 SELFTESTS := xcheck-selftest scan-shift-selftest flat-timing-selftest grant-loop-selftest review-selftest \
   check-rru_top-selftest port-budgets-selftest unit-figures-selftest cell-kinds-selftest \
-  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest
+  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest spares-selftest
 .PHONY: selftests
 selftests:
 	@for step in $(SELFTESTS); do \

@@ -12,9 +12,12 @@ KIT = r"\w*_ASAP7_75t_(R|L|SL)"
 
 # KINDS
 # Fillers and decaps come last and stay out of the cell total.
-KINDS = ("synthesized logic", "scan", "clock tree", "hold buffers", "repair", "port buffers", "ECO cells", "taps",
-         "SRAM macros", "partitions", "fillers", "decaps")
+KINDS = ("synthesized logic", "scan", "clock tree", "hold buffers", "repair", "port buffers", "ECO cells",
+         "spare cells", "taps", "SRAM macros", "partitions", "fillers", "decaps")
 PHYSICAL_ONLY = ("fillers", "decaps")
+
+# Spare cell groups, the flip-flops among them too, go by their names alone
+SPARE = re.compile(r"spare_cell_g\d{3}_(tie|[a-z]+\d*_\d+)")
 
 # Masters that settle the kind whatever the instance is called
 MASTER_RULES = (
@@ -90,6 +93,8 @@ def read_layout(path):
 def kind_of(name, master, added, macros):
     if master not in macros:
         raise Failure(f"no rule for the master {master} of {name}, which no LEF holds")
+    if SPARE.fullmatch(name) and re.fullmatch(KIT, master) and name not in added:
+        return "spare cells"
     for kind, rule in MASTER_RULES:
         if rule.fullmatch(master):
             return kind

@@ -12,6 +12,7 @@ PARTITION = "rru_bank"
 # The requirement's size estimates, in cells of logic
 ESTIMATES = {"partition": 22000, "top": 18000}
 PHYSICAL = (("filler", "FILLER"), ("tap", "TAPCELL"), ("decap", "DECAP"))
+SPARE = re.compile(r"spare_cell_g\d{3}_(tie|[a-z]+\d*_\d+)")
 
 
 class Missing(Exception):
@@ -84,6 +85,8 @@ def cell_counts(path, macros):
             counts[kind] += 1
         else:
             counts["logic"] += 1
+            if SPARE.fullmatch(name):
+                counts["spares"] += 1
             if name in clock_drivers:
                 counts["clock buffers"] += 1
             elif name in inserted:
@@ -214,7 +217,7 @@ def main():
         unit = collections.Counter({key: top[key] + copies * bank[key] for key in set(top) | set(bank)
                                     if key != "partitions"})
         estimates = dict(ESTIMATES, unit=copies * ESTIMATES["partition"] + ESTIMATES["top"])
-        columns = ["logic", "repair", "clock buffers", "filler", "tap", "decap", "srams"]
+        columns = ["logic", "spares", "repair", "clock buffers", "filler", "tap", "decap", "srams"]
         print()
         print(f"{'cells':<22}" + "".join(f"{column:>14}" for column in columns) + f"{'estimate':>12}{'logic/est.':>12}")
         for label, counts in (("partition, one", bank), ("top, own", top), (f"unit, {copies} + top", unit)):
@@ -225,8 +228,8 @@ def main():
             for column in columns:
                 rows.append(("cells", key, column, counts[column], ""))
             rows.append(("cells", key, "estimate", estimate, "the requirement's size estimate, logic cells"))
-        print("logic holds every standard cell but fillers, taps and decaps; repair and clock buffers are the cells "
-              "that the layout tool added (SOURCE TIMING), counted in logic and shown apart")
+        print("logic holds every standard cell but fillers, taps and decaps; spare cells, and repair and clock buffers "
+              "(the cells that the layout tool added, SOURCE TIMING), are counted in logic and shown apart")
 
     # power
     try:

@@ -40,6 +40,8 @@ export POST_PDN_TCL        = $(DESIGN_DIR)/pdn_checks.tcl
 export PLACE_DENSITY         = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Spare cell groups go in after global placement, for legalisation with the rest.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/spares.tcl
 
 # CLOCK TREE
 # Port budgets follow the tree, so timing repair waits for the constraints to be read again.

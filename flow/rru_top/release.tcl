@@ -12,3 +12,6 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 puts "Regions released: [llength [$block getRegions]] left"
+
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
