@@ -65,7 +65,7 @@ $(RRU_BANK_BUILD)/floorplan.odb: $(RRU_BANK_BUILD)/floorplan.sum
 # GLOBAL PLACEMENT
 # The flow stops here on a constraint that matches nothing, which the timer only warns of.
 $(RRU_BANK_BUILD)/gplace.sum: $(RRU_BANK_BUILD)/floorplan.odb FORCE
-	$(call content-stamp,$@,$< $(RRU_BANK_CONFIG),\
+	$(call content-stamp,$@,$< $(RRU_BANK_CONFIG) flow/rru_bank/spares.tcl scripts/spare_cells.tcl,\
 	  $(RRU_BANK_THREADS))
 
 $(RRU_BANK_BUILD)/gplace.def: $(RRU_BANK_BUILD)/gplace.sum
@@ -158,12 +158,15 @@ equiv-rru_bank: $(RRU_BANK_BUILD)/final.gds
 	cd $$(realpath $(RRU_BANK_EQ)) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -5 eqcheck.log; exit $$status
 
-# CHECKS ON THE LAST PLACED LAYOUT
-RRU_BANK_CHECKED ?= place
+# CHECKS ON A LAYOUT
+# The floorplan checks read the routed layout by default, since the scan rules apply only once the chains are
+# stitched after the clock tree; RRU_BANK_CHECKED=place reads the placed one. The early sign-off reads the placed one.
+RRU_BANK_CHECKED ?= final
+RRU_BANK_EARLY   ?= place
 RRU_BANK_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 
-early-rru_bank: $(RRU_BANK_BUILD)/$(RRU_BANK_CHECKED).def
+early-rru_bank: $(RRU_BANK_BUILD)/$(RRU_BANK_EARLY).def
 	$(SIGNOFF) run $(or $(RRU_BANK_SIGNOFF),signoff/rru_bank.toml) --early $<
 
 check-rru_bank: $(RRU_BANK_BUILD)/$(RRU_BANK_CHECKED).def

@@ -13,7 +13,7 @@ RRU_TOP_SDCS_FLOW  := constraints/rru_top.func.sdc $(RRU_TOP_SDC_FLOW)
 export RRU_TOP_SDC_DIR := $(CURDIR)/constraints
 RRU_TOP_FLOORPLAN_FLOW := $(addprefix flow/rru_top/,config.mk geometry.tcl pins.tcl partitions.tcl pdn.tcl bumps.tcl \
                             set_rc.tcl scan_swap.tcl)
-RRU_TOP_PLACE_FLOW     := $(addprefix flow/rru_top/,config.mk geometry.tcl station.tcl regions.tcl release.tcl \
+RRU_TOP_PLACE_FLOW     := scripts/spare_cells.tcl $(addprefix flow/rru_top/,config.mk geometry.tcl station.tcl regions.tcl release.tcl spares.tcl \
                             report_timing.tcl ends.tcl)
 RRU_TOP_GROUTE_FLOW    := $(addprefix flow/rru_top/,groute.tcl set_rc.tcl ends.tcl count_cuts.py)
 

@@ -6,7 +6,7 @@ TOP_CHECKS_TIMEOUT ?= 1800
 TOP_CHECKS_PIN     := taskset -c $(TOP_CHECKS_CPUS)
 
 .PHONY: check-rru_top check-rru_top-selftest port-budgets port-budgets-selftest unit-figures unit-figures-selftest \
-        cell-kinds cell-kinds-selftest
+        cell-kinds cell-kinds-selftest spares spares-selftest
 
 # FLOORPLAN OF THE TOP
 # The placed top as CI has it, or with RRU_TOP_CHECKED=final the routed layouts of both levels, as make signoff
@@ -201,3 +201,41 @@ clock-spread-selftest:
 	$(call expect-failure,$(MAKE) --no-print-directory clock-spread SPREAD_SPEF=$(TOP_CHECKS_BUILD)/none.spef \
 	  SPREAD_OUT=$(TOP_CHECKS_BUILD)/clock_spread_selftest/spread.txt \
 	  > $(TOP_CHECKS_BUILD)/clock_spread_selftest/run.log 2>&1,$(TOP_CHECKS_BUILD)/clock_spread_selftest/run.log,clock spread: FAIL$(comma) missing)
+
+# SPARE CELLS
+# Each level's spare groups, listed with their state, the largest distance from a logic cell to a complete group, and
+# the share of the placed logic cells, which must lie between 1 and 2%. SPARES_NEAR="X Y" also names the nearest
+# complete group to a place.
+SPARES_BUILD ?= $(TOP_CHECKS_BUILD)/spares
+SPARES_TOP_DEF  ?= $(BUILD)/rru_top/final.def
+SPARES_BANK_DEF ?= $(BUILD)/rru_bank/final.def
+SPARES_NEAR ?=
+
+spares:
+	@mkdir -p $(SPARES_BUILD)
+	$(PYTHON) scripts/spare_cells.py --def $(SPARES_BANK_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_bank.tsv \
+	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
+	$(PYTHON) scripts/spare_cells.py --def $(SPARES_TOP_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_top.tsv \
+	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
+
+# Copies of the partition's layout with a group's tie cell gone, with a spare gate's input left open, and with a
+# spare's master swapped must each fail.
+SPARES_FAULT := $(SPARES_BUILD)/selftest
+
+# $(call spares-fault,NAME,WORDS)
+define spares-fault
+	$(call expect-failure,$(MAKE) --no-print-directory spares SPARES_BANK_DEF=$(SPARES_FAULT)/$1.def \
+	  SPARES_BUILD=$(SPARES_FAULT)/$1 > $(SPARES_FAULT)/$1.log 2>&1,$(SPARES_FAULT)/$1.log,$2)
+	rm -f $(SPARES_FAULT)/$1.def
+endef
+
+spares-selftest:
+	rm -rf $(SPARES_FAULT) && mkdir -p $(SPARES_FAULT)
+	sed '/^ *- spare_cell_g003_tie /d' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/tie.def
+	sed 's/( spare_cell_g005_nand2_1 A )//' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/open.def
+	sed 's/^\( *- spare_cell_g007_ao21_0 \)AO21x1_/\1AO21x2_/' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/master.def
+	! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/tie.def && ! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/open.def \
+	  && ! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/master.def
+	$(call spares-fault,tie,group 3: its tie cell does not drive)
+	$(call spares-fault,open,spare_cell_g005_nand2_1: input A left open)
+	$(call spares-fault,master,group 7: a ao21 cell is a AO21x2)
