@@ -47,7 +47,17 @@ def group(endpoint):
         kind = "SRAM pin"
     else:
         kind = "other"
-    block = re.sub(r"\[\d+\]", "[*]", endpoint.split("/")[0].split(".")[0]) if "/" in endpoint else "ports"
+    instance = endpoint.split("/")[0]
+    if "/" not in endpoint:
+        block = "ports"
+    elif instance.startswith("spare_cell_g"):
+        block = "spare cells"
+    elif instance.startswith("scan_lockup_"):
+        block = "scan lockups"
+    elif "." not in instance:
+        block = "top registers"
+    else:
+        block = re.sub(r"\[\d+\]", "[*]", instance.split(".")[0])
     return kind, block
 
 
