@@ -468,6 +468,83 @@ sign-off adds to the internal power that the kit's fakeram Liberty already
 carries (about 8.5 mW a partition), so the power and the drop are overestimates
 (``make unit-figures`` gives the parts).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a late
+fix can be made in the wiring alone. The rule is general and aimed at no
+planned change. The core is cut into square tiles, and each tile that holds at
+least 60 logic cells after global placement gets one group, placed at the logic
+cell nearest to the middle of the tile's logic cells. Detailed placement then
+legalises the group around that point. The top's logic is far sparser than the
+partition's, so its tiles are 48 um on a side against the partition's 20 um,
+which keeps both levels between 1% and 2% of their placed cells.
+
+Every group has the same mix, chosen for the gates that late fixes usually need.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - two-input logic, decode terms
+   * - ``INVx1``
+     - 3
+     - polarity, and the multiplexer's select
+   * - ``AO21x1``, ``OA21x2``
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - ``AO22x1``
+     - 1
+     - 2:1 multiplexer with an inverter on the select (the library has no
+       multiplexer cell)
+   * - ``BUFx2``, ``BUFx4``
+     - 1 each
+     - hold delay and repeaters
+   * - ``SDFHx1``
+     - 2
+     - flip-flops of the kind the registers map to
+   * - ``TIELOx1``
+     - 1
+     - holds every input of the group low
+
+The gates and the tie cell are ``dont_touch``, so that no repair step uses,
+sizes or removes them. The flip-flops are sinks of the clock tree from the
+start and the scan chains take them, so a flip-flop taken later needs no new
+clock or scan wiring and stays tested. They are not ``dont_touch``, because the
+tree builder and the scan stitching must connect their clock and scan-in pins.
+Their data input is tied low, so they hold a known value one cycle after the
+first clock edge. ``make spares`` lists each spare with its place and state,
+and names the nearest complete group to a given place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tile
+     - Groups
+     - Spare cells
+     - Share of placed logic cells
+     - Largest distance from a logic cell to a complete group
+   * - ``rru_bank``
+     - 20 um
+     - 22
+     - 330 (44 flip-flops)
+     - 1.70% of 19,439
+     - 28.9 um
+   * - ``rru_top``
+     - 48 um
+     - 45
+     - 675 (90 flip-flops)
+     - 1.63% of 41,309
+     - 48.3 um
+
+The figures are those of the release 1.2 layouts (``make spares``). Over the
+unit the spares are 3,315 cells.
+
 Budgets
 -------
 
