@@ -43,7 +43,15 @@ foreach pin [get_pins -hierarchical */CLK] {
   set master [get_property $cell ref_name]
   if {![string match SDFH* $master] && ![string match DLL* $master]} continue
   set arrival [get_property $pin arrival_max_rise]
-  set block [lindex [split [get_full_name $cell] .] 0]
+  set name [get_full_name $cell]
+  set block [lindex [split $name .] 0]
+  if {[string match spare_cell_g* $name]} {
+    set block "spare cells"
+  } elseif {[string match scan_lockup_* $name]} {
+    set block "scan lockups"
+  } elseif {[string first . $name] < 0} {
+    set block "flat registers"
+  }
   dict lappend groups "block $block" $arrival
   dict lappend groups "depth [depth $pin]" $arrival
   dict lappend groups "all flip-flops" $arrival

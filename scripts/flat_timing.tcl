@@ -127,17 +127,24 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   result "parasitics: annotation report not understood" 1
 } else {
   set touching 0
+  set open 0
   set missing {}
   foreach line [split $annotation \n] {
     if {![regexp {^\s+(\S+)$} $line -> pin_name]} continue
-    set net [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+    # Spare cells' outputs drive no net at all.
+    set nets [get_nets -quiet -of_objects [get_pins $pin_name]]
+    if {[llength $nets] == 0} {
+      incr open
+      continue
+    }
+    set net [get_full_name $nets]
     if {[dict exists $wireless $net]} { incr touching } else { lappend missing $pin_name }
   }
-  if {$touching + [llength $missing] != $unannotated} {
-    result "parasitics: $unannotated drivers without, but [expr {$touching + [llength $missing]}] listed" 1
+  if {$touching + $open + [llength $missing] != $unannotated} {
+    result "parasitics: $unannotated drivers without, but [expr {$touching + $open + [llength $missing]}] listed" 1
   } else {
-    result "parasitics: [llength $missing] drivers without, $touching on nets with no wire, $partial in part\
-      [lrange $missing 0 4]" [expr {[llength $missing] > 0 && !$trial}]
+    result "parasitics: [llength $missing] drivers without, $touching on nets with no wire, $open with no net,\
+      $partial in part [lrange $missing 0 4]" [expr {[llength $missing] > 0 && !$trial}]
   }
 }
 
