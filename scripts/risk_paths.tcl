@@ -64,8 +64,13 @@ set unrouted {}
 foreach line [split $annotation \n] {
   if {![regexp {^\s+(\S+)/(\S+)$} $line -> inst_name pin_name]} continue
   set inst [$block findInst $inst_name]
-  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
-  if {$net eq "NULL" || [$net getWire] ne "NULL"} { lappend unrouted "$inst_name/$pin_name" }
+  if {$inst eq "NULL"} {
+    lappend unrouted "$inst_name/$pin_name"
+    continue
+  }
+  # Spare cells' outputs drive no net.
+  set net [[$inst findITerm $pin_name] getNet]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { lappend unrouted "$inst_name/$pin_name" }
 }
 if {[llength $unrouted]} {
   lappend failures "parasitics: [llength $unrouted] routed drivers without, such as [lindex $unrouted 0]"
