@@ -269,7 +269,8 @@ pass-through station.
   open, and port 0 translates again, after an ENABLE. This keeps traffic away
   from weak rows until the host has reloaded the table.
 - Refresh pauses during reset and restarts at the standard rate in both regions,
-  with the default interval.
+  with the default interval, the relaxed rate off and every bit of the relaxed
+  channel mask set.
 - A reset closes every open row. Afterwards a decoder starts each row with an
   ACTIVATE, and treats every request that had no ``xreq`` before the reset as
   lost and does not retire it.
@@ -330,8 +331,9 @@ the hash of its bank and row fields. The payload ``p[36:0]`` is
    * - 5
      - REFRESH
      - bank 0
-     - relaxed enable ``p[33]``, standard interval ``p[32:17]``, relaxed
-       interval ``p[16:1]``
+     - form ``p[0]``, then relaxed enable ``p[33]``, standard interval
+       ``p[32:17]`` and relaxed interval ``p[16:1]`` (form 0), or relaxed
+       channel mask ``p[8:1]`` (form 1)
      - 0, 0
    * - 6
      - ENABLE
@@ -521,17 +523,42 @@ always refreshed at the standard interval, and the rest of the array.
 ``ref_data`` is ``{spare, bank[4:0]}``, and each region steps through DRAM banks 0
 to 31 in turn.
 
+The relaxed rate is enabled for the unit as a whole and masked per channel. A
+channel whose retention profile failed at burn-in has its mask bit cleared, so its
+whole array stays at the standard rate while the other channels are relaxed.
+
 - Spare-region commands are exactly one standard interval apart.
-- Commands for the rest are nominally one relaxed interval apart when the relaxed
-  rate is enabled, and one standard interval apart otherwise. When a nominal time
-  falls on a spare-region command, the command goes out one cycle later, and the
-  next nominal time still counts from the nominal one.
-- After reset the standard interval is 122 cycles and the relaxed rate is off.
-  Each region's first command comes at most one standard interval and three
-  cycles after the first edge with ``rst_n`` high.
-- REFRESH sets the standard interval, the relaxed interval and the relaxed enable
-  for all eight channels. Each counter takes the new interval at its next
-  command. An interval below 2 is taken as 2.
+- Commands for the rest of channel ``c`` are nominally one relaxed interval apart
+  when the relaxed enable and bit ``c`` of the relaxed channel mask are both 1,
+  and one standard interval apart otherwise. When a nominal time falls on a
+  spare-region command, the command goes out one cycle later, and the next
+  nominal time still counts from the nominal one.
+- After reset the standard interval is 122 cycles, the relaxed rate is off and
+  the mask is all ones, so a host that never writes the mask sees every channel
+  follow the relaxed enable. Each region's first command comes at most one
+  standard interval and three cycles after the first edge with ``rst_n`` high.
+
+REFRESH has two forms, chosen by ``p[0]``. Both apply to all eight channels and
+are answered by bank 0 with code OK.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``p[0]``
+     - Sets
+     - Keeps
+   * - 0
+     - relaxed enable ``p[33]``, standard interval ``p[32:17]``, relaxed
+       interval ``p[16:1]``
+     - the mask
+   * - 1
+     - mask ``p[8:1]``, bit ``c`` for channel ``c``
+     - both intervals and the relaxed enable
+
+Form 1 ignores ``p[33:9]``. An interval below 2 is taken as 2. Each counter
+takes new settings, the mask included, at its next command, so a REFRESH granted
+in mid-count does not change the spacing of the command that is already
+counting.
 
 Pass-through
 ------------
