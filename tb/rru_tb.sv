@@ -396,7 +396,8 @@ module rru_tb;
     longint t = e - REF_DELAY;
     while (rf_forwarded < model.rf_grant.size()) begin
       foreach (rchk[c]) rchk[c].add_setting(model.rf_grant[rf_forwarded], model.rf_en[rf_forwarded],
-                                            model.rf_std[rf_forwarded], model.rf_rel[rf_forwarded]);
+                                            model.rf_std[rf_forwarded], model.rf_rel[rf_forwarded],
+                                            model.rf_mask_form[rf_forwarded], model.rf_mask[rf_forwarded]);
       rf_forwarded++;
     end
     if (t < 2) return;
