@@ -75,13 +75,28 @@ Runs
        COMMIT and DONE, each followed by a READ waiting on port 0, a CONFIG behind
        it, an access on every port in its first open edge, stale retires and late
        ``mig_in`` answers
-   * - ``+test=refresh``
-     - default intervals, REFRESH settings including intervals below 2, one-edge
-       deferrals, bank rotation, reset
+   * - ``+test=refresh,refresh_mask``
+     - ``refresh``: default intervals, REFRESH settings including intervals
+       below 2, one-edge deferrals, bank rotation, reset. Then ``refresh_mask``
+       from its own reset: the mask form alone with the relaxed rate off, the
+       interval form keeping the mask, masks that relax some channels and hold
+       the others at the standard rate, the mask form with ``p[33:9]`` set, the
+       relaxed rate turned off and on under a mask, masks written in mid-count
+       (two of them within one count), a reset in mid-count with part of the
+       mask clear, and the mask all ones after it
    * - ``+test=passthrough``
      - ``pt_out`` against ``pt_in`` through traffic and a reset
    * - second draws
      - ``random`` with seeds 2 and 3, ``migration`` with seed 2
+
+Every refresh command of all eight channels is checked against the model, which
+follows the REFRESH settings and the channel mask as they are granted. After
+each setting of ``refresh_mask`` the bench also checks that every channel
+loaded only the relaxed or only the standard interval, as the mask gives it.
+The sign-off allows twelve runs, so ``refresh_mask`` runs behind ``refresh``
+in one simulation and adds about 4,300 edges to it. ``+test=refresh_mask``
+runs it alone. On the RTL before the mask (commit 91b9e43) it fails at the
+first mask write, which that RTL takes for a standard interval of 2.
 
 The twelve runs take about 13 s in Verilator after an 85 s build, and pass in the
 simulator and in Verilator alike. The workload run gives 8.000 lookups a cycle
@@ -149,6 +164,46 @@ at the earliest, after a read with the enable high has restored the word.
 watches every bank found all 4,630 beat-0 transfers of the twelve runs two or
 more cycles into the write step, and the twelve runs pass with the mutant in
 every bank. Both scratch benches were run in the simulator.
+
+Relaxed channel mask
+~~~~~~~~~~~~~~~~~~~~
+
+With the channel mask of release 1.3 in the RTL (commit ddf2990), the twelve runs
+still reach 100% of the top's lines (674) and branches (274). The mutant check
+passes on three draws at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Mutants in the mask logic
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 29 of 30
+     - 16 of 20
+     - none
+   * - ``--seed 3``
+     - 28 of 30
+     - 15 of 20
+     - ``refresh_write`` stuck at 0 in ``mask_write``, caught by
+       ``refresh_mask``
+
+The survivors of the second and third draws are all in the partition (lookup
+hold match, copy sequencer and its buffer, table write enable, free-list push gate) or in a
+port's accept, none in the refresh path. Because only one draw reached the
+mask logic, seven faults were also planted by hand in copies of
+``rru_cfg``: the mask ignored, the mask written by the interval form, by both
+forms, the intervals written by both forms, a mask reset to zeros, no mask
+reset, and the mask taken from ``p[7:0]``. Each fails ``refresh_mask``
+when it runs alone. Four of them (the mask written by the interval form or by both forms,
+reset to zeros, or not reset) already fail ``refresh`` in the combined run. The
+first is kept as the planted fault ``refresh_mask_ignored`` of the sign-off
+configuration.
 
 Migration models
 ----------------
