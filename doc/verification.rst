@@ -168,7 +168,7 @@ every bank. Both scratch benches were run in the simulator.
 Relaxed channel mask
 ~~~~~~~~~~~~~~~~~~~~
 
-With the channel mask of release 1.3 in the RTL (commit ddf2990), the twelve runs
+With the channel mask of release 1.3 in the RTL (commit e40ea04), the twelve runs
 still reach 100% of the top's lines (674) and branches (274). The mutant check
 passes on three draws at the top:
 
