@@ -545,6 +545,25 @@ and names the nearest complete group to a given place.
 The figures are those of the release 1.2 layouts (``make spares``). Over the
 unit the spares are 3,315 cells.
 
+Release 1.3's relaxed channel mask could not be made on these spares
+(runs/refresh-mask-patch.rst). The change needs a 2:1 multiplexer at each of 129
+pins where a shared interval load enters one of the eight refresh schedulers,
+which sit in the middle of the centre channel. The groups within 100 um of them
+hold 39 multiplexers' worth (one AO22, and an AO21 or OA21 with a NAND2 or
+NOR2, per group), and the far groups' x1 gates cannot drive the wires back
+within the cycle. We correct the rule for the next base layers as follows:
+
+- Each block that the top repeats per channel (request port, refresh scheduler)
+  gets one group beside it, in addition to the tiles. The tiles at the top grow
+  to 56 um, so that the top stays within 2%.
+- The mix takes two AO22 in place of one inverter and one NOR2, since a change
+  that splits a shared value per copy needs one multiplexer a bit and copy.
+
+Even with this rule, the groups near one scheduler would hold about eight
+multiplexers against the sixteen that this change needs there. A change that
+splits a 16-bit shared value across eight copies is beyond a 2% spare budget and
+needs new base layers.
+
 Budgets
 -------
 
