@@ -554,8 +554,9 @@ NOR2, per group), and the far groups' x1 gates cannot drive the wires back
 within the cycle. We correct the rule for the next base layers as follows:
 
 - Each block that the top repeats per channel (request port, refresh scheduler)
-  gets one group beside it, in addition to the tiles. The tiles at the top grow
-  to 56 um, so that the top stays within 2%.
+  gets one group beside it, in addition to the tiles. A tile at the top then
+  needs 150 logic cells for a group, which gave 37 tile groups on a global
+  placement of the top, so the top stays near 1.9% with the 16 new groups.
 - The mix takes two AO22 in place of one inverter and one NOR2, since a change
   that splits a shared value per copy needs one multiplexer a bit and copy.
 
