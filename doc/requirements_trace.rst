@@ -27,6 +27,11 @@ in both. Each row names the run that its figure comes from:
 - The bench, coverage and mutant figures of the top: the full sign-off of
   rru_top-09 (release 1.0, same RTL and bench).
 
+Release 1.2 adds spare cells to both levels and changes nothing in the RTL,
+testbench or constraints. Where its layouts moved a figure, the README gives it
+from the release run of 1.2 (runs/release-1.2.txt) beside 1.1's. The RTL after
+1.2 adds the relaxed channel mask, which no layout has yet (row 1.3).
+
 The full sign-off of both levels from a clean clone and the own checks that only
 ``make signoff`` runs (``xcheck``, the review cases, the self-tests) are the
 release run of 1.1 (runs/release-1.1.txt), and before it that of 1.0
@@ -204,6 +209,26 @@ Requirements
        ``make signoff``. Clock at SS: top registers 441.8 to 467.5 ps after
        ``clk``, mean 454.1 ps (clock note of ``make handoff``). Flat timing and
        skew on rru_top-10 with the netlist of rru_bank-07
+   * - 1.2
+     - Spare cells in both levels' base layers, on the clock and in the scan
+       chains, 1% to 2% of each level's placed cells
+     - ``make spares`` (scripts/spare_cells.py) and ``make cell-kinds``; the
+       release run of 1.2
+     - 22 groups (330 cells, 1.70%) in the partition and 45 (675 cells, 1.63%)
+       at the top, every logic cell within 28.9 um and 48.3 um of a complete
+       group (doc/plan.rst, Spare cells; runs/release-1.2.txt)
+   * - 1.3
+     - REFRESH with ``p[0]`` set writes a relaxed channel mask, and channel
+       ``c`` refreshes its whole array at the standard rate while its bit is
+       clear; made on release 1.2 in the wiring alone
+     - ``+test=refresh_mask`` against the reference model on all eight
+       channels, its planted fault, sign-off ``coverage`` and ``mutants``;
+       ``make patch-plan patch-trial patch-equiv``
+     - the bench passes on the RTL of e40ea04 and fails on 91b9e43; coverage
+       100% of lines and branches, mutants 30 of 30 (doc/verification.rst).
+       The wiring patch is not made: three attempts on release 1.2's spares
+       failed, the last at -6.8 ns of setup on placement estimates with its
+       netlist equal to the new RTL (runs/refresh-mask-patch.rst). Open
 
 Exit criteria
 -------------
