@@ -234,3 +234,43 @@ violations after detailed routing. Each run has its record beside this table.
      - SIGNOFF PASS at both levels (release bars, record included); every own
        check and self-test passed but the waived boundary-skew (31.8 ps); same
        DEFs; release-1.1.txt
+   * - rru_bank-08
+     - rru_bank
+     - spare cells (22 groups, 330 cells); full sign-off with ``--release``
+     - +12.2
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - SIGNOFF PASS; 52.51%; 934 hold buffers; spare-cells.rst
+   * - rru_top-11
+     - rru_top
+     - spare cells (45 groups, 675 cells), hold ECO at 10 ps; ``--only``
+       sign-off
+     - +16.5
+     - 0
+     - -0.8
+     - 0
+     - 0
+     - ``slack`` failed on one scan input of the return crossbar, 13.0 ps of
+       extraction gap; spare-cells.rst
+   * - rru_top-12
+     - rru_top
+     - hold ECO at 15 ps; ``--only`` sign-off with ``--record``
+     - +12.5
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - every check run passed; 3,645 hold buffers; spare-cells.rst
+   * - patch-1.3
+     - rru_top
+     - relaxed channel mask planned on rru_top-12's spares three ways; trial of
+       the last on the routed top
+     - -6,771.7
+     -
+     - +35.7 (SS)
+     -
+     -
+     - not made: 101 and 11 pins short in the first two plans, timing and
+       5.2 ns slews in the third (placement estimates); refresh-mask-patch.rst
