@@ -8,6 +8,7 @@ from count_cuts import read_def, read_lef_sizes, write_png
 
 # unit, pattern on the instance name, colour
 UNITS = [
+    ("spare cells", r"^spare_cell_g", (0, 0, 0)),
     ("port register S0", r"^g_channel\[\d\]\.u_req_port\.(s0_|req_ready|ret_)", (0, 90, 255)),
     ("port queue S1", r"^g_channel\[\d\]\.u_req_port\.", (0, 200, 255)),
     ("arbiters S2", r"^u_req_xbar\.", (0, 170, 0)),
@@ -57,7 +58,9 @@ def main():
                 rgb = colour
                 counts[unit] += 1
                 break
-        paint(x, y, x + 0.5, y + 0.27, rgb)
+        # Spare cells are drawn larger, so that their groups show among the logic.
+        size = 1.5 if rgb == (0, 0, 0) else 0.5
+        paint(x, y, x + size, y + max(0.27, size), rgb)
     if not any(counts.values()):
         sys.exit("place_map: no cell of a known unit in the DEF")
     write_png(args.png, pixels, width, height)
