@@ -8,7 +8,7 @@ PATCH_BASE        ?= $(PATCH_BUILD)/base
 PATCH_BASE_RECORD ?= runs/release-1.2.txt
 PATCH_TOP         ?= $(PATCH_BASE)/build/rru_top
 PATCH_BANK        ?= $(PATCH_BASE)/build/rru_bank
-PATCH_SYNTH       ?= $(RRU_TOP_BUILD)/synth.v
+PATCH_SYNTH       ?= $(BUILD)/rru_top/synth.v
 PATCH_CPUS        ?= 12-14
 PATCH_THREADS     ?= 3
 PATCH_LIBERTY      = $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*
@@ -55,7 +55,7 @@ patch-trial:
 
 # EQUIVALENCE OF THE TRIAL WITH THE CURRENT RTL
 # Sign-off's own configuration with the trial's layout and the current synthesis; the base layout itself must fail.
-patch-equiv:
+patch-equiv: $(PATCH_SYNTH)
 	@test -s $(PATCH_BUILD)/trial.def || { echo "patch equiv: FAIL, no trial layout; make patch-trial"; exit 1; }
 	set -e; for layout in trial:$(abspath $(PATCH_BUILD))/trial.def base:$(abspath $(PATCH_TOP))/final.def; do \
 	  name=$${layout%%:*}; def=$${layout#*:}; \
