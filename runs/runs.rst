@@ -274,3 +274,14 @@ violations after detailed routing. Each run has its record beside this table.
      -
      - not made: 101 and 11 pins short in the first two plans, timing and
        5.2 ns slews in the third (placement estimates); refresh-mask-patch.rst
+   * - release-1.2
+     - both
+     - ``make signoff`` from a clean clone of 6d0c043 (rru_top-12, rru_bank-08)
+     - +12.5
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (release bars, record included); every own
+       check and self-test passed but the waived boundary-skew (44.9 ps); same
+       DEFs; release-1.2.txt
