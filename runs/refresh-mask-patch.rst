@@ -82,6 +82,13 @@ only bits 1, 3, 4, 5 and 6 appear on a net of their own there. The other bits
 are merged into the counters' own gates, so each channel would need 11 more
 gates of its own.
 
+A folded form was worked out on paper and not run. Where a bit's load with the
+relaxed enable off is the standard bit gated by the north reset copy (11 of the
+16 bits), the channel's load is ``(m & shared load) | (!m & rst_n_q & std)``,
+one AO22 per pin with one gate per channel for ``!m & rst_n_q``. It drops the
+standard loads and their long nets, but it still needs one multiplexer at each
+pin near the schedulers, where the groups within 100 um hold 39 of the 129.
+
 What stopped it
 ---------------
 
