@@ -54,7 +54,7 @@
       "+test=parity",
       "+test=reset",
       "+test=refresh",
-      "+test=passthrough",
+      "+test=passthrough,bank_copies",
       "+test=random +seed=2",
       "+test=migration +seed=2",
       "+test=random +seed=3"

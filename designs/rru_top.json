@@ -53,7 +53,7 @@
       "+test=parity",
       "+test=reset",
       "+test=refresh,refresh_mask",
-      "+test=passthrough",
+      "+test=passthrough,bank_copies",
       "+test=random +seed=2",
       "+test=migration +seed=2",
       "+test=random +seed=3"

@@ -515,7 +515,8 @@ module rru_tb;
     q.id = next_id++;
     q.port = c;
     q.data = {op, db, row, burst, 12'(alloc_tag(c))};
-    q.token = q.id;
+    // spread over all 32 bits, so that every bit of a copy's data takes both values
+    q.token = q.id * 32'h9E37_79B1;
     q.label = label == "" ? $sformatf("#%0d", q.id) : $sformatf("%s#%0d", label, q.id);
     q.bank = q.route();
     return q;
@@ -1492,6 +1493,85 @@ module rru_tb;
     drain();
   endtask
 
+  // COPIES IN EVERY BANK
+  // Each bank in turn: a free list whose entry 8 is the one a MIGRATE must take, all four ways of one set written
+  // and read back, a copy with single WRITEs next to four burst completions, and a COMMIT while another port keeps
+  // the bank's pipeline full of other rows, which must not hold the drain.
+  task automatic bank_copy(int k);
+    bit [2:0]  c = 3'd2, f = 3'd5, t = 3'd4;
+    bit [4:0]  db = 5'(8 + k);
+    bit [14:0] r = pick_row(c, db, 3'(k));
+    bit [7:0]  s = hash_set(c, db, r) ^ 8'h55;
+    rru_req    q, m, reads[$];
+
+    // free list of ten, entry 8 for R
+    for (int e = 0; e < 10; e++)
+      send(mk_cfg(cfg_free_push(3'(k), e == 8 ? c : 3'(e), e == 8 ? db : 5'(20 + e), 8'(16 * k + e)), 0, "list"));
+
+    // ways 0 to 3 of one set, then a READ of each row
+    for (int w = 0; w < 4; w++) begin
+      bit [11:0] st = {t, 5'(w + 1), 4'(k)};
+      q = mk_cfg(cfg_table_write(3'(k), s, 2'(w), 0, st, 8'(8'ha0 + 4 * k + w)), 0, "way");
+      send(q);
+      reads.push_back(mk(t, 3'd0, st[8:4], row_of(3'(k), s, st), 5'(w), "wayread"));
+    end
+    wait_x(q);
+    foreach (reads[i]) send(reads[i]);
+    foreach (reads[i]) begin
+      wait_x(reads[i]);
+      check(reads[i].got[1] && reads[i].got[49:35] == {7'h7f, 8'(8'ha0 + 4 * k + i)}, "set_ways_kept",
+            $sformatf("bank %0d way %0d {%s}", k, i, show_x(reads[i].got)));
+    end
+
+    // data in every burst of R
+    for (int b = 0; b < 32; b++) begin
+      q = mk(c, 3'd1, db, r, 5'(b), "init");
+      send(q);
+    end
+    wait_retired(q);
+
+    do_cfg(cfg_migrate(c, db, r), m, 0, 0, "migrate");
+    expect_code(m, RESP_OK, "migrate_ok");
+    check(m.got[49:35] == {7'h7f, 8'(16 * k + 8)}, "migrate_takes_its_entry", $sformatf("bank %0d {%s}", k, show_x(m.got)));
+
+    // WRITEs granted in the last edges before each new burst hold
+    m_bank[0] = k; m_ch[0] = c; m_db[0] = db; m_row[0] = r;
+    single_writes(2, 0, 3);
+    model.gate_bank = -1;
+    wait_state(k, ST_COPIED, 300);
+    foreach (singles[i])
+      $display("COVER bank %0d %s accepted %0d after the completion of burst %0d: granted %0d, copy read %0d", k,
+               singles[i].label, singles[i].accept_edge - model.copied_edge[k][singles[i].burst() - 1],
+               singles[i].burst() - 1, singles[i].grant_edge, model.read_edge[k][singles[i].burst()]);
+    singles.delete();
+
+    // COMMIT under a stream of other rows to the bank
+    for (int i = 0; i < 120; i++) begin
+      bit [4:0] fdb = 5'(rnd());
+      q = mk(f, 3'd0, fdb, pick_row(f, fdb, 3'(k)), 5'(i), "stream");
+      q.retire_delay = 5;
+      send(q);
+    end
+    do_cfg(cfg_simple(3'd3, 3'(k)), q, 0, 0, "commit");
+    expect_code(q, RESP_OK, "commit_ok");
+    tick(30);
+    do_cfg(cfg_simple(3'd4, 3'(k)), q, 0, 0, "status");
+    check(q.got[49:47] == 3'(ST_DONE) && sendq[f].size() > 0, "drain_ends_under_other_rows",
+          $sformatf("bank %0d STATUS %h with %0d stream requests still to send", k, q.got[49:35], sendq[f].size()));
+    drain();
+  endtask
+
+  task automatic test_bank_copies();
+    model.data_check = 1;
+    model.rsp_delay_max = 4;
+    mig_ready_pct = 100;
+    ret_min = 5; ret_max = 5;
+    gen_mode = GEN_NONE;
+    bring_up();
+    enable_unit();
+    for (int k = 0; k < NUM_BANKS; k++) bank_copy(k);
+  endtask
+
   task automatic test_migration();
     rru_req    q, wr, rd, act, act2, pre;
     bit [14:0] word, spare;
@@ -2269,6 +2349,7 @@ module rru_tb;
       "refresh":     test_refresh();
       "refresh_mask": test_refresh_mask();
       "passthrough": test_passthrough();
+      "bank_copies": test_bank_copies();
       default:       fail("bench", {"unknown test ", name});
     endcase
   endtask
