@@ -84,8 +84,14 @@ Runs
        relaxed rate turned off and on under a mask, masks written in mid-count
        (two of them within one count), a reset in mid-count with part of the
        mask clear, and the mask all ones after it
-   * - ``+test=passthrough``
-     - ``pt_out`` against ``pt_in`` through traffic and a reset
+   * - ``+test=passthrough,bank_copies``
+     - ``passthrough``: ``pt_out`` against ``pt_in`` through traffic and a
+       reset. Then ``bank_copies`` from its own reset: one bank after another,
+       a free list of ten entries whose entry 8 is the one the MIGRATE must
+       take, all four ways of one set written and each row read back, a copy
+       of all 32 bursts with single WRITEs accepted 0 to 3 edges after four
+       burst completions, and a COMMIT while port 5 sends a READ of another
+       row to the bank in every edge
    * - second draws
      - ``random`` with seeds 2 and 3, ``migration`` with seed 2
 
@@ -204,6 +210,87 @@ when it runs alone. Four of them (the mask written by the interval form or by bo
 reset to zeros, or not reset) already fail ``refresh`` in the combined run. The
 first is kept as the planted fault ``refresh_mask_ignored`` of the sign-off
 configuration.
+
+Survivors of the second and third draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Most survivors of ``--seed 2`` and ``--seed 3`` sat in a bank that the
+directed tests did not use. A mutant is drawn in one instance, and the copy,
+table and free-list tests ran in one or two banks. ``bank_copies`` repeats
+their cases in all eight banks. The write tokens of the bench are now spread
+over 32 bits (the request number times an odd constant). With plain request
+numbers, bit 22 of every copy read beat 0 was 1, so a data bit of the copy
+buffer stuck at 1 could not be seen.
+
+Each survivor was planted by hand in its own instance in a scratch copy of the
+RTL and run in the simulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw, number
+     - Mutant
+     - Answer
+   * - 2, 3
+     - ``key == held_key`` stuck at 1 in the S5 term of ``pipe_hold_match``
+       (``u_bank6``)
+     - caught by ``bank_copies``: every request in S5 holds the drain, so under
+       the stream the STATUS 30 edges after the COMMIT shows DRAIN, not DONE
+   * - 2, 90
+     - ``last_burst`` stuck at 1 in the ``settle`` reload (``u_bank2``)
+     - caught by ``bank_copies``: the next burst's copy read passes the single
+       WRITE granted at the completion edge (``copy_read_after_writes``)
+   * - 3, 1
+     - ``beat0[22]`` stuck at 1 at the copy buffer's write data (``u_bank5``)
+     - caught by ``bank_copies`` (``mig_write_data``) once tokens use all bits
+   * - 3, 90
+     - ``~wr_way[1]`` stuck at 1 in ``write_a`` of the table (``u_bank0``)
+     - caught by ``bank_copies``: a write of way 2 overwrites way 0, and the
+       READ of way 0's row is not remapped
+   * - 3, 92
+     - ``push_select[8]`` stuck at 1 in entry 8's clock enable (``u_bank4``)
+     - caught by ``bank_copies``: entry 8 takes the ninth push, and the MIGRATE
+       of entry 8's channel and DRAM bank gets NO_SPARE
+   * - 2, 95; 3, 97; 3, 107
+     - the ``op == OP_WRITE`` compare in the S3 term (2, 95) or the S4 term of
+       ``pipe_hold_match``, stuck at 0 or comparing with READ
+     - unreachable, see below
+   * - 2, 103; 3, 100
+     - ``step == STEP_COMPLETE`` stuck at 1 in ``in_done``
+     - unreachable, see below
+   * - 2, 105
+     - ``rst_n`` stuck at 1 in ``accept`` of port 5
+     - unreachable, see below
+   * - 3, 9
+     - ``in_tag[5:1] == burst`` stuck at 1 in ``in_burst_ok``
+     - unreachable, as argued above for the partition
+
+The WRITE compare of ``pipe_hold_match`` acts only in COPY, where the hold
+key also blocks WRITEs to the held burst at the arbiters. A hold key change at
+edge ``h`` reloads ``settle``, blocks grants from ``h + 2`` on, and arms the
+drain check so that its first decision uses the pipeline after edge ``h + 4``.
+The last WRITE let through, granted at ``h + 1``, is then in S5, and every
+earlier one is in the tracker. S3 and S4 can only hold slots granted at ``h + 2``
+or later, which are never WRITEs to the held burst of ``R``. The hold stays until
+the copy completes, so the S3 and S4 WRITE terms never decide a copy. In DRAIN
+the terms match on the row alone, and the compare is not used. With each of the
+three mutants in its own bank, all twelve runs pass.
+
+A completion reaches the sequencer only in step COMPLETE. The data path answers
+a copy write once, after both beats, and the step turns to COMPLETE at the
+transfer of beat 1, a cycle or more before the answer. The only other answers
+are the late ones after a reset, which reach a bank with ``copied`` at 0 and the
+step IDLE. There the mutant reloads ``settle`` and sets the burst bits of the
+hold key while its valid bit is 0, which no arbiter reads, and the next MIGRATE
+loads both again. With the mutant in ``u_bank0``, all twelve runs pass.
+
+With ``rst_n`` left out of ``accept``, port 5 takes a request at the first edge
+of a reset into ``s0_valid`` for one cycle. Its queue, room flags and
+``s0_valid`` are reset from the registered reset at the next edge, and
+``req_ready`` is held low by ``rst_n``, which stays low for at least four edges.
+The request never reaches a queue entry that is valid, so nothing at the ports
+changes. The reset run drives every ``req_valid`` high at the first reset edge,
+and all twelve runs pass with the mutant.
 
 Migration models
 ----------------
