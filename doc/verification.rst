@@ -292,6 +292,38 @@ The request never reaches a queue entry that is valid, so nothing at the ports
 changes. The reset run drives every ``req_valid`` high at the first reset edge,
 and all twelve runs pass with the mutant.
 
+With ``bank_copies`` in the bench (commit fd68218), the bench, coverage and
+mutant checks alone give at the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - ``--seed 2``
+     - 30 of 30
+     - 17 of 20
+     - 95, 103, 105
+   * - ``--seed 3``
+     - 29 of 30
+     - 17 of 20
+     - 9, 97, 100, 107
+
+Every survivor left is one of the unreachable ones above. Lines (674 of 674)
+and branches (274 of 274) stay at 100%. The twelve runs take 10.6 s together
+in the sign-off's Verilator build, of which ``passthrough,bank_copies`` takes
+0.9 s for about 11,500 edges.
+
+The partition's default draw is unchanged: 30 of 30 and 19 of 20, with the
+``in_burst_ok`` survivor argued above, and 100% of its lines (346) and branches
+(150).
+
 Migration models
 ----------------
 
