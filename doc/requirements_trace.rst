@@ -105,7 +105,8 @@ Requirements
    * - 4
      - Pass-through of 512 bits north to south through one station of 512
        flops, 450 ps input and output delay
-     - ``+test=passthrough`` (the run ``+test=passthrough,bank_copies`` after release 1.2); constraints/rru_top.func.sdc checked by sign-off
+     - ``+test=passthrough`` (run as ``+test=passthrough,bank_copies`` after
+       release 1.2); constraints/rru_top.func.sdc checked by sign-off
        ``sdc`` against signoff/rru_top.limits.toml; ``make flat-timing``;
        ``make risks``, runs/risk-pass-through.rst
      - 512 station flops, all 512 bits traced from ``pt_in`` to ``pt_out``.
