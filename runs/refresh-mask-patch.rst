@@ -8,10 +8,12 @@ to be made on release 1.2's routed top with wire and via changes only, taking
 spare cells. Three attempts on release 1.2's spares failed, and the patch is not
 made. This record gives each attempt and what stopped it.
 
-All figures come from ``make patch-plan patch-trial patch-equiv`` on the
-development build of release 1.2 (rru_top-12, final DEF 81f621ee), with the
-synthesis of e40ea04's RTL as the reference. The release run of 1.2 rebuilt
-that layout from a clean clone with the same checksum (runs/release-1.2.txt).
+All figures come from ``make patch-plan patch-trial patch-equiv`` at commit
+d23eaec, on release 1.2's layouts as ``make patch-base`` rebuilt them from
+6d0c043 (rru_top-12, final DEF 81f621ee, the checksum that the release run
+recorded in runs/release-1.2.txt), with the synthesis of e40ea04's RTL as the
+reference. The first runs of the same scripts on the development build of
+rru_top-12 gave the same figures.
 
 Where the change lands
 ----------------------
