@@ -45,9 +45,8 @@ rru_top-12 the gap is 13.2 ps at most, and sign-off's slack passes.
 Results
 -------
 
-Figures of the development runs, with release 1.1's in the second column (sign-off excerpts in
-runs/rru_top-12-signoff.txt). The
-partition's sign-off is a full run with ``--release`` (SIGNOFF PASS, 30 checks);
+Figures of the development runs, with release 1.1's in the second column
+(sign-off excerpts in runs/rru_top-12-signoff.txt). The partition's sign-off is a full run with ``--release`` (SIGNOFF PASS, 30 checks);
 the top's are ``--only`` runs of the placement, size, structure, equivalence,
 parasitics, slack, electrical, routing, power and drop checks. The rest of the
 top's sign-off ran in the release run.
