@@ -192,10 +192,10 @@ class Spares:
         return None
 
 
-# PLAN
-def plan(netlist, layout, spares):
-    place = {name: (c["x"], c["y"]) for name, c in layout.components.items()}
-    edits, short = [], []
+# TRACE
+# The layout's registers and nets that the change reads, each pin where a shared load enters a channel's own logic,
+# and each shared load's function with the relaxed enable off.
+def trace(netlist):
     relaxed = netlist.output(r"u_cfg\.relaxed_enable\$.*")
     reset_north = netlist.output(r"rst_n_q_north\$.*")
     reset = netlist.output(r"rst_n_q\$.*")
@@ -256,6 +256,20 @@ def plan(netlist, layout, spares):
         if any(table[r, s, 0] != table[r, s, 1] for r in (0, 1) for s in (0, 1)):
             raise Shortfall(f"{net}: reads the relaxed interval with the relaxed enable off")
         off[net] = (bit, tuple(table[r, s, 0] for r in (0, 1) for s in (0, 1)))
+
+    return dict(relaxed=relaxed, reset_north=reset_north, reset=reset, payload=payload, payload_n=payload_n,
+                standard_n=standard_n, relaxed_n=relaxed_n, enable_old=enable_old, entries=entries, shared=shared,
+                off=off)
+
+
+# PLAN
+def plan(netlist, layout, spares):
+    place = {name: (c["x"], c["y"]) for name, c in layout.components.items()}
+    edits, short = [], []
+    traced = trace(netlist)
+    relaxed, reset_north, reset = traced["relaxed"], traced["reset_north"], traced["reset"]
+    payload, payload_n, standard_n = traced["payload"], traced["payload_n"], traced["standard_n"]
+    enable_old, entries, shared, off = traced["enable_old"], traced["entries"], traced["shared"], traced["off"]
 
     def new_net(name):
         return f"patch_{name}"

@@ -8,12 +8,13 @@ from count_cuts import read_def, read_lef_sizes, write_png
 
 # unit, pattern on the instance name, colour
 UNITS = [
+    ("ECO cells", r"^eco_", (255, 0, 0)),
     ("spare cells", r"^spare_cell_g", (0, 0, 0)),
     ("port register S0", r"^g_channel\[\d\]\.u_req_port\.(s0_|req_ready|ret_)", (0, 90, 255)),
     ("port queue S1", r"^g_channel\[\d\]\.u_req_port\.", (0, 200, 255)),
     ("arbiters S2", r"^u_req_xbar\.", (0, 170, 0)),
     ("return S7", r"^u_ret_xbar\.s7_", (255, 140, 0)),
-    ("output S8", r"^u_ret_xbar\.", (220, 0, 0)),
+    ("output S8", r"^u_ret_xbar\.", (130, 0, 0)),
     ("refresh", r"^g_channel\[\d\]\.u_refresh\.", (170, 0, 200)),
     ("migration hub", r"^u_mig_hub\.", (140, 90, 40)),
     ("configuration", r"^u_cfg\.", (255, 0, 200)),
@@ -58,8 +59,8 @@ def main():
                 rgb = colour
                 counts[unit] += 1
                 break
-        # Spare cells are drawn larger, so that their groups show among the logic.
-        size = 1.5 if rgb == (0, 0, 0) else 0.5
+        # Spare and ECO cells are drawn larger, so that they show among the logic.
+        size = {(0, 0, 0): 1.5, (255, 0, 0): 2.5}.get(rgb, 0.5)
         paint(x, y, x + size, y + max(0.27, size), rgb)
     if not any(counts.values()):
         sys.exit("place_map: no cell of a known unit in the DEF")
