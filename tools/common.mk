@@ -11,6 +11,33 @@ PYTHON ?= python3
 
 BUILD ?= build
 
+# TOP LAYOUT UNDER CHECK
+# Release 1.2's routed top, or with TOP_RELEASE=eco the ECO of release 1.3 and its own sign-off run. Every own check
+# of the top reads its layout, netlist, parasitics, power and sign-off configuration from these.
+TOP_RELEASE ?= frozen
+ifeq ($(TOP_RELEASE),eco)
+TOP_LAYOUT         ?= $(BUILD)/rru_top_eco
+TOP_SIGNOFF        ?= $(BUILD)/signoff/rru_top_eco
+TOP_SIGNOFF_CONFIG ?= signoff/rru_top_eco.toml
+TOP_FLOW_HOLD      ?= $(TOP_LAYOUT)/flow_hold.tsv
+else ifeq ($(TOP_RELEASE),frozen)
+TOP_LAYOUT         ?= $(BUILD)/rru_top
+TOP_SIGNOFF        ?= $(BUILD)/signoff/rru_top
+TOP_SIGNOFF_CONFIG ?= signoff/rru_top.toml
+TOP_FLOW_HOLD      ?= $(TOP_LAYOUT)/orfs/reports/asap7/rru_top/base/groute_hold.tsv
+else
+$(error TOP_RELEASE is frozen or eco, not $(TOP_RELEASE))
+endif
+
+# $(call layout-read,DEF,FILE) prints the DEF's path and checksum ahead of a check's verdict, one line that a script
+# can compare across checks. FILE names what the check reads in the DEF's place (a database, a netlist or a sign-off
+# run's parasitics). A missing DEF is printed as such and left to the check itself to fail on.
+layout-read = if [ -f $1 ]; then echo "layout read: $1 sha256 $$(sha256sum < $1 | cut -c1-64)$(if $2, for $2)"; \
+  else echo "layout read: $1 missing$(if $2, for $2)"; fi
+# The DEF of the layout beside a database or netlist, and of the sign-off run that holds a file one folder down.
+layout-def  = $(basename $1).def
+signoff-def = $(dir $(patsubst %/,%,$(dir $1)))layout/final.def
+
 # The flow's scripts read these from the environment, which a clean CI shell may not set.
 export FLOW_HOME PLATFORM_DIR
 
