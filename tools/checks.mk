@@ -79,11 +79,11 @@ xcheck-selftest:
 	  XCHECK_TOP_RTL='$(addprefix $(XCHECK_FAULT)/rtl/,$(notdir $(XCHECK_TOP_RTL)))',$(XCHECK_FAULT)/top_rtl.log,xcheck rru_top: FAIL)
 
 # SCAN SHIFT
-# The stitched netlists, unless named on the command line: the partition's final one, and the top's newest from the
-# clock tree on.
+# The stitched netlists, unless named on the command line: the partition's final one, and the top's final one once
+# it exists, before that its newest from the clock tree on.
 newest-file = $(firstword $(if $(wildcard $1),$(shell ls -t $(wildcard $1))))
 SCAN_BANK_NETLIST ?= $(wildcard $(BUILD)/rru_bank/final.v)
-SCAN_TOP_NETLIST  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,cts.v route.v final.v))
+SCAN_TOP_NETLIST  ?= $(or $(wildcard $(TOP_LAYOUT)/final.v),$(call newest-file,$(addprefix $(TOP_LAYOUT)/,cts.v route.v)))
 SCAN_TOP_BANK_NETLIST ?= $(SCAN_BANK_NETLIST)
 SCAN_BUILD ?= $(CHECKS_BUILD)/scan
 
@@ -101,6 +101,7 @@ scan-shift-rru_bank: $(CELL_MODELS)
 
 scan-shift-rru_top: $(CELL_MODELS)
 	@test -n "$(SCAN_TOP_BANK_NETLIST)" || { echo "scan shift rru_top: no stitched partition netlist"; exit 1; }
+	$(if $(SCAN_TOP_NETLIST),@$(call layout-read,$(call layout-def,$(SCAN_TOP_NETLIST)),$(SCAN_TOP_NETLIST)))
 	$(call scan-shift,rru_top,$(SCAN_TOP_NETLIST) $(if $(SCAN_TOP_NETLIST),$(SCAN_TOP_BANK_NETLIST)),$(SCAN_BUILD)/rru_top,\
 	  --through 1)
 
@@ -122,7 +123,7 @@ scan-shift-selftest: $(CELL_MODELS)
 
 # FLAT TIMING
 # The final views of both levels, as a whole sign-off run leaves them, one session a corner.
-FLAT_TOP_VIEWS  ?= $(BUILD)/signoff/rru_top
+FLAT_TOP_VIEWS  ?= $(TOP_SIGNOFF)
 FLAT_BANK_VIEWS ?= $(BUILD)/signoff/rru_bank
 FLAT_TOP_NETLIST  ?= $(FLAT_TOP_VIEWS)/layout/final.v
 FLAT_BANK_NETLIST ?= $(FLAT_BANK_VIEWS)/layout/final.v
@@ -140,8 +141,10 @@ FLAT_TOOL    ?= $(LAYPNR) -threads $(CHECKS_THREADS) -exit
 FLAT_LIBS = $(call asap7-libs,CORNER,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)
 
 flat-timing:
+	@$(call layout-read,$(FLAT_TOP_DEF))
 	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  mkdir -p $(FLAT_BUILD)/$$mode/$$corner; \
+	  { $(call layout-read,$(FLAT_TOP_DEF)); } > $(FLAT_BUILD)/$$mode/$$corner.log; \
 	  case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; *) echo "flat timing: no mode $$mode"; exit 1;; esac; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$mode/$$corner FLAT_SDC=$$sdc FLAT_TRIAL=$(FLAT_TRIAL) \
 	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
@@ -151,7 +154,7 @@ flat-timing:
 	  FLAT_TOP_DEF=$(FLAT_TOP_DEF) FLAT_BANK_DEF=$(FLAT_BANK_DEF) \
 	  FLAT_TOP_SPEF=$(subst CORNER,$$corner,$(FLAT_TOP_SPEF)) FLAT_BANK_SPEF=$(subst CORNER,$$corner,$(FLAT_BANK_SPEF)) \
 	  RRU_BANK_SDC_DIR=$(CURDIR)/constraints \
-	    timeout $(CHECKS_TIMEOUT) $(FLAT_TOOL) scripts/flat_timing.tcl > $(FLAT_BUILD)/$$mode/$$corner.log 2>&1; \
+	    timeout $(CHECKS_TIMEOUT) $(FLAT_TOOL) scripts/flat_timing.tcl >> $(FLAT_BUILD)/$$mode/$$corner.log 2>&1; \
 	  result=$$?; grep '^flat timing' $(FLAT_BUILD)/$$mode/$$corner.log | sed "s/^/$$mode: /"; \
 	  grep -q "^flat timing $$corner: PASS" $(FLAT_BUILD)/$$mode/$$corner.log && [ $$result -eq 0 ] \
 	    || { echo "flat timing $$mode $$corner: FAIL (exit $$result), see $(FLAT_BUILD)/$$mode/$$corner.log"; status=1; }; \
@@ -159,11 +162,17 @@ flat-timing:
 
 # BOUNDARY SKEW
 # The plan's target for registers on the two sides of every partition boundary, read from the last flat timing run
-# of each mode and corner. A log without its verdict line fails.
+# of each mode and corner. A log without its verdict line fails, and so does a log of another layout than the one
+# under check.
 .PHONY: boundary-skew
 boundary-skew:
-	@status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	@$(call layout-read,$(FLAT_TOP_DEF))
+	@read_now=$$($(call layout-read,$(FLAT_TOP_DEF))); \
+	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_BUILD)/$$mode/$$corner.log; \
+	  read_then=$$(grep -h -m1 '^layout read: ' $$log 2>/dev/null); \
+	  test "$$read_then" = "$$read_now" || \
+	    { echo "boundary skew $$mode $$corner: FAIL, $$log is of another layout (\"$$read_then\")"; status=1; continue; }; \
 	  line=$$(grep -h "^boundary skew $$corner: " $$log 2>/dev/null); \
 	  test -n "$$line" || { echo "boundary skew $$mode $$corner: FAIL, no verdict in $$log"; status=1; continue; }; \
 	  echo "$$mode: $$line"; grep '^flat timing .*: skew ' $$log | sed "s/^/$$mode: /"; \
@@ -171,7 +180,7 @@ boundary-skew:
 	done; done; exit $$status
 
 # A try of the script on the views that exist before routing, with parasitics of one level or none, and never a pass.
-FLAT_TRIAL_TOP  ?= $(call newest-file,$(addprefix $(BUILD)/rru_top/,floorplan.v place.v final.v))
+FLAT_TRIAL_TOP  ?= $(call newest-file,$(addprefix $(TOP_LAYOUT)/,floorplan.v place.v final.v))
 FLAT_TRIAL_BANK ?= $(call newest-file,$(addprefix $(BUILD)/rru_bank/,place.v final.v))
 FLAT_TRIAL_TOP_SPEF  ?=
 FLAT_TRIAL_BANK_SPEF ?=
@@ -265,7 +274,7 @@ $(REVIEW_FAULT_TARGETS): review-fault-%:
 
 # GRANT LOOP
 # The routed top's database with the sign-off run's parasitics, at SS (scripts/grant_loop.tcl).
-LOOP_DB   ?= $(BUILD)/rru_top/final.odb
+LOOP_DB   ?= $(TOP_LAYOUT)/final.odb
 LOOP_SPEF ?= $(FLAT_TOP_VIEWS)/parasitics/SS.spef
 LOOP_SDC  ?= constraints/rru_top.func.sdc
 LOOP_OUT  ?= $(CHECKS_BUILD)/grant_loop
@@ -275,6 +284,8 @@ LOOP_LIBS  = $(call asap7-libs,SS,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_LIB))
 .PHONY: grant-loop grant-loop-selftest
 grant-loop:
 	@mkdir -p $(LOOP_OUT)
+	@$(call layout-read,$(call layout-def,$(LOOP_DB)),$(LOOP_DB))
+	@$(call layout-read,$(call signoff-def,$(LOOP_SPEF)),$(LOOP_SPEF))
 	@LOOP_LIBS='$(LOOP_LIBS)' LOOP_MAX_WIRE=$(LOOP_MAX_WIRE) LOOP_DB=$(LOOP_DB) LOOP_SDC=$(LOOP_SDC) LOOP_SPEF=$(LOOP_SPEF) LOOP_CORNER=SS \
 	  LOOP_OUT=$(LOOP_OUT)/SS.rpt timeout $(CHECKS_TIMEOUT) $(LAYPNR) -threads $(CHECKS_THREADS) -exit \
 	  scripts/grant_loop.tcl > $(LOOP_OUT)/SS.log 2>&1; result=$$?; grep -E '^(port|grant loop)' $(LOOP_OUT)/SS.log; \

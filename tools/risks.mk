@@ -7,10 +7,10 @@ RISKS_CPUS    ?= 14
 RISKS_PIN     := taskset -c $(RISKS_CPUS)
 RISKS_TIMEOUT ?= 1800
 RISKS_SEED    ?= 1
-RISKS_DB      ?= $(BUILD)/rru_top/final.odb
-RISKS_DEF     ?= $(BUILD)/rru_top/final.def
-RISKS_GDS     ?= $(BUILD)/rru_top/final.gds
-RISKS_SPEF    ?= $(BUILD)/signoff/rru_top/parasitics/CORNER.spef
+RISKS_DB      ?= $(TOP_LAYOUT)/final.odb
+RISKS_DEF     ?= $(TOP_LAYOUT)/final.def
+RISKS_GDS     ?= $(TOP_LAYOUT)/final.gds
+RISKS_SPEF    ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 RISKS_BANK_LIB ?= $(BUILD)/rru_bank/abstract/rru_bank_CORNER.lib
 RISKS_BANK_LEF ?= $(BUILD)/rru_bank/abstract/rru_bank.lef
 RISKS_TECH_LEF ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -24,7 +24,7 @@ RISKS_RECORDS ?= runs
 RISKS_PICTURE ?= doc/rru_top_routed.png
 RISKS_PICTURE_MAX_BYTES ?= 1500000
 # The build folder, named on the command line after a recorded run (RISKS_RUN=rru_top-05), and the checkout.
-RISKS_RUN ?= $(BUILD)/rru_top
+RISKS_RUN ?= $(TOP_LAYOUT)
 RISKS_CHECKOUT = $(shell git rev-parse --short HEAD 2>/dev/null || echo unknown)$(shell \
   git --no-optional-locks status --porcelain --untracked-files=no 2>/dev/null | grep -q . && echo ' with local changes')
 RISKS_RUN_TEXT = $(RISKS_RUN), checkout $(RISKS_CHECKOUT)
@@ -34,6 +34,9 @@ RISKS_RUN_TEXT = $(RISKS_RUN), checkout $(RISKS_CHECKOUT)
 
 risks:
 	@mkdir -p $(RISKS_BUILD) && rm -f $(RISKS_BUILD)/*.txt $(RISKS_BUILD)/*.rst $(RISKS_BUILD)/*.log $(RISKS_BUILD)/*.tsv
+	@$(call layout-read,$(RISKS_DEF))
+	@$(call layout-read,$(call layout-def,$(RISKS_DB)),$(RISKS_DB))
+	@$(call layout-read,$(call signoff-def,$(RISKS_SPEF)),$(RISKS_SPEF))
 	@status=0; for step in risks-bench risks-latency risks-cuts $(addprefix risks-paths-,$(RISKS_SESSIONS)); do \
 	  $(MAKE) --no-print-directory $$step > $(RISKS_BUILD)/$$step.out 2>&1 || status=1; \
 	done; \
@@ -97,6 +100,7 @@ risks-latency:
 # PASS-THROUGH: ROUTED WIRES AT THE CUTS
 risks-cuts:
 	@mkdir -p $(RISKS_BUILD)
+	@$(call layout-read,$(RISKS_DEF))
 	@timeout $(RISKS_TIMEOUT) $(RISKS_PIN) $(PYTHON) scripts/cut_tracks.py --def $(RISKS_DEF) --lef $(RISKS_BANK_LEF) \
 	  --tech $(RISKS_TECH_LEF) --run '$(RISKS_RUN_TEXT)' --txt $(RISKS_BUILD)/cuts.txt --rst $(RISKS_BUILD)/cuts.rst \
 	  --tsv $(RISKS_BUILD)/cuts.tsv > $(RISKS_BUILD)/cuts.log 2>&1; result=$$?; cat $(RISKS_BUILD)/cuts.log; \
@@ -106,6 +110,8 @@ risks-cuts:
 # $(call risks-session,MODE,CORNER)
 define risks-session
 	@mkdir -p $(RISKS_BUILD)
+	@$(call layout-read,$(call layout-def,$(RISKS_DB)),$(RISKS_DB))
+	@$(call layout-read,$(call signoff-def,$(RISKS_SPEF)),$(RISKS_SPEF))
 	@RISK_LIBS='$(call asap7-libs,$2,RVT LVT SLVT) $(subst CORNER,$2,$(RISKS_BANK_LIB))' RISK_DB=$(RISKS_DB) \
 	  RISK_SDC=$(RISKS_SDC_$1) RISK_SPEF=$(subst CORNER,$2,$(RISKS_SPEF)) RISK_CORNER=$2 RISK_MODE=$1 \
 	  RISK_OUT=$(RISKS_BUILD) RISK_ANALYSES='$(RISKS_ANALYSES_$1)' RISK_RUN='$(RISKS_RUN_TEXT)' \

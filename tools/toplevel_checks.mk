@@ -12,19 +12,20 @@ TOP_CHECKS_PIN     := taskset -c $(TOP_CHECKS_CPUS)
 # The placed top as CI has it, or with RRU_TOP_CHECKED=final the routed layouts of both levels, as make signoff
 # leaves them. The partition is always its final layout, from which the top's abstract was written.
 RRU_TOP_CHECKED    ?= place
-TOP_CHECK_DEF      ?= $(BUILD)/rru_top/$(RRU_TOP_CHECKED).def
+TOP_CHECK_DEF      ?= $(TOP_LAYOUT)/$(RRU_TOP_CHECKED).def
 TOP_CHECK_BANK_DEF ?= $(BUILD)/rru_bank/final.def
 TOP_CHECK_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(RRU_BANK_LEFS) $(RRU_TOP_BANK_LEF)
 TOP_CHECK_ARGS      = --bank-def $(TOP_CHECK_BANK_DEF) --bank-config flow/rru_bank/config.mk \
                       $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef))
 
 check-rru_top:
+	@$(call layout-read,$(TOP_CHECK_DEF))
 	$(TOP_CHECKS_PIN) $(PYTHON) scripts/check_top.py --def $(TOP_CHECK_DEF) $(TOP_CHECK_ARGS) \
 	  --stage $(if $(filter final,$(RRU_TOP_CHECKED)),final,placed)
 
 # Copies of the final top, each with one fact against the plan, must each fail with the check's words for it.
 TOP_FAULT     := $(TOP_CHECKS_BUILD)/selftest
-TOP_FAULT_DEF ?= $(BUILD)/rru_top/final.def
+TOP_FAULT_DEF ?= $(TOP_LAYOUT)/final.def
 
 # $(call top-fault,FAULT,WORDS)
 define top-fault
@@ -47,8 +48,8 @@ check-rru_top-selftest:
 # PORT BUDGETS OF EVERY PARTITION INSTANCE ON THE ROUTED TOP
 # One layout-tool session a mode and corner: setup at SS, hold at FF. CORNER and MODE stand for each run's own.
 BUDGET_RUNS     ?= func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
-BUDGET_DB       ?= $(BUILD)/rru_top/final.odb
-BUDGET_SPEF     ?= $(BUILD)/signoff/rru_top/parasitics/CORNER.spef
+BUDGET_DB       ?= $(TOP_LAYOUT)/final.odb
+BUDGET_SPEF     ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 BUDGET_BANK_LIB ?= $(BUILD)/rru_bank/abstract/rru_bank_CORNER.lib
 BUDGET_TOP_SDC  ?= constraints/rru_top.MODE.sdc
 BUDGET_BANK_SDC ?= constraints/rru_bank.MODE.sdc
@@ -57,6 +58,8 @@ BUDGET_TABLE    ?= $(TOP_CHECKS_BUILD)/port_budgets.tsv
 
 port-budgets:
 	@mkdir -p $(BUDGET_OUT) $(dir $(BUDGET_TABLE)) && rm -f $(BUDGET_TABLE)
+	@$(call layout-read,$(call layout-def,$(BUDGET_DB)),$(BUDGET_DB))
+	@$(call layout-read,$(call signoff-def,$(BUDGET_SPEF)),$(BUDGET_SPEF))
 	@status=0; for run in $(BUDGET_RUNS); do \
 	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; log=$(BUDGET_OUT)/$$mode.$$corner.log; \
 	  BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_CHECK=$$check BUDGET_TABLE=$(BUDGET_TABLE) \
@@ -92,17 +95,19 @@ port-budgets-selftest:
 
 # UNIT FIGURES
 # Cells of both final layouts and power by part from both levels' sign-off runs.
-UNIT_TOP_DEF    ?= $(BUILD)/rru_top/final.def
+UNIT_TOP_DEF    ?= $(TOP_LAYOUT)/final.def
 UNIT_BANK_DEF   ?= $(BUILD)/rru_bank/final.def
-UNIT_POWER      ?= $(BUILD)/signoff/rru_top/power
+UNIT_POWER      ?= $(TOP_SIGNOFF)/power
 UNIT_BANK_POWER ?= $(BUILD)/signoff/rru_bank/power
 UNIT_TSV        ?= $(TOP_CHECKS_BUILD)/unit_figures.tsv
 
 unit-figures:
 	@mkdir -p $(dir $(UNIT_TSV))
+	@$(call layout-read,$(UNIT_TOP_DEF))
+	@$(call layout-read,$(call signoff-def,$(UNIT_POWER)/instances.tsv),$(UNIT_POWER))
 	$(TOP_CHECKS_PIN) $(PYTHON) scripts/unit_figures.py --def $(UNIT_TOP_DEF) --bank-def $(UNIT_BANK_DEF) \
 	  $(foreach lef,$(RRU_BANK_LEFS),--lef $(lef)) --power $(UNIT_POWER) --bank-power $(UNIT_BANK_POWER) \
-	  --signoff signoff/rru_top.toml --bank-signoff signoff/rru_bank.toml --tsv $(UNIT_TSV)
+	  --signoff $(TOP_SIGNOFF_CONFIG) --bank-signoff signoff/rru_bank.toml --tsv $(UNIT_TSV)
 
 # A partition power folder without its clock groups must fail, not count the clock network as nothing.
 UNIT_FAULT := $(TOP_CHECKS_BUILD)/unit_selftest
@@ -121,6 +126,7 @@ CELL_KINDS_TSV  ?= $(TOP_CHECKS_BUILD)/cell_kinds.tsv
 
 cell-kinds:
 	@mkdir -p $(dir $(CELL_KINDS_TSV))
+	@$(call layout-read,$(UNIT_TOP_DEF))
 	$(TOP_CHECKS_PIN) $(PYTHON) scripts/cell_kinds.py --def $(UNIT_TOP_DEF) --bank-def $(UNIT_BANK_DEF) \
 	  $(foreach lef,$(CELL_KINDS_LEFS),--lef $(lef)) --tsv $(CELL_KINDS_TSV)
 
@@ -147,11 +153,12 @@ cell-kinds-selftest:
 
 # HOLD SLACK AGAINST SIGN-OFF'S
 # Each endpoint's hold slack at FF on the routed top, read with sign-off's parasitics in both modes, with the layout
-# tool's extraction as the ECOs read it, and on the global routes as the flow's repair left it (its report), compared
-# endpoint by endpoint. The margins of the flow and the ECOs come from these gaps.
-GAP_DB     ?= $(BUILD)/rru_top/final.odb
-GAP_SPEF   ?= $(BUILD)/signoff/rru_top/parasitics/FF.spef
-GAP_GROUTE ?= $(RRU_TOP_BUILD)/orfs/reports/asap7/rru_top/base/groute_hold.tsv
+# tool's extraction as the ECOs read it, and in the flow's own table, compared endpoint by endpoint. The flow's table
+# is release 1.2's on the global routes as its repair left them, and the ECO's on its own layout. The margins of the
+# flow and the ECOs come from these gaps.
+GAP_DB     ?= $(TOP_LAYOUT)/final.odb
+GAP_SPEF   ?= $(TOP_SIGNOFF)/parasitics/FF.spef
+GAP_GROUTE ?= $(TOP_FLOW_HOLD)
 GAP_OUT    ?= $(TOP_CHECKS_BUILD)/hold_gap
 GAP_LIBS    = $(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))
 GAP_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(GAP_DB) HOLD_LIBS='$(GAP_LIBS)' \
@@ -160,6 +167,8 @@ GAP_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(GAP_DB) HOLD_LIBS='$(GAP_LI
 .PHONY: hold-gap hold-gap-selftest
 hold-gap:
 	@mkdir -p $(GAP_OUT)
+	@$(call layout-read,$(call layout-def,$(GAP_DB)),$(GAP_DB))
+	@$(call layout-read,$(call signoff-def,$(GAP_SPEF)),$(GAP_SPEF))
 	@test -f $(GAP_SPEF) || { echo "hold gap: FAIL, no sign-off parasitics $(GAP_SPEF)"; exit 1; }
 	set -e; for mode in func shift; do \
 	  HOLD_VIEW=spef HOLD_SPEF=$(GAP_SPEF) HOLD_SDC=constraints/rru_top.$$mode.sdc HOLD_OUT=$(GAP_OUT)/signoff_$$mode.tsv \
@@ -207,7 +216,7 @@ clock-spread-selftest:
 # the share of the placed logic cells, which must lie between 1 and 2%. SPARES_NEAR="X Y" also names the nearest
 # complete group to a place.
 SPARES_BUILD ?= $(TOP_CHECKS_BUILD)/spares
-SPARES_TOP_DEF  ?= $(BUILD)/rru_top/final.def
+SPARES_TOP_DEF  ?= $(TOP_LAYOUT)/final.def
 SPARES_BANK_DEF ?= $(BUILD)/rru_bank/final.def
 SPARES_NEAR ?=
 
@@ -215,6 +224,7 @@ spares:
 	@mkdir -p $(SPARES_BUILD)
 	$(PYTHON) scripts/spare_cells.py --def $(SPARES_BANK_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_bank.tsv \
 	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
+	@$(call layout-read,$(SPARES_TOP_DEF))
 	$(PYTHON) scripts/spare_cells.py --def $(SPARES_TOP_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_top.tsv \
 	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
 

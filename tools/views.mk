@@ -11,9 +11,9 @@ HANDOFF_LAYPNR   = timeout $(HANDOFF_TIMEOUT) $(HANDOFF_PIN) $(LAYPNR) -threads 
 HANDOFF_CORNERS := SS TT FF
 
 # The final layouts are taken as they stand and never rebuilt here: 'make gds-rru_bank gds-rru_top' makes them.
-HANDOFF_TOP          ?= $(RRU_TOP_BUILD)
+HANDOFF_TOP          ?= $(TOP_LAYOUT)
 HANDOFF_BANK         ?= $(BUILD)/rru_bank
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD)/signoff/rru_top
+HANDOFF_TOP_SIGNOFF  ?= $(TOP_SIGNOFF)
 HANDOFF_BANK_SIGNOFF ?= $(BUILD)/signoff/rru_bank
 HANDOFF_LAYOUTS := $(foreach level,$(HANDOFF_TOP) $(HANDOFF_BANK),$(addprefix $(level)/final.,odb def v gds))
 
@@ -39,6 +39,7 @@ handoff-source = $(notdir $(1:/=)) final.def $$(sha256sum $1/final.def | cut -c1
 # The partition's Liberty views come first, so that the top's are written over the same partition model. The writer's
 # stamp on the first line of each LEF and Liberty view is dropped, because those views are committed outside tools/.
 handoff-views:
+	@$(call layout-read,$(HANDOFF_TOP)/final.def,$(HANDOFF_TOP)/final.odb)
 	@for file in $(HANDOFF_LAYOUTS); do test -s $$file || \
 	  { echo "handoff: FAIL, no $$file; make gds-rru_bank gds-rru_top builds the layouts"; exit 1; }; done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/logs
@@ -95,6 +96,7 @@ HANDOFF_SAME = --same $(HANDOFF_TOP)/final.def=$(HANDOFF_TOP_SIGNOFF)/layout/fin
                --same $(HANDOFF_BANK)/final.def=$(HANDOFF_BANK_SIGNOFF)/layout/final.def
 
 handoff: handoff-views
+	@$(call layout-read,$(HANDOFF_TOP_SIGNOFF)/layout/final.def,$(HANDOFF_TOP_SIGNOFF))
 	set -e; for corner in $(HANDOFF_CORNERS); do \
 	  CLOCK_CORNER=$$corner CLOCK_LIBS="$$(echo '$(call HANDOFF_LIBS,CORNER)' | sed s/CORNER/$$corner/g)" \
 	  CLOCK_TOP_NETLIST=$(HANDOFF_TOP_SIGNOFF)/layout/final.v CLOCK_BANK_NETLIST=$(HANDOFF_BANK_SIGNOFF)/layout/final.v \
@@ -118,6 +120,7 @@ handoff: handoff-views
 	  --bumps signoff/rru_top.bumps.toml --out $(HANDOFF)/rru_top.power.txt
 
 handoff-compare:
+	@$(call layout-read,$(HANDOFF)/rru_top.def,$(HANDOFF)/manifest.csv)
 	$(PYTHON) scripts/handoff_manifest.py compare $(HANDOFF)/manifest.csv handoff/manifest.csv
 
 handoff-commit:
