@@ -213,23 +213,24 @@ clock-spread-selftest:
 
 # SPARE CELLS
 # Each level's spare groups, listed with their state, the largest distance from a logic cell to a complete group, and
-# the share of the placed logic cells, which must lie between 1 and 2%. SPARES_NEAR="X Y" also names the nearest
-# complete group to a place.
+# the share of the placed logic cells, which must lie between 1 and 2%. Every spare must be intact, or used by an
+# ECO with each input on a driven net. SPARES_NEAR="X Y" also names the nearest complete group to a place.
 SPARES_BUILD ?= $(TOP_CHECKS_BUILD)/spares
 SPARES_TOP_DEF  ?= $(TOP_LAYOUT)/final.def
 SPARES_BANK_DEF ?= $(BUILD)/rru_bank/final.def
+SPARES_LEFS     ?= $(RRU_BANK_LEFS) $(RRU_TOP_BANK_LEF)
 SPARES_NEAR ?=
+SPARES_ARGS = $(foreach lef,$(SPARES_LEFS),--lef $(lef)) --share 1 2 $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
 
 spares:
 	@mkdir -p $(SPARES_BUILD)
-	$(PYTHON) scripts/spare_cells.py --def $(SPARES_BANK_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_bank.tsv \
-	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
+	$(PYTHON) scripts/spare_cells.py --def $(SPARES_BANK_DEF) $(SPARES_ARGS) --list $(SPARES_BUILD)/rru_bank.tsv
 	@$(call layout-read,$(SPARES_TOP_DEF))
-	$(PYTHON) scripts/spare_cells.py --def $(SPARES_TOP_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_top.tsv \
-	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
+	$(PYTHON) scripts/spare_cells.py --def $(SPARES_TOP_DEF) $(SPARES_ARGS) --list $(SPARES_BUILD)/rru_top.tsv
 
-# Copies of the partition's layout with a group's tie cell gone, with a spare gate's input left open, and with a
-# spare's master swapped must each fail.
+# Copies of the partition's layout with a group's tie cell gone, with a spare gate's input left open, with a spare's
+# master swapped, with a spare taken onto rst_n but its second input left open, and with a spare's input moved onto
+# a net that nothing drives must each fail.
 SPARES_FAULT := $(SPARES_BUILD)/selftest
 
 # $(call spares-fault,NAME,WORDS)
@@ -244,8 +245,18 @@ spares-selftest:
 	sed '/^ *- spare_cell_g003_tie /d' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/tie.def
 	sed 's/( spare_cell_g005_nand2_1 A )//' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/open.def
 	sed 's/^\( *- spare_cell_g007_ao21_0 \)AO21x1_/\1AO21x2_/' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/master.def
+	sed -e 's/ *( spare_cell_g009_nand2_0 [AB] )//g' -e 's/^\( *- rst_n ( PIN rst_n )\)/\1 ( spare_cell_g009_nand2_0 A )/' \
+	  $(SPARES_BANK_DEF) > $(SPARES_FAULT)/used_open.def
+	sed -e 's/ *( spare_cell_g011_nand2_0 A )//' -e '/^NETS [0-9]* ;/a\    - spare_undriven ( spare_cell_g011_nand2_0 A ) + USE SIGNAL ;' \
+	  $(SPARES_BANK_DEF) > $(SPARES_FAULT)/undriven.def
 	! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/tie.def && ! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/open.def \
 	  && ! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/master.def
+	grep -q '( PIN rst_n ) ( spare_cell_g009_nand2_0 A )' $(SPARES_FAULT)/used_open.def \
+	  && ! grep -q '( spare_cell_g009_nand2_0 B )' $(SPARES_FAULT)/used_open.def
+	test $$(grep -c '( spare_cell_g011_nand2_0 A )' $(SPARES_FAULT)/undriven.def) -eq 1 \
+	  && grep -q '^ *- spare_undriven ( spare_cell_g011_nand2_0 A )' $(SPARES_FAULT)/undriven.def
 	$(call spares-fault,tie,group 3: its tie cell does not drive)
 	$(call spares-fault,open,spare_cell_g005_nand2_1: input A left open)
 	$(call spares-fault,master,group 7: a ao21 cell is a AO21x2)
+	$(call spares-fault,used_open,spare_cell_g009_nand2_0: used$(comma) input B left open)
+	$(call spares-fault,undriven,spare_cell_g011_nand2_0: used$(comma) input A on spare_undriven$(comma) which nothing drives)
