@@ -167,12 +167,13 @@ flat-timing:
 .PHONY: boundary-skew
 boundary-skew:
 	@$(call layout-read,$(FLAT_TOP_DEF))
-	@read_now=$$($(call layout-read,$(FLAT_TOP_DEF))); \
+	@current=$$($(call layout-read,$(FLAT_TOP_DEF)) | sed -n 's/.* sha256 \([0-9a-f]*\).*/\1/p'); \
 	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_BUILD)/$$mode/$$corner.log; \
-	  read_then=$$(grep -h -m1 '^layout read: ' $$log 2>/dev/null); \
-	  test "$$read_then" = "$$read_now" || \
-	    { echo "boundary skew $$mode $$corner: FAIL, $$log is of another layout (\"$$read_then\")"; status=1; continue; }; \
+	  logged=$$(grep -h -m1 '^layout read: ' $$log 2>/dev/null | sed -n 's/.* sha256 \([0-9a-f]*\).*/\1/p'); \
+	  test -n "$$current" && test "$$logged" = "$$current" || \
+	    { echo "boundary skew $$mode $$corner: FAIL, $$log is of another layout (sha256 $${logged:-none})"; \
+	      status=1; continue; }; \
 	  line=$$(grep -h "^boundary skew $$corner: " $$log 2>/dev/null); \
 	  test -n "$$line" || { echo "boundary skew $$mode $$corner: FAIL, no verdict in $$log"; status=1; continue; }; \
 	  echo "$$mode: $$line"; grep '^flat timing .*: skew ' $$log | sed "s/^/$$mode: /"; \
@@ -217,6 +218,9 @@ flat-timing-fast-clock:
 	  FLAT_SKEW_LIMIT=10 || true
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/skew,$(FLAT_FAULT)/skew/func/SS.log,boundary skew SS: FAIL.*over 10 ps)
+	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_BUILD=$(FLAT_FAULT)/skew FLAT_TOP_DEF=$(FLAT_BANK_DEF) > $(FLAT_FAULT)/other_layout.log 2>&1,\
+	  $(FLAT_FAULT)/other_layout.log,boundary skew func SS: FAIL$(comma) .* is of another layout)
 	sed 's/-max 3000 $$inputs/-max 9900 $$inputs/' $(FLAT_SDC_shift) > $(FLAT_FAULT)/late_enable.sdc
 	$(call expect-failure,$(MAKE) --no-print-directory flat-timing FLAT_MODES=shift FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/enable FLAT_SDC_shift=$(FLAT_FAULT)/late_enable.sdc,$(FLAT_FAULT)/enable/shift/SS.log,scan enable setup slack *-)
