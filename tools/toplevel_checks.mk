@@ -289,6 +289,7 @@ define eco-fault
 endef
 
 eco-placement-selftest:
+	@test -s $(ECO_START_DEF) || { echo "eco placement selftest: FAIL, no start $(ECO_START_DEF) to plant in"; exit 1; }
 	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
 	awk '$$1 == "-" && $$2 == "u_bank5" && $$5 == "FIXED" { $$7 += 54 } 1' $(ECO_START_DEF) > $(ECO_FAULT)/moved.def
 	sed 's/^\( *- spare_cell_g000_ao21_0 .*\) N ;$$/\1 FN ;/' $(ECO_START_DEF) > $(ECO_FAULT)/turned.def
