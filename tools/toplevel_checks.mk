@@ -12,19 +12,20 @@ TOP_CHECKS_PIN     := taskset -c $(TOP_CHECKS_CPUS)
 # The placed top as CI has it, or with RRU_TOP_CHECKED=final the routed layouts of both levels, as make signoff
 # leaves them. The partition is always its final layout, from which the top's abstract was written.
 RRU_TOP_CHECKED    ?= place
-TOP_CHECK_DEF      ?= $(BUILD)/rru_top/$(RRU_TOP_CHECKED).def
+TOP_CHECK_DEF      ?= $(TOP_LAYOUT)/$(RRU_TOP_CHECKED).def
 TOP_CHECK_BANK_DEF ?= $(BUILD)/rru_bank/final.def
 TOP_CHECK_LEFS      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(RRU_BANK_LEFS) $(RRU_TOP_BANK_LEF)
 TOP_CHECK_ARGS      = --bank-def $(TOP_CHECK_BANK_DEF) --bank-config flow/rru_bank/config.mk \
                       $(foreach lef,$(TOP_CHECK_LEFS),--lef $(lef))
 
 check-rru_top:
+	@$(call layout-read,$(TOP_CHECK_DEF))
 	$(TOP_CHECKS_PIN) $(PYTHON) scripts/check_top.py --def $(TOP_CHECK_DEF) $(TOP_CHECK_ARGS) \
 	  --stage $(if $(filter final,$(RRU_TOP_CHECKED)),final,placed)
 
 # Copies of the final top, each with one fact against the plan, must each fail with the check's words for it.
 TOP_FAULT     := $(TOP_CHECKS_BUILD)/selftest
-TOP_FAULT_DEF ?= $(BUILD)/rru_top/final.def
+TOP_FAULT_DEF ?= $(TOP_LAYOUT)/final.def
 
 # $(call top-fault,FAULT,WORDS)
 define top-fault
@@ -47,8 +48,8 @@ check-rru_top-selftest:
 # PORT BUDGETS OF EVERY PARTITION INSTANCE ON THE ROUTED TOP
 # One layout-tool session a mode and corner: setup at SS, hold at FF. CORNER and MODE stand for each run's own.
 BUDGET_RUNS     ?= func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold
-BUDGET_DB       ?= $(BUILD)/rru_top/final.odb
-BUDGET_SPEF     ?= $(BUILD)/signoff/rru_top/parasitics/CORNER.spef
+BUDGET_DB       ?= $(TOP_LAYOUT)/final.odb
+BUDGET_SPEF     ?= $(TOP_SIGNOFF)/parasitics/CORNER.spef
 BUDGET_BANK_LIB ?= $(BUILD)/rru_bank/abstract/rru_bank_CORNER.lib
 BUDGET_TOP_SDC  ?= constraints/rru_top.MODE.sdc
 BUDGET_BANK_SDC ?= constraints/rru_bank.MODE.sdc
@@ -57,6 +58,8 @@ BUDGET_TABLE    ?= $(TOP_CHECKS_BUILD)/port_budgets.tsv
 
 port-budgets:
 	@mkdir -p $(BUDGET_OUT) $(dir $(BUDGET_TABLE)) && rm -f $(BUDGET_TABLE)
+	@$(call layout-read,$(call layout-def,$(BUDGET_DB)),$(BUDGET_DB))
+	@$(call layout-read,$(call signoff-def,$(BUDGET_SPEF)),$(BUDGET_SPEF))
 	@status=0; for run in $(BUDGET_RUNS); do \
 	  mode=$${run%%:*}; rest=$${run#*:}; corner=$${rest%%:*}; check=$${rest#*:}; log=$(BUDGET_OUT)/$$mode.$$corner.log; \
 	  BUDGET_MODE=$$mode BUDGET_CORNER=$$corner BUDGET_CHECK=$$check BUDGET_TABLE=$(BUDGET_TABLE) \
@@ -92,17 +95,19 @@ port-budgets-selftest:
 
 # UNIT FIGURES
 # Cells of both final layouts and power by part from both levels' sign-off runs.
-UNIT_TOP_DEF    ?= $(BUILD)/rru_top/final.def
+UNIT_TOP_DEF    ?= $(TOP_LAYOUT)/final.def
 UNIT_BANK_DEF   ?= $(BUILD)/rru_bank/final.def
-UNIT_POWER      ?= $(BUILD)/signoff/rru_top/power
+UNIT_POWER      ?= $(TOP_SIGNOFF)/power
 UNIT_BANK_POWER ?= $(BUILD)/signoff/rru_bank/power
 UNIT_TSV        ?= $(TOP_CHECKS_BUILD)/unit_figures.tsv
 
 unit-figures:
 	@mkdir -p $(dir $(UNIT_TSV))
+	@$(call layout-read,$(UNIT_TOP_DEF))
+	@$(call layout-read,$(call signoff-def,$(UNIT_POWER)/instances.tsv),$(UNIT_POWER))
 	$(TOP_CHECKS_PIN) $(PYTHON) scripts/unit_figures.py --def $(UNIT_TOP_DEF) --bank-def $(UNIT_BANK_DEF) \
 	  $(foreach lef,$(RRU_BANK_LEFS),--lef $(lef)) --power $(UNIT_POWER) --bank-power $(UNIT_BANK_POWER) \
-	  --signoff signoff/rru_top.toml --bank-signoff signoff/rru_bank.toml --tsv $(UNIT_TSV)
+	  --signoff $(TOP_SIGNOFF_CONFIG) --bank-signoff signoff/rru_bank.toml --tsv $(UNIT_TSV)
 
 # A partition power folder without its clock groups must fail, not count the clock network as nothing.
 UNIT_FAULT := $(TOP_CHECKS_BUILD)/unit_selftest
@@ -121,6 +126,7 @@ CELL_KINDS_TSV  ?= $(TOP_CHECKS_BUILD)/cell_kinds.tsv
 
 cell-kinds:
 	@mkdir -p $(dir $(CELL_KINDS_TSV))
+	@$(call layout-read,$(UNIT_TOP_DEF))
 	$(TOP_CHECKS_PIN) $(PYTHON) scripts/cell_kinds.py --def $(UNIT_TOP_DEF) --bank-def $(UNIT_BANK_DEF) \
 	  $(foreach lef,$(CELL_KINDS_LEFS),--lef $(lef)) --tsv $(CELL_KINDS_TSV)
 
@@ -147,11 +153,12 @@ cell-kinds-selftest:
 
 # HOLD SLACK AGAINST SIGN-OFF'S
 # Each endpoint's hold slack at FF on the routed top, read with sign-off's parasitics in both modes, with the layout
-# tool's extraction as the ECOs read it, and on the global routes as the flow's repair left it (its report), compared
-# endpoint by endpoint. The margins of the flow and the ECOs come from these gaps.
-GAP_DB     ?= $(BUILD)/rru_top/final.odb
-GAP_SPEF   ?= $(BUILD)/signoff/rru_top/parasitics/FF.spef
-GAP_GROUTE ?= $(RRU_TOP_BUILD)/orfs/reports/asap7/rru_top/base/groute_hold.tsv
+# tool's extraction as the ECOs read it, and in the flow's own table, compared endpoint by endpoint. The flow's table
+# is release 1.2's on the global routes as its repair left them, and the ECO's on its own layout. The margins of the
+# flow and the ECOs come from these gaps.
+GAP_DB     ?= $(TOP_LAYOUT)/final.odb
+GAP_SPEF   ?= $(TOP_SIGNOFF)/parasitics/FF.spef
+GAP_GROUTE ?= $(TOP_FLOW_HOLD)
 GAP_OUT    ?= $(TOP_CHECKS_BUILD)/hold_gap
 GAP_LIBS    = $(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))
 GAP_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(GAP_DB) HOLD_LIBS='$(GAP_LIBS)' \
@@ -160,6 +167,8 @@ GAP_SESSION = PLATFORM_DIR=$(PLATFORM_DIR) HOLD_DB=$(GAP_DB) HOLD_LIBS='$(GAP_LI
 .PHONY: hold-gap hold-gap-selftest
 hold-gap:
 	@mkdir -p $(GAP_OUT)
+	@$(call layout-read,$(call layout-def,$(GAP_DB)),$(GAP_DB))
+	@$(call layout-read,$(call signoff-def,$(GAP_SPEF)),$(GAP_SPEF))
 	@test -f $(GAP_SPEF) || { echo "hold gap: FAIL, no sign-off parasitics $(GAP_SPEF)"; exit 1; }
 	set -e; for mode in func shift; do \
 	  HOLD_VIEW=spef HOLD_SPEF=$(GAP_SPEF) HOLD_SDC=constraints/rru_top.$$mode.sdc HOLD_OUT=$(GAP_OUT)/signoff_$$mode.tsv \
@@ -204,22 +213,24 @@ clock-spread-selftest:
 
 # SPARE CELLS
 # Each level's spare groups, listed with their state, the largest distance from a logic cell to a complete group, and
-# the share of the placed logic cells, which must lie between 1 and 2%. SPARES_NEAR="X Y" also names the nearest
-# complete group to a place.
+# the share of the placed logic cells, which must lie between 1 and 2%. Every spare must be intact, or used by an
+# ECO with each input on a driven net. SPARES_NEAR="X Y" also names the nearest complete group to a place.
 SPARES_BUILD ?= $(TOP_CHECKS_BUILD)/spares
-SPARES_TOP_DEF  ?= $(BUILD)/rru_top/final.def
+SPARES_TOP_DEF  ?= $(TOP_LAYOUT)/final.def
 SPARES_BANK_DEF ?= $(BUILD)/rru_bank/final.def
+SPARES_LEFS     ?= $(RRU_BANK_LEFS) $(RRU_TOP_BANK_LEF)
 SPARES_NEAR ?=
+SPARES_ARGS = $(foreach lef,$(SPARES_LEFS),--lef $(lef)) --share 1 2 $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
 
 spares:
 	@mkdir -p $(SPARES_BUILD)
-	$(PYTHON) scripts/spare_cells.py --def $(SPARES_BANK_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_bank.tsv \
-	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
-	$(PYTHON) scripts/spare_cells.py --def $(SPARES_TOP_DEF) --share 1 2 --list $(SPARES_BUILD)/rru_top.tsv \
-	  $(if $(SPARES_NEAR),--near $(SPARES_NEAR))
+	$(PYTHON) scripts/spare_cells.py --def $(SPARES_BANK_DEF) $(SPARES_ARGS) --list $(SPARES_BUILD)/rru_bank.tsv
+	@$(call layout-read,$(SPARES_TOP_DEF))
+	$(PYTHON) scripts/spare_cells.py --def $(SPARES_TOP_DEF) $(SPARES_ARGS) --list $(SPARES_BUILD)/rru_top.tsv
 
-# Copies of the partition's layout with a group's tie cell gone, with a spare gate's input left open, and with a
-# spare's master swapped must each fail.
+# Copies of the partition's layout with a group's tie cell gone, with a spare gate's input left open, with a spare's
+# master swapped, with a spare taken onto rst_n but its second input left open, and with a spare's input moved onto
+# a net that nothing drives must each fail.
 SPARES_FAULT := $(SPARES_BUILD)/selftest
 
 # $(call spares-fault,NAME,WORDS)
@@ -234,8 +245,71 @@ spares-selftest:
 	sed '/^ *- spare_cell_g003_tie /d' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/tie.def
 	sed 's/( spare_cell_g005_nand2_1 A )//' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/open.def
 	sed 's/^\( *- spare_cell_g007_ao21_0 \)AO21x1_/\1AO21x2_/' $(SPARES_BANK_DEF) > $(SPARES_FAULT)/master.def
+	sed -e 's/ *( spare_cell_g009_nand2_0 [AB] )//g' -e 's/^\( *- rst_n ( PIN rst_n )\)/\1 ( spare_cell_g009_nand2_0 A )/' \
+	  $(SPARES_BANK_DEF) > $(SPARES_FAULT)/used_open.def
+	sed -e 's/ *( spare_cell_g011_nand2_0 A )//' -e '/^NETS [0-9]* ;/a\    - spare_undriven ( spare_cell_g011_nand2_0 A ) + USE SIGNAL ;' \
+	  $(SPARES_BANK_DEF) > $(SPARES_FAULT)/undriven.def
 	! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/tie.def && ! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/open.def \
 	  && ! cmp -s $(SPARES_BANK_DEF) $(SPARES_FAULT)/master.def
+	grep -q '( PIN rst_n ) ( spare_cell_g009_nand2_0 A )' $(SPARES_FAULT)/used_open.def \
+	  && ! grep -q '( spare_cell_g009_nand2_0 B )' $(SPARES_FAULT)/used_open.def
+	test $$(grep -c '( spare_cell_g011_nand2_0 A )' $(SPARES_FAULT)/undriven.def) -eq 1 \
+	  && grep -q '^ *- spare_undriven ( spare_cell_g011_nand2_0 A )' $(SPARES_FAULT)/undriven.def
 	$(call spares-fault,tie,group 3: its tie cell does not drive)
 	$(call spares-fault,open,spare_cell_g005_nand2_1: input A left open)
 	$(call spares-fault,master,group 7: a ao21 cell is a AO21x2)
+	$(call spares-fault,used_open,spare_cell_g009_nand2_0: used$(comma) input B left open)
+	$(call spares-fault,undriven,spare_cell_g011_nand2_0: used$(comma) input A on spare_undriven$(comma) which nothing drives)
+
+# ECO PLACEMENT
+# The ECO's cells against its start, release 1.2's routed top: no cell but fill may move, turn or go, and a cell may
+# change master only where ECO_PLACEMENT_ALLOW names it. Until the ECO exists the switch points at release 1.2 itself,
+# which must pass with no change.
+ECO_START_DEF       ?= $(RRU_TOP_BUILD)/final.def
+ECO_DEF             ?= $(TOP_LAYOUT)/final.def
+ECO_PLACEMENT_ALLOW ?=
+ECO_PLACEMENT_LIST  ?= $(TOP_CHECKS_BUILD)/eco_placement.tsv
+
+.PHONY: eco-placement eco-placement-selftest
+eco-placement:
+	@mkdir -p $(dir $(ECO_PLACEMENT_LIST))
+	@$(call layout-read,$(ECO_DEF))
+	$(TOP_CHECKS_PIN) $(PYTHON) scripts/eco_placement.py --start $(ECO_START_DEF) --eco $(ECO_DEF) \
+	  $(foreach name,$(ECO_PLACEMENT_ALLOW),--allow '$(name)') --list $(ECO_PLACEMENT_LIST)
+
+# Copies of the start with a partition moved by one site, a spare gate turned, a lockup latch gone and a hold buffer
+# given another master must each fail. The last must pass once allowed, and so must a fill cell that gives way to a
+# new buffer.
+ECO_FAULT := $(TOP_CHECKS_BUILD)/eco_placement_selftest
+
+# $(call eco-fault,NAME,WORDS)
+define eco-fault
+	$(call expect-failure,$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_FAULT)/$1.def \
+	  ECO_PLACEMENT_LIST=$(ECO_FAULT)/$1.tsv > $(ECO_FAULT)/$1.log 2>&1,$(ECO_FAULT)/$1.log,$2)
+endef
+
+eco-placement-selftest:
+	@test -s $(ECO_START_DEF) || { echo "eco placement selftest: FAIL, no start $(ECO_START_DEF) to plant in"; exit 1; }
+	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
+	awk '$$1 == "-" && $$2 == "u_bank5" && $$5 == "FIXED" { $$7 += 54 } 1' $(ECO_START_DEF) > $(ECO_FAULT)/moved.def
+	sed 's/^\( *- spare_cell_g000_ao21_0 .*\) N ;$$/\1 FN ;/' $(ECO_START_DEF) > $(ECO_FAULT)/turned.def
+	sed '/^ *- scan_lockup_0 /d' $(ECO_START_DEF) > $(ECO_FAULT)/removed.def
+	sed 's/^\( *- hold20420 \)BUFx4_/\1BUFx2_/' $(ECO_START_DEF) > $(ECO_FAULT)/resized.def
+	sed 's/^\( *- \)FILLER_0_1014 DECAPx10_ASAP7_75t_R + SOURCE DIST /\1eco_selftest_buf BUFx2_ASAP7_75t_R /' \
+	  $(ECO_START_DEF) > $(ECO_FAULT)/fill.def
+	@for name in moved turned removed resized fill; do \
+	  cmp -s $(ECO_START_DEF) $(ECO_FAULT)/$$name.def && { echo "selftest: $$name.def equals the start"; exit 1; }; \
+	done; true
+	$(call eco-fault,moved,FAIL$(comma) 1 moved)
+	$(call eco-fault,turned,moved: spare_cell_g000_ao21_0 .* N PLACED -> .* FN PLACED)
+	$(call eco-fault,removed,FAIL$(comma) 1 removed)
+	$(call eco-fault,resized,FAIL$(comma) 1 resized)
+	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_FAULT)/resized.def ECO_PLACEMENT_ALLOW=hold20420 \
+	  ECO_PLACEMENT_LIST=$(ECO_FAULT)/allowed.tsv > $(ECO_FAULT)/allowed.log 2>&1 \
+	  || { tail -5 $(ECO_FAULT)/allowed.log; echo "selftest: an allowed new master failed"; exit 1; }
+	grep -q '^resized, allowed *1$$' $(ECO_FAULT)/allowed.log
+	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_FAULT)/fill.def ECO_PLACEMENT_LIST=$(ECO_FAULT)/fill.tsv \
+	  > $(ECO_FAULT)/fill.log 2>&1 || { tail -5 $(ECO_FAULT)/fill.log; echo "selftest: a new cell in place of fill failed"; exit 1; }
+	grep -q '^new cells by master: BUFx2_ASAP7_75t_R 1$$' $(ECO_FAULT)/fill.log && grep -q '^fill removed *1$$' $(ECO_FAULT)/fill.log
+	@echo "selftest: the allowed new master and the new cell in place of fill passed, as they should"
+	rm -f $(ECO_FAULT)/*.def
