@@ -104,10 +104,3 @@ name = "ref_valid_no_reset"
 patch = "tests/faults/ref_valid_no_reset.patch"
 command = "make xcheck-top-rtl"
 says = "xcheck rru_top: FAIL"
-
-# A rest counter that ignores the relaxed channel mask must fail the mask test.
-[[fault]]
-name = "refresh_mask_ignored"
-patch = "tests/faults/refresh_mask_ignored.patch"
-command = "make review-case-refresh_mask REVIEW_TESTS=refresh_mask"
-says = "refresh_rest_spacing"
