@@ -1,4 +1,11 @@
 include tools/common.mk
+
+# ECO COPY
+# Release 1.3 is built from a copy of the frozen sources with eco/refresh_mask.patch applied (eco-source below).
+ECO_BUILD := $(BUILD)/rru_top_eco
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_FILES := $(ECO_BUILD)/rru_tb.f
+
 -include $(filter-out tools/common.mk,$(sort $(wildcard tools/*.mk)))
 
 .PHONY: all ci-flow signoff model clean
@@ -38,7 +45,7 @@ signoff:
 # Each own check must fail on its planted bad inputs.
 SELFTESTS := xcheck-selftest scan-shift-selftest flat-timing-selftest grant-loop-selftest review-selftest \
   check-rru_top-selftest port-budgets-selftest unit-figures-selftest cell-kinds-selftest \
-  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest spares-selftest
+  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest spares-selftest eco-source-selftest
 .PHONY: selftests
 selftests:
 	@for step in $(SELFTESTS); do \
@@ -49,10 +56,45 @@ selftests:
 signoff-rru_bank signoff-rru_top: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
 
+# ECO SOURCES
+# The copy holds rtl/, tb/ and the models that the bench's file list names, and is remade whenever their contents or
+# the patch change. A hunk that needs an offset or fuzz fails the copy, because the patch then no longer matches the
+# frozen sources line for line and has to be made again.
+ECO_PATCH   := eco/refresh_mask.patch
+ECO_SOURCES := $(sort $(wildcard rtl/* tb/* models/*))
+
+.PHONY: eco-source
+eco-source: $(ECO_FILES)
+
+$(ECO_BUILD)/src.sum: FORCE
+	$(call content-stamp,$@,$(ECO_SOURCES) $(ECO_PATCH),$(ECO_SOURCES))
+
+$(ECO_FILES): $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC) $@ && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
+	  > $(ECO_BUILD)/patch.log 2>&1 || { cat $(ECO_BUILD)/patch.log; echo "eco-source: FAIL, $(ECO_PATCH) does not apply"; exit 1; }
+	@if grep -E -i 'offset|fuzz' $(ECO_BUILD)/patch.log; then \
+	  echo "eco-source: FAIL, $(ECO_PATCH) applies only with an offset or fuzz"; exit 1; fi
+	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/rru_tb.f > $@
+	@echo "eco-source: $(ECO_PATCH) applied to $(ECO_SRC)"
+
+# A patch with one context line changed must fail, and so must one whose hunks all start two lines early.
+ECO_FAULT := $(ECO_BUILD)/selftest
+.PHONY: eco-source-selftest
+eco-source-selftest:
+	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
+	awk 'hunk && !done && /^ / {$$0 = " x" substr($$0, 2); done = 1} /^@@ / {hunk = 1} 1' $(ECO_PATCH) > $(ECO_FAULT)/context.patch
+	awk '/^@@ /{split($$2, old, ","); $$2 = "-" (substr(old[1], 2) - 2) "," old[2]} 1' $(ECO_PATCH) > $(ECO_FAULT)/offset.patch
+	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_FAULT)/context \
+	  ECO_PATCH=$(ECO_FAULT)/context.patch > $(ECO_FAULT)/context.log 2>&1,$(ECO_FAULT)/context.log,FAIL$(comma) .* does not apply)
+	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_FAULT)/offset \
+	  ECO_PATCH=$(ECO_FAULT)/offset.patch > $(ECO_FAULT)/offset.log 2>&1,$(ECO_FAULT)/offset.log,FAIL$(comma) .* offset or fuzz)
+
 # MIGRATION MODELS
 # Run outside CI; each model must finish within five minutes.
 model:
 	$(MAKE) -C model
 
 clean:
-	rm -rf $(BUILD)/rru_bank $(BUILD)/rru_top $(BUILD)/signoff
+	rm -rf $(BUILD)/rru_bank $(BUILD)/rru_top $(ECO_BUILD) $(BUILD)/signoff
