@@ -221,6 +221,8 @@ flat-timing-fast-clock:
 REVIEW_BUILD ?= $(CHECKS_BUILD)/review
 REVIEW_SEED  ?= 1
 REVIEW_TESTS := config migration reset
+REVIEW_FILES ?= tb/rru_tb.f
+REVIEW_LOGS  ?= $(REVIEW_BUILD)/design
 # fault:test:check that must fail
 REVIEW_FAULTS := override_lifted_at_commit:migration:open_row_write_mirrored \
                  drain_holds_every_request:migration:request_leaves \
@@ -241,12 +243,19 @@ endef
 
 review-cases: $(addprefix review-case-,$(REVIEW_TESTS))
 $(addprefix review-case-,$(REVIEW_TESTS)): review-case-%:
-	$(call review-bench,tb/rru_tb.f,$*,$(REVIEW_BUILD)/design/$*.log)
-	@if grep -q '^exit 0$$' $(REVIEW_BUILD)/design/$*.log && grep -q '^BENCH PASS' $(REVIEW_BUILD)/design/$*.log; then \
-	  echo "review case $*: PASS"; else grep '^BENCH ERROR' $(REVIEW_BUILD)/design/$*.log | head -5; \
-	  checks=$$(grep -o '^BENCH ERROR edge [0-9]* \[[A-Za-z0-9_]*\]' $(REVIEW_BUILD)/design/$*.log | \
+	$(call review-bench,$(REVIEW_FILES),$*,$(REVIEW_LOGS)/$*.log)
+	@if grep -q '^exit 0$$' $(REVIEW_LOGS)/$*.log && grep -q '^BENCH PASS' $(REVIEW_LOGS)/$*.log; then \
+	  echo "review case $*: PASS"; else grep '^BENCH ERROR' $(REVIEW_LOGS)/$*.log | head -5; \
+	  checks=$$(grep -o '^BENCH ERROR edge [0-9]* \[[A-Za-z0-9_]*\]' $(REVIEW_LOGS)/$*.log | \
 	    sed 's/.*\[//; s/\]//' | sort -u | tr '\n' ' ' | sed 's/ $$//'); \
-	  echo "review case $*: FAIL on [$$checks], see $(REVIEW_BUILD)/design/$*.log"; exit 1; fi
+	  echo "review case $*: FAIL on [$$checks], see $(REVIEW_LOGS)/$*.log"; exit 1; fi
+
+# ECO CASES
+# Tests that only the ECO's patched copy holds run there (make eco-source), one test alone and with the same verdict.
+REVIEW_ECO_TESTS := refresh_mask
+.PHONY: $(addprefix review-eco-case-,$(REVIEW_ECO_TESTS))
+$(addprefix review-eco-case-,$(REVIEW_ECO_TESTS)): review-eco-case-%: eco-source
+	@$(MAKE) --no-print-directory review-case-$* REVIEW_TESTS=$* REVIEW_FILES=$(ECO_FILES) REVIEW_LOGS=$(REVIEW_BUILD)/eco
 
 REVIEW_FAULT_TARGETS := $(addprefix review-fault-,$(foreach f,$(REVIEW_FAULTS),$(word 1,$(subst :, ,$f))))
 review-selftest: $(REVIEW_FAULT_TARGETS)
