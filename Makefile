@@ -58,7 +58,7 @@ signoff-rru_bank signoff-rru_top: signoff-%:
 
 # ECO SOURCES
 # The copy holds rtl/, tb/ and the models that the bench's file list names, and is remade whenever their contents or
-# the patch change. A hunk that needs an offset or fuzz fails the copy, because the patch then no longer matches the
+# the patch change. Its file list names the copy by the path in BUILD, so a change of BUILD remakes it too. A hunk that needs an offset or fuzz fails the copy, because the patch then no longer matches the
 # frozen sources line for line and has to be made again.
 ECO_PATCH   := eco/refresh_mask.patch
 ECO_SOURCES := $(sort $(wildcard rtl/* tb/* models/*))
@@ -67,7 +67,7 @@ ECO_SOURCES := $(sort $(wildcard rtl/* tb/* models/*))
 eco-source: $(ECO_FILES)
 
 $(ECO_BUILD)/src.sum: FORCE
-	$(call content-stamp,$@,$(ECO_SOURCES) $(ECO_PATCH),$(ECO_SOURCES))
+	$(call content-stamp,$@,$(ECO_SOURCES) $(ECO_PATCH),$(ECO_SRC) | $(ECO_SOURCES))
 
 $(ECO_FILES): $(ECO_BUILD)/src.sum
 	rm -rf $(ECO_SRC) $@ && mkdir -p $(ECO_SRC)
