@@ -1,0 +1,84 @@
+{
+  "top": "rru_top",
+  "files": [
+    "build/rru_top_eco/src/rtl/rru_pkg.sv",
+    "build/rru_top_eco/src/rtl/rru_clock_gate.sv",
+    "build/rru_top_eco/src/rtl/rru_sram_256x64.sv",
+    "build/rru_top_eco/src/rtl/rru_sram_64x256.sv",
+    "build/rru_top_eco/src/rtl/rru_bank_tracker.sv",
+    "build/rru_top_eco/src/rtl/rru_bank_freelist.sv",
+    "build/rru_top_eco/src/rtl/rru_bank_table.sv",
+    "build/rru_top_eco/src/rtl/rru_bank_migseq.sv",
+    "build/rru_top_eco/src/rtl/rru_bank_lookup.sv",
+    "build/rru_top_eco/src/rtl/rru_bank.sv",
+    "build/rru_top_eco/src/rtl/rru_req_port.sv",
+    "build/rru_top_eco/src/rtl/rru_hash.sv",
+    "build/rru_top_eco/src/rtl/rru_req_xbar.sv",
+    "build/rru_top_eco/src/rtl/rru_ret_xbar.sv",
+    "build/rru_top_eco/src/rtl/rru_mig_hub.sv",
+    "build/rru_top_eco/src/rtl/rru_refresh.sv",
+    "build/rru_top_eco/src/rtl/rru_cfg.sv",
+    "build/rru_top_eco/src/rtl/rru_pt_station.sv",
+    "build/rru_top_eco/src/rtl/rru_reset_buffer.sv",
+    "build/rru_top_eco/src/rtl/rru_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rru_tb",
+    "files": [
+      "build/rru_top_eco/src/tb/rru_model_pkg.sv",
+      "build/rru_top_eco/src/tb/rru_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=config",
+      "+test=migration",
+      "+test=tracker_full",
+      "+test=parity",
+      "+test=reset",
+      "+test=refresh,refresh_mask",
+      "+test=passthrough,bank_copies",
+      "+test=random +seed=2",
+      "+test=migration +seed=2",
+      "+test=random +seed=3"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/rru_top_eco/src/tb/rru_model_pkg.sv",
+  "macros": [
+    "rru_bank",
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rru_top/config.mk",
+    "sdc": [
+      "constraints/rru_top.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": 8.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,92 @@
+include = ["signoff/rru_top.limits.toml", "signoff/rru_top.bumps.toml"]
+name = "rru_top_eco"
+design = "designs/rru_top_eco.json"
+patience = 3
+
+[files]
+synth = "build/rru_top_eco/synth.v"
+def = "build/rru_top_eco/final.def"
+gds = "build/rru_top_eco/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rru_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rru_top.shift.sdc"]
+
+# PARTITIONS AND MEMORIES
+[[macro]]
+name = "rru_bank"
+lef = "build/rru_bank/abstract/rru_bank.lef"
+gds = "build/rru_bank/final.gds"
+lib = { slow = "build/rru_bank/abstract/rru_bank_SS.lib", typical = "build/rru_bank/abstract/rru_bank_TT.lib", fast = "build/rru_bank/abstract/rru_bank_FF.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, "u_bank*/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains are stitched after global placement, each top chain through one partition chain; the partitions' scan inputs are rewired to the chains and, with scan_en low, reach nothing inside the partitions, so they are held for the comparison"
+
+# SCAN LOCKUPS
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches (DLLx1), one where each top chain enters its partition chain, so that shift holds across the two clock trees; a chain leaves the partition without one; they lie on scan paths only"
+
+# PLANTED FAULTS
+# Each fault in the mask logic is planted in the patched copy and must fail the refresh_mask test run alone there.
+[[fault]]
+name = "refresh_mask_ignored"
+build = "make eco-source && patch -p1 -d build/rru_top_eco/src < tests/faults/refresh_mask_ignored.patch"
+command = "make review-eco-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_interval_form"
+build = "make eco-source && patch -p1 -d build/rru_top_eco/src < tests/faults/refresh_mask_interval_form.patch"
+command = "make review-eco-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_both_forms"
+build = "make eco-source && patch -p1 -d build/rru_top_eco/src < tests/faults/refresh_mask_both_forms.patch"
+command = "make review-eco-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_intervals_both_forms"
+build = "make eco-source && patch -p1 -d build/rru_top_eco/src < tests/faults/refresh_intervals_both_forms.patch"
+command = "make review-eco-case-refresh_mask"
+says = "refresh_spare_spacing"
+
+[[fault]]
+name = "refresh_mask_reset_zeros"
+build = "make eco-source && patch -p1 -d build/rru_top_eco/src < tests/faults/refresh_mask_reset_zeros.patch"
+command = "make review-eco-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_no_reset"
+build = "make eco-source && patch -p1 -d build/rru_top_eco/src < tests/faults/refresh_mask_no_reset.patch"
+command = "make review-eco-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_low_bits"
+build = "make eco-source && patch -p1 -d build/rru_top_eco/src < tests/faults/refresh_mask_low_bits.patch"
+command = "make review-eco-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+# FROZEN START AND ECO GOALS
