@@ -152,15 +152,15 @@ Configuration).
 
 The pass-through station has no reset and keeps running through a reset.
 
-The RTL after release 1.2 gives REFRESH a second form for channels whose
-retention profile fails at burn-in (interface note, Refresh). With ``p[0]`` set,
-REFRESH writes a relaxed channel mask from ``p[8:1]`` and keeps the intervals and
-the relaxed enable. With ``p[0]`` clear it works as before and keeps the mask.
-The mask is all ones after reset, so a host that never writes it sees every
-channel follow the relaxed enable, as in release 1.2. Set ``p[0]`` to 0 in every
-REFRESH sent to release 1.2 or earlier, whose layouts ignore the bit and would
-take a mask write for new intervals. No layout has the mask yet: the handed-off
-block is release 1.2 (runs/refresh-mask-patch.rst).
+Release 1.3 gives REFRESH a second form for channels whose retention profile
+fails at burn-in (interface note, Refresh). With ``p[0]`` set, REFRESH writes a
+relaxed channel mask from ``p[8:1]`` and keeps the intervals and the relaxed
+enable. With ``p[0]`` clear it works as before and keeps the mask. The mask is
+all ones after reset, so a host that never writes it sees every channel follow
+the relaxed enable, as in release 1.2. Set ``p[0]`` to 0 in every REFRESH sent to
+release 1.2 or earlier, whose layouts ignore the bit and would take a mask write
+for new intervals. No layout has the mask yet: the handed-off block is release
+1.2 (runs/refresh-mask-patch.rst).
 
 Rules for the decoders and the host
 -----------------------------------

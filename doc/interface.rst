@@ -333,7 +333,7 @@ the hash of its bank and row fields. The payload ``p[36:0]`` is
      - bank 0
      - form ``p[0]``, then relaxed enable ``p[33]``, standard interval
        ``p[32:17]`` and relaxed interval ``p[16:1]`` (form 0), or relaxed
-       channel mask ``p[8:1]`` (form 1)
+       channel mask ``p[8:1]`` (form 1, from release 1.3)
      - 0, 0
    * - 6
      - ENABLE
@@ -559,6 +559,11 @@ Form 1 ignores ``p[33:9]``. An interval below 2 is taken as 2. Each counter
 takes new settings, the mask included, at its next command, so a REFRESH granted
 in mid-count does not change the spacing of the command that is already
 counting.
+
+Release 1.3 adds form 1 and the mask. Release 1.2 has form 0 alone. It has no
+mask and ignores ``p[0]``, so it takes every REFRESH as form 0 and every channel
+follows the relaxed enable. A host must send ``p[0]`` as 0 to release 1.2, which
+would otherwise take a mask write for new intervals.
 
 Pass-through
 ------------
