@@ -29,8 +29,9 @@ in both. Each row names the run that its figure comes from:
 
 Release 1.2 adds spare cells to both levels and changes nothing in the RTL,
 testbench or constraints. Where its layouts moved a figure, the README gives it
-from the release run of 1.2 (runs/release-1.2.txt) beside 1.1's. The RTL after
-1.2 adds the relaxed channel mask, which no layout has yet (row 1.3).
+from the release run of 1.2 (runs/release-1.2.txt) beside 1.1's. Release 1.3
+adds the relaxed channel mask as a patch on 1.2's RTL and bench
+(eco/refresh_mask.patch), which no layout has yet (row 1.3).
 
 The full sign-off of both levels from a clean clone and the own checks that only
 ``make signoff`` runs (``xcheck``, the review cases, the self-tests) are the
@@ -222,11 +223,13 @@ Requirements
      - REFRESH with ``p[0]`` set writes a relaxed channel mask, and channel
        ``c`` refreshes its whole array at the standard rate while its bit is
        clear; made on release 1.2 in the wiring alone
-     - ``+test=refresh_mask`` against the reference model on all eight
-       channels, its planted fault, sign-off ``coverage`` and ``mutants``;
+     - ``+test=refresh_mask`` on the patched copy of ``make eco-source``,
+       against the reference model on all eight channels; the sign-off of
+       rru_top_eco with ``coverage``, ``mutants`` and seven planted faults;
        ``make patch-plan patch-trial patch-equiv``
      - the bench passes on the RTL of e40ea04 and fails on 91b9e43; coverage
-       100% of lines and branches, mutants 30 of 30 (doc/verification.rst).
+       100% of lines and branches, mutants 30 of 30, faults 7 of 7
+       (doc/verification.rst).
        The wiring patch is not made: three attempts on release 1.2's spares
        failed, the last at -6.8 ns of setup on placement estimates with its
        netlist equal to the new RTL (runs/refresh-mask-patch.rst). Open

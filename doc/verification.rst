@@ -75,10 +75,11 @@ Runs
        COMMIT and DONE, each followed by a READ waiting on port 0, a CONFIG behind
        it, an access on every port in its first open edge, stale retires and late
        ``mig_in`` answers
-   * - ``+test=refresh,refresh_mask``
-     - ``refresh``: default intervals, REFRESH settings including intervals
-       below 2, one-edge deferrals, bank rotation, reset. Then ``refresh_mask``
-       from its own reset: the mask form alone with the relaxed rate off, the
+   * - ``+test=refresh``
+     - default intervals, REFRESH settings including intervals below 2,
+       one-edge deferrals, bank rotation, reset. On the ECO's patched copy the
+       run is ``+test=refresh,refresh_mask``, and ``refresh_mask`` follows from
+       its own reset: the mask form alone with the relaxed rate off, the
        interval form keeping the mask, masks that relax some channels and hold
        the others at the standard rate, the mask form with ``p[33:9]`` set, the
        relaxed rate turned off and on under a mask, masks written in mid-count
@@ -96,13 +97,18 @@ Runs
      - ``random`` with seeds 2 and 3, ``migration`` with seed 2
 
 Every refresh command of all eight channels is checked against the model, which
-follows the REFRESH settings and the channel mask as they are granted. After
-each setting of ``refresh_mask`` the bench also checks that every channel
-loaded only the relaxed or only the standard interval, as the mask gives it.
-The sign-off allows twelve runs, so ``refresh_mask`` runs behind ``refresh``
-in one simulation and adds about 4,300 edges to it. ``+test=refresh_mask``
-runs it alone. On the RTL before the mask (commit 91b9e43) it fails at the
-first mask write, which that RTL takes for a standard interval of 2.
+follows the REFRESH settings as they are granted. The frozen tree holds release
+1.2's RTL, so its model and bench know only the interval form. The mask's RTL,
+its part of the model and the ``refresh_mask`` test form one patch,
+eco/refresh_mask.patch, which ``make eco-source`` applies to a copy of rtl/, tb/
+and models/ in build/rru_top_eco/src. There the model also follows the channel
+mask, and after each setting of ``refresh_mask`` the bench checks that every
+channel loaded only the relaxed or only the standard interval, as the mask
+gives it. The sign-off allows twelve runs, so ``refresh_mask`` runs behind
+``refresh`` in one simulation and adds about 4,300 edges to it.
+``make review-eco-case-refresh_mask`` runs it alone on the copy. On the RTL
+before the mask (commit 91b9e43) it fails at the first mask write, which that
+RTL takes for a standard interval of 2.
 
 The twelve runs take about 13 s in Verilator after an 85 s build, and pass in the
 simulator and in Verilator alike. The workload run gives 8.000 lookups a cycle
@@ -207,9 +213,72 @@ mask logic, seven faults were also planted by hand in copies of
 forms, the intervals written by both forms, a mask reset to zeros, no mask
 reset, and the mask taken from ``p[7:0]``. Each fails ``refresh_mask``
 when it runs alone. Four of them (the mask written by the interval form or by both forms,
-reset to zeros, or not reset) already fail ``refresh`` in the combined run. The
-first is kept as the planted fault ``refresh_mask_ignored`` of the sign-off
-configuration.
+reset to zeros, or not reset) already fail ``refresh`` in the combined run. All
+seven are now planted faults of the ECO's sign-off configuration (rru_top_eco),
+each a patch in tests/faults/ that applies to the patched copy, listed below.
+
+With the mask split out as an ECO patch, the frozen top and the patched copy
+were run apart on the sources of commit bcf5451. The top and the copy ran in the
+working tree and again from a fresh clone with an empty build folder, with the
+same results. The partition and the synthesis ran in the working tree alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - rru_top, ``--only lock,design,bench``
+     - PASS, 12 runs, bench 15 of 15 items
+   * - rru_bank, ``--only lock,design,bench,coverage,mutants``
+     - PASS, lines 346 of 346, branches 150 of 150, mutants 30 of 30 and
+       control 19 of 20 (survivor 96, ``in_burst_ok``, argued above)
+   * - ``make eco-source``
+     - the patch applies with every hunk at its own lines
+   * - rru_top_eco, ``--only lock,design,bench,coverage,mutants``
+     - PASS, 12 runs, lines 674 of 674, branches 274 of 274, mutants 30 of 30
+       and control 20 of 20 (number 94 set aside by rule)
+   * - rru_top_eco, ``--only faults``
+     - PASS, 7 of 7
+   * - ``make eco-source-selftest``
+     - both bad patches fail the copy
+   * - ``make synth-rru_top_eco``
+     - 24,352 cells and 6,095 registers (frozen top 24,162 and 6,087)
+
+The fresh clone lies outside the project's folder layout, so lock had nothing to
+compare there (N/A) and passed in the working tree. No locked limits file carries the name rru_top_eco, so its
+lock check compares the locked files alone. The frozen top's coverage and
+mutants were not rerun here, since CI no longer runs them on it. Its last
+figures are those above from before the split.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted in the copy's ``rru_cfg``
+     - First failing check
+   * - ``refresh_mask_ignored``
+     - the rest counters take the relaxed enable alone
+     - ``refresh_rest_spacing``
+   * - ``refresh_mask_interval_form``
+     - the mask written by the interval form instead of the mask form
+     - ``refresh_rest_spacing``
+   * - ``refresh_mask_both_forms``
+     - the mask written by both forms
+     - ``refresh_rest_spacing``
+   * - ``refresh_intervals_both_forms``
+     - the intervals and relaxed enable written by both forms
+     - ``refresh_spare_spacing``
+   * - ``refresh_mask_reset_zeros``
+     - the mask reset to all zeros
+     - ``refresh_rest_spacing``
+   * - ``refresh_mask_no_reset``
+     - no mask reset
+     - ``refresh_rest_spacing``, after the reset in mid-count
+   * - ``refresh_mask_low_bits``
+     - the mask taken from ``p[7:0]``
+     - ``refresh_rest_spacing``
+
+Each also fails ``refresh_mask_rate``.
 
 Survivors of the second and third draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -367,6 +436,14 @@ was seen to fail once on a damaged input.
        out of a copy of the RTL (scripts/plant_fault.py), by the named check
      - the five planted faults fail ``review-cases``' tests; ``review-selftest``
        counts a fault as found only on BENCH FAIL with the named check
+   * - ``eco-source``
+     - the ECO patch applies to a copy of the frozen rtl/, tb/ and models/,
+       every hunk at its own lines with no fuzz
+     - a patch with one context line changed, a patch whose hunks all start
+       two lines early (``eco-source-selftest``)
+   * - ``review-eco-case-refresh_mask``
+     - ``refresh_mask`` alone on the patched copy, passing only on BENCH PASS
+     - the seven mask faults of rru_top_eco, each found by its named check
    * - ``grant-loop``
      - each port's arbitration loop on the routed top at SS with extracted
        parasitics (queue head, hold compare, credit, arbiter, pop): slack at
