@@ -1,0 +1,114 @@
+# ECO ROUTE ON A ROUTED TOP
+# Only the listed nets are routed again. Every other wired net becomes a special net of its own shapes in a scratch
+# DEF, so laypnr's router can neither rip it up nor move it; the listed nets' new wiring is then spliced into the
+# patched DEF, and every other line of that DEF is kept as it was.
+ECO_ROUTE_CPUS    ?= 7-10
+ECO_ROUTE_THREADS ?= 4
+ECO_ROUTE_TOP     ?= M5
+ECO_ROUTE_LEFS    ?= $(RRU_TOP_LEFS)
+ECO_ROUTE_PIN     := taskset -c $(ECO_ROUTE_CPUS)
+ECO_ROUTE_SCRIPTS := scripts/layout_files.py scripts/eco_scratch.py scripts/eco_splice.py scripts/eco_compare.py \
+                     flow/rru_top/eco_scratch_route.tcl tools/eco_route_check.tcl
+ECO_ROUTE_SESSION  = RRU_LEFS='$(ECO_ROUTE_LEFS)' RRU_ECO_TOP_LAYER=$(ECO_ROUTE_TOP) \
+  RRU_ECO_THREADS=$(ECO_ROUTE_THREADS) $(ECO_ROUTE_PIN) $(LAYPNR) -threads $(ECO_ROUTE_THREADS) -exit
+
+.PHONY: eco-route eco-route-trial eco-compare eco-route-selftest
+
+# $(call eco-route-stage,OUT,PATCHED,NETS) routes the nets listed in NETS on the patched DEF and writes OUT. Beside
+# OUT: the scratch DEF and its routed copy (.scratch.def, .routed.def), and one log (.log) of all steps.
+# laypnr warns with DRT-9801 where metal of another net lies inside a clock rule's spacing; the scratch DEF holds no
+# rules, so that count is reported, not limited.
+define eco-route-stage
+$1.sum: $2 $3 FORCE
+	$$(call content-stamp,$$@,$2 $3 $$(ECO_ROUTE_SCRIPTS) $$(ECO_ROUTE_LEFS),$$(ECO_ROUTE_TOP) $$(ECO_ROUTE_THREADS))
+
+$1: $1.sum
+	@rm -f $1 $(basename $1).log
+	$$(ECO_ROUTE_PIN) $$(PYTHON) scripts/eco_scratch.py --def $2 --nets $3 --lef $$(firstword $$(ECO_ROUTE_LEFS)) \
+	  --out $(basename $1).scratch.def > $(basename $1).scratch.txt; status=$$$$?; \
+	  cat $(basename $1).scratch.txt >> $(basename $1).log; cat $(basename $1).scratch.txt; exit $$$$status
+	@start=$$$$(date +%s); RRU_ECO_DEF=$(basename $1).scratch.def RRU_ECO_OUT=$(basename $1).routed \
+	  $$(ECO_ROUTE_SESSION) flow/rru_top/eco_scratch_route.tcl >> $(basename $1).log 2>&1 \
+	  || { tail -20 $(basename $1).log; exit 1; }; \
+	  echo "eco route: scratch session $$$$(($$$$(date +%s) - start)) s" >> $(basename $1).log
+	@grep -h -E 'GRT-9038|GRT-0018|GRT-0014|DRT-0199|^eco route' $(basename $1).log | tail -6
+	$$(ECO_ROUTE_PIN) $$(PYTHON) scripts/eco_splice.py --patched $2 --routed $(basename $1).routed.def --nets $3 \
+	  --lef $$(firstword $$(ECO_ROUTE_LEFS)) --out $1.new > $(basename $1).splice.txt; status=$$$$?; \
+	  cat $(basename $1).splice.txt >> $(basename $1).log; cat $(basename $1).splice.txt; exit $$$$status
+	$$(ECO_ROUTE_PIN) $$(PYTHON) scripts/eco_compare.py --start $2 --final $1.new --nets $3 \
+	  --lef $$(firstword $$(ECO_ROUTE_LEFS)) > $(basename $1).compare.txt; status=$$$$?; \
+	  cat $(basename $1).compare.txt >> $(basename $1).log; cat $(basename $1).compare.txt; exit $$$$status
+	RRU_ECO_DEF=$1.new RRU_ECO_OUT=$(basename $1).check $$(ECO_ROUTE_SESSION) tools/eco_route_check.tcl \
+	  >> $(basename $1).log 2>&1 || { tail -20 $(basename $1).log; exit 1; }
+	@grep -h -E '^eco check' $(basename $1).log
+	@places=$$$$(grep -h 'DRT-9801' $(basename $1).log | tail -1 | sed -n 's/.* at \([0-9]*\) places.*/\1/p'); \
+	  echo "eco check: metal of other nets inside a clock rule's spacing at $$$${places:-0} places (DRT-9801)" \
+	  | tee -a $(basename $1).log
+	mv $1.new $1
+endef
+
+# STAGE OF THE ECO
+ECO_ROUTE_IN   ?= $(BUILD)/rru_top_eco/place.def
+ECO_ROUTE_NETS ?= $(BUILD)/rru_top_eco/route.nets
+ECO_ROUTE_OUT  ?= $(BUILD)/rru_top_eco/route.def
+eco-route: $(ECO_ROUTE_OUT)
+
+# TRIAL ON RELEASE 1.2'S TOP
+# Signal nets of the centre channel, evenly spread over the range of lengths, lose their wiring in a copy of the
+# routed top and are routed again.
+ECO_TRIAL       ?= $(BUILD)/eco_trial
+ECO_TRIAL_BASE  ?= $(BUILD)/rru_top/final.def
+ECO_TRIAL_COUNT ?= 150
+
+$(ECO_TRIAL)/patched.def $(ECO_TRIAL)/route.nets &: $(ECO_TRIAL_BASE) scripts/eco_trial.py
+	@mkdir -p $(ECO_TRIAL)
+	$(ECO_ROUTE_PIN) $(PYTHON) scripts/eco_trial.py --def $(ECO_TRIAL_BASE) $(foreach lef,$(ECO_ROUTE_LEFS),--lef $(lef)) \
+	  --count $(ECO_TRIAL_COUNT) --nets $(ECO_TRIAL)/route.nets --out $(ECO_TRIAL)/patched.def
+
+$(eval $(call eco-route-stage,$(ECO_TRIAL)/route.def,$(ECO_TRIAL)/patched.def,$(ECO_TRIAL)/route.nets))
+ifneq ($(abspath $(ECO_ROUTE_OUT)),$(abspath $(ECO_TRIAL)/route.def))
+$(eval $(call eco-route-stage,$(ECO_ROUTE_OUT),$(ECO_ROUTE_IN),$(ECO_ROUTE_NETS)))
+endif
+
+eco-route-trial: $(ECO_TRIAL)/route.def
+	$(MAKE) --no-print-directory eco-compare ECO_COMPARE_START=$(ECO_TRIAL_BASE) ECO_COMPARE_FINAL=$< \
+	  ECO_COMPARE_NETS=$(ECO_TRIAL)/route.nets
+
+# COMPARE WITH THE LAYOUT BEFORE THE ECO
+ECO_COMPARE_START ?= $(BUILD)/rru_top/final.def
+ECO_COMPARE_FINAL ?= $(ECO_ROUTE_OUT)
+ECO_COMPARE_NETS  ?= $(ECO_ROUTE_NETS)
+
+eco-compare:
+	$(ECO_ROUTE_PIN) $(PYTHON) scripts/eco_compare.py --start $(ECO_COMPARE_START) --final $(ECO_COMPARE_FINAL) \
+	  --nets $(ECO_COMPARE_NETS) --lef $(firstword $(ECO_ROUTE_LEFS))
+
+# Copies of the start with one wire of an unlisted net moved, and with one power stripe moved, must fail the compare,
+# and the start against itself must pass. With the first net's wiring stripped, the scratch DEF must refuse that net
+# unlisted, the splice must refuse a routed DEF without its wiring, and the compare a final DEF without it.
+ECO_FAULT   := $(BUILD)/checks/eco_route_selftest
+ECO_SCRIPT   = $(ECO_ROUTE_PIN) $(PYTHON) scripts/$1 --lef $(firstword $(ECO_ROUTE_LEFS))
+
+eco-route-selftest:
+	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT) && touch $(ECO_FAULT)/none.nets
+	awk '$$1 == "NETS" {getline; print $$2; exit}' $(ECO_COMPARE_START) > $(ECO_FAULT)/first.nets
+	$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_COMPARE_START) ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets \
+	  > $(ECO_FAULT)/same.log 2>&1 || { echo "selftest: the check failed the unchanged layout; see $(ECO_FAULT)/same.log"; exit 1; }
+	$(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/none.nets --plant wire \
+	  --out $(ECO_FAULT)/wire.def
+	$(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/none.nets --plant special \
+	  --out $(ECO_FAULT)/special.def
+	$(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/first.nets --plant strip \
+	  --out $(ECO_FAULT)/strip.def
+	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/wire.def \
+	  ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets > $(ECO_FAULT)/wire.log 2>&1,$(ECO_FAULT)/wire.log,is not listed$(comma) but its wiring changed)
+	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/special.def \
+	  ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets > $(ECO_FAULT)/special.log 2>&1,$(ECO_FAULT)/special.log,SPECIALNETS differ)
+	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/strip.def \
+	  ECO_COMPARE_NETS=$(ECO_FAULT)/first.nets > $(ECO_FAULT)/strip.log 2>&1,$(ECO_FAULT)/strip.log,listed nets have no wiring)
+	$(call expect-failure,$(call ECO_SCRIPT,eco_scratch.py) --def $(ECO_FAULT)/strip.def --nets $(ECO_FAULT)/none.nets \
+	  --out $(ECO_FAULT)/scratch.def > $(ECO_FAULT)/scratch.log 2>&1,$(ECO_FAULT)/scratch.log,have no wiring and are not listed)
+	$(call expect-failure,$(call ECO_SCRIPT,eco_splice.py) --patched $(ECO_COMPARE_START) --routed $(ECO_FAULT)/strip.def \
+	  --nets $(ECO_FAULT)/first.nets --out $(ECO_FAULT)/splice.def > $(ECO_FAULT)/splice.log 2>&1,\
+	  $(ECO_FAULT)/splice.log,the routed scratch DEF has no wiring for 1 listed nets)
+	rm -f $(ECO_FAULT)/*.def
