@@ -38,7 +38,7 @@ signoff:
 # Each own check must fail on its planted bad inputs.
 SELFTESTS := xcheck-selftest scan-shift-selftest flat-timing-selftest grant-loop-selftest review-selftest \
   check-rru_top-selftest port-budgets-selftest unit-figures-selftest cell-kinds-selftest \
-  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest spares-selftest
+  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest spares-selftest eco-route-selftest
 .PHONY: selftests
 selftests:
 	@for step in $(SELFTESTS); do \
