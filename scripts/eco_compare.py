@@ -1,4 +1,3 @@
-"""Checks an ECO route: every unlisted net and the special nets as they were, and what the listed nets now use."""
 import argparse
 import re
 import sys
@@ -10,7 +9,8 @@ def net_entries(lines):
     bounds = layout_files.section(lines, "NETS")
     if not bounds:
         raise SystemExit("eco compare: FAIL, no NETS section")
-    return {name.replace("\\", ""): "".join(lines[start:end]) for name, start, end in layout_files.entries(lines, bounds)}
+    return {name.replace("\\", ""): "".join(lines[start:end])
+            for name, start, end in layout_files.entries(lines, bounds)}
 
 
 def special_lines(lines):
@@ -47,12 +47,13 @@ def plant(lines, kind, listed):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Holds an ECO route's other nets to the layout before it.")
     parser.add_argument("--start", required=True, help="DEF before the ECO")
     parser.add_argument("--final", help="DEF after the ECO route")
     parser.add_argument("--nets", required=True, help="nets that may be routed again, one a line")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF")
-    parser.add_argument("--plant", choices=("wire", "special", "strip"), help="write a copy of --start with a planted fault")
+    parser.add_argument("--plant", choices=("wire", "special", "strip"),
+                        help="write a copy of --start with a planted fault")
     parser.add_argument("--out", help="the planted copy")
     args = parser.parse_args()
 
@@ -129,8 +130,8 @@ def main():
               f"{figures['after'][0].get(layer, 0) / units:>10.2f} um")
     for cut in sorted(set(figures["before"][1]) | set(figures["after"][1]), key=layer_order.index):
         print(f"{cut:<11} {figures['before'][1].get(cut, 0):>10} {figures['after'][1].get(cut, 0):>10} vias")
-    print(f"eco compare: layers of the rerouted nets' new wiring {' '.join(sorted(new_layers, key=layer_order.index)) or 'none'}")
-    print(f"eco compare: layers of their old wiring {' '.join(sorted(old_layers, key=layer_order.index)) or 'none'}")
+    for what, layers in (("the rerouted nets' new wiring", new_layers), ("their old wiring", old_layers)):
+        print(f"eco compare: layers of {what} {' '.join(sorted(layers, key=layer_order.index)) or 'none'}")
     for failure in failures[:50]:
         print(f"eco compare: FAIL, {failure}")
     if len(failures) > 50:

@@ -1,4 +1,3 @@
-"""Scratch DEF for an ECO route: every wired net that is not listed becomes a special net of its own shapes."""
 import argparse
 import sys
 
@@ -57,7 +56,7 @@ def shape_lines(wiring, technology, rule, via_layers):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Scratch DEF of an ECO route, other wired nets held as special nets.")
     parser.add_argument("--def", dest="layout", required=True, help="patched DEF")
     parser.add_argument("--nets", required=True, help="nets to route, one a line")
     parser.add_argument("--lef", action="append", required=True, help="technology LEF, and any LEF with vias")

@@ -1,4 +1,3 @@
-"""Final DEF of an ECO route: the listed nets' wiring from the routed scratch DEF, every other line as patched."""
 import argparse
 import sys
 
@@ -25,7 +24,7 @@ def wiring_end_clean(lines, first, end):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Splices the listed nets' routed wiring into the patched DEF.")
     parser.add_argument("--patched", required=True, help="patched DEF")
     parser.add_argument("--routed", required=True, help="routed scratch DEF")
     parser.add_argument("--nets", required=True, help="nets routed, one a line")
@@ -64,7 +63,8 @@ def main():
         elif sorted(layout_files.connections(plain)) != sorted(layout_files.connections(patched_plain)):
             failures.append(f"{name} has other pins in the routed scratch DEF than in the patched DEF")
     if unwired:
-        failures.append(f"the routed scratch DEF has no wiring for {len(unwired)} listed nets: {' '.join(unwired[:20])}")
+        failures.append(f"the routed scratch DEF has no wiring for {len(unwired)} listed nets: "
+                        + " ".join(unwired[:20]))
     if failures:
         for failure in failures:
             print(f"eco splice: FAIL, {failure}")

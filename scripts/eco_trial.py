@@ -1,4 +1,3 @@
-"""Trial input for the ECO route: signal nets of the centre channel lose their wiring in a copy of a routed top."""
 import argparse
 import re
 import sys
@@ -25,7 +24,7 @@ def channel(lines, macros, partition):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Strips the wiring of channel nets in a copy of a routed top.")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--partition", default="rru_bank")
