@@ -86,29 +86,32 @@ eco-compare:
 # Copies of the start with one wire of an unlisted net moved, and with one power stripe moved, must fail the compare,
 # and the start against itself must pass. With the first net's wiring stripped, the scratch DEF must refuse that net
 # unlisted, the splice must refuse a routed DEF without its wiring, and the compare a final DEF without it.
-ECO_FAULT   := $(BUILD)/checks/eco_route_selftest
-ECO_SCRIPT   = $(ECO_ROUTE_PIN) $(PYTHON) scripts/$1 --lef $(firstword $(ECO_ROUTE_LEFS))
+ECO_FAULT  := $(BUILD)/checks/eco_route_selftest
+ECO_SCRIPT  = $(ECO_ROUTE_PIN) $(PYTHON) scripts/$1 --lef $(firstword $(ECO_ROUTE_LEFS))
+
+# $(call eco-compare-fault,NAME,NETS,WORDS)
+define eco-compare-fault
+	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/$1.def \
+	  ECO_COMPARE_NETS=$(ECO_FAULT)/$2 > $(ECO_FAULT)/$1.log 2>&1,$(ECO_FAULT)/$1.log,$3)
+endef
 
 eco-route-selftest:
 	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT) && touch $(ECO_FAULT)/none.nets
 	awk '$$1 == "NETS" {getline; print $$2; exit}' $(ECO_COMPARE_START) > $(ECO_FAULT)/first.nets
-	$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_COMPARE_START) ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets \
-	  > $(ECO_FAULT)/same.log 2>&1 || { echo "selftest: the check failed the unchanged layout; see $(ECO_FAULT)/same.log"; exit 1; }
-	$(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/none.nets --plant wire \
-	  --out $(ECO_FAULT)/wire.def
-	$(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/none.nets --plant special \
-	  --out $(ECO_FAULT)/special.def
-	$(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/first.nets --plant strip \
-	  --out $(ECO_FAULT)/strip.def
-	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/wire.def \
-	  ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets > $(ECO_FAULT)/wire.log 2>&1,$(ECO_FAULT)/wire.log,is not listed$(comma) but its wiring changed)
-	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/special.def \
-	  ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets > $(ECO_FAULT)/special.log 2>&1,$(ECO_FAULT)/special.log,SPECIALNETS differ)
-	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/strip.def \
-	  ECO_COMPARE_NETS=$(ECO_FAULT)/first.nets > $(ECO_FAULT)/strip.log 2>&1,$(ECO_FAULT)/strip.log,listed nets have no wiring)
-	$(call expect-failure,$(call ECO_SCRIPT,eco_scratch.py) --def $(ECO_FAULT)/strip.def --nets $(ECO_FAULT)/none.nets \
-	  --out $(ECO_FAULT)/scratch.def > $(ECO_FAULT)/scratch.log 2>&1,$(ECO_FAULT)/scratch.log,have no wiring and are not listed)
-	$(call expect-failure,$(call ECO_SCRIPT,eco_splice.py) --patched $(ECO_COMPARE_START) --routed $(ECO_FAULT)/strip.def \
-	  --nets $(ECO_FAULT)/first.nets --out $(ECO_FAULT)/splice.def > $(ECO_FAULT)/splice.log 2>&1,\
-	  $(ECO_FAULT)/splice.log,the routed scratch DEF has no wiring for 1 listed nets)
+	$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_COMPARE_START) \
+	  ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets > $(ECO_FAULT)/same.log 2>&1 \
+	  || { echo "selftest: the check failed the unchanged layout; see $(ECO_FAULT)/same.log"; exit 1; }
+	for plant in wire:none special:none strip:first; do \
+	  $(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/$${plant#*:}.nets \
+	    --plant $${plant%%:*} --out $(ECO_FAULT)/$${plant%%:*}.def || exit 1; \
+	done
+	$(call eco-compare-fault,wire,none.nets,is not listed$(comma) but its wiring changed)
+	$(call eco-compare-fault,special,none.nets,SPECIALNETS differ)
+	$(call eco-compare-fault,strip,first.nets,listed nets have no wiring)
+	$(call expect-failure,$(call ECO_SCRIPT,eco_scratch.py) --def $(ECO_FAULT)/strip.def \
+	  --nets $(ECO_FAULT)/none.nets --out $(ECO_FAULT)/scratch.def > $(ECO_FAULT)/scratch.log 2>&1,\
+	  $(ECO_FAULT)/scratch.log,have no wiring and are not listed)
+	$(call expect-failure,$(call ECO_SCRIPT,eco_splice.py) --patched $(ECO_COMPARE_START) \
+	  --routed $(ECO_FAULT)/strip.def --nets $(ECO_FAULT)/first.nets --out $(ECO_FAULT)/splice.def \
+	  > $(ECO_FAULT)/splice.log 2>&1,$(ECO_FAULT)/splice.log,the routed scratch DEF has no wiring for 1 listed nets)
 	rm -f $(ECO_FAULT)/*.def
