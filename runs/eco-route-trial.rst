@@ -60,7 +60,7 @@ Step                        Wall s
 ==========================  ======
 Trial input                 7
 Scratch DEF                 9
-Routing session             9
+Routing session             8 to 11
 Splice                      4
 Compare with the patched    4
 Checks of the result        3
