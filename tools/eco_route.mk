@@ -14,6 +14,11 @@ ECO_ROUTE_SESSION  = RRU_LEFS='$(ECO_ROUTE_LEFS)' RRU_ECO_TOP_LAYER=$(ECO_ROUTE_
 
 .PHONY: eco-route eco-route-trial eco-compare eco-route-selftest
 
+# $(call eco-overflow,LOG) adds the overflow of the session's last congestion report to its log, and fails unless it
+# is 0 or if there is no report.
+eco-overflow = overflow=$$(grep -A12 'GRT-0096' $1 | awk '$$1 == "Total" {print $$NF}' | tail -1); \
+  echo "eco route: overflow after global routing $${overflow:-not reported}" | tee -a $1; test "$${overflow:-1}" -eq 0
+
 # $(call eco-route-stage,OUT,PATCHED,NETS) routes the nets listed in NETS on the patched DEF and writes OUT. Beside
 # OUT: the scratch DEF and its routed copy (.scratch.def, .routed.def), and one log (.log) of all steps.
 # laypnr warns with DRT-9801 where metal of another net lies inside a clock rule's spacing; the scratch DEF holds no
@@ -31,7 +36,8 @@ $1: $1.sum
 	  $$(ECO_ROUTE_SESSION) flow/rru_top/eco_scratch_route.tcl >> $(basename $1).log 2>&1 \
 	  || { tail -20 $(basename $1).log; exit 1; }; \
 	  echo "eco route: scratch session $$$$(($$$$(date +%s) - start)) s" >> $(basename $1).log
-	@grep -h -E 'GRT-9038|GRT-0018|GRT-0014|DRT-0199|^eco route' $(basename $1).log | tail -6
+	@grep -h -E 'GRT-0018|GRT-0014|DRT-0199|^eco route' $(basename $1).log | tail -5
+	@$$(call eco-overflow,$(basename $1).log)
 	$$(ECO_ROUTE_PIN) $$(PYTHON) scripts/eco_splice.py --patched $2 --routed $(basename $1).routed.def --nets $3 \
 	  --lef $$(firstword $$(ECO_ROUTE_LEFS)) --out $1.new > $(basename $1).splice.txt; status=$$$$?; \
 	  cat $(basename $1).splice.txt >> $(basename $1).log; cat $(basename $1).splice.txt; exit $$$$status
@@ -85,7 +91,8 @@ eco-compare:
 
 # Copies of the start with one wire of an unlisted net moved, and with one power stripe moved, must fail the compare,
 # and the start against itself must pass. With the first net's wiring stripped, the scratch DEF must refuse that net
-# unlisted, the splice must refuse a routed DEF without its wiring, and the compare a final DEF without it.
+# unlisted, the splice must refuse a routed DEF without its wiring, and the compare a final DEF without it. A session
+# log with overflow left, and one without a congestion report, must fail the overflow check.
 ECO_FAULT  := $(BUILD)/checks/eco_route_selftest
 ECO_SCRIPT  = $(ECO_ROUTE_PIN) $(PYTHON) scripts/$1 --lef $(firstword $(ECO_ROUTE_LEFS))
 
@@ -114,4 +121,8 @@ eco-route-selftest:
 	$(call expect-failure,$(call ECO_SCRIPT,eco_splice.py) --patched $(ECO_COMPARE_START) \
 	  --routed $(ECO_FAULT)/strip.def --nets $(ECO_FAULT)/first.nets --out $(ECO_FAULT)/splice.def \
 	  > $(ECO_FAULT)/splice.log 2>&1,$(ECO_FAULT)/splice.log,the routed scratch DEF has no wiring for 1 listed nets)
+	printf '[INFO GRT-0096] Final congestion report:\nTotal 6762479 5371 0.08%% 0 / 3 / 3\n' > $(ECO_FAULT)/overflow.log
+	touch $(ECO_FAULT)/silent.log
+	$(call expect-failure,$(call eco-overflow,$(ECO_FAULT)/overflow.log),$(ECO_FAULT)/overflow.log,global routing 3$$)
+	$(call expect-failure,$(call eco-overflow,$(ECO_FAULT)/silent.log),$(ECO_FAULT)/silent.log,not reported)
 	rm -f $(ECO_FAULT)/*.def
