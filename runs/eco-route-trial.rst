@@ -102,7 +102,11 @@ Checks
 - ``make eco-route-selftest`` plants a moved wire of an unlisted net, a moved power
   stripe and a stripped net. The compare fails on each, the scratch DEF refuses the
   unlisted stripped net and the splice refuses a routed DEF without its wiring.
-- Two runs of the stage wrote the same routed scratch DEF.
+- The selftest also feeds the overflow check a session log with 3 tracks of
+  overflow left and one without a congestion report, and both fail.
+- With M3 as the highest layer the same trial left 1 violation after 28 rounds,
+  and the routing session failed as it should.
+- Every run of the stage wrote the same routed scratch DEF.
 
 Open
 ----
