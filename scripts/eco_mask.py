@@ -22,7 +22,14 @@ MASTER = {
     "nor2": "NOR2x1_ASAP7_75t_R",
     "ao31": "AO31x2_ASAP7_75t_R",
     "nand3": "NAND3x1_ASAP7_75t_R",
+    "aoi221": "AOI221x1_ASAP7_75t_R",
+    "and2": "AND2x2_ASAP7_75t_R",
+    "and3": "AND3x1_ASAP7_75t_R",
+    "nor3": "NOR3x1_ASAP7_75t_R",
 }
+AND = {2: "and2", 3: "and3"}
+NAND = {2: "nand2", 3: "nand3"}
+NOR = {2: "nor2", 3: "nor3"}
 
 
 class Change:
@@ -71,15 +78,41 @@ def plan(netlist, layout):
     change.connect(gate, "Y", "eco_settings_enable")
     change.connect(ICG, "ENA", "eco_settings_enable")
 
-    # MASK WRITE: refresh_write & p0
-    nand = change.cell("eco_mask_write_nand", "nand3", "mask write")
-    inverse = change.cell("eco_mask_write_inv", "inv", "mask write")
-    change.connect(nand, "A", write_a)
-    change.connect(nand, "B", write_b)
-    change.connect(nand, "C", payload[0])
+    # MASK WRITE: refresh_write & p0, DECODED AFRESH
+    # The shared decode behind A1 and A2 ends about 1.0 ns into the cycle at SS, and from there the write missed the
+    # mask flip-flops by up to 72 ps. The same literals are taken again from port 0's registers in two levels: the
+    # register outputs that must be 1 into AND gates, those that must be 0 into NOR gates, and both polarities of
+    # the write from one AND and one NAND of those terms.
+    leaves = sorted(netlist.cone(write_a)[1] | netlist.cone(write_b)[1])
+    hits = [values for values in itertools.product((0, 1), repeat=len(leaves))
+            if netlist.value(write_a, dict(zip(leaves, values)), {})
+            and netlist.value(write_b, dict(zip(leaves, values)), {})]
+    if len(hits) != 1:
+        raise Shortfall(f"refresh_write is not one product of its {len(leaves)} register outputs")
+    ones = [leaf for leaf, value in zip(leaves, hits[0]) if value]
+    zeros = [leaf for leaf, value in zip(leaves, hits[0]) if not value] + [payload_n[0]]
+    terms = []
+    for kind, literals in (("and", ones), ("nor", zeros)):
+        for index in range(0, len(literals), 3):
+            group = literals[index:index + 3]
+            if len(group) == 1 and kind == "and":
+                terms.append(group[0])
+                continue
+            gate = change.cell(f"eco_mask_decode_{kind}_{index // 3}",
+                               "inv" if len(group) == 1 else (AND if kind == "and" else NOR)[len(group)], "mask write")
+            for pin, net in zip(("A",) if len(group) == 1 else ("A", "B", "C"), group):
+                change.connect(gate, pin, net)
+            change.connect(gate, "Y", f"eco_mask_decode_{kind}_{index // 3}")
+            terms.append(f"eco_mask_decode_{kind}_{index // 3}")
+    if not 2 <= len(terms) <= 3:
+        raise Shortfall(f"the mask write takes {len(terms)} terms")
+    nand = change.cell("eco_mask_write_nand", NAND[len(terms)], "mask write")
+    both = change.cell("eco_mask_write_and", AND[len(terms)], "mask write")
+    for pin, net in zip(("A", "B", "C"), terms):
+        change.connect(nand, pin, net)
+        change.connect(both, pin, net)
     change.connect(nand, "Y", "eco_mask_write_n")
-    change.connect(inverse, "A", "eco_mask_write_n")
-    change.connect(inverse, "Y", "eco_mask_write")
+    change.connect(both, "Y", "eco_mask_write")
 
     # MASK FLIP-FLOPS
     # The refresh write is decoded late in the cycle (about 1.0 ns at SS on placement estimates), too late to cross
@@ -96,18 +129,16 @@ def plan(netlist, layout):
         change.flops[flop] = dict(use=f"mask bit {c}", distance=math.dist(place[flop], write_at))
         mask[c] = netlist.cells[flop][1]["QN"]
 
-        # The flip-flop takes !(!rst_n_q | (write ? p : mask)), so its QN is the mask bit, all ones in reset.
-        hold = change.cell(f"eco_mask_hold_{c}", "mux", f"mask bit {c} next")
-        clear = change.cell(f"eco_mask_reset_{c}", "nor2", f"mask bit {c} reset")
+        # The flip-flop takes !(!rst_n_q | write & p | !write & mask) from one AOI221, so its QN is the mask bit, all
+        # ones in reset.
+        following = change.cell(f"eco_mask_next_{c}", "aoi221", f"mask bit {c} next")
         invert = change.cell(f"eco_mask_inv_{c}", "inv", f"mask bit {c} inverse")
-        change.connect(hold, "A1", "eco_mask_write")
-        change.connect(hold, "A2", payload[c + 1])
-        change.connect(hold, "B1", "eco_mask_write_n")
-        change.connect(hold, "B2", mask[c])
-        change.connect(hold, "Y", f"eco_mask_next_{c}")
-        change.connect(clear, "A", reset)
-        change.connect(clear, "B", f"eco_mask_next_{c}")
-        change.connect(clear, "Y", f"eco_mask_d_{c}")
+        change.connect(following, "A1", "eco_mask_write")
+        change.connect(following, "A2", payload[c + 1])
+        change.connect(following, "B1", "eco_mask_write_n")
+        change.connect(following, "B2", mask[c])
+        change.connect(following, "C", reset)
+        change.connect(following, "Y", f"eco_mask_d_{c}")
         change.connect(flop, "D", f"eco_mask_d_{c}")
         change.connect(invert, "A", mask[c])
         change.connect(invert, "Y", f"eco_mask_n_{c}")
@@ -161,8 +192,9 @@ def plan(netlist, layout):
 
 
 # PLACES
-# A multiplexer cuts the wire into one entry pin, so it starts on that pin's cell. Every other new cell starts at the
-# middle of the pins it connects to: the driver of each input net and the loads of its output net, with the new
+# A new cell whose output drives one pin of a start cell (a multiplexer into an entry pin, the next state of a mask
+# flip-flop) cuts the wire into that pin, so it starts on that pin's cell. Every other new cell starts at the middle of
+# the pins it connects to: the driver of each input net and the loads of its output net, with the new
 # cells' own places from the round before. Legalisation then moves each to the nearest free site.
 def places(netlist, change, place):
     output = {}
@@ -186,19 +218,17 @@ def places(netlist, change, place):
     for cell, pin, net in change.connections:
         if cell in change.cells and pin != "Y":
             inputs[cell].append(net)
-    feeds = {}
-    for cell, pin, net in change.connections:
-        if cell not in change.cells and net in output.values():
-            feeds[net] = cell
-
     at = dict(place)
+    anchored = set()
     for cell in change.cells:
-        if cell.startswith("eco_load_"):
-            at[cell] = place[feeds[output[cell]]]
+        loads = [c for c, is_output in pins[output[cell]] if not is_output]
+        if len(loads) == 1 and loads[0] not in change.cells:
+            at[cell] = place[loads[0]]
+            anchored.add(cell)
     for _ in range(6):
         moved = {}
         for cell in change.cells:
-            if cell.startswith("eco_load_"):
+            if cell in anchored:
                 continue
             points = [at[d] for net in inputs[cell] for d in drivers.get(net, []) if d in at]
             points += [at[c] for c, is_output in pins[output[cell]] if not is_output and c in at]

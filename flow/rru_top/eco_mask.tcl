@@ -3,7 +3,7 @@
 # meanwhile. Repair may buffer and size only the new nets and the start nets that gained loads far away; every other
 # start net and cell is dont_touch. The nets whose connections changed lose their wires, to be routed again with
 # the new nets while every other wire is held.
-foreach name {RRU_SLOW_LIBS RRU_FAST_LIBS RRU_DB RRU_SDC RRU_DONT_USE ECO_EDITS ECO_OUT} {
+foreach name {RRU_SLOW_LIBS RRU_FAST_LIBS RRU_DB RRU_SDC RRU_DONT_USE ECO_EDITS ECO_BLOCKED ECO_OUT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "eco mask: FAIL, \$$name is not set"
     exit 1
@@ -24,8 +24,9 @@ set_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_route.tcl]
 
-# The new wires run on M2 to M5 in the channels, where their repeaters stand.
-set_wire_rc -signal -layers {M4 M5}
+# The new nets are routed on M2 to M5 around the held wires. The first routed ECO ran its long nets on M4 and M2 in
+# about equal parts, and an estimate on M4 and M5 alone read their delay 100 ps short.
+set_wire_rc -signal -layers {M2 M3 M4 M5}
 
 # START STATE
 set start_status {}
@@ -93,7 +94,28 @@ proc unlock_start {} {
     if {[dict exists $start_status $name]} { $inst setPlacementStatus [dict get $start_status $name] }
   }
 }
+# New cells stand two sites apart from each other and from the start's cells, since the held wires leave their pins
+# little room: side by side, their access stubs on M2 broke the end-of-line rules in the first ECO routes.
+proc pad_new {} {
+  global block start_status
+  set new {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]]} { lappend new $inst }
+  }
+  set_placement_padding -instances $new -left 2 -right 2
+}
+# Bins of rows where held M2 wires cover a fifth of the tracks or more (scripts/eco_sites.py) are closed to new cells
+# while they are legalised.
+set handle [open $::env(ECO_BLOCKED)]
+set blockages {}
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign $line x1 y1 x2 y2
+  lappend blockages [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+}
+close $handle
+puts "eco mask: [llength $blockages] bins closed to new cells"
 lock_start
+pad_new
 detailed_placement
 
 # REPAIR LIMITED TO THE CHANGE
@@ -121,6 +143,7 @@ set eco_pins [get_pins -quiet eco_*/Y]
 report_checks -path_delay max -through $eco_pins -group_path_count 3 -digits 1 -fields {slew cap fanout} \
   -corner slow > $::env(ECO_OUT).before_repair.rpt
 repair_design -verbose
+pad_new
 detailed_placement
 
 # SETUP AND HOLD THROUGH THE NEW CELLS
@@ -134,8 +157,9 @@ proc eco_worst {delay corner} {
 estimate_parasitics -placement
 puts [format "eco mask: after repair_design, setup %.1f ps at SS, hold %.1f ps at FF through new cells" \
   [eco_worst max slow] [eco_worst min fast]]
-repair_timing -setup -setup_margin 20 -skip_gate_cloning -skip_pin_swap -verbose
+repair_timing -setup -setup_margin 60 -skip_gate_cloning -skip_pin_swap -verbose
 repair_timing -hold -hold_margin 25 -verbose
+pad_new
 detailed_placement
 estimate_parasitics -placement
 set setup [eco_worst max slow]
@@ -145,6 +169,8 @@ report_checks -path_delay max -through [get_pins -quiet eco_*/Y] -group_path_cou
   -fields {slew cap fanout} -corner slow > $::env(ECO_OUT).setup.rpt
 report_checks -path_delay min -through [get_pins -quiet eco_*/Y] -group_path_count 5 -digits 1 -corner fast \
   > $::env(ECO_OUT).hold.rpt
+
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 
 # NAMES
 # Repair names its cells and nets like the start's own (rebuffer*, net*); the ECO's get a prefix of their own, so that
@@ -180,18 +206,26 @@ foreach inst [$block getInsts] {
 }
 
 # NETS TO ROUTE
+# A start net left with one pin (the old enable's output) only loses its wires.
 set route {}
+set unwired {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
   if {[dict exists $start_pins $name] && [connections $net] eq [dict get $start_pins $name]} continue
-  if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} continue
-  lappend route $name
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {[llength [connections $net]] < 2} {
+    if {[dict exists $start_pins $name]} { lappend unwired $name }
+    continue
+  }
+  lappend route $name
 }
 set handle [open $::env(ECO_OUT).nets w]
 foreach name [lsort $route] { puts $handle $name }
+close $handle
+set handle [open $::env(ECO_OUT).unwired w]
+foreach name [lsort $unwired] { puts $handle $name }
 close $handle
 
 # NEW CELLS
@@ -217,7 +251,7 @@ foreach inst [$block getInsts] {
   }
 }
 close $handle
-puts "eco mask: $added cells added, $resized resized, [llength $route] nets to route, fill $filler_count before and $fill_after after"
+puts "eco mask: $added cells added, $resized resized, [llength $route] nets to route, [llength $unwired] left without wires, fill $filler_count before and $fill_after after"
 write_db $::env(ECO_OUT).odb
 write_def $::env(ECO_OUT).def
 if {$setup < 0 || $hold < 0 || $resized} {

@@ -15,14 +15,19 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 
-set new_pins [get_pins -quiet eco_*/Y]
+# Without new cells (the start itself) the reports take the worst paths of the top.
+set through {}
+if {[llength [get_pins -quiet eco_*/Y]]} { set through [list -through [get_pins eco_*/Y]] }
 set fields {-fields {slew cap fanout} -digits 1}
-report_checks -path_delay max -through $new_pins -group_path_count 5 {*}$fields > $::env(RRU_OUT).setup.rpt
-report_checks -path_delay min -through $new_pins -group_path_count 5 -digits 1 > $::env(RRU_OUT).hold.rpt
+report_checks -path_delay max {*}$through -group_path_count 5 {*}$fields > $::env(RRU_OUT).setup.rpt
+report_checks -path_delay min {*}$through -group_path_count 5 -digits 1 > $::env(RRU_OUT).hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RRU_OUT).electrical.rpt
 proc worst {delay through} {
   set args [list -path_delay $delay -group_path_count 1 -sort_by_slack]
-  if {$through} { lappend args -through [get_pins -quiet eco_*/Y] }
+  if {$through} {
+    if {![llength [get_pins -quiet eco_*/Y]]} { return "none" }
+    lappend args -through [get_pins eco_*/Y]
+  }
   set paths [find_timing_paths {*}$args]
   if {![llength $paths]} { return "none" }
   return [format %.1f [get_property [lindex $paths 0] slack]]

@@ -1,14 +1,13 @@
 # ECO ROUTE IN A SCRATCH SESSION
 # Every wired net but the listed ones is a special net in the scratch DEF, so the router takes their shapes as fixed
-# and routes the listed nets alone. The highest layer is M5 unless RRU_ECO_TOP_LAYER says otherwise: the partitions'
-# pins are on M5, and M6 and M7 then keep exactly the wires that they had.
+# and routes the listed nets alone, on M2 to M7 unless RRU_ECO_TOP_LAYER says otherwise.
 foreach name {RRU_LEFS RRU_ECO_DEF RRU_ECO_OUT} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "eco route: FAIL, \$$name is not set"
     exit 1
   }
 }
-set top_layer [expr {[info exists ::env(RRU_ECO_TOP_LAYER)] ? $::env(RRU_ECO_TOP_LAYER) : "M5"}]
+set top_layer [expr {[info exists ::env(RRU_ECO_TOP_LAYER)] ? $::env(RRU_ECO_TOP_LAYER) : "M7"}]
 set threads [expr {[info exists ::env(RRU_ECO_THREADS)] ? $::env(RRU_ECO_THREADS) : 4}]
 set out $::env(RRU_ECO_OUT)
 
