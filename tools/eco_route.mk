@@ -4,7 +4,9 @@
 # patched DEF, and every other line of that DEF is kept as it was.
 ECO_ROUTE_CPUS    ?= 7-10
 ECO_ROUTE_THREADS ?= 4
-ECO_ROUTE_TOP     ?= M5
+# The changed nets of the relaxed channel mask lose their old wires on M6 and M7 anyway, and with M5 as the top layer
+# one gcell edge among the new cells stayed over its tracks after global routing; on M2 to M7 none did.
+ECO_ROUTE_TOP     ?= M7
 ECO_ROUTE_LEFS    ?= $(RRU_TOP_LEFS)
 ECO_ROUTE_PIN     := taskset -c $(ECO_ROUTE_CPUS)
 ECO_ROUTE_SCRIPTS := scripts/layout_files.py scripts/eco_scratch.py scripts/eco_splice.py scripts/eco_compare.py \
