@@ -20,9 +20,13 @@ ci-flow: place-rru_bank
 	$(MAKE) check-rru_bank
 
 # SIGN-OFF OF EVERY LEVEL
-# From a clean checkout: each level to GDS and its views, the installed sign-off at each level with the release bars,
-# then the own checks. It stops at the first step that fails.
-SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_top" "handoff-views" "signoff-rru_top" \
+# Release 1.3, from a clean checkout: the partition to GDS, its views and its sign-off; release 1.2's top rebuilt
+# from this tree and checked against release 1.2's recorded final DEFs (eco-base); the patched copy and its synthesis;
+# the ECO on release 1.2's routed top and the placement check against its start; the hand-off views from the ECO
+# layout; the ECO's sign-off (signoff/rru_top_eco.toml) with the release bars; then every own check, each reading the
+# ECO's layout (TOP_RELEASE, eco by default). It stops at the first step that fails.
+SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_top" "eco-base" \
+  "eco-source synth-rru_top_eco" "eco-final" "eco-placement" "handoff-views" "signoff-rru_top_eco" \
   "handoff" "handoff-compare" "check-rru_top RRU_TOP_CHECKED=final" "port-budgets" "hold-gap" "flat-timing" "boundary-skew" \
   "grant-loop" \
   "risks RISKS_RECORDS=" "unit-figures" "cell-kinds" "spares" "clock-spread" "xcheck" "scan-shift-rru_bank" \
@@ -53,8 +57,8 @@ selftests:
 	  echo "=== make $$step"; $(MAKE) --no-print-directory $$step || { echo "=== make $$step: FAIL"; exit 1; }; \
 	done
 
-.PHONY: signoff-rru_bank signoff-rru_top
-signoff-rru_bank signoff-rru_top: signoff-%:
+.PHONY: signoff-rru_bank signoff-rru_top signoff-rru_top_eco
+signoff-rru_bank signoff-rru_top signoff-rru_top_eco: signoff-%:
 	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
 
 # ECO SOURCES

@@ -43,8 +43,10 @@ class Change:
         self.cells[name] = dict(master=MASTER[kind], use=use)
         return name
 
+    # A new net takes its driver's name with '_net' after it: Verilog gives cells and nets one name space, so a net
+    # named as its cell stops a netlist reader.
     def connect(self, cell, pin, net):
-        self.connections.append((cell, pin, net))
+        self.connections.append((cell, pin, f"{net}_net" if net.startswith("eco_") else net))
 
 
 def plan(netlist, layout):

@@ -45,26 +45,8 @@ names = ["scan_lockup_*"]
 reason = "scan lockup latches (DLLx1), one where each top chain enters its partition chain, so that shift holds across the two clock trees; a chain leaves the partition without one; they lie on scan paths only"
 
 # HAND-OFF VIEWS
-# The committed views are written by 'make handoff' and copied by 'make handoff-commit'.
-[[rebuilt]]
-committed = "handoff/*.lef"
-built = "build/handoff/*.lef"
-
-[[rebuilt]]
-committed = "handoff/*.lib"
-built = "build/handoff/*.lib"
-
-[[rebuilt]]
-committed = "handoff/*.pins.csv"
-built = "build/handoff/*.pins.csv"
-
-[[rebuilt]]
-committed = "handoff/*.sdc"
-built = "build/handoff/*.sdc"
-
-[[rebuilt]]
-committed = "handoff/*.scan.txt"
-built = "build/handoff/*.scan.txt"
+# The committed hand-off views are release 1.3's, written from the ECO layout; signoff/rru_top_eco.toml compares
+# them. This configuration, of release 1.2's top, compares none.
 
 # PLANTED FAULTS
 # The design review's cases, each with its fix taken out of the RTL, must fail the bench test that shows the case.

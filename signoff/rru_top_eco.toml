@@ -45,6 +45,28 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (DLLx1), one where each top chain enters its partition chain, so that shift holds across the two clock trees; a chain leaves the partition without one; they lie on scan paths only"
 
+# HAND-OFF VIEWS
+# The committed views are written from the ECO layout by 'make handoff' and copied by 'make handoff-commit'.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.pins.csv"
+built = "build/handoff/*.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.scan.txt"
+built = "build/handoff/*.scan.txt"
+
 # PLANTED FAULTS
 # Each fault in the mask logic is planted in the patched copy and must fail the refresh_mask test run alone there.
 [[fault]]
@@ -90,3 +112,38 @@ command = "make review-eco-case-refresh_mask"
 says = "refresh_rest_spacing"
 
 # FROZEN START AND ECO GOALS
+# The start is release 1.2's routed top as this tree rebuilds it (make eco-base checks its final DEF against the
+# checksum that release 1.2's run recorded). The ECO adds cells and routes only the nets whose connections changed;
+# every other wire, the clock tree and the power grid are held. The power grid's layers and vias above M7 carry no
+# wire of a changed net before or after, so they are frozen whole; M1 to M7 and their vias carry the changed nets'
+# old and new wiring, and the routing stage's own compare holds every other net and SPECIALNETS there. Fill is not
+# counted here: make eco-placement holds it.
+[frozen]
+start = "build/rru_top/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "release 1.3 is an all-layer ECO on release 1.2's routed top: new cells for the relaxed channel mask, no start cell moved, removed or resized, only the new and changed nets routed again"
+
+# The ECO's own targets, from the plan (runs/refresh-mask-eco.rst): 169 cells of the mask logic and the buffers and
+# repair cells that its placement stage adds, 316 in all; 432 new and changed nets routed and one net, the output of
+# the gate that the change leaves without a load, left without wires.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 316
+
+[[goal]]
+figure = "nets_rerouted"
+min = 433
+max = 433
