@@ -12,9 +12,10 @@ PYTHON ?= python3
 BUILD ?= build
 
 # TOP LAYOUT UNDER CHECK
-# Release 1.2's routed top, or with TOP_RELEASE=eco the ECO of release 1.3 and its own sign-off run. Every own check
-# of the top reads its layout, netlist, parasitics, power and sign-off configuration from these.
-TOP_RELEASE ?= frozen
+# Release 1.3's ECO and its own sign-off run (TOP_RELEASE=eco, the default), or with TOP_RELEASE=frozen release 1.2's
+# routed top. Every own check of the top reads its layout, netlist, parasitics, power and sign-off configuration from
+# these.
+TOP_RELEASE ?= eco
 ifeq ($(TOP_RELEASE),eco)
 TOP_LAYOUT         ?= $(BUILD)/rru_top_eco
 TOP_SIGNOFF        ?= $(BUILD)/signoff/rru_top_eco
