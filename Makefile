@@ -85,16 +85,16 @@ $(ECO_FILES): $(ECO_BUILD)/src.sum
 	@echo "eco-source: $(ECO_PATCH) applied to $(ECO_SRC)"
 
 # A patch with one context line changed must fail, and so must one whose hunks all start two lines early.
-ECO_FAULT := $(ECO_BUILD)/selftest
+ECO_SOURCE_FAULT := $(ECO_BUILD)/selftest
 .PHONY: eco-source-selftest
 eco-source-selftest:
-	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
-	awk 'hunk && !done && /^ / {$$0 = " x" substr($$0, 2); done = 1} /^@@ / {hunk = 1} 1' $(ECO_PATCH) > $(ECO_FAULT)/context.patch
-	awk '/^@@ /{split($$2, old, ","); $$2 = "-" (substr(old[1], 2) - 2) "," old[2]} 1' $(ECO_PATCH) > $(ECO_FAULT)/offset.patch
-	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_FAULT)/context \
-	  ECO_PATCH=$(ECO_FAULT)/context.patch > $(ECO_FAULT)/context.log 2>&1,$(ECO_FAULT)/context.log,FAIL$(comma) .* does not apply)
-	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_FAULT)/offset \
-	  ECO_PATCH=$(ECO_FAULT)/offset.patch > $(ECO_FAULT)/offset.log 2>&1,$(ECO_FAULT)/offset.log,FAIL$(comma) .* offset or fuzz)
+	rm -rf $(ECO_SOURCE_FAULT) && mkdir -p $(ECO_SOURCE_FAULT)
+	awk 'hunk && !done && /^ / {$$0 = " x" substr($$0, 2); done = 1} /^@@ / {hunk = 1} 1' $(ECO_PATCH) > $(ECO_SOURCE_FAULT)/context.patch
+	awk '/^@@ /{split($$2, old, ","); $$2 = "-" (substr(old[1], 2) - 2) "," old[2]} 1' $(ECO_PATCH) > $(ECO_SOURCE_FAULT)/offset.patch
+	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_SOURCE_FAULT)/context \
+	  ECO_PATCH=$(ECO_SOURCE_FAULT)/context.patch > $(ECO_SOURCE_FAULT)/context.log 2>&1,$(ECO_SOURCE_FAULT)/context.log,FAIL$(comma) .* does not apply)
+	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_SOURCE_FAULT)/offset \
+	  ECO_PATCH=$(ECO_SOURCE_FAULT)/offset.patch > $(ECO_SOURCE_FAULT)/offset.log 2>&1,$(ECO_SOURCE_FAULT)/offset.log,FAIL$(comma) .* offset or fuzz)
 
 # MIGRATION MODELS
 # Run outside CI; each model must finish within five minutes.

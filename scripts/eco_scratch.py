@@ -12,8 +12,13 @@ def read_names(path):
     return names
 
 
-def shape_lines(wiring, technology, rule, via_layers):
-    """DEF special wiring lines with the same shapes as a net's regular wiring."""
+def shape_lines(wiring, technology, rule, via_layers, keep_out=None):
+    """DEF special wiring lines with the same shapes as a net's regular wiring. Where the net's non-default rule
+    spaces a wire wider than the layer's own rule, the band between the two spacings around that wire is added to
+    keep_out (layer, box): the wire grown by the difference, so that a route of other nets, which keeps the layer's own
+    spacing from it, stays outside the rule's spacing. The blockage overlaps the held wire itself and may come
+    nearer to held wires of other nets than the layer's spacing; the router reports both, and they exist only in the
+    scratch session."""
     rects, vias = [], []
     for item in layout_files.walk_wiring(wiring, via_layers):
         if item[0] == "via":
@@ -47,6 +52,11 @@ def shape_lines(wiring, technology, rule, via_layers):
                 box = (x0 - half, y0 - end0, x0 + half, y1 + end1)
             else:
                 raise ValueError(f"diagonal wire on {layer} at ( {x0} {y0} )")
+            rule_spacing = technology["rule_spacings"].get(rule_name, {}).get(layer) if rule_name else None
+            own_spacing = technology["spacings"].get(layer)
+            if keep_out is not None and rule_spacing and own_spacing and rule_spacing > own_spacing:
+                extra = rule_spacing - own_spacing
+                keep_out.append((layer, (box[0] - extra, box[1] - extra, box[2] + extra, box[3] + extra)))
         rects.append(f"+ RECT {layer} " + (f"+ MASK {mask} " if mask else "")
                      + f"( {box[0]} {box[1]} ) ( {box[2]} {box[3]} )")
     lines = [f"      {rect}\n" for rect in rects]
@@ -67,13 +77,14 @@ def main():
     units = int(next(line.split()[3] for line in lines if line.startswith("UNITS DISTANCE MICRONS")))
     technology = layout_files.lef_technology(args.lef, units)
     technology["rules"] = layout_files.def_rules(lines)
+    technology["rule_spacings"] = layout_files.def_rule_spacings(lines)
     via_layers = dict(technology["vias"], **layout_files.def_vias(lines, technology["kinds"]))
     listed = read_names(args.nets)
 
     # NETS: LISTED, HELD, UNWIRED
     nets = layout_files.section(lines, "NETS")
     specials = layout_files.section(lines, "SPECIALNETS")
-    kept, kept_names, held, found, unrouted = [], [], [], set(), []
+    kept, kept_names, held, found, unrouted, keep_out = [], [], [], set(), [], []
     for name, start, end in layout_files.entries(lines, nets):
         plain, wiring = layout_files.split_net("".join(lines[start:end]))
         bare = name.replace("\\", "")
@@ -96,7 +107,7 @@ def main():
             rule = header[index + 1]
             del header[index - 1:index + 2]
         try:
-            body = shape_lines(wiring, technology, rule, via_layers)
+            body = shape_lines(wiring, technology, rule, via_layers, keep_out)
         except (ValueError, KeyError) as error:
             raise SystemExit(f"eco scratch: FAIL, {bare}: {error}")
         held.append("    " + " ".join(header) + "\n")
@@ -119,6 +130,20 @@ def main():
     special_lines = [f"SPECIALNETS {special_count + held_count} ;\n"]
     special_lines += (lines[specials[0] + 1:specials[1]] if specials else []) + held + ["END SPECIALNETS\n"]
     net_lines = [f"NETS {net_count} ;\n"] + kept + ["END NETS\n"]
+
+    # A held clock wire's rule spacing becomes routing blockages of the layer's own width rule around it: the new
+    # wires keep the layer's spacing from the blockage and so the rule's spacing from the clock wire.
+    if layout_files.section(lines, "BLOCKAGES"):
+        print("eco scratch: FAIL, the DEF already has BLOCKAGES, which are not merged")
+        return 1
+    blockage_lines = [f"BLOCKAGES {len(keep_out)} ;\n"] + [
+        f"    - LAYER {layer} + DESIGNRULEWIDTH {technology['widths'][layer]} RECT ( {x0} {y0} ) ( {x1} {y1} ) ;\n"
+        for layer, (x0, y0, x1, y1) in keep_out] + ["END BLOCKAGES\n"]
+    if keep_out:
+        pins = layout_files.section(lines, "PINS")
+        lines = lines[:pins[1] + 1] + blockage_lines + lines[pins[1] + 1:]
+        nets = layout_files.section(lines, "NETS")
+        specials = layout_files.section(lines, "SPECIALNETS")
     if not specials:
         out = lines[:nets[0]] + special_lines + net_lines + lines[nets[1] + 1:]
     elif specials[1] < nets[0]:
@@ -128,7 +153,7 @@ def main():
     with open(args.out, "w") as handle:
         handle.writelines(out)
     print(f"eco scratch: {len(found)} nets to route, {held_count} held as special nets, "
-          f"{net_count - len(found)} without wiring left as they are")
+          f"{net_count - len(found)} without wiring left as they are, {len(keep_out)} blockages for clock rule spacing")
     return 0
 
 

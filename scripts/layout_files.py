@@ -215,9 +215,9 @@ def walk_wiring(tokens, via_layers):
 
 # LEF AND DEF TECHNOLOGY
 def lef_technology(paths, units):
-    """Default width and wire extension of each routing layer, layer kinds and the three layers of each LEF via,
-    in database units."""
-    widths, extensions, kinds, vias = {}, {}, {}, {}
+    """Default width, spacing and wire extension of each routing layer, layer kinds and the three layers of each LEF
+    via, in database units."""
+    widths, extensions, spacings, kinds, vias = {}, {}, {}, {}, {}
     for path in paths:
         with _open(path) as handle:
             text = handle.read()
@@ -228,6 +228,9 @@ def lef_technology(paths, units):
             width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", body, re.M)
             if width and kinds[name] == "ROUTING":
                 widths[name] = round(float(width.group(1)) * units)
+            spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", body, re.M)
+            if spacing and kinds[name] == "ROUTING":
+                spacings[name] = round(float(spacing.group(1)) * units)
             extension = re.search(r"^\s*WIREEXTENSION\s+([\d.]+)\s*;", body, re.M)
             if extension:
                 extensions[name] = round(float(extension.group(1)) * units)
@@ -238,7 +241,7 @@ def lef_technology(paths, units):
         cut = [layer for layer in layers if kinds.get(layer) == "CUT"]
         metal = [layer for layer in layers if kinds.get(layer) != "CUT"]
         ordered[name] = sorted(metal, key=list(kinds).index)[:1] + cut[:1] + sorted(metal, key=list(kinds).index)[1:]
-    return dict(widths=widths, extensions=extensions, kinds=kinds, vias=ordered)
+    return dict(widths=widths, extensions=extensions, spacings=spacings, kinds=kinds, vias=ordered)
 
 
 def def_vias(lines, kinds):
@@ -275,6 +278,22 @@ def def_rules(lines):
             rules[name][layer] = (int(width.group(1)) if width else None,
                                   int(extension.group(1)) if extension else None)
     return rules
+
+
+def def_rule_spacings(lines):
+    """Spacing of each layer of each non-default rule in a DEF, where the rule gives one."""
+    bounds = section(lines, "NONDEFAULTRULES")
+    spacings = {}
+    if not bounds:
+        return spacings
+    for name, start, end in entries(lines, bounds):
+        text = "".join(lines[start:end])
+        spacings[name] = {}
+        for layer, body in re.findall(r"\+\s+LAYER\s+(\S+)((?:\s+(?!\+)\S+)*)", text):
+            spacing = re.search(r"SPACING\s+(\d+)", body)
+            if spacing:
+                spacings[name][layer] = int(spacing.group(1))
+    return spacings
 
 
 def wiring_figures(tokens, via_layers):
