@@ -9,7 +9,7 @@ ECO_ROUTE_THREADS ?= 4
 ECO_ROUTE_TOP     ?= M7
 ECO_ROUTE_LEFS    ?= $(RRU_TOP_LEFS)
 ECO_ROUTE_PIN     := taskset -c $(ECO_ROUTE_CPUS)
-ECO_ROUTE_SCRIPTS := scripts/layout_files.py scripts/eco_scratch.py scripts/eco_splice.py scripts/eco_compare.py \
+ECO_ROUTE_SCRIPTS := scripts/layout_files.py scripts/eco_scratch.py scripts/eco_splice.py scripts/eco_compare.py scripts/eco_violations.py \
                      flow/rru_top/eco_scratch_route.tcl tools/eco_route_check.tcl
 ECO_ROUTE_SESSION  = RRU_LEFS='$(ECO_ROUTE_LEFS)' RRU_ECO_TOP_LAYER=$(ECO_ROUTE_TOP) \
   RRU_ECO_THREADS=$(ECO_ROUTE_THREADS) $(ECO_ROUTE_PIN) $(LAYPNR) -threads $(ECO_ROUTE_THREADS) -exit
@@ -40,6 +40,10 @@ $1: $1.sum
 	  echo "eco route: scratch session $$$$(($$$$(date +%s) - start)) s" >> $(basename $1).log
 	@grep -h -E 'GRT-0018|GRT-0014|DRT-0199|^eco route' $(basename $1).log | tail -5
 	@$$(call eco-overflow,$(basename $1).log)
+	$$(ECO_ROUTE_PIN) $$(PYTHON) scripts/eco_violations.py --report $(basename $1).routed.drc.rpt --nets $3 \
+	  --total "$$$$(sed -n 's/^eco route: \([0-9]*\) violations after.*/\1/p' $(basename $1).log | tail -1)" \
+	  > $(basename $1).violations.txt; status=$$$$?; \
+	  cat $(basename $1).violations.txt >> $(basename $1).log; cat $(basename $1).violations.txt; exit $$$$status
 	$$(ECO_ROUTE_PIN) $$(PYTHON) scripts/eco_splice.py --patched $2 --routed $(basename $1).routed.def --nets $3 \
 	  --lef $$(firstword $$(ECO_ROUTE_LEFS)) --out $1.new > $(basename $1).splice.txt; status=$$$$?; \
 	  cat $(basename $1).splice.txt >> $(basename $1).log; cat $(basename $1).splice.txt; exit $$$$status
@@ -95,36 +99,49 @@ eco-compare:
 # and the start against itself must pass. With the first net's wiring stripped, the scratch DEF must refuse that net
 # unlisted, the splice must refuse a routed DEF without its wiring, and the compare a final DEF without it. A session
 # log with overflow left, and one without a congestion report, must fail the overflow check.
-ECO_FAULT  := $(BUILD)/checks/eco_route_selftest
+ECO_ROUTE_FAULT  := $(BUILD)/checks/eco_route_selftest
 ECO_SCRIPT  = $(ECO_ROUTE_PIN) $(PYTHON) scripts/$1 --lef $(firstword $(ECO_ROUTE_LEFS))
 
 # $(call eco-compare-fault,NAME,NETS,WORDS)
 define eco-compare-fault
-	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_FAULT)/$1.def \
-	  ECO_COMPARE_NETS=$(ECO_FAULT)/$2 > $(ECO_FAULT)/$1.log 2>&1,$(ECO_FAULT)/$1.log,$3)
+	$(call expect-failure,$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_ROUTE_FAULT)/$1.def \
+	  ECO_COMPARE_NETS=$(ECO_ROUTE_FAULT)/$2 > $(ECO_ROUTE_FAULT)/$1.log 2>&1,$(ECO_ROUTE_FAULT)/$1.log,$3)
 endef
 
 eco-route-selftest:
-	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT) && touch $(ECO_FAULT)/none.nets
-	awk '$$1 == "NETS" {getline; print $$2; exit}' $(ECO_COMPARE_START) > $(ECO_FAULT)/first.nets
+	rm -rf $(ECO_ROUTE_FAULT) && mkdir -p $(ECO_ROUTE_FAULT) && touch $(ECO_ROUTE_FAULT)/none.nets
+	awk '$$1 == "NETS" {getline; print $$2; exit}' $(ECO_COMPARE_START) > $(ECO_ROUTE_FAULT)/first.nets
 	$(MAKE) --no-print-directory eco-compare ECO_COMPARE_FINAL=$(ECO_COMPARE_START) \
-	  ECO_COMPARE_NETS=$(ECO_FAULT)/none.nets > $(ECO_FAULT)/same.log 2>&1 \
-	  || { echo "selftest: the check failed the unchanged layout; see $(ECO_FAULT)/same.log"; exit 1; }
+	  ECO_COMPARE_NETS=$(ECO_ROUTE_FAULT)/none.nets > $(ECO_ROUTE_FAULT)/same.log 2>&1 \
+	  || { echo "selftest: the check failed the unchanged layout; see $(ECO_ROUTE_FAULT)/same.log"; exit 1; }
 	for plant in wire:none special:none strip:first; do \
-	  $(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_FAULT)/$${plant#*:}.nets \
-	    --plant $${plant%%:*} --out $(ECO_FAULT)/$${plant%%:*}.def || exit 1; \
+	  $(call ECO_SCRIPT,eco_compare.py) --start $(ECO_COMPARE_START) --nets $(ECO_ROUTE_FAULT)/$${plant#*:}.nets \
+	    --plant $${plant%%:*} --out $(ECO_ROUTE_FAULT)/$${plant%%:*}.def || exit 1; \
 	done
 	$(call eco-compare-fault,wire,none.nets,is not listed$(comma) but its wiring changed)
 	$(call eco-compare-fault,special,none.nets,SPECIALNETS differ)
 	$(call eco-compare-fault,strip,first.nets,listed nets have no wiring)
-	$(call expect-failure,$(call ECO_SCRIPT,eco_scratch.py) --def $(ECO_FAULT)/strip.def \
-	  --nets $(ECO_FAULT)/none.nets --out $(ECO_FAULT)/scratch.def > $(ECO_FAULT)/scratch.log 2>&1,\
-	  $(ECO_FAULT)/scratch.log,have no wiring and are not listed)
+	$(call expect-failure,$(call ECO_SCRIPT,eco_scratch.py) --def $(ECO_ROUTE_FAULT)/strip.def \
+	  --nets $(ECO_ROUTE_FAULT)/none.nets --out $(ECO_ROUTE_FAULT)/scratch.def > $(ECO_ROUTE_FAULT)/scratch.log 2>&1,\
+	  $(ECO_ROUTE_FAULT)/scratch.log,have no wiring and are not listed)
 	$(call expect-failure,$(call ECO_SCRIPT,eco_splice.py) --patched $(ECO_COMPARE_START) \
-	  --routed $(ECO_FAULT)/strip.def --nets $(ECO_FAULT)/first.nets --out $(ECO_FAULT)/splice.def \
-	  > $(ECO_FAULT)/splice.log 2>&1,$(ECO_FAULT)/splice.log,the routed scratch DEF has no wiring for 1 listed nets)
-	printf '[INFO GRT-0096] Final congestion report:\nTotal 6762479 5371 0.08%% 0 / 3 / 3\n' > $(ECO_FAULT)/overflow.log
-	touch $(ECO_FAULT)/silent.log
-	$(call expect-failure,$(call eco-overflow,$(ECO_FAULT)/overflow.log),$(ECO_FAULT)/overflow.log,global routing 3$$)
-	$(call expect-failure,$(call eco-overflow,$(ECO_FAULT)/silent.log),$(ECO_FAULT)/silent.log,not reported)
-	rm -f $(ECO_FAULT)/*.def
+	  --routed $(ECO_ROUTE_FAULT)/strip.def --nets $(ECO_ROUTE_FAULT)/first.nets --out $(ECO_ROUTE_FAULT)/splice.def \
+	  > $(ECO_ROUTE_FAULT)/splice.log 2>&1,$(ECO_ROUTE_FAULT)/splice.log,the routed scratch DEF has no wiring for 1 listed nets)
+	printf '[INFO GRT-0096] Final congestion report:\nTotal 6762479 5371 0.08%% 0 / 3 / 3\n' > $(ECO_ROUTE_FAULT)/overflow.log
+	touch $(ECO_ROUTE_FAULT)/silent.log
+	$(call expect-failure,$(call eco-overflow,$(ECO_ROUTE_FAULT)/overflow.log),$(ECO_ROUTE_FAULT)/overflow.log,global routing 3$$)
+	$(call expect-failure,$(call eco-overflow,$(ECO_ROUTE_FAULT)/silent.log),$(ECO_ROUTE_FAULT)/silent.log,not reported)
+	printf 'violation type: Short\n\tsrcs: net:held_a obstruction:\n' > $(ECO_ROUTE_FAULT)/scratch.rpt
+	printf 'violation type: Metal Spacing\n\tsrcs: net:held_a net:held_b\n' > $(ECO_ROUTE_FAULT)/held.rpt
+	cat $(ECO_ROUTE_FAULT)/scratch.rpt > $(ECO_ROUTE_FAULT)/routed.rpt
+	printf 'violation type: Metal Spacing\n\tsrcs: net:routed_a obstruction:\n' >> $(ECO_ROUTE_FAULT)/routed.rpt
+	echo routed_a > $(ECO_ROUTE_FAULT)/routed.nets
+	$(ECO_ROUTE_PIN) $(PYTHON) scripts/eco_violations.py --report $(ECO_ROUTE_FAULT)/scratch.rpt --nets $(ECO_ROUTE_FAULT)/routed.nets --total 1 \
+	  > $(ECO_ROUTE_FAULT)/scratch.log 2>&1 || { cat $(ECO_ROUTE_FAULT)/scratch.log; echo "selftest: a scratch-only violation failed"; exit 1; }
+	$(call expect-failure,$(ECO_ROUTE_PIN) $(PYTHON) scripts/eco_violations.py --report $(ECO_ROUTE_FAULT)/routed.rpt \
+	  --nets $(ECO_ROUTE_FAULT)/routed.nets --total 2 > $(ECO_ROUTE_FAULT)/routed.log 2>&1,$(ECO_ROUTE_FAULT)/routed.log,first: Metal Spacing on routed_a)
+	$(call expect-failure,$(ECO_ROUTE_PIN) $(PYTHON) scripts/eco_violations.py --report $(ECO_ROUTE_FAULT)/held.rpt \
+	  --nets $(ECO_ROUTE_FAULT)/routed.nets --total 1 > $(ECO_ROUTE_FAULT)/held.log 2>&1,$(ECO_ROUTE_FAULT)/held.log,between held_a held_b)
+	$(call expect-failure,$(ECO_ROUTE_PIN) $(PYTHON) scripts/eco_violations.py --report $(ECO_ROUTE_FAULT)/scratch.rpt \
+	  --nets $(ECO_ROUTE_FAULT)/routed.nets --total 3 > $(ECO_ROUTE_FAULT)/count.log 2>&1,$(ECO_ROUTE_FAULT)/count.log,the router counted 3)
+	rm -f $(ECO_ROUTE_FAULT)/*.def

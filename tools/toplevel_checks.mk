@@ -280,36 +280,36 @@ eco-placement:
 # Copies of the start with a partition moved by one site, a spare gate turned, a lockup latch gone and a hold buffer
 # given another master must each fail. The last must pass once allowed, and so must a fill cell that gives way to a
 # new buffer.
-ECO_FAULT := $(TOP_CHECKS_BUILD)/eco_placement_selftest
+ECO_PLACEMENT_FAULT := $(TOP_CHECKS_BUILD)/eco_placement_selftest
 
 # $(call eco-fault,NAME,WORDS)
 define eco-fault
-	$(call expect-failure,$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_FAULT)/$1.def \
-	  ECO_PLACEMENT_LIST=$(ECO_FAULT)/$1.tsv > $(ECO_FAULT)/$1.log 2>&1,$(ECO_FAULT)/$1.log,$2)
+	$(call expect-failure,$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_PLACEMENT_FAULT)/$1.def \
+	  ECO_PLACEMENT_LIST=$(ECO_PLACEMENT_FAULT)/$1.tsv > $(ECO_PLACEMENT_FAULT)/$1.log 2>&1,$(ECO_PLACEMENT_FAULT)/$1.log,$2)
 endef
 
 eco-placement-selftest:
 	@test -s $(ECO_START_DEF) || { echo "eco placement selftest: FAIL, no start $(ECO_START_DEF) to plant in"; exit 1; }
-	rm -rf $(ECO_FAULT) && mkdir -p $(ECO_FAULT)
-	awk '$$1 == "-" && $$2 == "u_bank5" && $$5 == "FIXED" { $$7 += 54 } 1' $(ECO_START_DEF) > $(ECO_FAULT)/moved.def
-	sed 's/^\( *- spare_cell_g000_ao21_0 .*\) N ;$$/\1 FN ;/' $(ECO_START_DEF) > $(ECO_FAULT)/turned.def
-	sed '/^ *- scan_lockup_0 /d' $(ECO_START_DEF) > $(ECO_FAULT)/removed.def
-	sed 's/^\( *- hold20420 \)BUFx4_/\1BUFx2_/' $(ECO_START_DEF) > $(ECO_FAULT)/resized.def
+	rm -rf $(ECO_PLACEMENT_FAULT) && mkdir -p $(ECO_PLACEMENT_FAULT)
+	awk '$$1 == "-" && $$2 == "u_bank5" && $$5 == "FIXED" { $$7 += 54 } 1' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/moved.def
+	sed 's/^\( *- spare_cell_g000_ao21_0 .*\) N ;$$/\1 FN ;/' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/turned.def
+	sed '/^ *- scan_lockup_0 /d' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/removed.def
+	sed 's/^\( *- hold20420 \)BUFx4_/\1BUFx2_/' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/resized.def
 	sed 's/^\( *- \)FILLER_0_1014 DECAPx10_ASAP7_75t_R + SOURCE DIST /\1eco_selftest_buf BUFx2_ASAP7_75t_R /' \
-	  $(ECO_START_DEF) > $(ECO_FAULT)/fill.def
+	  $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/fill.def
 	@for name in moved turned removed resized fill; do \
-	  cmp -s $(ECO_START_DEF) $(ECO_FAULT)/$$name.def && { echo "selftest: $$name.def equals the start"; exit 1; }; \
+	  cmp -s $(ECO_START_DEF) $(ECO_PLACEMENT_FAULT)/$$name.def && { echo "selftest: $$name.def equals the start"; exit 1; }; \
 	done; true
 	$(call eco-fault,moved,FAIL$(comma) 1 moved)
 	$(call eco-fault,turned,moved: spare_cell_g000_ao21_0 .* N PLACED -> .* FN PLACED)
 	$(call eco-fault,removed,FAIL$(comma) 1 removed)
 	$(call eco-fault,resized,FAIL$(comma) 1 resized)
-	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_FAULT)/resized.def ECO_PLACEMENT_ALLOW=hold20420 \
-	  ECO_PLACEMENT_LIST=$(ECO_FAULT)/allowed.tsv > $(ECO_FAULT)/allowed.log 2>&1 \
-	  || { tail -5 $(ECO_FAULT)/allowed.log; echo "selftest: an allowed new master failed"; exit 1; }
-	grep -q '^resized, allowed *1$$' $(ECO_FAULT)/allowed.log
-	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_FAULT)/fill.def ECO_PLACEMENT_LIST=$(ECO_FAULT)/fill.tsv \
-	  > $(ECO_FAULT)/fill.log 2>&1 || { tail -5 $(ECO_FAULT)/fill.log; echo "selftest: a new cell in place of fill failed"; exit 1; }
-	grep -q '^new cells by master: BUFx2_ASAP7_75t_R 1$$' $(ECO_FAULT)/fill.log && grep -q '^fill removed *1$$' $(ECO_FAULT)/fill.log
+	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_PLACEMENT_FAULT)/resized.def ECO_PLACEMENT_ALLOW=hold20420 \
+	  ECO_PLACEMENT_LIST=$(ECO_PLACEMENT_FAULT)/allowed.tsv > $(ECO_PLACEMENT_FAULT)/allowed.log 2>&1 \
+	  || { tail -5 $(ECO_PLACEMENT_FAULT)/allowed.log; echo "selftest: an allowed new master failed"; exit 1; }
+	grep -q '^resized, allowed *1$$' $(ECO_PLACEMENT_FAULT)/allowed.log
+	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_PLACEMENT_FAULT)/fill.def ECO_PLACEMENT_LIST=$(ECO_PLACEMENT_FAULT)/fill.tsv \
+	  > $(ECO_PLACEMENT_FAULT)/fill.log 2>&1 || { tail -5 $(ECO_PLACEMENT_FAULT)/fill.log; echo "selftest: a new cell in place of fill failed"; exit 1; }
+	grep -q '^new cells by master: BUFx2_ASAP7_75t_R 1$$' $(ECO_PLACEMENT_FAULT)/fill.log && grep -q '^fill removed *1$$' $(ECO_PLACEMENT_FAULT)/fill.log
 	@echo "selftest: the allowed new master and the new cell in place of fill passed, as they should"
-	rm -f $(ECO_FAULT)/*.def
+	rm -f $(ECO_PLACEMENT_FAULT)/*.def
