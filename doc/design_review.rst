@@ -8,7 +8,10 @@ interface note, and the test or run that covers it. Bench runs are named by thei
 ``+test`` argument. A second reading of the plan later added the cases marked R2. The case
 marked L1 was found while closing the top's timing, and a third reading, of the
 constraints, flow scripts and run records against the requirements, added the
-cases marked R3.
+cases marked R3. A fourth reading, of the plan for release 1.3's ECO (the relaxed
+channel mask on release 1.2's routed top), given the requirements, that plan, the
+record of the wiring-only attempts and the sign-off command's notes on frozen
+checks and ECOs, added the cases marked R4.
 
 The R2 cases were then run again on the design as it stands (runs/, review
 cases): each case's bench test passes on the RTL (``make review-cases``), each
@@ -277,3 +280,60 @@ held for the plan and are handled in the design; none needed an RTL change.
        counts as run and why each survivor cannot be reached within the
        interface note.
      - signoff/rru_top.toml, constraints/rru_bank.func.sdc, doc/verification.rst
+   * - R4-1
+     - Fill listed under the frozen check's ``except`` fails that check: the
+       check does not count fill as a placed cell, and an ``except`` pattern
+       that matches no change fails.
+     - serious
+     - ``except`` is left out: the ECO moves, removes and resizes no start
+       cell, and the gate that loses its load (``remap15225``) stays in place.
+       Fill is held by the project's own placement check, ``make
+       eco-placement`` (scripts/eco_placement.py), which fails on any start
+       cell but fill that moves, turns, changes master or is removed.
+     - ``frozen`` in the ECO's sign-off (signoff/rru_top_eco.toml, 10 of 10
+       items, cells_moved, cells_removed and cells_resized 0);
+       ``eco-placement`` in ``make signoff`` and its self-test (a moved
+       partition, a turned spare gate, a removed lockup latch and a resized
+       hold buffer must fail; runs/refresh-mask-eco.rst)
+   * - R4-2
+     - The router moves neighbours and clock trunk wires, unseen: ``keep =
+       clock_tree`` compares cells, places and sinks, not wires, and the top's
+       hold at FF had 4.2 ps.
+     - serious
+     - Only the new and changed nets are routed, in a scratch session where
+       every other wired net is a special net of its own shapes; their wiring
+       is spliced back and compared with the start net by net
+       (scripts/eco_scratch.py, eco_splice.py, eco_compare.py). The goal
+       ``nets_rerouted`` is the count, 433 (432 routed and the swept gate's
+       output, left without wires). Held clock wires keep their rule's spacing
+       by scratch blockages (scripts/eco_violations.py sorts what the router
+       reports against them).
+     - ``frozen`` and ``goals`` in the ECO's sign-off; ``eco compare: pass``
+       against release 1.2's routed top in the ECO's route stage; hold at FF
+       before and after in runs/refresh-mask-eco.rst; ``eco-route-selftest``
+   * - R4-3
+     - The own checks would read the frozen start, which is the ECO's start,
+       and not the ECO's layout, netlist and parasitics.
+     - serious
+     - ``TOP_RELEASE`` (eco by default) points every own check of the top at
+       the ECO's layout, its sign-off run and its hold table; each check
+       prints ``layout read:`` with the path and SHA-256 of the DEF it read.
+     - The release run's excerpt (runs/release-1.3.txt), each checksum equal to
+       the ECO's final DEF
+   * - R4-4
+     - CI would run well past its aim of about 20 minutes with a second top
+       bench, coverage and mutants.
+     - moderate
+     - The frozen top runs lock, design and bench; the patched copy runs lock,
+       design, bench, coverage and mutants.
+     - .ci/run; runs/ci.txt
+   * - R4-5
+     - The mask logic's test evidence could not pass as planned: the default
+       mutant draw puts no mutant on the mask logic, and the planted fault
+       patched RTL that the frozen tree no longer holds.
+     - serious
+     - The draw is not changed. Seven faults planted by hand in the mask logic
+       are ``[[fault]]`` entries of signoff/rru_top_eco.toml, kept in
+       tests/faults/, each built on the patched copy and tested by
+       ``refresh_mask`` run there.
+     - ``faults`` in the ECO's sign-off (7 of 7 found)

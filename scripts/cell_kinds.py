@@ -39,6 +39,8 @@ NAME_RULES = (
     ("clock tree", re.compile(r"clk(buf|load)_\S+"), True),
     ("clock tree", re.compile(r"clk_(trunk|column|branch|leaf|gates|pad)_\S+"), True),
     ("ECO cells", re.compile(r"budget_hold_\d+"), True),
+    ("ECO cells", re.compile(r"eco_buffer_\d+"), True),
+    ("ECO cells", re.compile(r"eco_(load|mask|standard|settings)_\w+"), False),
     ("scan", re.compile(r"scan_lockup_\d+(_\d+)?|scan_out_\d+_buffer"), False),
     ("synthesized logic", re.compile(r"_\d+_|\S*[.$]\S*"), False),
 )
@@ -302,7 +304,8 @@ def main():
           "the clock gates and the tap delays (clk_pad), which post_cts.tcl, post_groute.tcl and eco_taps.tcl "
           "all name alike.")
     print("Scan holds the SDFH flops, the lockup latches and the partition's scan output buffers. ECO cells are the "
-          "buffers of eco_budgets.tcl (budget_hold).")
+          "buffers of eco_budgets.tcl (budget_hold) and, in release 1.3, the channel mask ECO's gates (eco_load, "
+          "eco_mask, eco_standard, eco_settings) and repair buffers (eco_buffer).")
     print("Each hold buffer is followed through further hold buffers, the ECO's included, to the first loads that "
           "are not. If these ends differ, the buffer counts under the first class in the table's order, and under "
           "the block of the first such end by name.")
