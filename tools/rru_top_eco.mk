@@ -133,3 +133,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.sum
 	HOLD_LIBS='$(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))' \
 	  $(ECO_LAYPNR) scripts/hold_gap.tcl > $(ECO_BUILD)/flow_hold.log 2>&1 || { tail -20 $(ECO_BUILD)/flow_hold.log; exit 1; }
 	cp $(ECO_ORFS_RESULTS)/6_final.gds $@
+
+# RECORD TABLES
+# Each new cell and spare flip-flop taken, with its place and farthest load, and the fill of start and ECO
+# (runs/refresh-mask-eco.cells.tsv is this table, copied from a run named in the record), and the placement map with
+# the ECO's cells in red (doc/rru_top_eco_layout.png).
+.PHONY: eco-record
+eco-record: $(ECO_BUILD)/final.gds
+	@$(call layout-read,$(ECO_BUILD)/final.def)
+	$(PYTHON) scripts/eco_record.py --start $(ECO_START_DEF) --final $(ECO_BUILD)/final.def --plan $(ECO_BUILD)/plan.tsv \
+	  --out $(ECO_BUILD)/record.cells.tsv
+	$(PYTHON) flow/rru_top/place_map.py --def $(ECO_BUILD)/final.def --lef $(RRU_TOP_BANK_LEF) --png $(ECO_BUILD)/final.map.png
