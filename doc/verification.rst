@@ -361,7 +361,7 @@ The request never reaches a queue entry that is valid, so nothing at the ports
 changes. The reset run drives every ``req_valid`` high at the first reset edge,
 and all twelve runs pass with the mutant.
 
-With ``bank_copies`` in the bench (commit fd68218), the bench, coverage and
+With ``bank_copies`` in the bench (commit 16084ea), the bench, coverage and
 mutant checks alone give at the top:
 
 .. list-table::
