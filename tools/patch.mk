@@ -1,14 +1,14 @@
 # RELEASE 1.3: THE RELAXED CHANNEL MASK AS A WIRING PATCH ON RELEASE 1.2
 # Release 1.2's layouts are rebuilt from its commit and must match its recorded final DEF checksums. The patch plan maps
 # the change onto their spare cells; the trial connects the planned cells on the routed top and times it on placement
-# estimates; the equivalence compares the trial's netlist with the synthesis of the current RTL.
+# estimates; the equivalence compares the trial's netlist with the synthesis of the patched RTL (synth-rru_top_eco).
 PATCH_BUILD       ?= $(BUILD)/patch
 PATCH_BASE_COMMIT := 6d0c043d26554ffeccf4ad9fe709ee4c94434ddd
 PATCH_BASE        ?= $(PATCH_BUILD)/base
 PATCH_BASE_RECORD ?= runs/release-1.2.txt
 PATCH_TOP         ?= $(PATCH_BASE)/build/rru_top
 PATCH_BANK        ?= $(PATCH_BASE)/build/rru_bank
-PATCH_SYNTH       ?= $(BUILD)/rru_top/synth.v
+PATCH_SYNTH       ?= $(BUILD)/rru_top_eco/synth.v
 PATCH_CPUS        ?= 12-14
 PATCH_THREADS     ?= 3
 PATCH_LIBERTY      = $(ASAP7_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*
