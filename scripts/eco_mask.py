@@ -26,6 +26,7 @@ MASTER = {
     "and2": "AND2x2_ASAP7_75t_R",
     "and3": "AND3x1_ASAP7_75t_R",
     "nor3": "NOR3x1_ASAP7_75t_R",
+    "buf": "BUFx4_ASAP7_75t_R",
 }
 AND = {2: "and2", 3: "and3"}
 NAND = {2: "nand2", 3: "nand3"}
@@ -38,6 +39,7 @@ class Change:
         self.connections = []
         self.flops = {}
         self.swept = []
+        self.anchors = {}
 
     def cell(self, name, kind, use):
         self.cells[name] = dict(master=MASTER[kind], use=use)
@@ -116,6 +118,16 @@ def plan(netlist, layout):
     change.connect(nand, "Y", "eco_mask_write_n")
     change.connect(both, "Y", "eco_mask_write")
 
+    # RESET OF THE MASK BITS
+    # The reset is the root of the reset tree, rst_n_q's own output, which also feeds the partitions' rst_n through
+    # the tree. Eight loads on it across the mask flip-flops (its wire from 50 to 159 um) slowed that tree by about
+    # 56 ps at SS, and the port budget of u_bank3/rst_n failed by 47 ps. One buffer beside the register takes them,
+    # so that the root gains one load next to its driver.
+    reset_buffer = change.cell("eco_mask_reset", "buf", "mask reset")
+    change.connect(reset_buffer, "A", reset)
+    change.connect(reset_buffer, "Y", "eco_mask_reset")
+    change.anchors[reset_buffer] = netlist.drivers[reset][0]
+
     # MASK FLIP-FLOPS
     # The refresh write is decoded late in the cycle (about 1.0 ns at SS on placement estimates), too late to cross
     # the centre channel to a flip-flop beside each scheduler: that way missed setup by up to 89 ps. So each mask bit
@@ -139,7 +151,7 @@ def plan(netlist, layout):
         change.connect(following, "A2", payload[c + 1])
         change.connect(following, "B1", "eco_mask_write_n")
         change.connect(following, "B2", mask[c])
-        change.connect(following, "C", reset)
+        change.connect(following, "C", "eco_mask_reset")
         change.connect(following, "Y", f"eco_mask_d_{c}")
         change.connect(flop, "D", f"eco_mask_d_{c}")
         change.connect(invert, "A", mask[c])
@@ -222,7 +234,12 @@ def places(netlist, change, place):
             inputs[cell].append(net)
     at = dict(place)
     anchored = set()
+    for cell, start_cell in change.anchors.items():
+        at[cell] = place[start_cell]
+        anchored.add(cell)
     for cell in change.cells:
+        if cell in anchored:
+            continue
         loads = [c for c, is_output in pins[output[cell]] if not is_output]
         if len(loads) == 1 and loads[0] not in change.cells:
             at[cell] = place[loads[0]]

@@ -124,9 +124,9 @@ keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V7", "V8"]
 reason = "release 1.3 is an all-layer ECO on release 1.2's routed top: new cells for the relaxed channel mask, no start cell moved, removed or resized, only the new and changed nets routed again"
 
-# The ECO's own targets, from the plan (runs/refresh-mask-eco.rst): 169 cells of the mask logic and the buffers and
-# repair cells that its placement stage adds, 316 in all; 432 new and changed nets routed and one net, the output of
-# the gate that the change leaves without a load, left without wires.
+# The ECO's own targets, from the plan (runs/refresh-mask-eco.rst): 170 cells of the mask logic and the repair
+# buffers that its placement stage adds, 317 in all; 433 new and changed nets routed and one net, the output of the
+# gate that the change leaves without a load, left without wires.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -141,9 +141,9 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 316
+max = 317
 
 [[goal]]
 figure = "nets_rerouted"
-min = 433
-max = 433
+min = 434
+max = 434
