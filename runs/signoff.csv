@@ -34,3 +34,21 @@ rru_top,setup_slack_ns,0.012528
 rru_top,synth_cells,24154
 rru_top,timed_endpoints,37722
 rru_top,wire_length_um,1.40762e+06
+rru_top_eco,bench_latency_max_cycles,9
+rru_top_eco,bench_latency_min_cycles,9
+rru_top_eco,bench_lookups_per_cycle,8
+rru_top_eco,bench_port_bank_pairs,64
+rru_top_eco,bench_random_lookups_per_cycle,4.858
+rru_top_eco,cell_area_um2,5580.48
+rru_top_eco,core_area_um2,174066
+rru_top_eco,die_area_um2,175940
+rru_top_eco,excepted_endpoints,0
+rru_top_eco,exceptions,1
+rru_top_eco,hold_slack_ns,0.004191
+rru_top_eco,latency_spread_cycles,0
+rru_top_eco,period_ns,1
+rru_top_eco,power_mw,185.6
+rru_top_eco,setup_slack_ns,0.010959
+rru_top_eco,synth_cells,24344
+rru_top_eco,timed_endpoints,38008
+rru_top_eco,wire_length_um,1.42415e+06
