@@ -285,3 +285,17 @@ violations after detailed routing. Each run has its record beside this table.
      - SIGNOFF PASS at both levels (release bars, record included); every own
        check and self-test passed but the waived boundary-skew (44.9 ps); same
        DEFs; release-1.2.txt
+   * - eco-1.3
+     - rru_top
+     - relaxed channel mask as an ECO on rru_top-12 (``make eco-final``):
+       170 planned cells and 147 repair buffers, 8 spare flip-flops, 434 nets
+       routed again with every other wire held; sign-off with ``--record``
+     - +11.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - SIGNOFF PASS (32 checks, record written); frozen 10 of 10, goals 11 of
+       11, faults 7 of 7; every own check passed but the waived boundary-skew
+       (45.4 ps); final DEF 69891856; refresh-mask-eco.rst
+
