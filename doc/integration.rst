@@ -159,8 +159,12 @@ enable. With ``p[0]`` clear it works as before and keeps the mask. The mask is
 all ones after reset, so a host that never writes it sees every channel follow
 the relaxed enable, as in release 1.2. Set ``p[0]`` to 0 in every REFRESH sent to
 release 1.2 or earlier, whose layouts ignore the bit and would take a mask write
-for new intervals. No layout has the mask yet: the handed-off block is release
-1.2 (runs/refresh-mask-patch.rst).
+for new intervals. Release 1.3 is the handed-off block: release 1.2's layout
+with the mask added by an ECO, on the same outline, pins, pin order, clock tree,
+scan chains and power grid (runs/refresh-mask-eco.rst). Its hand-off views in
+handoff/ are written from the ECO layout; the eight mask flip-flops were spare
+flip-flops of release 1.2 and keep their places in the scan chains, so the scan
+description lists the same chains.
 
 Rules for the decoders and the host
 -----------------------------------

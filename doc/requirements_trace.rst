@@ -31,7 +31,9 @@ Release 1.2 adds spare cells to both levels and changes nothing in the RTL,
 testbench or constraints. Where its layouts moved a figure, the README gives it
 from the release run of 1.2 (runs/release-1.2.txt) beside 1.1's. Release 1.3
 adds the relaxed channel mask as a patch on 1.2's RTL and bench
-(eco/refresh_mask.patch), which no layout has yet (row 1.3).
+(eco/refresh_mask.patch) and as an ECO on release 1.2's routed top, signed off as
+rru_top_eco (row 1.3, runs/refresh-mask-eco.rst); the README gives its figures
+from the release run of 1.3 (runs/release-1.3.txt) beside 1.2's.
 
 The full sign-off of both levels from a clean clone and the own checks that only
 ``make signoff`` runs (``xcheck``, the review cases, the self-tests) are the
@@ -222,17 +224,23 @@ Requirements
    * - 1.3
      - REFRESH with ``p[0]`` set writes a relaxed channel mask, and channel
        ``c`` refreshes its whole array at the standard rate while its bit is
-       clear; made on release 1.2 in the wiring alone
+       clear; made on release 1.2's routed top as an ECO that adds cells, with
+       no start cell moved or removed, the clock tree and power grid kept and
+       only the new and changed nets routed
      - ``+test=refresh_mask`` on the patched copy of ``make eco-source``,
        against the reference model on all eight channels; the sign-off of
-       rru_top_eco with ``coverage``, ``mutants`` and seven planted faults;
-       ``make patch-plan patch-trial patch-equiv``
+       rru_top_eco with ``coverage``, ``mutants``, seven planted faults and
+       ``frozen`` against release 1.2's routed top; ``make eco-placement`` and
+       the ECO route stage's compare with release 1.2's top; the release run of
+       1.3
      - the bench passes on the RTL of e40ea04 and fails on 91b9e43; coverage
        100% of lines and branches, mutants 30 of 30, faults 7 of 7
-       (doc/verification.rst).
-       The wiring patch is not made: three attempts on release 1.2's spares
-       failed, the last at -6.8 ns of setup on placement estimates with its
-       netlist equal to the new RTL (runs/refresh-mask-patch.rst). Open
+       (doc/verification.rst). The wiring-only patch failed three times
+       (runs/refresh-mask-patch.rst); the ECO adds 316 cells and takes 8 spare
+       flip-flops, reroutes 433 nets, moves, removes and resizes no start cell
+       (runs/refresh-mask-eco.rst).
+       The ECO's sign-off passed on the development build (runs/runs.rst,
+       eco-1.3); the release run is runs/release-1.3.txt.
 
 Exit criteria
 -------------
