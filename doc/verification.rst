@@ -250,6 +250,15 @@ lock check compares the locked files alone. The frozen top's coverage and
 mutants were not rerun here, since CI no longer runs them on it. Its last
 figures are those above from before the split.
 
+The ECO's whole sign-off (signoff/rru_top_eco.toml) then ran on its layout in
+the development build of commit 272333b's flow (runs/refresh-mask-eco.rst): the
+bench on the patched copy (15 of 15 items, ``refresh_mask`` among the runs),
+lines 674 of 674 and branches 274 of 274, mutants 30 of 30 and control 20 of 20
+(number 94 set aside by rule), gate simulation of the ECO's netlist 24 of 24,
+rtl against the patched RTL and equiv against its synthesis, and the seven mask
+faults 7 of 7. The release run (runs/release-1.3.txt) repeats them from a clean
+clone with the release bars.
+
 .. list-table::
    :header-rows: 1
 

@@ -149,8 +149,9 @@ upsizing (below) on the first route's extracted wires.
 
   Both the old and the new wiring use M1 to M7 and V1 to V6, so those layers
   change. M8, M9, V7 and V8, the power grid's top layers, carry no wire of a
-  changed net and are frozen whole; the power grid on the lower layers is held
-  by SPECIALNETS, which compare equal.
+  changed net and are frozen whole, and so are V9, Pad and V0, which hold
+  nothing in either layout; the power grid on the lower layers is held by
+  SPECIALNETS, which compare equal.
 
 Timing repair after routing
 ---------------------------
@@ -225,7 +226,9 @@ nets_rerouted  434    434 (at least and at most)
 ============== =====  ===========================
 
 ``keep`` holds ports, clock_tree, placement, pins, pin_order and outline, and
-``layers`` M8, M9, V7 and V8; ``except`` is empty. The eight mask flip-flops
+``layers`` M8, M9, V7, V8, V9, Pad and V0 (the frozen check's 13 items; the
+development run's full sign-off had the first four alone, 10 items, and a
+frozen-only run passed with all seven); ``except`` is empty. The eight mask flip-flops
 were already clock sinks, so the clock tree's cells, places and sinks compare
 equal. Fill is not counted by the check; ``make eco-placement`` holds it.
 

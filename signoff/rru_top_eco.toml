@@ -115,13 +115,13 @@ says = "refresh_rest_spacing"
 # The start is release 1.2's routed top as this tree rebuilds it (make eco-base checks its final DEF against the
 # checksum that release 1.2's run recorded). The ECO adds cells and routes only the nets whose connections changed;
 # every other wire, the clock tree and the power grid are held. The power grid's layers and vias above M7 carry no
-# wire of a changed net before or after, so they are frozen whole; M1 to M7 and their vias carry the changed nets'
-# old and new wiring, and the routing stage's own compare holds every other net and SPECIALNETS there. Fill is not
+# wire of a changed net before or after, so they are frozen whole, and so are V9, Pad and V0, which hold nothing in
+# either layout; M1 to M7 and their vias carry the changed nets' old and new wiring, and the routing stage's own compare holds every other net and SPECIALNETS there. Fill is not
 # counted here: make eco-placement holds it.
 [frozen]
 start = "build/rru_top/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8", "V9", "Pad", "V0"]
 reason = "release 1.3 is an all-layer ECO on release 1.2's routed top: new cells for the relaxed channel mask, no start cell moved, removed or resized, only the new and changed nets routed again"
 
 # The ECO's own targets, from the plan (runs/refresh-mask-eco.rst): 170 cells of the mask logic and the repair
