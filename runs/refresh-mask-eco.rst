@@ -65,15 +65,25 @@ Placement and repair
 --------------------
 
 ``flow/rru_top/eco_mask.tcl`` reads release 1.2's final database, sets every
-start cell LOCKED, removes the fill, creates the new cells at the middle of
-their pins (or on the one start pin a multiplexer or next-state gate feeds),
-connects them, legalises the new cells alone with two sites of padding, runs
+start cell LOCKED, removes the fill, creates the new cells where the plan puts
+them, connects them, legalises the new cells alone with two sites of padding, runs
 ``repair_design`` and ``repair_timing`` on the new nets with new buffers only
 (no SLVT), puts the fill back and sets the start cells PLACED again. Bins of
 rows where release 1.2's own M2 wires cover more than 15% of the tracks
 (181,269 of 197,988) are closed to new cells by placement blockages
 (``scripts/eco_sites.py``), because new cells under held wires left the router
 without access to their pins.
+
+Where the plan puts a new cell (``places`` in scripts/eco_mask.py): at the
+middle of its pins (the drivers of its inputs and its loads, with the other new
+cells' places from the round before, six rounds), and legalisation takes the
+nearest free site. Two kinds start elsewhere, each for a reason: a cell whose
+output drives a single start pin (each multiplexer, each mask bit's next-state
+gate) starts on that pin's cell, so that it cuts the wire into the pin rather
+than adding one beside it; at the middle of its pins a multiplexer would sit
+between the far mask flip-flop, the shared load and the standard load, and its
+output would run back to the rest counter. The reset buffer starts on the reset
+register, so that the reset tree's root gains one load beside its driver.
 
 - 317 cells added: the 170 of the plan and 147 repair buffers (``eco_buffer_N``,
   on nets renamed ``eco_net_N``); by master, after the post-route upsizing:
@@ -171,17 +181,22 @@ setup +22.2 ps at SS and hold +33.1 ps at FF. Sign-off's figures follow.
 Sign-off timing, release 1.2's top (``signoff run signoff/rru_top.toml --only
 slack,electrical`` on release 1.2's layout as this tree rebuilt it, the figures
 of runs/release-1.2.txt again) and the ECO (the sign-off run of rru_top_eco on
-the development build, final DEF 69891856), worst slack in ps:
+the development build, final DEF 69891856), worst slack in ps at each of
+sign-off's three corners:
 
 =====  ======  =====  ===========  =====
 Mode   Corner  Check  Release 1.2  ECO
 =====  ======  =====  ===========  =====
 func   SS      setup  +12.5        +11.0
 func   SS      hold   +35.8        +35.8
+func   TT      setup  +126.2       +126.4
+func   TT      hold   +22.7        +22.7
 func   FF      setup  +185.8       +186.5
 func   FF      hold   +4.2         +4.2
 shift  SS      setup  +4,646.1     +4,646.4
 shift  SS      hold   +35.8        +35.8
+shift  TT      setup  +4,744.8     +4,743.5
+shift  TT      hold   +22.7        +22.7
 shift  FF      setup  +4,789.8     +4,788.8
 shift  FF      hold   +4.2         +4.2
 =====  ======  =====  ===========  =====
