@@ -239,8 +239,9 @@ Requirements
        (runs/refresh-mask-patch.rst); the ECO adds 316 cells and takes 8 spare
        flip-flops, reroutes 433 nets, moves, removes and resizes no start cell
        (runs/refresh-mask-eco.rst).
-       The ECO's sign-off passed on the development build (runs/runs.rst,
-       eco-1.3); the release run is runs/release-1.3.txt.
+       ``make signoff`` from a clean clone of 5a17b02 signed off rru_bank and
+       rru_top_eco with the release bars, frozen 13 of 13 items
+       (runs/release-1.3.txt).
 
 Exit criteria
 -------------

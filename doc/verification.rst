@@ -256,8 +256,8 @@ bench on the patched copy (15 of 15 items, ``refresh_mask`` among the runs),
 lines 674 of 674 and branches 274 of 274, mutants 30 of 30 and control 20 of 20
 (number 94 set aside by rule), gate simulation of the ECO's netlist 24 of 24,
 rtl against the patched RTL and equiv against its synthesis, and the seven mask
-faults 7 of 7. The release run (runs/release-1.3.txt) repeats them from a clean
-clone with the release bars.
+faults 7 of 7. The release run of 5a17b02 (runs/release-1.3.txt) repeated them from a
+clean clone with the release bars, with the same results.
 
 .. list-table::
    :header-rows: 1

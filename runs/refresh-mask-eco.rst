@@ -20,7 +20,9 @@ DEF 69891856; ``make eco-record`` wrote the cell table
 The ECO's sign-off ran on that development build with ``--record`` (SIGNOFF
 PASS, 32 checks passed; the record check is not applicable in a recording run)
 and the partition's with ``--release`` (SIGNOFF PASS); the own checks ran on the
-same DEFs. The release run from a clean clone is runs/release-1.3.txt.
+same DEFs. The release run, ``make signoff`` on a clean clone of 5a17b02
+(runs/release-1.3.txt), wrote the same final DEF 69891856 and repeated every
+figure here.
 
 Netlist change
 --------------
@@ -265,7 +267,11 @@ The own checks on the ECO layout each printed the checksum of the DEF they read,
 unit 197,138 with the spares), ``cell-kinds`` (413 ECO cells: the 317 of this ECO and
 release 1.2's 96 budget hold buffers), ``spares`` (8 flip-flops in
 4 groups used; 667 intact, 41 complete groups), ``clock-spread``,
-``scan-shift-rru_top`` and ``eco-placement``. The clock note gives the top's
+``scan-shift-rru_top`` and ``eco-placement``. ``make xcheck`` (reset from an
+unknown state) reads the frozen tree's RTL and release 1.2's synthesis netlist,
+not the ECO's; run by hand after the release run with
+``XCHECK_TOP_NETLIST=build/rru_top_eco/synth.v`` and with the ECO's final
+netlist, it passed on both (408 edges each). The clock note gives the top's
 registers 438.0 to 471.5 ps at SS, mean 449.9 ps (release 1.2: 449.4). The
 tree's cells and wires are release 1.2's; where in the extracted parasitics the
 0.5 ps come from was not traced.

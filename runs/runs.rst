@@ -298,4 +298,16 @@ violations after detailed routing. Each run has its record beside this table.
      - SIGNOFF PASS (32 checks, record written); frozen 10 of 10, goals 11 of
        11, faults 7 of 7; every own check passed but the waived boundary-skew
        (45.4 ps); final DEF 69891856; refresh-mask-eco.rst
-
+   * - release-1.3
+     - both
+     - ``make signoff`` from a clean clone of 5a17b02 (rru_top_eco on
+       rru_top-12, rru_bank-08)
+     - +11.0
+     - 0
+     - +4.2
+     - 0
+     - 0
+     - SIGNOFF PASS at both levels (release bars, record included), frozen 13
+       of 13, goals 11 of 11; every own check and self-test passed but the
+       waived boundary-skew (45.4 ps); ECO DEF 69891856 as in the development
+       build; release-1.3.txt
