@@ -252,7 +252,7 @@ Attempts that failed
   ``rst_n``, which the list had left out. The ECO now holds every input but the
   clock to the allowance, and the final layout passes flat timing in both modes
   at SS and FF.
-- CI on 41c7010 failed one step: eqcheck refused the placed partition netlist, whose
+- CI on 41c7010 failed one step: the equivalence checker refused the placed partition netlist, whose
   SI pins are open until the chains are stitched. The equivalence and floorplan
   checks now read the routed netlist (5a84fdb).
 
