@@ -9,7 +9,9 @@ the power grid stay, and only the nets whose connections change are routed
 again. The wiring-only attempts that came before it are in
 runs/refresh-mask-patch.rst.
 
-Runs. The ECO stages are ``make eco-final`` (tools/rru_top_eco.mk), on release
+Runs. Short excerpts of the development runs that decided something are in
+runs/refresh-mask-eco-dev.txt; the release run's are in runs/release-1.3.txt.
+The ECO stages are ``make eco-final`` (tools/rru_top_eco.mk), on release
 1.2's layouts as this tree rebuilds them (``make eco-base``: rru_top final DEF
 81f621ee and rru_bank 49a7f02f, the checksums of runs/release-1.2.txt). The
 development build ran them with the flow of commit 272333b and wrote the final
