@@ -53,7 +53,7 @@
       "+test=tracker_full",
       "+test=parity",
       "+test=reset",
-      "+test=refresh",
+      "+test=refresh,refresh_mask",
       "+test=passthrough,bank_copies",
       "+test=random +seed=2",
       "+test=migration +seed=2",

@@ -215,34 +215,42 @@ Credits and the stall rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each bank has ``TRACKER_DEPTH + 6`` credits (``TRACKER_DEPTH`` is 64 in package
-``rru_pkg``). A non-CONFIG request takes one credit at its grant. A retire
-sampled at edge ``r`` gives its credit back so that a grant at edge ``r + 6``
-can use it. A CONFIG takes no credit. A head is granted only while its bank has a
-credit.
+``rru_pkg``). A READ, WRITE or PRECHARGE, refused or not, and a request with an
+illegal op take one credit at their grant. A retire sampled at edge ``r`` gives
+its credit back so that a grant at edge ``r + 6`` can use it. A CONFIG or an
+ACTIVATE takes no credit. A head that takes a credit is granted only while its
+bank has one.
 
 As a consequence, with at most one retire to a bank in any cycle, a bank never
 stalls while at most ``TRACKER_DEPTH`` requests to it are outstanding (accepted
 and not yet retired at the pin). With retires held back, a bank grants exactly
-``TRACKER_DEPTH + 6`` non-CONFIG requests, and the next one waits until a retire
-has been sampled six edges before its grant.
+``TRACKER_DEPTH + 6`` requests that take a credit, and the next one waits until
+a retire has been sampled six edges before its grant. Every credit is held by a
+request that the decoder retires without waiting for a later one, so a stall
+always ends, however many rows are open.
 
 Retire
 ~~~~~~
 
-Every non-CONFIG request, refused ones included, is outstanding from its
-acceptance until it is retired, and must be retired exactly once by
-``ret_valid``/``ret_tag`` on its own channel, no earlier than the edge after the
-one at which its ``xreq`` was sampled. A channel never has two outstanding
-requests with one tag, and may reuse a tag from the edge after its retire. A
-retire that matches no outstanding request is ignored. A CONFIG is never retired.
+Every request that takes a credit is outstanding from its acceptance until it is
+retired, and must be retired exactly once by ``ret_valid``/``ret_tag`` on its
+own channel, no earlier than the edge after the one at which its ``xreq`` was
+sampled. The decoder retires it without waiting for the acceptance or the
+``xreq`` of any later request. A channel never has two outstanding requests with
+one tag, and may reuse a tag from the edge after its retire. A retire that
+matches no outstanding request is ignored. A CONFIG is never retired.
 
-The decoder retires an ACTIVATE no earlier than the edge after the one at which
-the ``xreq`` of the PRECHARGE that closes its row was sampled. An open row
-therefore always has an outstanding ACTIVATE, and every request of that
-activation has been granted before it is retired. A retired WRITE must be
-visible to every copy read issued on the migration bus after the retire, and a
-READ returns the last WRITE to its burst that was retired before the READ was
-accepted, when no WRITE to that burst was outstanding at its acceptance.
+An ACTIVATE is outstanding from its acceptance until its ``xreq``. The decoder
+may retire it at any later edge, for instance after the ``xreq`` of the
+PRECHARGE that closes its row, and the unit ignores that retire. An ACTIVATE
+that is retired keeps its tag in use until its retire.
+
+A row is open at its bank from the grant of an ACTIVATE of it that is not
+refused until the grant of a PRECHARGE of it that is not refused. A channel
+has at most one open row in each DRAM bank. A retired WRITE must be visible to
+every copy read issued on the migration bus after the retire, and a READ returns
+the last WRITE to its burst that was retired before the READ was accepted, when
+no WRITE to that burst was outstanding at its acceptance.
 
 Reset
 -----
@@ -464,15 +472,22 @@ COMMIT is refused with NOT_COPIED outside COPIED. Otherwise it writes ``R`` to
 ``S`` into the reserved way and enters DRAIN. ACTIVATEs of ``R`` granted from the
 seventh edge after the COMMIT's grant are held at their ports until DONE. Every
 other request to ``R`` in DRAIN, an ACTIVATE granted earlier included, keeps row
-``R``, with every WRITE mirrored to ``S``, and counts toward the drain. When no request to ``R`` is granted or outstanding, the
-hold ends, the state is DONE, and requests to ``R`` then read ``S`` from the
+``R``, with every WRITE mirrored to ``S``, and counts toward the drain. When no request to ``R`` is granted or outstanding,
+and no row of ``R``'s channel and DRAM bank that the hash sends to the bank is
+open, the hold ends, the state is DONE, and requests to ``R`` then read ``S`` from the
 table. A new MIGRATE is accepted in IDLE and DONE. The holds are contention: a
 held request waits, and once granted keeps the fixed latency.
 
-DRAIN ends when no request to ``R`` is in the bank's pipeline or outstanding,
-checked from the fifth edge after the bank set the ACTIVATE hold. Requests to
-``R`` that wait at a port behind a held ACTIVATE belong to the next activation
-and go to ``S``.
+DRAIN ends when no request to ``R`` is in the bank's pipeline or outstanding and
+no such row is open, checked from the fifth edge after the bank set the ACTIVATE
+hold. The bank keeps one open bit for each channel and DRAM bank, not the row,
+so an open row other than ``R`` of the same channel and DRAM bank, with the same
+remap bank, also delays DONE. Such a row is closed before an ACTIVATE of ``R``
+can be sent, so it never holds an ACTIVATE back. DONE comes at the later of the
+fifth edge after the last retire of a request to ``R`` is sampled and the sixth
+edge after the grant of the PRECHARGE that closes the last such open row.
+Requests to ``R`` that wait at a port behind a held ACTIVATE belong to the next
+activation and go to ``S``.
 
 The host sends COMMIT only after a STATUS granted after the last completion has
 returned COPIED. Because both rows hold the row's data from COPIED until DONE,
@@ -597,6 +612,10 @@ Where requests meet
    * - A retire and an allocation of one tag
      - Cannot meet: a retire comes after its ``xreq``, and a tag is reused only
        after its retire.
+   * - Open rows of many channels and DRAM banks hashed to one bank
+     - ACTIVATEs take no credit, so every one is granted, and the PRECHARGEs
+       that close the rows wait only for retires of other requests. A bank can
+       hold all 256 open rows of the quadrant.
    * - CONFIG during traffic
      - Slot order in the routed bank, as above.
    * - Two ways holding one stored tag

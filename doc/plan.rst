@@ -235,7 +235,24 @@ requests outstanding to each bank, well inside 64.
 
 Each tracker entry holds channel, tag, row key, burst and a write bit (42 bits).
 It matches eight retires a cycle and answers the migration sequencer whether a
-request to a row, or a WRITE to one burst of it, is outstanding. The entries and
+request to a row, or a WRITE to one burst of it, is outstanding.
+
+An ACTIVATE takes neither a credit nor an entry. Its row stays open until the
+decoder sends the PRECHARGE, and a quadrant can hold an open row in each of its
+256 channel and DRAM bank pairs, all of them hashed to one bank, far more than
+any tracker depth. Had an open row held its ACTIVATE's credit, 70 open rows would
+have taken every credit of a bank, and the PRECHARGEs that close them would have
+waited for a credit that only their own grant could return. Every credit is now
+held by a request that the decoder retires without waiting for a later one.
+The drain still needs to know whether ``R`` is open, so each bank keeps an
+open-row map of 256 bits, one for each channel and DRAM bank, set at S6 by an
+ACTIVATE that is not refused and cleared by such a PRECHARGE. It holds no row,
+because a channel has one open row in each DRAM bank: the bit of ``R``'s channel
+and DRAM bank can be set by another row that the hash sends to the same bank,
+which then delays DONE until that row closes. That row must close before the
+decoder can send an ACTIVATE of ``R``, so no held ACTIVATE waits on it. The map
+costs 256 flip-flops and their decode in each partition, against 13 bits for
+each of 256 rows that an exact map would need. The entries and
 their eight tag comparators each are the largest part of the partition, which is
 why ``TRACKER_DEPTH`` moves the size most.
 
@@ -613,7 +630,11 @@ Where this plan differs from the first plan
   behind it nor reach a weak row.
 - After COMMIT only new ACTIVATEs of ``R`` are held. A row that is open when the
   COMMIT arrives keeps its old translation until it is closed and drained,
-  because the decoder retires an ACTIVATE only after its PRECHARGE.
+  because the bank's open-row map shows it open until its PRECHARGE.
+- An ACTIVATE takes no credit and no tracker entry, and the open-row map stands
+  in for it in the drain. The first plan kept each ACTIVATE in the tracker until
+  its row closed, so open rows could take all of a bank's credits and stop the
+  PRECHARGEs that would have freed them.
 - The bank waits ``HOLD_SETTLE`` cycles after setting a hold before it checks for
   matching requests, so that a grant made while the hold travels is seen.
 

@@ -80,6 +80,8 @@ module rru_bank
   logic [ROW_W-1:0]      alloc_row;
   logic [BURST_W-1:0]    alloc_burst;
   logic                  alloc_write;
+  logic                  row_opened;
+  logic                  row_closed;
   logic                  tracker_match;
 
   mig_state_e            mig_state;
@@ -133,6 +135,8 @@ module rru_bank
     .alloc_row          (alloc_row),
     .alloc_burst        (alloc_burst),
     .alloc_write        (alloc_write),
+    .row_opened         (row_opened),
+    .row_closed         (row_closed),
     .mig_state          (mig_state),
     .mig_key            (mig_key),
     .mig_set            (mig_set),
@@ -176,6 +180,8 @@ module rru_bank
     .alloc_row           (alloc_row),
     .alloc_burst         (alloc_burst),
     .alloc_write         (alloc_write),
+    .row_opened          (row_opened),
+    .row_closed          (row_closed),
     .ret_valid           (ret_valid),
     .ret_tag             (ret_tag),
     .freed               (trk_freed),

@@ -46,6 +46,8 @@ module rru_bank_lookup
   output logic [ROW_W-1:0]      alloc_row,
   output logic [BURST_W-1:0]    alloc_burst,
   output logic                  alloc_write,
+  output logic                  row_opened,
+  output logic                  row_closed,
 
   // MIGRATION
   input  mig_state_e            mig_state,
@@ -409,14 +411,18 @@ module rru_bank_lookup
       parity_seen <= 1'b1;
   end
 
-  // Tracker entry, written at S6 for every non-CONFIG slot
-  assign alloc_valid = s5_valid & ~s5_config;
+  // Tracker entry, written at S6 for every slot but CONFIG and ACTIVATE
+  assign alloc_valid = s5_valid & ~s5_config & (s5_op != OP_ACTIVATE);
   assign alloc_ch    = s5_ch;
   assign alloc_tag   = s5_tag;
   assign alloc_dbank = s5_dbank;
   assign alloc_row   = s5_row;
   assign alloc_burst = s5_burst;
   assign alloc_write = s5_op == OP_WRITE;
+
+  // Open-row map, from the ACTIVATEs and PRECHARGEs that are executed
+  assign row_opened = s5_valid & (s5_op == OP_ACTIVATE) & (code == RESP_OK);
+  assign row_closed = s5_valid & (s5_op == OP_PRECHARGE) & (code == RESP_OK);
 
   // S6
   logic s6_clk;

@@ -1,4 +1,4 @@
-// Outstanding-request tracker of one remap bank.
+// Outstanding-request tracker and open-row map of one remap bank.
 module rru_bank_tracker
   import rru_pkg::*;
 (
@@ -14,6 +14,10 @@ module rru_bank_tracker
   input  logic [ROW_W-1:0]          alloc_row,
   input  logic [BURST_W-1:0]        alloc_burst,
   input  logic                      alloc_write,
+
+  // OPEN ROWS AT S6
+  input  logic                      row_opened,
+  input  logic                      row_closed,
 
   // RETIRES FROM THE PARTITION PINS
   input  logic [NUM_CH-1:0]         ret_valid,
@@ -160,6 +164,28 @@ module rru_bank_tracker
       freed <= freed_next;
   end
 
+  // OPEN-ROW MAP
+  // One bit per channel and DRAM bank: a row of that DRAM bank that hashes to this bank is open. A row without
+  // its PRECHARGE may stay open for as long as the decoder likes, so its ACTIVATE is kept here and not in an entry.
+  localparam int OPEN_W = CH_W + DBANK_W;
+
+  logic [(1 << OPEN_W)-1:0] row_open;
+  logic [OPEN_W-1:0]        open_index;
+  logic [OPEN_W-1:0]        query_index;
+  logic                     open_query;
+
+  assign open_index  = {alloc_ch, alloc_dbank};
+  assign query_index = query_key[KEY_W-1 -: OPEN_W];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      row_open <= '0;
+    else if (row_opened || row_closed)
+      row_open[open_index] <= row_opened;
+  end
+
+  assign open_query = query_activate_only & row_open[query_index];
+
   // HOLD QUERY
   logic [NUM_CH-1:0]  query_ch_onehot;
   logic [N-1:0]       entry_query;
@@ -177,6 +203,6 @@ module rru_bank_tracker
                           & (query_activate_only | (entry_write[i] & (entry_burst[i] == query_burst)));
   end
 
-  assign query_match = |entry_query;
+  assign query_match = (|entry_query) | open_query;
 
 endmodule

@@ -21,22 +21,27 @@ module rru_cfg
   output logic [NUM_CH-1:0]     port_open,
   output logic [15:0]           std_interval,
   output logic [15:0]           relaxed_interval,
-  output logic                  relaxed_enable
+  output logic [NUM_CH-1:0]     channel_relaxed    // relaxed enable of each channel's rest counter
 );
   // DECODE
   logic [OP_W-1:0] op;
   logic [2:0]      cmd;
   logic            refresh_write;
+  logic            settings_write;
+  logic            mask_write;
   logic            enable_write;
 
-  assign op            = s0_data[REQ_OP_HI -: OP_W];
-  assign cmd           = s0_data[36:34];
-  assign refresh_write = s0_valid && op == OP_CONFIG && cmd == CMD_REFRESH;
-  assign enable_write  = s0_valid && op == OP_CONFIG && cmd == CMD_ENABLE;
+  assign op             = s0_data[REQ_OP_HI -: OP_W];
+  assign cmd            = s0_data[36:34];
+  assign refresh_write  = s0_valid && op == OP_CONFIG && cmd == CMD_REFRESH;
+  assign settings_write = refresh_write && !s0_data[0];
+  assign mask_write     = refresh_write && s0_data[0];
+  assign enable_write   = s0_valid && op == OP_CONFIG && cmd == CMD_ENABLE;
 
   // REFRESH SETTINGS
   // An interval below 2 is stored as 2.
   logic        settings_clk;
+  logic        relaxed_enable;
   logic [15:0] std_in;
   logic [15:0] relaxed_in;
 
@@ -45,7 +50,7 @@ module rru_cfg
 
   rru_clock_gate u_settings_gate (
     .clk       (clk),
-    .enable    (refresh_write || !rst_n_q),
+    .enable    (settings_write || !rst_n_q),
     .scan_en   (scan_en),
     .gated_clk (settings_clk)
   );
@@ -61,6 +66,19 @@ module rru_cfg
       relaxed_enable   <= s0_data[33];
     end
   end
+
+  // CHANNEL MASK
+  // A channel whose bit is clear refreshes its whole array at the standard interval.
+  logic [NUM_CH-1:0] channel_mask;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n_q)
+      channel_mask <= '1;
+    else if (mask_write)
+      channel_mask <= s0_data[NUM_CH:1];
+  end
+
+  assign channel_relaxed = {NUM_CH{relaxed_enable}} & channel_mask;
 
   // ENABLE
   always_ff @(posedge clk) begin

@@ -105,6 +105,7 @@ module rru_hash
 
   // OUTPUTS
   assign bank         = NUM_BANKS'(1) << bank_index;
-  assign needs_credit = !is_config;
+  // An ACTIVATE stays open until its row's PRECHARGE, so it holds no tracker entry and takes no credit.
+  assign needs_credit = !is_config && !is_activate;
   assign slot         = {op, CH, payload, set, refuse};
 endmodule

@@ -71,7 +71,7 @@ module rru_top
   logic [NUM_CH-1:0]                     port_open;
   logic [15:0]                           std_interval;
   logic [15:0]                           relaxed_interval;
-  logic                                  relaxed_enable;
+  logic [NUM_CH-1:0]                     channel_relaxed;
 
   // Only port 0's register is decoded by the configuration.
   // verilator lint_off UNUSEDSIGNAL
@@ -170,7 +170,7 @@ module rru_top
       .rst_n_q          (rst_n_q_north),
       .std_interval     (std_interval),
       .relaxed_interval (relaxed_interval),
-      .relaxed_enable   (relaxed_enable),
+      .relaxed_enable   (channel_relaxed[c]),
       .ref_valid        (ref_valid[c]),
       .ref_data         (ref_data[c*REF_W +: REF_W])
     );
@@ -190,7 +190,7 @@ module rru_top
     .port_open        (port_open),
     .std_interval     (std_interval),
     .relaxed_interval (relaxed_interval),
-    .relaxed_enable   (relaxed_enable)
+    .channel_relaxed  (channel_relaxed)
   );
 
   always_ff @(posedge clk) begin

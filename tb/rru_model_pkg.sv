@@ -123,6 +123,11 @@ package rru_model_pkg;
     return {3'd4, 3'd5, relaxed_en, std_int, rel_int, 1'b0};
   endfunction
 
+  // The mask form; p[33:9] carry whatever the caller gives, which the unit ignores
+  function automatic bit [39:0] cfg_refresh_mask(bit [7:0] mask, bit [24:0] ignored = '0);
+    return {3'd4, 3'd5, ignored, mask, 1'b1};
+  endfunction
+
   // REQUEST
   class rru_req;
     int unsigned id;
@@ -216,6 +221,8 @@ package rru_model_pkg;
     bit [15:0] rf_std[$];
     bit [15:0] rf_rel[$];
     bit        rf_en[$];
+    bit        rf_mask_form[$];
+    bit [7:0]  rf_mask[$];
 
     // data path
     int unsigned phys    [bit [27:0]];
@@ -480,6 +487,7 @@ package rru_model_pkg;
         end
         3'd5: begin
           rf_grant.push_back(g); rf_en.push_back(p[33]); rf_std.push_back(p[32:17]); rf_rel.push_back(p[16:1]);
+          rf_mask_form.push_back(p[0]); rf_mask.push_back(p[8:1]);
         end
         3'd6: enabled = 1;
         3'd7: code = RESP_BAD_COMMAND;
@@ -777,10 +785,13 @@ package rru_model_pkg;
     int        spare_bank, rest_bank;
     bit        spare_at_prev;
     int        spare_cmds, rest_cmds, deferred;
+    int        rest_relaxed, rest_standard;  // rest commands that loaded one interval where the two differ
     longint    first_high;
     longint    rf_grant[$];
     bit [15:0] rf_std[$], rf_rel[$];
     bit        rf_en[$];
+    bit        rf_mask_form[$];
+    bit [7:0]  rf_mask[$];
 
     function new(int c);
       ch = c;
@@ -798,10 +809,12 @@ package rru_model_pkg;
       spare_bank = 0; rest_bank = 0;
       spare_at_prev = 0;
       rf_grant.delete(); rf_std.delete(); rf_rel.delete(); rf_en.delete();
+      rf_mask_form.delete(); rf_mask.delete();
     endfunction
 
-    function void add_setting(longint g, bit en, bit [15:0] s, bit [15:0] r);
+    function void add_setting(longint g, bit en, bit [15:0] s, bit [15:0] r, bit mask_form, bit [7:0] mask);
       rf_grant.push_back(g); rf_en.push_back(en); rf_std.push_back(s); rf_rel.push_back(r);
+      rf_mask_form.push_back(mask_form); rf_mask.push_back(mask);
     endfunction
 
     // Intervals that a command at edge t may load
@@ -813,13 +826,23 @@ package rru_model_pkg;
       if (b != a) out.push_back(b);
     endfunction
 
-    function int interval_after(longint t, bit rest);
-      int s = REF_DEFAULT, r = REF_DEFAULT;
-      bit en = 0;
-      foreach (rf_grant[i]) if (rf_grant[i] <= t) begin s = rf_std[i]; r = rf_rel[i]; en = rf_en[i]; end
+    // The mask form keeps the intervals and the enable, the interval form keeps the mask.
+    function void settings_after(longint t, output int s, output int r, output bit en, output bit [7:0] mask);
+      s = REF_DEFAULT; r = REF_DEFAULT; en = 0; mask = '1;
+      foreach (rf_grant[i]) if (rf_grant[i] <= t) begin
+        if (rf_mask_form[i]) mask = rf_mask[i];
+        else begin s = rf_std[i]; r = rf_rel[i]; en = rf_en[i]; end
+      end
       if (s < 2) s = 2;
       if (r < 2) r = 2;
-      return (rest && en) ? r : s;
+    endfunction
+
+    function int interval_after(longint t, bit rest);
+      int       s, r;
+      bit       en;
+      bit [7:0] mask;
+      settings_after(t, s, r, en, mask);
+      return (rest && en && mask[ch]) ? r : s;
     endfunction
 
     function void push_unique(ref longint q[$], input longint v);
@@ -876,6 +899,16 @@ package rru_model_pkg;
         rest_bank = (rest_bank + 1) % 32;
         rest_cmds++;
         intervals(t, 1, iv);
+        begin
+          int       s, r;
+          bit       en;
+          bit [7:0] mask;
+          settings_after(t, s, r, en, mask);
+          if (iv.size() == 1 && r != s) begin
+            if (iv[0] == r) rest_relaxed++;
+            else rest_standard++;
+          end
+        end
         foreach (keep[j]) foreach (iv[i]) push_unique(nxt, keep[j] + iv[i]);
         rest_next = nxt;
       end else begin

@@ -396,7 +396,8 @@ module rru_tb;
     longint t = e - REF_DELAY;
     while (rf_forwarded < model.rf_grant.size()) begin
       foreach (rchk[c]) rchk[c].add_setting(model.rf_grant[rf_forwarded], model.rf_en[rf_forwarded],
-                                            model.rf_std[rf_forwarded], model.rf_rel[rf_forwarded]);
+                                            model.rf_std[rf_forwarded], model.rf_rel[rf_forwarded],
+                                            model.rf_mask_form[rf_forwarded], model.rf_mask[rf_forwarded]);
       rf_forwarded++;
     end
     if (t < 2) return;
@@ -2196,6 +2197,99 @@ module rru_tb;
     check(rchk[0].deferred > 0, "refresh_deferral_seen", "no refresh of the rest was deferred behind the spare region");
   endtask
 
+  // RELAXED RATE PER CHANNEL
+  task automatic wait_rest_command(int c, int limit = 400);
+    int n = 0;
+    do begin tick(); n++; end
+    while (!(ref_valid[c] === 1'b1 && ref_data[c*REF_W + REF_W - 1] === 1'b0) && n < limit);
+    check(n < limit, "refresh_mask_rest_command", $sformatf("no refresh of the rest on ch %0d within %0d edges", c, limit));
+  endtask
+
+  // The channels in relaxed_set must load only the relaxed interval over the next edges, the others only the
+  // standard one. Counting starts once the checker, which runs REF_DELAY behind, is past the setting's lag.
+  task automatic mask_phase(string what, bit [7:0] relaxed_set, int edges);
+    int relaxed_from[NUM_CH], standard_from[NUM_CH];
+    tick(REF_DELAY + REFRESH_LAG + 2);
+    foreach (rchk[c]) begin
+      relaxed_from[c] = rchk[c].rest_relaxed;
+      standard_from[c] = rchk[c].rest_standard;
+    end
+    tick(edges);
+    tick(REF_DELAY + 2);
+    foreach (rchk[c]) begin
+      int relaxed = rchk[c].rest_relaxed - relaxed_from[c];
+      int standard = rchk[c].rest_standard - standard_from[c];
+      check(relaxed_set[c] ? (relaxed > 0 && standard == 0) : (standard > 0 && relaxed == 0), "refresh_mask_rate",
+            $sformatf("%s: ch %0d loaded %0d relaxed and %0d standard intervals, expected %s only", what, c, relaxed,
+                      standard, relaxed_set[c] ? "relaxed" : "standard"));
+    end
+  endtask
+
+  task automatic refresh_cfg(bit [39:0] data, string label);
+    rru_req q;
+    do_cfg(data, q, 0, 0, label);
+    expect_code(q, RESP_OK, "refresh_ok");
+  endtask
+
+  task automatic test_refresh_mask();
+    model.data_check = 0;
+    bring_up();
+    enable_unit();
+
+    // mask form alone, relaxed rate still off
+    refresh_cfg(cfg_refresh_mask(8'h5a), "mask");
+    tick(300);
+
+    // interval form keeps the mask; p[8:1] of it is 8'h38
+    refresh_cfg(cfg_refresh(1, 16'd24, 16'd56), "refresh");
+    mask_phase("mask 5a", 8'h5a, 240);
+
+    refresh_cfg(cfg_refresh_mask(8'ha5), "mask");
+    mask_phase("mask a5", 8'ha5, 240);
+
+    refresh_cfg(cfg_refresh(1, 16'd20, 16'd47), "refresh");
+    mask_phase("intervals 20 and 47 under mask a5", 8'ha5, 200);
+
+    // the mask form with p[33:9] set as an interval write would read them: enable 0, standard 3, relaxed 255
+    refresh_cfg(cfg_refresh_mask(8'h3c, {1'b0, 16'd3, 8'hff}), "mask");
+    mask_phase("mask 3c, other bits set", 8'h3c, 200);
+
+    refresh_cfg(cfg_refresh(0, 16'd30, 16'd70), "refresh");
+    mask_phase("relaxed rate off under mask 3c", 8'h00, 200);
+    refresh_cfg(cfg_refresh(1, 16'd30, 16'd70), "refresh");
+    mask_phase("relaxed rate back on under mask 3c", 8'h3c, 240);
+
+    // masks written in mid-count; the count that runs keeps its interval
+    refresh_cfg(cfg_refresh(1, 16'd20, 16'd150), "refresh");
+    refresh_cfg(cfg_refresh_mask(8'hff), "mask");
+    tick(200);
+    wait_rest_command(3);
+    tick(60);
+    refresh_cfg(cfg_refresh_mask(8'h00), "mask");
+    mask_phase("mask 00 written in mid-count", 8'h00, 200);
+    wait_rest_command(6);
+    tick(8);
+    refresh_cfg(cfg_refresh_mask(8'hf0), "mask");
+    refresh_cfg(cfg_refresh_mask(8'h0f), "mask");
+    mask_phase("masks f0 then 0f within one count", 8'h0f, 400);
+
+    // reset in mid-count with the mask at 0f; the mask is all ones again
+    wait_rest_command(1);
+    tick(40);
+    reset_unit(10);
+    while (port0_open < 0) tick();
+    tick();
+    enable_unit();
+    refresh_cfg(cfg_refresh(1, 16'd22, 16'd52), "refresh");
+    mask_phase("after a reset in mid-count", 8'hff, 240);
+    refresh_cfg(cfg_refresh_mask(8'h81), "mask");
+    mask_phase("mask 81 after the reset", 8'h81, 240);
+
+    foreach (rchk[c])
+      $display("COVER refresh mask ch %0d: %0d rest commands, %0d at the relaxed and %0d at the standard interval",
+               c, rchk[c].rest_cmds, rchk[c].rest_relaxed, rchk[c].rest_standard);
+  endtask
+
   // PASS-THROUGH
   task automatic test_passthrough();
     model.data_check = 0;
@@ -2253,6 +2347,7 @@ module rru_tb;
       "parity":      test_parity();
       "reset":       test_reset();
       "refresh":     test_refresh();
+      "refresh_mask": test_refresh_mask();
       "passthrough": test_passthrough();
       "bank_copies": test_bank_copies();
       default:       fail("bench", {"unknown test ", name});
