@@ -113,4 +113,26 @@ module rru_bank_freelist
       count <= count - 5'd1;
   end
 
+  // CHECKS
+  // Held off until a reset has been seen, since a simulation can start from any state.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && push)
+      assert (!full && !take)
+        else $error("free list: push into a full list or beside a take");
+    if (reset_seen && rst_n && take)
+      assert (match)
+        else $error("free list: take without a matching entry");
+  end
+`endif
+
 endmodule

@@ -314,4 +314,26 @@ module rru_bank_migseq
       mig_out_valid <= 1'b0;
   end
 
+  // CHECKS
+  // Held off until a reset has been seen, since a simulation can start from any state.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && start)
+      assert (state != MIG_COPY && state != MIG_COPIED && state != MIG_DRAIN)
+        else $error("migration: start while a migration is active");
+    if (reset_seen && rst_n && commit)
+      assert (state == MIG_COPIED)
+        else $error("migration: commit outside COPIED");
+  end
+`endif
+
 endmodule

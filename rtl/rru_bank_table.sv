@@ -96,4 +96,23 @@ module rru_bank_table
 
   assign ways = {rd_b[63:32], rd_b[31:0], rd_a[63:32], rd_a[31:0]};
 
+  // CHECKS
+  // Held off until a reset has been seen, since a simulation can start from any state.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n)
+      assert (!(wr_slot && rd_valid) && !(sweeping && (wr_slot || rd_valid)) && !(wr_valid && !wr_slot))
+        else $error("table: lookup in a write slot, access during the sweep, or write outside its slot");
+  end
+`endif
+
 endmodule

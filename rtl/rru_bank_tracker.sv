@@ -205,4 +205,23 @@ module rru_bank_tracker
 
   assign query_match = (|entry_query) | open_query;
 
+  // CHECKS
+  // Held off until a reset has been seen, since a simulation can start from any state.
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  initial reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && alloc_valid)
+      assert (|free_entry)
+        else $error("tracker: allocation with no free entry");
+  end
+`endif
+
 endmodule
