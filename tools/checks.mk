@@ -147,7 +147,7 @@ flat-timing:
 	  { $(call layout-read,$(FLAT_TOP_DEF)); } > $(FLAT_BUILD)/$$mode/$$corner.log; \
 	  case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; *) echo "flat timing: no mode $$mode"; exit 1;; esac; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$mode/$$corner FLAT_SDC=$$sdc FLAT_TRIAL=$(FLAT_TRIAL) \
-	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_SKEW_WAIVER='$(BOUNDARY_SKEW_WAIVER)' \
 	  FLAT_LIBS="$$(echo '$(FLAT_LIBS)' | sed s/CORNER/$$corner/g)" \
 	  FLAT_PHYSICAL_VERILOG=$(PLATFORM_DIR)/verilog/stdcell/empty.v \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
@@ -177,7 +177,7 @@ boundary-skew:
 	  line=$$(grep -h "^boundary skew $$corner: " $$log 2>/dev/null); \
 	  test -n "$$line" || { echo "boundary skew $$mode $$corner: FAIL, no verdict in $$log"; status=1; continue; }; \
 	  echo "$$mode: $$line"; grep '^flat timing .*: skew ' $$log | sed "s/^/$$mode: /"; \
-	  case "$$line" in *": PASS") ;; *) status=1;; esac; \
+	  case "$$line" in *": PASS"|*": PASS, waived over "*) ;; *) status=1;; esac; \
 	done; done; exit $$status
 
 # A try of the script on the views that exist before routing, with parasitics of one level or none, and never a pass.
@@ -192,7 +192,8 @@ flat-timing-trial:
 	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) FLAT_BANK_NETLIST=$(FLAT_TRIAL_BANK)
 
 # A missing view must fail, with the others present. So must, once the routed views exist, a partition read with a
-# parasitics file that holds one net, a clock of 300 ps in a copy of the constraints, and a skew limit of 10 ps.
+# parasitics file that holds one net, a clock of 300 ps in a copy of the constraints, a skew limit of 10 ps, and the
+# waived group's bound set to 10 ps.
 FLAT_FAULT := $(FLAT_BUILD)/selftest
 
 flat-timing-selftest:
@@ -218,6 +219,10 @@ flat-timing-fast-clock:
 	  FLAT_SKEW_LIMIT=10 || true
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/skew,$(FLAT_FAULT)/skew/func/SS.log,boundary skew SS: FAIL.*over 10 ps)
+	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/waiver \
+	  BOUNDARY_SKEW_WAIVER=lkr:10 || true
+	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_BUILD=$(FLAT_FAULT)/waiver,$(FLAT_FAULT)/waiver/func/SS.log,boundary skew SS: FAIL$(comma) 1 groups over 30 ps)
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/skew FLAT_TOP_DEF=$(FLAT_BANK_DEF) > $(FLAT_FAULT)/other_layout.log 2>&1,\
 	  $(FLAT_FAULT)/other_layout.log,boundary skew func SS: FAIL$(comma) .* is of another layout)
@@ -230,10 +235,13 @@ flat-timing-fast-clock:
 # tests that show them on the RTL; review-selftest plants, in copies of the RTL, a fault that takes out each case's fix
 # (scripts/plant_fault.py) and expects the test to fail with the named check. A run passes only on the bench's own
 # BENCH PASS line; a planted fault counts as found only with BENCH FAIL and the check's name in the log, so a fault
-# that fails to compile or a bench that stops early is not taken for a find.
+# that fails to compile or a bench that stops early is not taken for a find. The simulator exits 1 on a failed
+# assertion in the RTL, so that fails a run as well, and the run then prints each assertion message once.
 REVIEW_BUILD ?= $(CHECKS_BUILD)/review
 REVIEW_SEED  ?= 1
-REVIEW_TESTS := config migration reset
+REVIEW_TESTS := config migration reset refresh_mask
+# Bench tests outside the review cases, run alone by the partition's planted faults (signoff/rru_bank.toml)
+REVIEW_MORE_TESTS := tracker_full
 REVIEW_FILES ?= tb/rru_tb.f
 REVIEW_LOGS  ?= $(REVIEW_BUILD)/design
 # fault:test:check that must fail
@@ -251,24 +259,18 @@ define review-bench
 	  +test=$2 +seed=$(REVIEW_SEED) > $3 2>&1; echo "exit $$?" >> $3
 endef
 
-.PHONY: review-cases review-selftest $(addprefix review-case-,$(REVIEW_TESTS)) \
+.PHONY: review-cases review-selftest $(addprefix review-case-,$(REVIEW_TESTS) $(REVIEW_MORE_TESTS)) \
         $(addprefix review-fault-,$(foreach f,$(REVIEW_FAULTS),$(word 1,$(subst :, ,$f))))
 
 review-cases: $(addprefix review-case-,$(REVIEW_TESTS))
-$(addprefix review-case-,$(REVIEW_TESTS)): review-case-%:
+$(addprefix review-case-,$(REVIEW_TESTS) $(REVIEW_MORE_TESTS)): review-case-%:
 	$(call review-bench,$(REVIEW_FILES),$*,$(REVIEW_LOGS)/$*.log)
 	@if grep -q '^exit 0$$' $(REVIEW_LOGS)/$*.log && grep -q '^BENCH PASS' $(REVIEW_LOGS)/$*.log; then \
-	  echo "review case $*: PASS"; else grep '^BENCH ERROR' $(REVIEW_LOGS)/$*.log | head -5; \
+	  echo "review case $*: PASS"; else grep '^ERROR: ' $(REVIEW_LOGS)/$*.log | sort -u | head -5; \
+	  grep '^BENCH ERROR' $(REVIEW_LOGS)/$*.log | head -5; \
 	  checks=$$(grep -o '^BENCH ERROR edge [0-9]* \[[A-Za-z0-9_]*\]' $(REVIEW_LOGS)/$*.log | \
 	    sed 's/.*\[//; s/\]//' | sort -u | tr '\n' ' ' | sed 's/ $$//'); \
 	  echo "review case $*: FAIL on [$$checks], see $(REVIEW_LOGS)/$*.log"; exit 1; fi
-
-# ECO CASES
-# Tests that only the ECO's patched copy holds run there (make eco-source), one test alone and with the same verdict.
-REVIEW_ECO_TESTS := refresh_mask
-.PHONY: $(addprefix review-eco-case-,$(REVIEW_ECO_TESTS))
-$(addprefix review-eco-case-,$(REVIEW_ECO_TESTS)): review-eco-case-%: eco-source
-	@$(MAKE) --no-print-directory review-case-$* REVIEW_TESTS=$* REVIEW_FILES=$(ECO_FILES) REVIEW_LOGS=$(REVIEW_BUILD)/eco
 
 REVIEW_FAULT_TARGETS := $(addprefix review-fault-,$(foreach f,$(REVIEW_FAULTS),$(word 1,$(subst :, ,$f))))
 review-selftest: $(REVIEW_FAULT_TARGETS)

@@ -12,23 +12,11 @@ PYTHON ?= python3
 BUILD ?= build
 
 # TOP LAYOUT UNDER CHECK
-# Release 1.3's ECO and its own sign-off run (TOP_RELEASE=eco, the default), or with TOP_RELEASE=frozen release 1.2's
-# routed top. Every own check of the top reads its layout, netlist, parasitics, power and sign-off configuration from
-# these.
-TOP_RELEASE ?= eco
-ifeq ($(TOP_RELEASE),eco)
-TOP_LAYOUT         ?= $(BUILD)/rru_top_eco
-TOP_SIGNOFF        ?= $(BUILD)/signoff/rru_top_eco
-TOP_SIGNOFF_CONFIG ?= signoff/rru_top_eco.toml
-TOP_FLOW_HOLD      ?= $(TOP_LAYOUT)/flow_hold.tsv
-else ifeq ($(TOP_RELEASE),frozen)
+# Every own check of the top reads its layout, netlist, parasitics, power and sign-off configuration from these.
 TOP_LAYOUT         ?= $(BUILD)/rru_top
 TOP_SIGNOFF        ?= $(BUILD)/signoff/rru_top
 TOP_SIGNOFF_CONFIG ?= signoff/rru_top.toml
 TOP_FLOW_HOLD      ?= $(TOP_LAYOUT)/orfs/reports/asap7/rru_top/base/groute_hold.tsv
-else
-$(error TOP_RELEASE is frozen or eco, not $(TOP_RELEASE))
-endif
 
 # $(call layout-read,DEF,FILE) prints the DEF's path and checksum ahead of a check's verdict, one line that a script
 # can compare across checks. FILE names what the check reads in the DEF's place (a database, a netlist or a sign-off

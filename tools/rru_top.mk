@@ -76,14 +76,6 @@ $(RRU_TOP_BUILD)/synth.v: $(RRU_TOP_BUILD)/synth.sum
 	grep -E 'FLOW-04[0-6]' $(RRU_TOP_BUILD)/synth/synth.log
 	cp $(RRU_TOP_BUILD)/synth/synth.v $@
 
-# SYNTHESIS OF THE ECO'S PATCHED COPY
-# The rule above on the copy's RTL (make eco-source), with the frozen top's script, libraries, settings and threads.
-RRU_TOP_ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RRU_TOP_RTL))
-
-.PHONY: synth-rru_top_eco
-synth-rru_top_eco: eco-source
-	$(MAKE) --no-print-directory $(ECO_BUILD)/synth.v RRU_TOP_BUILD=$(ECO_BUILD) RRU_TOP_RTL='$(RRU_TOP_ECO_RTL)'
-
 # FLOORPLAN: DIE, PARTITIONS, PINS, TAPS AND GRID
 $(RRU_TOP_BUILD)/floorplan.sum: $(RRU_TOP_BUILD)/synth.v FORCE
 	$(call content-stamp,$@,$< $(RRU_TOP_SDCS_FLOW) $(RRU_TOP_FLOORPLAN_FLOW) $(RRU_TOP_BANK) tools/rru_top_parts.tcl,\
@@ -182,7 +174,7 @@ $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 # is short of the partition's budget. The new cells are routed after each.
 $(RRU_TOP_BUILD)/eco.sum: $(RRU_TOP_BUILD)/route.def FORCE
 	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb flow/rru_top/eco_hold.tcl flow/rru_top/eco_slew.tcl \
-	  flow/rru_top/eco_budgets.tcl \
+	  flow/rru_top/eco_budgets.tcl flow/rru_top/eco_margin.tcl \
 	  flow/rru_top/eco_route.tcl scripts/budget_procs.tcl constraints/rru_bank.func.sdc $(RRU_TOP_BANK),\
 	  eco $(RRU_TOP_SYNTH_DONT_USE))
 

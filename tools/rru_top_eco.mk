@@ -1,3 +1,112 @@
+# ECO COPY
+# Release 1.3 is built from a copy of the frozen sources with eco/refresh_mask.patch applied (eco-source below).
+ECO_BUILD := $(BUILD)/rru_top_eco
+ECO_SRC   := $(ECO_BUILD)/src
+ECO_FILES := $(ECO_BUILD)/rru_tb.f
+
+# SYNTHESIS OF THE ECO'S PATCHED COPY
+# The rule above on the copy's RTL (make eco-source), with the frozen top's script, libraries, settings and threads.
+RRU_TOP_ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RRU_TOP_RTL))
+
+.PHONY: synth-rru_top_eco
+synth-rru_top_eco: eco-source
+	$(MAKE) --no-print-directory $(ECO_BUILD)/synth.v RRU_TOP_BUILD=$(ECO_BUILD) RRU_TOP_RTL='$(RRU_TOP_ECO_RTL)'
+
+# ECO CASES
+# Tests that only the ECO's patched copy holds run there (make eco-source), one test alone and with the same verdict.
+REVIEW_ECO_TESTS := refresh_mask
+.PHONY: $(addprefix review-eco-case-,$(REVIEW_ECO_TESTS))
+$(addprefix review-eco-case-,$(REVIEW_ECO_TESTS)): review-eco-case-%: eco-source
+	@$(MAKE) --no-print-directory review-case-$* REVIEW_TESTS=$* REVIEW_FILES=$(ECO_FILES) REVIEW_LOGS=$(REVIEW_BUILD)/eco
+
+# ECO PLACEMENT
+# The ECO's cells against its start, release 1.2's routed top: no cell but fill may move, turn or go, and a cell may
+# change master only where ECO_PLACEMENT_ALLOW names it. Until the ECO exists the switch points at release 1.2 itself,
+# which must pass with no change.
+ECO_START_DEF       ?= $(RRU_TOP_BUILD)/final.def
+ECO_DEF             ?= $(TOP_LAYOUT)/final.def
+ECO_PLACEMENT_ALLOW ?=
+ECO_PLACEMENT_LIST  ?= $(TOP_CHECKS_BUILD)/eco_placement.tsv
+
+.PHONY: eco-placement eco-placement-selftest
+eco-placement:
+	@mkdir -p $(dir $(ECO_PLACEMENT_LIST))
+	@$(call layout-read,$(ECO_DEF))
+	$(TOP_CHECKS_PIN) $(PYTHON) scripts/eco_placement.py --start $(ECO_START_DEF) --eco $(ECO_DEF) \
+	  $(foreach name,$(ECO_PLACEMENT_ALLOW),--allow '$(name)') --list $(ECO_PLACEMENT_LIST)
+
+# Copies of the start with a partition moved by one site, a spare gate turned, a lockup latch gone and a hold buffer
+# given another master must each fail. The last must pass once allowed, and so must a fill cell that gives way to a
+# new buffer.
+ECO_PLACEMENT_FAULT := $(TOP_CHECKS_BUILD)/eco_placement_selftest
+
+# $(call eco-fault,NAME,WORDS)
+define eco-fault
+	$(call expect-failure,$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_PLACEMENT_FAULT)/$1.def \
+	  ECO_PLACEMENT_LIST=$(ECO_PLACEMENT_FAULT)/$1.tsv > $(ECO_PLACEMENT_FAULT)/$1.log 2>&1,$(ECO_PLACEMENT_FAULT)/$1.log,$2)
+endef
+
+eco-placement-selftest:
+	@test -s $(ECO_START_DEF) || { echo "eco placement selftest: FAIL, no start $(ECO_START_DEF) to plant in"; exit 1; }
+	rm -rf $(ECO_PLACEMENT_FAULT) && mkdir -p $(ECO_PLACEMENT_FAULT)
+	awk '$$1 == "-" && $$2 == "u_bank5" && $$5 == "FIXED" { $$7 += 54 } 1' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/moved.def
+	sed 's/^\( *- spare_cell_g000_ao21_0 .*\) N ;$$/\1 FN ;/' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/turned.def
+	sed '/^ *- scan_lockup_0 /d' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/removed.def
+	sed 's/^\( *- hold20420 \)BUFx4_/\1BUFx2_/' $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/resized.def
+	sed 's/^\( *- \)FILLER_0_1014 DECAPx10_ASAP7_75t_R + SOURCE DIST /\1eco_selftest_buf BUFx2_ASAP7_75t_R /' \
+	  $(ECO_START_DEF) > $(ECO_PLACEMENT_FAULT)/fill.def
+	@for name in moved turned removed resized fill; do \
+	  cmp -s $(ECO_START_DEF) $(ECO_PLACEMENT_FAULT)/$$name.def && { echo "selftest: $$name.def equals the start"; exit 1; }; \
+	done; true
+	$(call eco-fault,moved,FAIL$(comma) 1 moved)
+	$(call eco-fault,turned,moved: spare_cell_g000_ao21_0 .* N PLACED -> .* FN PLACED)
+	$(call eco-fault,removed,FAIL$(comma) 1 removed)
+	$(call eco-fault,resized,FAIL$(comma) 1 resized)
+	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_PLACEMENT_FAULT)/resized.def ECO_PLACEMENT_ALLOW=hold20420 \
+	  ECO_PLACEMENT_LIST=$(ECO_PLACEMENT_FAULT)/allowed.tsv > $(ECO_PLACEMENT_FAULT)/allowed.log 2>&1 \
+	  || { tail -5 $(ECO_PLACEMENT_FAULT)/allowed.log; echo "selftest: an allowed new master failed"; exit 1; }
+	grep -q '^resized, allowed *1$$' $(ECO_PLACEMENT_FAULT)/allowed.log
+	$(MAKE) --no-print-directory eco-placement ECO_DEF=$(ECO_PLACEMENT_FAULT)/fill.def ECO_PLACEMENT_LIST=$(ECO_PLACEMENT_FAULT)/fill.tsv \
+	  > $(ECO_PLACEMENT_FAULT)/fill.log 2>&1 || { tail -5 $(ECO_PLACEMENT_FAULT)/fill.log; echo "selftest: a new cell in place of fill failed"; exit 1; }
+	grep -q '^new cells by master: BUFx2_ASAP7_75t_R 1$$' $(ECO_PLACEMENT_FAULT)/fill.log && grep -q '^fill removed *1$$' $(ECO_PLACEMENT_FAULT)/fill.log
+	@echo "selftest: the allowed new master and the new cell in place of fill passed, as they should"
+	rm -f $(ECO_PLACEMENT_FAULT)/*.def
+
+# ECO SOURCES
+# The copy holds rtl/, tb/ and the models that the bench's file list names, and is remade whenever their contents or
+# the patch change. Its file list names the copy by the path in BUILD, so a change of BUILD remakes it too. A hunk that needs an offset or fuzz fails the copy, because the patch then no longer matches the
+# frozen sources line for line and has to be made again.
+ECO_PATCH   := eco/refresh_mask.patch
+ECO_SOURCES := $(sort $(wildcard rtl/* tb/* models/*))
+
+.PHONY: eco-source
+eco-source: $(ECO_FILES)
+
+$(ECO_BUILD)/src.sum: FORCE
+	$(call content-stamp,$@,$(ECO_SOURCES) $(ECO_PATCH),$(ECO_SRC) | $(ECO_SOURCES))
+
+$(ECO_FILES): $(ECO_BUILD)/src.sum
+	rm -rf $(ECO_SRC) $@ && mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- < $(ECO_PATCH) \
+	  > $(ECO_BUILD)/patch.log 2>&1 || { cat $(ECO_BUILD)/patch.log; echo "eco-source: FAIL, $(ECO_PATCH) does not apply"; exit 1; }
+	@if grep -E -i 'offset|fuzz' $(ECO_BUILD)/patch.log; then \
+	  echo "eco-source: FAIL, $(ECO_PATCH) applies only with an offset or fuzz"; exit 1; fi
+	sed 's|^|$(ECO_SRC)/|' $(ECO_SRC)/tb/rru_tb.f > $@
+	@echo "eco-source: $(ECO_PATCH) applied to $(ECO_SRC)"
+
+# A patch with one context line changed must fail, and so must one whose hunks all start two lines early.
+ECO_SOURCE_FAULT := $(ECO_BUILD)/selftest
+.PHONY: eco-source-selftest
+eco-source-selftest:
+	rm -rf $(ECO_SOURCE_FAULT) && mkdir -p $(ECO_SOURCE_FAULT)
+	awk 'hunk && !done && /^ / {$$0 = " x" substr($$0, 2); done = 1} /^@@ / {hunk = 1} 1' $(ECO_PATCH) > $(ECO_SOURCE_FAULT)/context.patch
+	awk '/^@@ /{split($$2, old, ","); $$2 = "-" (substr(old[1], 2) - 2) "," old[2]} 1' $(ECO_PATCH) > $(ECO_SOURCE_FAULT)/offset.patch
+	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_SOURCE_FAULT)/context \
+	  ECO_PATCH=$(ECO_SOURCE_FAULT)/context.patch > $(ECO_SOURCE_FAULT)/context.log 2>&1,$(ECO_SOURCE_FAULT)/context.log,FAIL$(comma) .* does not apply)
+	$(call expect-failure,$(MAKE) --no-print-directory eco-source ECO_BUILD=$(ECO_SOURCE_FAULT)/offset \
+	  ECO_PATCH=$(ECO_SOURCE_FAULT)/offset.patch > $(ECO_SOURCE_FAULT)/offset.log 2>&1,$(ECO_SOURCE_FAULT)/offset.log,FAIL$(comma) .* offset or fuzz)
+
 # RELEASE 1.3: THE RELAXED CHANNEL MASK AS AN ECO ON RELEASE 1.2'S ROUTED TOP
 # The start is the frozen top as this tree rebuilds it ($(RRU_TOP_BUILD)/final.*), checked against release 1.2's
 # recorded final DEF. The plan derives the change from its netlist, the placement stage adds the new cells with every
