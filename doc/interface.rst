@@ -245,9 +245,13 @@ may retire it at any later edge, for instance after the ``xreq`` of the
 PRECHARGE that closes its row, and the unit ignores that retire. An ACTIVATE
 that is retired keeps its tag in use until its retire.
 
-A row is open at its bank from the grant of an ACTIVATE of it that is not
-refused until the grant of a PRECHARGE of it that is not refused. A channel
-has at most one open row in each DRAM bank. A retired WRITE must be visible to
+An ACTIVATE or PRECHARGE is executed when its ``xreq`` has ``error`` 0. One
+refused for any reason, PARITY included, changes no row. A row is open at its
+bank from the fourth edge after the grant of an executed ACTIVATE of it until
+the fourth edge after the grant of an executed PRECHARGE of it. A channel has at
+most one open row in each DRAM bank. For the drain and the commit, an ACTIVATE
+counts as retired at its ``xreq``, and its open row stands in for it until the
+PRECHARGE. A retired WRITE must be visible to
 every copy read issued on the migration bus after the retire, and a READ returns
 the last WRITE to its burst that was retired before the READ was accepted, when
 no WRITE to that burst was outstanding at its acceptance.
@@ -265,9 +269,9 @@ pass-through station.
 - ``rst_n`` must be held low for at least four edges.
 - A translated request sampled at the first edge with ``rst_n`` low is valid.
   Every other request in flight is discarded and never appears on ``xreq``. The
-  trackers, credits, migrations, free lists, hold keys, refresh settings and the
-  enable are cleared. Retires sampled during reset or for discarded requests are
-  ignored.
+  trackers, open-row maps, credits, migrations, free lists, hold keys, refresh
+  settings and the enable are cleared. Retires sampled during reset or for
+  discarded requests are ignored.
 - When ``rst_n`` returns high, each bank clears its table by writing zeros to all
   256 sets, one set a cycle. ``req_ready`` stays low on every port until every
   bank has finished, which is at most 300 edges after the first edge with
@@ -484,8 +488,9 @@ hold. The bank keeps one open bit for each channel and DRAM bank, not the row,
 so an open row other than ``R`` of the same channel and DRAM bank, with the same
 remap bank, also delays DONE. Such a row is closed before an ACTIVATE of ``R``
 can be sent, so it never holds an ACTIVATE back. DONE comes at the later of the
-fifth edge after the last retire of a request to ``R`` is sampled and the sixth
-edge after the grant of the PRECHARGE that closes the last such open row.
+fifth edge after the last retire of a request to ``R`` is sampled and the second
+edge after one at which no such row is open, which is the sixth edge after the
+grant of the PRECHARGE that closed it.
 Requests to ``R`` that wait at a port behind a held ACTIVATE belong to the next
 activation and go to ``S``.
 

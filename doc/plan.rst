@@ -209,11 +209,10 @@ output changes no earlier, and an input is read no later. The top's hold repair
 times the boundary through the partition's real arcs, which are longer, so it can
 leave a top path that needs more of the partition than this. A stage after
 routing (flow/rru_top/eco_budgets.tcl) therefore times every boundary pin at FF
-against its budget and buffers the top's side of each pin within 10 ps of it; on
-rru_top-09 it buffered 8 pins (runs/rru_top-07-closure.rst), and on rru_top-10,
-whose repair no longer pads every path by 50 ps, 89 pins with 215 buffers
-(runs/hold-recovery.rst). The 10 ps rest on the largest gap measured between the
-layout tool's extraction and sign-off's, 8.4 ps at FF on rru_top-10.
+against its budget and buffers the top's side of each pin within 15 ps of it.
+That is the hold ECO's margin, set once for both (flow/rru_top/eco_margin.tcl),
+and it rests on the largest gap measured between the layout tool's extraction
+and sign-off's, 13.0 ps at FF on rru_top-11 (runs/hold-recovery.rst).
 
 Credits and tracker
 -------------------

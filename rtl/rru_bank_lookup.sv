@@ -421,8 +421,13 @@ module rru_bank_lookup
   assign alloc_write = s5_op == OP_WRITE;
 
   // Open-row map, from the ACTIVATEs and PRECHARGEs that are executed
-  assign row_opened = s5_valid & (s5_op == OP_ACTIVATE) & (code == RESP_OK);
-  assign row_closed = s5_valid & (s5_op == OP_PRECHARGE) & (code == RESP_OK);
+  // This is the response's refusal rule for these two ops, taken from registers, since the map's enables fan out to
+  // 256 flip-flops and the response code comes too late for them.
+  logic s5_executes;
+
+  assign s5_executes = (s5_refuse == REFUSE_NONE) & (s5_migrate_row | ~s5_parity_error);
+  assign row_opened  = s5_valid & (s5_op == OP_ACTIVATE) & s5_executes;
+  assign row_closed  = s5_valid & (s5_op == OP_PRECHARGE) & s5_executes;
 
   // S6
   logic s6_clk;

@@ -29,6 +29,17 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 set banks [expr {[info exists ::env(FLAT_BANKS)] ? $::env(FLAT_BANKS) : {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}}]
 set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 30.0}]
+# GROUP:BOUND pairs: a waived group is judged against its own bound in place of the limit.
+set skew_waiver {}
+if {[info exists ::env(FLAT_SKEW_WAIVER)]} {
+  foreach item $::env(FLAT_SKEW_WAIVER) {
+    if {![regexp {^([a-z_]+):([0-9.]+)$} $item -> group bound]} {
+      puts "flat timing: FAIL, waiver '$item' is not GROUP:BOUND"
+      exit 1
+    }
+    dict set skew_waiver $group $bound
+  }
+}
 
 # DESIGN
 # Cells without timing, such as taps, come as empty modules from FLAT_PHYSICAL_VERILOG.
@@ -236,6 +247,7 @@ proc clock_latency {pin} {
 }
 set unclocked {}
 set gate_pairs 0
+set skew_waived {}
 set skew_report [open [file join $out skew.txt] w]
 puts $skew_report [format "%-10s %-8s %6s %8s  %s" group bank pairs "skew ps" "launch > capture"]
 dict for {group patterns} $groups {
@@ -300,8 +312,22 @@ dict for {group patterns} $groups {
     set group_low 0.0
     set group_high 0.0
   }
-  skew_result [format "skew %-9s %5d pairs, worst %7.1f ps (limit %.0f, from %.1f to %.1f)  %s" $group $total_pairs \
-    $worst_skew $skew_limit $group_low $group_high $worst_text] [expr {abs($worst_skew) > $skew_limit}]
+  if {[dict exists $skew_waiver $group]} {
+    set bound [dict get $skew_waiver $group]
+    set limit_text [format "waived to %.0f, plan %.0f" $bound $skew_limit]
+    if {abs($worst_skew) > $skew_limit} { lappend skew_waived $group }
+  } else {
+    set bound $skew_limit
+    set limit_text [format "limit %.0f" $skew_limit]
+  }
+  skew_result [format "skew %-9s %5d pairs, worst %7.1f ps (%s, from %.1f to %.1f)  %s" $group $total_pairs \
+    $worst_skew $limit_text $group_low $group_high $worst_text] [expr {abs($worst_skew) > $bound}]
+}
+foreach group [dict keys $skew_waiver] {
+  if {![dict exists $groups $group]} {
+    result "skew: waived group $group does not exist" 1
+    lappend skew_failures "waiver $group"
+  }
 }
 close $skew_report
 result "skew: $gate_pairs pairs through the boundaries end at a clock gate or latch and are not counted"
@@ -344,6 +370,8 @@ if {![llength $enable]} {
 # VERDICT
 if {[llength $skew_failures]} {
   puts "boundary skew $corner: FAIL, [llength $skew_failures] groups over [format %.0f $skew_limit] ps"
+} elseif {[llength $skew_waived]} {
+  puts "boundary skew $corner: PASS, waived over [format %.0f $skew_limit] ps: [join $skew_waived { }]"
 } else {
   puts "boundary skew $corner: PASS"
 }

@@ -45,8 +45,26 @@ names = ["scan_lockup_*"]
 reason = "scan lockup latches (DLLx1), one where each top chain enters its partition chain, so that shift holds across the two clock trees; a chain leaves the partition without one; they lie on scan paths only"
 
 # HAND-OFF VIEWS
-# The committed hand-off views are release 1.3's, written from the ECO layout; signoff/rru_top_eco.toml compares
-# them. This configuration, of release 1.2's top, compares none.
+# The committed views are written from this layout by 'make handoff' and copied by 'make handoff-commit'.
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.pins.csv"
+built = "build/handoff/*.pins.csv"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/*.scan.txt"
+built = "build/handoff/*.scan.txt"
 
 # PLANTED FAULTS
 # The design review's cases, each with its fix taken out of the RTL, must fail the bench test that shows the case.
@@ -86,3 +104,46 @@ name = "ref_valid_no_reset"
 patch = "tests/faults/ref_valid_no_reset.patch"
 command = "make xcheck-top-rtl"
 says = "xcheck rru_top: FAIL"
+
+# Each fault in the channel mask's logic must fail the refresh_mask test run alone.
+[[fault]]
+name = "refresh_mask_ignored"
+patch = "tests/faults/refresh_mask_ignored.patch"
+command = "make review-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_interval_form"
+patch = "tests/faults/refresh_mask_interval_form.patch"
+command = "make review-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_both_forms"
+patch = "tests/faults/refresh_mask_both_forms.patch"
+command = "make review-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_intervals_both_forms"
+patch = "tests/faults/refresh_intervals_both_forms.patch"
+command = "make review-case-refresh_mask"
+says = "refresh_spare_spacing"
+
+[[fault]]
+name = "refresh_mask_reset_zeros"
+patch = "tests/faults/refresh_mask_reset_zeros.patch"
+command = "make review-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_no_reset"
+patch = "tests/faults/refresh_mask_no_reset.patch"
+command = "make review-case-refresh_mask"
+says = "refresh_rest_spacing"
+
+[[fault]]
+name = "refresh_mask_low_bits"
+patch = "tests/faults/refresh_mask_low_bits.patch"
+command = "make review-case-refresh_mask"
+says = "refresh_rest_spacing"

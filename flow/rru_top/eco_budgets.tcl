@@ -26,10 +26,11 @@ extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_route.tcl]
 source [file join [file dirname [info script]] .. .. scripts budget_procs.tcl]
+source [file join [file dirname [info script]] eco_margin.tcl]
 
 namespace eval rru_budgets {
-  # The margin of the hold ECO (eco_hold.tcl), from the same comparison of this extraction with sign-off's.
-  variable margin 10.0
+  # the hold ECO's margin (eco_margin.tcl)
+  variable margin $::rru_eco_hold_margin
   # the top's hold repair cell, which added 15 to 19 ps a cell at the fast corner in the first run of this stage
   variable cell BUFx2_ASAP7_75t_R
   variable step 15.0

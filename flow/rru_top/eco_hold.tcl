@@ -1,16 +1,15 @@
 # HOLD ECO ON THE ROUTED TOP
 # Routing and the slew ECO move some hold slack after the repair on global routes. Here, with both corners on the
 # extracted routed top, every endpoint short of the margin gets hold cells, and the new cells and the nets they cut
-# are routed again. This extraction read the hold slack of every endpoint under 60 ps at most 10.2 ps above
-# sign-off's at FF on rru_top-09, 8.0 ps above on rru_top-10 (runs/hold-recovery.rst) and 13.0 ps above on rru_top-11,
-# whose 10 ps margin left one scan input of the return crossbar 0.8 ps short at sign-off, so the margin is 15 ps.
+# are routed again. The margin is the budget ECO's as well (eco_margin.tcl).
 foreach name {RRU_SLOW_LIBS RRU_FAST_LIBS RRU_DB RRU_SDC RRU_DONT_USE} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "hold eco: FAIL, \$$name is not set"
     exit 1
   }
 }
-set margin 15.0
+source [file join [file dirname [info script]] eco_margin.tcl]
+set margin $::rru_eco_hold_margin
 
 # SESSION
 define_corners slow fast
