@@ -194,6 +194,7 @@ same port still waiting. A request that meets contention waits at the head of
 its port and keeps the fixed latency from the cycle it is granted, so its ``xreq``
 appears at ``g + 7`` for a grant at edge ``g``.
 
+An open port keeps ``req_ready`` high while no request waits at its head.
 Requests of one port leave on ``xreq`` in the order in which they were accepted.
 Requests of different ports leave in any order. Every accepted request, CONFIG
 included, gives exactly one ``xreq_valid`` on its own channel.
@@ -280,8 +281,8 @@ pass-through station.
   answers every other request with ``error`` and code NOT_ENABLED. Ports 1 to 7
   open, and port 0 translates again, after an ENABLE. This keeps traffic away
   from weak rows until the host has reloaded the table.
-- Refresh pauses during reset and restarts at the standard rate in both regions,
-  with the default interval, the relaxed rate off and every bit of the relaxed
+- Refresh pauses during reset and restarts in both regions at DRAM bank 0, at
+  the standard rate, with the default interval, the relaxed rate off and every bit of the relaxed
   channel mask set.
 - A reset closes every open row. Afterwards a decoder starts each row with an
   ACTIVATE, and treats every request that had no ``xreq`` before the reset as
@@ -359,10 +360,13 @@ the hash of its bank and row fields. The payload ``p[36:0]`` is
      - 0, 0, code BAD_COMMAND
 
 A CONFIG is executed in its bank's slot order, so a lookup granted to that bank
-after the CONFIG sees its effect and one granted before does not. A TABLE_WRITE
-and a COMMIT each take two slots of their bank: the arbiter grants nothing to that
-bank in the cycle after their grant. A lookup granted right after that reads the
-new entry.
+after the CONFIG sees its effect and one granted before does not. REFRESH and
+ENABLE are the exception: they take effect at their acceptance on port 0, not in
+slot order, and bank 0 only answers them. A TABLE_WRITE or COMMIT on port 0
+takes two slots of its bank, refused or not: the arbiter grants nothing to that
+bank in the cycle after its grant. One on ports 1 to 7 takes one. A lookup
+granted right after a TABLE_WRITE reads the new entry. Payload bits that a
+command gives no field are ignored.
 
 TABLE_WRITE writes way ``p[22:21]`` of the set as valid, with the stored tag and
 spare index given, and with its parity bit inverted when ``p[20]`` is 1, which
@@ -437,11 +441,11 @@ Status word
    * - 14:12
      - migration state: 0 IDLE, 1 COPY, 2 COPIED, 3 DRAIN, 4 DONE
    * - 11:6
-     - bursts copied, 0 to 32
+     - bursts copied: 0 after reset, 32 from COPIED until the next MIGRATE
    * - 5:1
      - free-list entries in use, 0 to 16
    * - 0
-     - a parity error has been seen since reset
+     - a lookup or MIGRATE has been answered with PARITY since reset
 
 Migration
 ---------
@@ -459,9 +463,14 @@ enters COPY with no burst copied.
 
 In COPY the bank copies bursts 0 to 31 in turn. For burst ``b``:
 
-1. New WRITEs to burst ``b`` of ``R`` are held at their ports.
-2. Once no WRITE to burst ``b`` of ``R`` is granted or outstanding, the bank
-   sends a copy read of ``R``, burst ``b``.
+1. New WRITEs to burst ``b`` of ``R`` are held at their ports. A WRITE to burst
+   ``b`` is held if granted from the sixth edge after the MIGRATE's grant
+   (burst 0), or from the fifth edge after the completion of burst ``b - 1`` is
+   sampled on ``mig_in``, until the fifth edge after burst ``b``'s completion is
+   sampled.
+2. Once no WRITE to burst ``b`` of ``R`` is granted and not yet retired, the bank
+   sends a copy read of ``R``, burst ``b``. A request held or waiting at its port
+   does not count.
 3. When both beats of read data have arrived, it sends the two beats of a copy
    write of ``S``, burst ``b``.
 4. When the write completion arrives, burst ``b`` counts as copied and the hold
@@ -474,24 +483,25 @@ keeps row ``R``, and a WRITE to a copied burst is mirrored to ``S``.
 
 COMMIT is refused with NOT_COPIED outside COPIED. Otherwise it writes ``R`` to
 ``S`` into the reserved way and enters DRAIN. ACTIVATEs of ``R`` granted from the
-seventh edge after the COMMIT's grant are held at their ports until DONE. Every
+sixth edge after the COMMIT's grant are held at their ports until DONE. Every
 other request to ``R`` in DRAIN, an ACTIVATE granted earlier included, keeps row
-``R``, with every WRITE mirrored to ``S``, and counts toward the drain. When no request to ``R`` is granted or outstanding,
-and no row of ``R``'s channel and DRAM bank that the hash sends to the bank is
-open, the hold ends, the state is DONE, and requests to ``R`` then read ``S`` from the
-table. A new MIGRATE is accepted in IDLE and DONE. The holds are contention: a
+``R``, with every WRITE mirrored to ``S``, and counts toward the drain. When no
+request to ``R`` is granted and not yet retired, and no row of ``R``'s channel
+and DRAM bank that the hash sends to the bank is open, the hold ends, the state
+is DONE, and requests to ``R`` then read ``S`` from the table. A new MIGRATE is accepted in IDLE and DONE. The holds are contention: a
 held request waits, and once granted keeps the fixed latency.
 
-DRAIN ends when no request to ``R`` is in the bank's pipeline or outstanding and
-no such row is open, checked from the fifth edge after the bank set the ACTIVATE
-hold. The bank keeps one open bit for each channel and DRAM bank, not the row,
+DRAIN ends when no request to ``R`` is in the bank's pipeline or granted and not
+yet retired, and no such row is open, checked from the fifth edge after the bank
+set the ACTIVATE hold. A request held or waiting at its port does not count. The bank keeps one open bit for each channel and DRAM bank, not the row,
 so an open row other than ``R`` of the same channel and DRAM bank, with the same
 remap bank, also delays DONE. Such a row is closed before an ACTIVATE of ``R``
 can be sent, so it never holds an ACTIVATE back. DONE comes at the later of the
 fifth edge after the last retire of a request to ``R`` is sampled and the second
 edge after one at which no such row is open, which is the sixth edge after the
-grant of the PRECHARGE that closed it.
-Requests to ``R`` that wait at a port behind a held ACTIVATE belong to the next
+grant of the PRECHARGE that closed it. A STATUS granted from the third edge
+before DONE reports it, and a held ACTIVATE can be granted from the second edge
+after DONE. Requests to ``R`` that wait at a port behind a held ACTIVATE belong to the next
 activation and go to ``S``.
 
 The host sends COMMIT only after a STATUS granted after the last completion has
@@ -576,9 +586,9 @@ are answered by bank 0 with code OK.
      - both intervals and the relaxed enable
 
 Form 1 ignores ``p[33:9]``. An interval below 2 is taken as 2. Each counter
-takes new settings, the mask included, at its next command, so a REFRESH granted
-in mid-count does not change the spacing of the command that is already
-counting.
+takes new settings, the mask included, at its first command three or more edges
+after the REFRESH's acceptance, so a REFRESH accepted in mid-count does not
+change the spacing of the command that is already counting.
 
 Release 1.3 adds form 1 and the mask. Release 1.2 has form 0 alone. It has no
 mask and ignores ``p[0]``, so it takes every REFRESH as form 0 and every channel
@@ -612,7 +622,7 @@ Where requests meet
    * - A READ of ``R`` before DONE
      - Goes to ``R``.
    * - An ACTIVATE of ``R`` in DRAIN
-     - Held at its port until DONE, then goes to ``S``. One granted within six
+     - Held at its port until DONE, then goes to ``S``. One granted within five
        edges of the COMMIT's grant keeps ``R``.
    * - A retire and an allocation of one tag
      - Cannot meet: a retire comes after its ``xreq``, and a tag is reused only
@@ -622,7 +632,8 @@ Where requests meet
        that close the rows wait only for retires of other requests. A bank can
        hold all 256 open rows of the quadrant.
    * - CONFIG during traffic
-     - Slot order in the routed bank, as above.
+     - Slot order in the routed bank, as above. REFRESH and ENABLE take effect
+       at their acceptance on port 0.
    * - Two ways holding one stored tag
      - The lower-numbered way wins.
    * - Reset in mid-migration
