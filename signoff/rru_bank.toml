@@ -73,3 +73,40 @@ build = "python3 scripts/scan_fault.py build/rru_bank/final.v build/rru_bank/fin
 command = "make scan-shift-rru_bank SCAN_BANK_NETLIST=build/rru_bank/final.v"
 says = "error:"
 needs = ["build/rru_bank/final.v"]
+
+# Each of the partition's own checks must fire on a fault planted outside it, in the bench test that reaches it.
+[[fault]]
+name = "check_table_slot"
+patch = "tests/faults/check_table_slot.patch"
+command = "make review-case-config"
+says = "table: lookup in a write slot, access during the sweep, or write outside its slot"
+
+[[fault]]
+name = "check_tracker_alloc"
+patch = "tests/faults/check_tracker_alloc.patch"
+command = "make review-case-tracker_full"
+says = "tracker: allocation with no free entry"
+
+[[fault]]
+name = "check_freelist_push"
+patch = "tests/faults/check_freelist_push.patch"
+command = "make review-case-config"
+says = "free list: push into a full list or beside a take"
+
+[[fault]]
+name = "check_freelist_take"
+patch = "tests/faults/check_freelist_take.patch"
+command = "make review-case-config"
+says = "free list: take without a matching entry"
+
+[[fault]]
+name = "check_migration_start"
+patch = "tests/faults/check_migration_start.patch"
+command = "make review-case-config"
+says = "migration: start while a migration is active"
+
+[[fault]]
+name = "check_migration_commit"
+patch = "tests/faults/check_migration_commit.patch"
+command = "make review-case-config"
+says = "migration: commit outside COPIED"
