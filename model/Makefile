@@ -9,17 +9,18 @@ TIME_LIMIT ?= 300
 # name, model, constant overrides
 PASS := messages:migration_messages: \
         messages_no_reset:migration_messages:MAX_RESETS=0 \
-        pipeline:migration_pipeline:
+        pipeline:migration_pipeline: \
+        credits:open_row_credits:
 
 # FAULTS THAT MUST BE FOUND
 # The first group is the rules as first written, the second group is seeded bugs.
 SEEDED := \
-  messages_activate_retire:migration_messages:SEED=3 \
   messages_migrate_after_reset:migration_messages:SEED=4 \
   messages_early_commit:migration_messages:SEED=5 \
-  pipeline_activate_retire:migration_pipeline:SEED=5 \
+  credits_activate_credit:open_row_credits:SEED=1 \
   messages_no_hold:migration_messages:SEED=1 \
   messages_no_drain:migration_messages:SEED=2 \
+  messages_open_bit_ignored:migration_messages:SEED=3 \
   messages_no_copy_check:migration_messages:SEED=6 \
   messages_head_bypass:migration_messages:SEED=7 \
   messages_done_waits_for_port:migration_messages:SEED=8 \
@@ -27,9 +28,12 @@ SEEDED := \
   pipeline_no_second_slot:migration_pipeline:SEED=2 \
   pipeline_no_settle:migration_pipeline:SEED=3 \
   pipeline_no_drain:migration_pipeline:SEED=4 \
+  pipeline_close_at_accept:migration_pipeline:SEED=5 \
   pipeline_no_copy_check:migration_pipeline:SEED=6 \
   pipeline_stale_hold_compare:migration_pipeline:SEED=7 \
-  pipeline_done_waits_for_port:migration_pipeline:SEED=8
+  pipeline_done_waits_for_port:migration_pipeline:SEED=8 \
+  pipeline_close_at_grant:migration_pipeline:SEED=9 \
+  pipeline_open_bit_ignored:migration_pipeline:SEED=10
 
 .PHONY: all check seeded clean
 
@@ -44,7 +48,7 @@ define build
 	  sed -i "s/^  $$name : [0-9]*;/  $$name : $$value;/" $(BUILD)/$(1).m; \
 	  grep -q "^  $$name : $$value;" $(BUILD)/$(1).m || { echo "$(1): constant $$name not found"; exit 1; }; \
 	fi
-	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuttering \
+	$(RUMUR) --quiet --threads $(THREADS) --deadlock-detection stuttering --pack-state off \
 	  --colour off --output $(BUILD)/$(1).c $(BUILD)/$(1).m
 	$(CC) $(CFLAGS) -o $(BUILD)/$(1) $(BUILD)/$(1).c -lpthread
 endef

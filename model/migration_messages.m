@@ -19,7 +19,6 @@ type
   Op       : enum { READ, WRITE, ACTIVATE, PRECHARGE };
   Row      : enum { ROW_R, ROW_S };
   Stage    : enum { QUEUED, GRANTED, SENT };
-  Closing  : enum { OPEN, PRE_ACCEPTED, PRE_SENT };
   MigState : enum { IDLE, COPY, COPIED, DRAIN, DONE };
   Phase    : enum { HOLDING, READING, WRITING };
   Config   : enum { NO_CONFIG, MIGRATE, COMMIT };
@@ -34,7 +33,6 @@ type
     row       : Row;        -- from the grant on
     mirror    : boolean;    -- WRITE, from the grant on
     executed  : boolean;    -- READ and WRITE, once sent
-    closing   : Closing;    -- ACTIVATE
     orphan    : boolean;    -- sent before a reset
   end;
 
@@ -51,10 +49,11 @@ var
   resets           : Resets;
 
   -- remap bank
-  mapped : boolean;                      -- table holds R to S
-  mig    : MigState;
-  copied : Copied;
-  phase  : Phase;
+  mapped    : boolean;                   -- table holds R to S
+  bank_open : boolean;                   -- open bit of R's channel and DRAM bank
+  mig       : MigState;
+  copied    : Copied;
+  phase     : Phase;
 
   -- migration bus, one command and one answer in flight
   bus_cmd        : BusCmd;
@@ -90,9 +89,10 @@ begin
   return false;
 end;
 
+-- An ACTIVATE leaves the bank at its xreq, and the open bit stands for it.
 function in_bank(r : Request) : boolean;
 begin
-  return !r.orphan & (r.stage = GRANTED | r.stage = SENT);
+  return !r.orphan & (r.stage = GRANTED | (r.stage = SENT & r.op != ACTIVATE));
 end;
 
 function write_in_bank(b : Burst) : boolean;
@@ -164,9 +164,6 @@ begin
   if op = WRITE then
     req[used].value := v;
   end;
-  if op = ACTIVATE then
-    req[used].closing := OPEN;
-  end;
   req[used].stage := QUEUED;
   req[used].orphan := false;
   used := used + 1;
@@ -187,15 +184,6 @@ rule "accept PRECHARGE"
   used < SLOTS & row_open
 ==>
 begin
-  for i : Index do
-    if i < used then
-      if req[i].op = ACTIVATE & !req[i].orphan then
-        if req[i].closing = OPEN then
-          req[i].closing := PRE_ACCEPTED;
-        end;
-      end;
-    end;
-  end;
   accept(PRECHARGE, 0, 0);
   row_open := false;
 end;
@@ -220,13 +208,11 @@ ruleset b : Burst do
   end;
 end;
 
+-- The retire of an ACTIVATE only frees the decoder's tag, the bank ignores it.
 ruleset i : Index do
   rule "retire"
     i < used & req[i].stage = SENT
     & ((req[i].op != READ & req[i].op != WRITE) | req[i].executed)
-    & (req[i].op != ACTIVATE | req[i].orphan
-       | req[i].closing = PRE_SENT
-       | (req[i].closing = PRE_ACCEPTED & SEED = 3))
   ==>
   begin
     if req[i].op = WRITE then
@@ -317,6 +303,13 @@ ruleset i : Index do
       assert !isundefined(act_row) & r.row = act_row "access to a row other than the open one";
     end;
 
+    -- open-row map
+    if r.op = ACTIVATE then
+      bank_open := true;
+    elsif r.op = PRECHARGE then
+      bank_open := false;
+    end;
+
     req[i] := r;
   end;
 end;
@@ -336,27 +329,18 @@ ruleset i : Index do
     if req[i].op = READ | req[i].op = WRITE then
       req[i].executed := false;
     end;
-    if req[i].op = PRECHARGE then
-      for j : Index do
-        if j < used then
-          if req[j].op = ACTIVATE & req[j].closing = PRE_ACCEPTED then
-            req[j].closing := PRE_SENT;
-          end;
-        end;
-      end;
-    end;
   end;
 end;
 
 rule "drain done"
-  mig = DRAIN & !any_in_bank() & (SEED != 8 | used = 0)
+  mig = DRAIN & !any_in_bank() & (!bank_open | SEED = 3) & (SEED != 8 | used = 0)
 ==>
 begin
   -- Requests behind a held ACTIVATE belong to the next activation and may wait.
   for i : Index do
     if i < used then
       assert req[i].orphan | req[i].op = ACTIVATE
-             | exists j : Index do j < i & req[j].op = ACTIVATE & !req[j].orphan end
+             | exists j : Index do j < i & req[j].op = ACTIVATE & req[j].stage = QUEUED end
              "DONE with a request of the open row still waiting at its port";
     end;
   end;
@@ -490,6 +474,7 @@ begin
 
   config := NO_CONFIG;
   mapped := mapped | commit_accepted;
+  bank_open := false;
   commit_accepted := false;
   mig := IDLE;
   undefine copied;
@@ -508,6 +493,7 @@ begin
   commit_accepted := false;
   resets := 0;
   mapped := false;
+  bank_open := false;
   mig := IDLE;
   undefine copied;
   undefine phase;

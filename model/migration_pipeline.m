@@ -1,7 +1,7 @@
 const
   BURSTS      : 2;
   QUEUE_DEPTH : 2;
-  OUTSTANDING : 3;   -- requests of the traffic port from acceptance to retire
+  OUTSTANDING : 3;   -- outstanding requests of the traffic port
   HOLD_SETTLE : 4;
 
   -- 0 checks the design, each other value puts in one fault
@@ -18,14 +18,12 @@ type
   -- port 1 carries R's channel and a row O of the same set, port 0 the host
   Kind : enum { NONE, WRITE_R0, WRITE_R1, ACTIVATE_R, PRECHARGE_R, READ_O,
                 TABLE_WRITE, MIGRATE, COMMIT };
-  Closing  : enum { OPEN, PRE_ACCEPTED, PRE_TRACKED };
   MigState : enum { IDLE, COPY, COPIED, DRAIN, DONE };
   Phase    : enum { CHECK, READING, WRITING };
   Row      : enum { ROW_R, ROW_S };
 
   Slot : record
     kind        : Kind;
-    closing     : Closing;   -- ACTIVATE_R
     expect      : boolean;   -- table bit in force at the grant (R's or O's entry)
     must_mirror : boolean;   -- WRITE granted after its burst was copied
     word        : boolean;   -- table bit read at S4
@@ -55,6 +53,7 @@ var
   s2, s3, s4, s5, s6 : Slot;
   tracker : Tracker;
   t_fill  : Load;
+  bank_open : boolean;       -- open bit of R's channel and DRAM bank
   hold    : HoldKey;
   settle  : Settle;
   mig     : MigState;
@@ -242,49 +241,6 @@ begin
   return s0_traffic.kind = NONE | q_fill < QUEUE_DEPTH | popped;
 end;
 
-function retire_legal(i : Entry) : boolean;
-begin
-  if i >= t_fill then return false; end;
-  if tracker[i].kind = ACTIVATE_R then
-    return tracker[i].closing = PRE_TRACKED
-         | (tracker[i].closing = PRE_ACCEPTED & SEED = 5);
-  end;
-  return true;
-end;
-
--- Mark the oldest open ACTIVATE of R wherever it is.
-procedure mark_close(var s : Slot; old_state, new_state : Closing; var done : boolean);
-begin
-  if !done & s.kind = ACTIVATE_R then
-    if s.closing = old_state then
-      s.closing := new_state;
-      done := true;
-    end;
-  end;
-end;
-
-procedure close_activate(old_state, new_state : Closing);
-var done : boolean;
-begin
-  done := false;
-  for i : Entry do
-    if i < t_fill then
-      mark_close(tracker[i], old_state, new_state, done);
-    end;
-  end;
-  mark_close(s6, old_state, new_state, done);
-  mark_close(s5, old_state, new_state, done);
-  mark_close(s4, old_state, new_state, done);
-  mark_close(s3, old_state, new_state, done);
-  mark_close(s2, old_state, new_state, done);
-  for i : 0..QUEUE_DEPTH-1 do
-    if i < q_fill then
-      mark_close(q_traffic[i], old_state, new_state, done);
-    end;
-  end;
-  mark_close(s0_traffic, old_state, new_state, done);
-end;
-
 
 -- ONE CLOCK EDGE
 -- Every register takes its next value from the values before the edge.
@@ -310,7 +266,7 @@ begin
   old_head := NONE;
   if q_fill > 0 then old_head := q_traffic[0].kind; end;
   copy_clear := mig = COPY & !bank_has(write_kind(copied), false);
-  drain_clear := !bank_has(NONE, true);
+  drain_clear := !bank_has(NONE, true) & (!bank_open | SEED = 10);
   next_hold := hold;
 
   -- S4: table read issued from S3, before this edge's table write
@@ -332,17 +288,18 @@ begin
     t_fill := t_fill - 1;
   end;
 
-  -- S6 into the tracker
-  if is_traffic(s6.kind) then
+  -- S6 into the tracker, every kind but ACTIVATE
+  if is_traffic(s6.kind) & s6.kind != ACTIVATE_R then
     tracker[t_fill] := empty_slot();
     tracker[t_fill].kind := s6.kind;
-    if s6.kind = ACTIVATE_R then
-      tracker[t_fill].closing := s6.closing;
-    end;
     t_fill := t_fill + 1;
-    if s6.kind = PRECHARGE_R then
-      close_activate(PRE_ACCEPTED, PRE_TRACKED);
-    end;
+  end;
+
+  -- open-row map at S6
+  if s5.kind = ACTIVATE_R then
+    bank_open := true;
+  elsif s5.kind = PRECHARGE_R & SEED != 5 & SEED != 9 then
+    bank_open := false;
   end;
 
   -- S5: translation with the migration register before this edge
@@ -442,6 +399,9 @@ begin
     q_traffic[QUEUE_DEPTH - 1] := empty_slot();
     q_fill := q_fill - 1;
   end;
+  if granted.kind = PRECHARGE_R & SEED = 9 then
+    bank_open := false;
+  end;
   if is_r(granted.kind) | granted.kind = COMMIT then
     granted.expect := arch_r;
   elsif granted.kind = READ_O | granted.kind = TABLE_WRITE then
@@ -489,11 +449,12 @@ begin
     s0_traffic.kind := traffic_input(t_in);
     switch s0_traffic.kind
       case ACTIVATE_R:
-        s0_traffic.closing := OPEN;
         row_open := true;
       case PRECHARGE_R:
-        close_activate(OPEN, PRE_ACCEPTED);
         row_open := false;
+        if SEED = 5 then
+          bank_open := false;
+        end;
     end;
   end;
 
@@ -543,7 +504,7 @@ ruleset t_in : 0..5; h_in : 0..3; grant : 0..2; retire : 0..OUTSTANDING; answer 
     !quiet
     & (!answer | waiting_answer())
     & grant_legal(grant)
-    & (retire = OUTSTANDING | (retire < t_fill & retire_legal(retire)))
+    & (retire = OUTSTANDING | retire < t_fill)
     & (h_in = 0 | host_legal(host_input(h_in)))
     & (t_in = 0 | (traffic_ready(grant = 2) & traffic_legal(traffic_input(t_in))))
   ==>
@@ -587,12 +548,8 @@ begin
     t_in := 4;
   end;
   retire := OUTSTANDING;
-  for i : Entry do
-    if retire = OUTSTANDING & i < t_fill then
-      if retire_legal(i) then
-        retire := i;
-      end;
-    end;
+  if t_fill > 0 then
+    retire := 0;
   end;
   clock(t_in, h_in, grant, retire, waiting_answer());
 end;
@@ -619,6 +576,7 @@ begin
   s5 := empty_slot(); s6 := empty_slot();
   for i : Entry do tracker[i] := empty_slot(); end;
   t_fill := 0;
+  bank_open := false;
   hold := no_hold();
   settle := 0;
   mig := IDLE;
