@@ -11,15 +11,38 @@ Testbench
 
 ``tb/rru_model_pkg.sv`` is a transaction-level reference model of the interface
 note: the hash, each bank's table with parity, the free lists, the migration
-state, the credits and the stall rule, the refusal codes, the enable and the
-refresh timing. It also models the channel data path and the DRAM with a token
+state, the credits and the stall rule, each bank's open rows, the refusal
+codes, the enable and the refresh timing. It also models the channel data path and the DRAM with a token
 per row and burst. A WRITE is executed at its retire, which is the latest point
 the interface note allows, and a copy read takes its data when its transfer is
 made. Every READ must return the token of the last write to its logical row, so
 a lost or misdirected write during a migration is seen as a wrong token.
-The model checks no host rule on the stimulus: a FREE_PUSH of a spare that is
-already listed or in use is given out again, as the unit does, and counted in a
-COVER line (the config run makes 224 such pushes on purpose).
+Only a READ, WRITE, PRECHARGE or illegal op takes a credit and is outstanding
+until its retire. An ACTIVATE is outstanding until its ``xreq``, and its
+retire, which the bench still sends, returns nothing. A row is open in its bank
+from the fourth edge after the grant of an ACTIVATE that is not refused until
+the fourth edge after the grant of such a PRECHARGE, and the model keeps these
+intervals for each channel and DRAM bank. DRAIN lasts while a row of ``R``'s
+channel and DRAM bank is open in the bank. DONE follows a retire by five edges
+and the first edge with the row closed by two, so a row closed at edge ``c``
+is counted as a retire at ``c - 3`` and the drain's window of eight edges
+serves both.
+
+The model checks two decoder rules on the stimulus, because a bench that broke
+them would leave rows open that hold a drain: a channel opens no second row in a
+DRAM bank (``host_one_open_row``), and a PRECHARGE in a DRAM bank with an open
+row closes that row (``host_precharge_open_row``). It checks no host rule on the
+free lists. A FREE_PUSH of a spare that is already listed or in use is given out
+again, as the unit does, and counted in a COVER line (the config run makes 224
+such pushes on purpose).
+
+The traffic generators keep to the same decoder rules. An ACTIVATE drawn for a
+DRAM bank that already has an open row goes out as a READ, and so does a
+PRECHARGE drawn when none of the generators' rows is open in that remap bank.
+Pairs whose rows a test opens itself (the migrated rows, the hot rows of the
+random run) are left to the test. A row counts as open or closed once its
+request has left on ``xreq``, so a refused PRECHARGE leaves its row open. Each
+generator phase closes its rows before the drain that ends it.
 
 The scoreboard in ``tb/rru_tb.sv`` cannot see grants, so it takes each grant to be
 seven edges before its ``xreq`` and replays every bank's slots in that order. On
@@ -59,14 +82,16 @@ Runs
        at full rate reaching DONE with latency 9 kept; a WRITE to ``R`` held in
        every tracker entry of every bank while the copy waits, single WRITEs at
        offsets of -2 to +5 edges around a burst completion, READs of ``R`` granted
-       0 to 3 edges after the last open retire in DRAIN
-   * - ``+test=tracker_full``
-     - exactly ``TRACKER_DEPTH + 6`` grants with retires held back, the next grant
-       six edges after a retire, steady patterns at ``TRACKER_DEPTH`` to
-       ``TRACKER_DEPTH + 3`` outstanding; sixteen rounds that fill all eight
-       banks with every entry on every channel and both values of each tag bit,
-       each request behind two stale retires, then a reset with every entry in
-       use
+       0 to 3 edges after the last open retire in DRAIN, a DRAIN behind another
+       open row of ``R``'s channel and DRAM bank
+   * - ``+test=tracker_full,open_rows``
+     - ``tracker_full``: exactly ``TRACKER_DEPTH + 6`` grants with retires held
+       back, the next grant six edges after a retire, steady patterns at
+       ``TRACKER_DEPTH`` to ``TRACKER_DEPTH + 3`` outstanding; sixteen rounds
+       that fill all eight banks with every entry on every channel and both
+       values of each tag bit, each request behind two stale retires, then a
+       reset with every entry in use. Then ``open_rows`` from its own reset:
+       256 open rows in bank 0, then all closed (see below)
    * - ``+test=parity``
      - a bad way in each position, PARITY on hit and miss, STATUS parity bit,
        MIGRATE refused, repair by rewriting
@@ -115,6 +140,217 @@ simulator and in Verilator alike. The workload run gives 8.000 lookups a cycle
 with a latency of 9 on all 64 port-bank pairs, and the random run 4.858 lookups a
 cycle since the bench's last change of its random stream (4.99 before). Figures
 for the current commit are in the README.
+
+Open rows
+~~~~~~~~~
+
+``open_rows`` runs after bring-up and ENABLE. Every channel sends an ACTIVATE
+of a row in each of its 32 DRAM banks (``pick_row(c, b, 0)``), so all 256 rows
+of the quadrant are open in bank 0 at once. Each ACTIVATE is retired only after
+the ``xreq`` of its PRECHARGE. Once every ACTIVATE has left, the test sends the
+256 PRECHARGEs, each retired at the edge after its own ``xreq``.
+
+Every request must be on ``xreq`` within a bound, or ``request_leaves`` fails.
+For request ``i`` of a port, counted from 0, in a list handed to the ports at
+edge ``t0``, the bound is ``t0 + 8i + 18``:
+
+- two edges to its acceptance, and two more to its first arbitration,
+- at most eight cycles of round robin for it and for each request ahead of it in
+  its port,
+- seven edges from grant to ``xreq``.
+
+No request of the test waits for a credit. An ACTIVATE takes none. A PRECHARGE
+retired at the edge after its ``xreq`` frees its credit for a grant 14 edges
+after its own, so with one grant a cycle at most 14 of the 70 credits are ever
+taken. The bound of a port's last request, ``t0 + 266``, is also the earliest
+edge at which the 256th request to one bank can leave, so the bank must grant
+in every cycle. On the current RTL both halves meet it with a least margin of
+0 edges, and the bank holds 256 open rows (``open_rows_all_open``).
+
+Before the amendment, an ACTIVATE took a credit and held it until its retire,
+which the decoder sent only after the PRECHARGE of its row. The amended bench
+was run in the simulator on the RTL of commit 3c0b967 and on the current RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ACTIVATEs late
+     - PRECHARGEs late
+     - Failed checks
+   * - 3c0b967
+     - 186 of 256, every one after the 70th
+     - 256 of 256
+     - ``request_leaves`` 442, ``open_rows_all_open`` 1 (70 open),
+       ``all_requests_retired`` 1
+   * - current
+     - 0 of 256
+     - 0 of 256
+     - none
+
+The bench's checks follow the amended rules. These checks changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before
+     - Now
+   * - ``credit_at_grant``, and the credit cause of a wait
+     - every non-CONFIG request takes a credit, every retire returns one
+     - only READ, WRITE, PRECHARGE and illegal ops
+   * - ``xreq_fields`` and STATUS in DRAIN
+     - DRAIN lasts until every request to ``R`` is retired, the open ACTIVATE
+       included
+     - an ACTIVATE counts until its ``xreq``, and DRAIN lasts while a row of
+       ``R``'s pair is open in the bank
+   * - ``drain_activate_held_to_spare``
+     - the ACTIVATE that reopens ``R`` is granted after the retire of the open
+       ACTIVATE
+     - after the retire of the PRECHARGE that closed ``R``
+   * - ``done_after_precharge`` (was ``done_after_activate_retire``)
+     - DONE is seen after the retire of the open ACTIVATE
+     - after the retire of its PRECHARGE
+
+New checks are the two decoder rules above, ``open_rows_all_open``, the bound
+of ``open_rows`` and those of a new case at the end of the migration run. There
+another row of ``R``'s channel and DRAM bank is open in the bank during DRAIN:
+
+- STATUS stays at DRAIN (``drain_waits_for_other_row``), and a READ of ``R``
+  keeps ``R`` (``drain_other_row_read_kept``).
+- The row's PRECHARGE meets a bad way in its set and is refused with PARITY
+  (``drain_close_refused``), and STATUS still shows DRAIN
+  (``drain_waits_after_refused_close``).
+- With a READ of ``R`` kept outstanding, the set is repaired and the PRECHARGE
+  sent again (``drain_close_again``), and then an ACTIVATE of a third row of the
+  pair is refused with PARITY (``drain_open_refused``).
+- Once the READ is retired, DONE comes after both it and the executed PRECHARGE
+  (``done_after_other_row_closed``). A refused ACTIVATE that set the map would
+  hold it.
+
+The model allows DONE anywhere in its eight-edge window. A scratch copy of the
+bench, not kept, sent a STATUS in every edge after the grant ``p`` of the
+PRECHARGE that closed the other row, and saw DRAIN up to ``p + 2`` and DONE from
+``p + 3``, which is the note's DONE at ``p + 6`` reported from three edges
+before.
+
+The two migration runs had failed on the amended RTL with a STATUS of DRAIN
+where the old model expected DONE. The stimulus caused it. The rotating
+traffic of the migration run drew ACTIVATEs and PRECHARGEs of random rows, so it
+opened second rows in a DRAM bank, closed rows that were not open, and left
+rows open. With the amended model and the old stimulus, the run with seed 1
+gives ``host_one_open_row`` 746 times and ``host_precharge_open_row`` 662 times
+(729 and 611 with seed 2). The
+first drain that hangs is that of bank 2 (seed 1), whose ``R`` is in channel 3,
+DRAM bank 18, while row ``0a8b`` of the same pair and bank has been open since
+a grant at edge 1585. The model then expects DRAIN as well, and the run fails
+on ``migration_state_reached``. The generators now keep the decoder rules, and
+both runs pass.
+
+Only one drawn mutant fell in the open-row map, so we planted faults by hand in
+scratch copies of the RTL and ran the migration, reset, config, random and
+``tracker_full,open_rows`` runs in the simulator on each of the first five, and
+the migration run on the sixth:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs that fail, with a named check of each
+   * - the map left out of the drain query
+     - migration (``drain_waits_for_stalled_row``), reset
+       (``reset_between_commit_and_done``), config and random (``xreq_fields``)
+   * - the map index as ``{DRAM bank, channel}`` when written
+     - the same as above
+   * - a PRECHARGE never clears its bit
+     - migration and config (``migration_state_reached``), random
+       (``request_leaves``)
+   * - no reset of the map
+     - reset (``migration_state_reached``)
+   * - refused ACTIVATEs and PRECHARGEs executed
+     - migration (``drain_waits_after_refused_close``)
+   * - refused ACTIVATEs executed
+     - migration (``done_after_other_row_closed``)
+
+Before the refused case was added, the fifth passed every run. None of the
+first five fails ``open_rows`` itself, which checks the credits and holds no
+drain.
+
+With ``open_rows`` and the refused case in the bench, the bench, coverage and
+mutant checks alone on the RTL as last changed in commit f56d735 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - All modules
+     - Control logic
+     - Survivor
+   * - top
+     - 699 of 699
+     - 291 of 291
+     - 30 of 30
+     - 20 of 20
+     - none (94 set aside by rule)
+   * - partition
+     - 371 of 371
+     - 167 of 167
+     - 30 of 30
+     - 19 of 20
+     - 96, ``in_burst_ok``, argued below (97 set aside by rule)
+
+The partition's new lines are the open-row map and the restored assertions. The
+only drawn mutant in the map, ``s5_op == OP_ACTIVATE`` inverted in
+``row_opened`` (top, number 106), was caught by ``random`` with seed 2. The
+twelve runs take 13.9 s together in the sign-off's Verilator build, of which
+``tracker_full,open_rows`` takes 1.3 s.
+
+Partition assertions
+--------------------
+
+The table, tracker, free list and sequencer of the partition each end in
+immediate assertions, six in all, which are held off until a reset has been
+seen and are left out of synthesis. Each has a planted fault in
+signoff/rru_bank.toml that makes its bad condition happen through logic
+outside the checking module, and the faults check counts it as found only when
+the bench run prints that assertion's own message. Without the faults the
+config and tracker_full runs print none of the six messages, and a push into
+the full free list is seen by its assertion alone, since it still answers
+LIST_FULL and the rest of the config run passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Planted
+     - Run
+     - Assertion
+   * - ``check_table_slot``
+     - a TABLE_WRITE no longer keeps its second slot free
+     - ``config``
+     - lookup in a write slot
+   * - ``check_tracker_alloc``
+     - credits start one above ``TRACKER_ENTRIES``
+     - ``tracker_full``
+     - allocation with no free entry
+   * - ``check_freelist_push``
+     - FREE_PUSH writes a full list
+     - ``config``
+     - push into a full list
+   * - ``check_freelist_take``
+     - MIGRATE ignores NO_SPARE
+     - ``config``
+     - take without a matching entry
+   * - ``check_migration_start``
+     - MIGRATE ignores BUSY
+     - ``config``
+     - start while a migration is active
+   * - ``check_migration_commit``
+     - COMMIT is never refused
+     - ``config``
+     - commit outside COPIED
 
 Coverage and mutants
 --------------------

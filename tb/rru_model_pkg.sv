@@ -11,6 +11,7 @@ package rru_model_pkg;
   localparam int OPEN_LIMIT   = 4;
   localparam int REF_DEFAULT  = 122;
   localparam int REF_FIRST    = 3;
+  localparam int ROW_LAG      = 4;  // a row opens and closes at this edge after the grant of its ACTIVATE or PRECHARGE
 
   // TOLERANCES WHERE THE INTERFACE GIVES NO EXACT EDGE
   // A burst hold may act from two edges before its burst begins until eight edges after its copy completes.
@@ -29,10 +30,12 @@ package rru_model_pkg;
   int unsigned errors = 0;
   int unsigned rng = 32'h1234_5678;
   int          passes[string];
+  int          fails[string];
   string       first_error = "";
 
   function automatic void fail(string name, string msg);
     errors++;
+    if (fails.exists(name)) fails[name]++; else fails[name] = 1;
     if (first_error == "") first_error = $sformatf("%s: %s", name, msg);
     if (errors <= 30) $display("BENCH ERROR edge %0d [%s] %s", edge_now, name, msg);
   endfunction
@@ -141,7 +144,8 @@ package rru_model_pkg;
     longint      retire_edge = -1;
     longint      retire_due = -1;
     int          retire_delay = -1;
-    bit          retire_hold;   // kept outstanding; an ACTIVATE until its PRECHARGE's xreq
+    bit          retire_hold;   // retire held back; an ACTIVATE's until its PRECHARGE's xreq
+    bit          gen_row;       // an ACTIVATE or PRECHARGE of a row the traffic generators keep
     longint      exec_at = -1;  // after a reset, the edge at which the data path executes it
     bit          after_copied;  // a COMMIT sent after STATUS showed COPIED
     bit          probe;         // a COMMIT sent against the host rule on purpose
@@ -163,6 +167,8 @@ package rru_model_pkg;
     function bit [2:0]  cmd();   return data[36:34]; endfunction
     function bit [22:0] key();   return {3'(port), data[36:32], data[31:17]}; endfunction
     function bit        nc();    return data[39:37] != 3'd4; endfunction
+    function bit        credited(); return data[39:37] != 3'd4 && data[39:37] != 3'd2; endfunction
+    function bit [7:0]  pair();  return {3'(port), data[36:32]}; endfunction
 
     function int route();
       if (!is_cfg()) return hash_bank(3'(port), dbank(), row());
@@ -205,7 +211,15 @@ package rru_model_pkg;
     bit [14:0] last_spare  [NUM_BANKS];
     bit        parity_seen [NUM_BANKS];
     rru_req    rreqs       [NUM_BANKS][$];  // requests to R since the MIGRATE, and those open at it
-    rru_req    outst       [NUM_BANKS][$];  // granted and not retired
+    rru_req    outst       [NUM_BANKS][$];  // granted and not retired, of those that take a credit
+
+    // open rows by {channel, DRAM bank}, and the edges at which a row of each pair opened and closed in each bank
+    bit        row_open    [256];
+    bit [14:0] open_row    [256];
+    longint    open_from   [NUM_BANKS][256][$];
+    longint    open_to     [NUM_BANKS][256][$];   // -1 while open
+    int        open_count  [NUM_BANKS];
+    int        open_peak   [NUM_BANKS];
 
     // slots and credits
     int        slot        [NUM_BANKS][longint];
@@ -266,8 +280,11 @@ package rru_model_pkg;
         cur_burst[k] = 0; phase[k] = 0;
         last_spare[k] = 0; parity_seen[k] = 0;
         rreqs[k].delete(); outst[k].delete();
+        for (int i = 0; i < 256; i++) begin open_from[k][i].delete(); open_to[k][i].delete(); end
+        open_count[k] = 0; open_peak[k] = 0;
         slot[k].delete(); grants[k].delete(); retires[k].delete();
       end
+      for (int i = 0; i < 256; i++) begin row_open[i] = 0; open_row[i] = 0; end
       wild.delete();
       enabled = 0;
       enable_accept = -1;
@@ -309,17 +326,55 @@ package rru_model_pkg;
       return n;
     endfunction
 
-    // Last edge at which a request to R was granted or outstanding before g
+    // Last edge at which a request to R granted before g was outstanding, or a row of R's channel and DRAM bank
+    // in the bank was open. An ACTIVATE counts as retired at its xreq. DONE follows a retire by five edges and the
+    // first edge with the row closed by two, so a row closed at edge c counts as a retire at c - 3.
     function longint drain_last(int k, longint g);
       longint last = commit_grant[k];
+      bit [7:0] pair = mkey[k][22:15];
       foreach (rreqs[k][i]) begin
         rru_req q = rreqs[k][i];
         if (q.grant_edge >= 0 && q.grant_edge < g) begin
-          if (q.retire_edge < 0) return NEVER;
-          if (q.retire_edge > last) last = q.retire_edge;
+          longint out_to = q.credited() ? q.retire_edge : q.xreq_edge;
+          if (out_to < 0) return NEVER;
+          if (out_to > last) last = out_to;
         end
       end
+      foreach (open_from[k][pair][i])
+        if (open_from[k][pair][i] < g) begin
+          if (open_to[k][pair][i] < 0) return NEVER;
+          if (open_to[k][pair][i] - 3 > last) last = open_to[k][pair][i] - 3;
+        end
       return last;
+    endfunction
+
+    // OPEN ROWS
+    // A row opens after the grant of an ACTIVATE that is not refused and closes after the grant of such a
+    // PRECHARGE of it. The decoder keeps one open row in each channel and DRAM bank, and closes no other row there.
+    function void track_row(rru_req q, longint g);
+      int        k = q.bank;
+      bit [7:0]  p = q.pair();
+      if (q.got[0]) return;
+      if (q.op() == 3'd2) begin
+        check(!row_open[p], "host_one_open_row",
+              $sformatf("ACTIVATE %0s of ch %0d bank %0d row %h granted at %0d with row %h open", q.label, q.port,
+                        q.dbank(), q.row(), g, open_row[p]));
+        row_open[p] = 1;
+        open_row[p] = q.row();
+        open_from[k][p].push_back(g + ROW_LAG);
+        open_to[k][p].push_back(-1);
+        open_count[k]++;
+        if (open_count[k] > open_peak[k]) open_peak[k] = open_count[k];
+      end else if (q.op() == 3'd3 && row_open[p]) begin
+        check(open_row[p] == q.row(), "host_precharge_open_row",
+              $sformatf("PRECHARGE %0s of ch %0d bank %0d row %h granted at %0d with row %h open", q.label, q.port,
+                        q.dbank(), q.row(), g, open_row[p]));
+        if (open_row[p] == q.row()) begin
+          row_open[p] = 0;
+          open_to[k][p][open_to[k][p].size() - 1] = g + ROW_LAG;
+          open_count[k]--;
+        end
+      end
     endfunction
 
     function void settle_done(int k, longint g);
@@ -580,7 +635,7 @@ package rru_model_pkg;
             $sformatf("bank %0d granted twice at edge %0d (port %0d)", k, g, q.port));
       check(!(slot[k].exists(g - 1) && slot[k][g - 1] == 2), "second_slot_free",
             $sformatf("bank %0d granted at %0d in the second slot of a table write or COMMIT", k, g));
-      if (q.nc())
+      if (q.credited())
         check(credit(k, g) > 0, "credit_at_grant",
               $sformatf("bank %0d granted port %0d at %0d with no credit", k, q.port, g));
 
@@ -588,7 +643,7 @@ package rru_model_pkg;
       for (longint t = (q.accept_edge + ACCEPT_TO_G > prev_grant + 1) ? q.accept_edge + ACCEPT_TO_G : prev_grant + 1;
            t < g; t++) begin
         if (slot[k].exists(t - 1) && slot[k][t - 1] >= 2) begin streak = 0; continue; end
-        if (q.nc() && credit(k, t) <= 0) begin streak = 0; continue; end
+        if (q.credited() && credit(k, t) <= 0) begin streak = 0; continue; end
         if (held(q, t)) begin writes_held++; streak = 0; continue; end
         if (slot[k].exists(t)) begin
           streak++;
@@ -616,7 +671,7 @@ package rru_model_pkg;
                                                    q.burst(), tr, g));
       end
 
-      if (q.nc()) grants[k].push_back(g);
+      if (q.credited()) grants[k].push_back(g);
 
       // expected translation
       if (q.is_cfg()) config_cmd(q, g, cand, outcome);
@@ -651,17 +706,21 @@ package rru_model_pkg;
         slot[k][g] = (q.got[34:30] == RESP_OK) ? 2 : 3;
 
       if (q.nc()) begin
-        outst[k].push_back(q);
+        track_row(q, g);
+        if (q.credited()) outst[k].push_back(q);
         if (mig_active(k) && q.key() == mkey[k]) rreqs[k].push_back(q);
       end
     endfunction
 
     // RETIRE, THE LATEST POINT A COMMAND IS EXECUTED
+    // The unit ignores the retire of an ACTIVATE, which holds no credit.
     function void retire(rru_req q, longint r);
       int k = q.bank;
       q.retire_edge = r;
-      foreach (outst[k][i]) if (outst[k][i] == q) begin outst[k].delete(i); break; end
-      retires[k].push_back(r);
+      if (q.credited()) begin
+        foreach (outst[k][i]) if (outst[k][i] == q) begin outst[k].delete(i); break; end
+        retires[k].push_back(r);
+      end
       execute(q);
     endfunction
 

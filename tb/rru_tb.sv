@@ -93,7 +93,12 @@ module rru_tb;
 
   // rows that random traffic migrates and keeps busy, {channel, DRAM bank, row}
   bit [22:0]        hot_keys[$];
-  bit               hot_open[NUM_CH];
+
+  // rows of the traffic generators by channel and DRAM bank, settled at the xreq of their ACTIVATE or PRECHARGE
+  localparam int ROW_CLOSED = 0, ROW_OPENING = 1, ROW_OPEN = 2, ROW_CLOSING = 3;
+  int               gen_state[NUM_CH][32];
+  bit [14:0]        gen_open_row[NUM_CH][32];
+  bit               quiet[NUM_CH][32];        // pairs whose rows the test opens itself
 
   // what the host knows of each bank's migration
   bit               copied_seen[NUM_BANKS];   // the last STATUS showed COPIED
@@ -230,8 +235,20 @@ module rru_tb;
       if (drv[c] != null && !drv[c].is_cfg()) tag_busy[c][drv[c].tag()] = 1;
       foreach (sendq[c][i]) if (!sendq[c][i].is_cfg()) tag_busy[c][sendq[c][i].tag()] = 1;
     end
+    // A reset closes every row; the generators' requests still at the ports open or close theirs afterwards.
+    foreach (gen_state[c, d]) gen_state[c][d] = ROW_CLOSED;
+    for (int c = 0; c < NUM_CH; c++) begin
+      if (drv[c] != null) row_queued(drv[c]);
+      foreach (sendq[c][i]) row_queued(sendq[c][i]);
+    end
     foreach (copied_seen[k]) copied_seen[k] = 0;
     model.clear();
+  endfunction
+
+  function automatic void row_queued(rru_req q);
+    if (!q.gen_row) return;
+    gen_state[q.port][q.dbank()] = q.op() == 3'd2 ? ROW_OPENING : ROW_CLOSING;
+    if (q.op() == 3'd2) gen_open_row[q.port][q.dbank()] = q.row();
   endfunction
 
   // MIGRATION BUS OUT
@@ -268,9 +285,17 @@ module rru_tb;
         last_grant[c] = g;
         note_latency(q);
         host_sees(q, e);
+        if (q.gen_row) row_settled(q);
         if (q.nc()) schedule_retire(q, e);
       end
     end
+  endfunction
+
+  function automatic void row_settled(rru_req q);
+    int       c = q.port;
+    bit [4:0] d = q.dbank();
+    if (q.op() == 3'd2) gen_state[c][d] = q.got[0] ? ROW_CLOSED : ROW_OPEN;
+    else gen_state[c][d] = q.got[0] ? ROW_OPEN : ROW_CLOSED;
   endfunction
 
   function automatic void host_sees(rru_req q, longint e);
@@ -552,6 +577,33 @@ module rru_tb;
     return 3'd3;
   endfunction
 
+  // The generators keep one open row in each channel and DRAM bank, close only rows they opened, and leave the
+  // quiet pairs alone. A draw that would break this goes out as a READ. Returns whether the request is tracked.
+  function automatic bit row_rules(int c, bit [2:0] k, inout bit [2:0] op, inout bit [4:0] db, inout bit [14:0] row);
+    if (op == 3'd2) begin
+      if (gen_state[c][db] != ROW_CLOSED || quiet[c][db]) begin
+        op = 3'd0;
+        return 0;
+      end
+      gen_state[c][db] = ROW_OPENING;
+      gen_open_row[c][db] = row;
+      return 1;
+    end
+    if (op != 3'd3) return 0;
+    for (int i = 0; i < 32; i++) begin
+      bit [4:0] d = db + 5'(i);
+      if (gen_state[c][d] == ROW_OPEN && !quiet[c][d] && hash_bank(3'(c), d, gen_open_row[c][d]) == k) begin
+        db = d;
+        row = gen_open_row[c][d];
+        gen_state[c][d] = ROW_CLOSING;
+        return 1;
+      end
+    end
+    // a PRECHARGE of a DRAM bank with no open row closes nothing
+    if (gen_state[c][db] != ROW_CLOSED || quiet[c][db]) op = 3'd0;
+    return 0;
+  endfunction
+
   function automatic rru_req gen_rotate(int c, longint n);
     bit [2:0]  k = 3'((c + n) % NUM_BANKS);
     bit [4:0]  db = 5'(rnd());
@@ -565,32 +617,44 @@ module rru_tb;
       // draw in a fixed order, since simulators order argument calls differently
       bit [2:0] op = pick_op(0);
       bit [4:0] burst = 5'(rnd());
-      return mk(c, op, db, row, burst, "w");
+      bit       tracked;
+      rru_req   q;
+      tracked = row_rules(c, k, op, db, row);
+      q = mk(c, op, db, row, burst, "w");
+      q.gen_row = tracked;
+      return q;
     end
   endfunction
 
-  // A hot row is opened by an ACTIVATE, which stays outstanding until the PRECHARGE that closes it has left.
+  // A hot row is opened by an ACTIVATE whose retire waits for the PRECHARGE that closes it. Its pair is quiet, so
+  // only this opens or closes a row there.
   function automatic rru_req hot_request(int c, bit [22:0] h, int pick, bit [4:0] burst);
-    rru_req q;
-    if (!hot_open[c]) begin
-      q = mk(c, 3'd2, h[19:15], h[14:0], 0, "hotopen");
+    rru_req   q;
+    bit [4:0] d = h[19:15];
+    if (gen_state[c][d] == ROW_CLOSED) begin
+      q = mk(c, 3'd2, d, h[14:0], 0, "hotopen");
       q.retire_hold = 1;
-      hot_open[c] = 1;
-    end else if (pick < 20) begin
-      q = mk(c, 3'd3, h[19:15], h[14:0], 0, "hotclose");
-      hot_open[c] = 0;
+      q.gen_row = 1;
+      gen_state[c][d] = ROW_OPENING;
+      gen_open_row[c][d] = h[14:0];
+    end else if (pick < 20 && gen_state[c][d] == ROW_OPEN) begin
+      q = mk(c, 3'd3, d, h[14:0], 0, "hotclose");
+      q.gen_row = 1;
+      gen_state[c][d] = ROW_CLOSING;
     end else
-      q = mk(c, pick < 65 ? 3'd0 : 3'd1, h[19:15], h[14:0], burst, "hot");
+      q = mk(c, pick < 65 ? 3'd0 : 3'd1, d, h[14:0], burst, "hot");
     return q;
   endfunction
 
-  task automatic close_hot_rows();
-    foreach (hot_keys[i]) begin
-      int c = hot_keys[i][22:20];
-      if (hot_open[c]) begin
-        send(hot_request(c, hot_keys[i], 0, 0));
+  // Close what the generators left open, once they have stopped
+  task automatic close_gen_rows();
+    foreach (gen_state[c, d])
+      if (gen_state[c][d] == ROW_OPEN || gen_state[c][d] == ROW_OPENING) begin
+        rru_req q = mk(c, 3'd3, 5'(d), gen_open_row[c][d], 0, "genclose");
+        q.gen_row = 1;
+        gen_state[c][d] = ROW_CLOSING;
+        send(q);
       end
-    end
   endtask
 
   function automatic rru_req gen_random(int c);
@@ -638,7 +702,12 @@ module rru_tb;
       begin
         bit [2:0] op = pick_op(2);
         bit [4:0] burst = 5'(rnd());
-        return mk(c, op, db, row, burst, "r");
+        bit       tracked;
+        rru_req   q;
+        tracked = row_rules(c, k, op, db, row);
+        q = mk(c, op, db, row, burst, "r");
+        q.gen_row = tracked;
+        return q;
       end
     end
   endfunction
@@ -803,6 +872,7 @@ module rru_tb;
       tick(50);
     end
     gen_mode = GEN_NONE;
+    close_gen_rows();
     drain();
 
     $display("FIGURE lookups_per_cycle %0.3f", real'(win_xreqs) / real'(WINDOW));
@@ -827,6 +897,7 @@ module rru_tb;
     for (int c = 0; c < NUM_CH; c++) begin
       bit [4:0] db = 5'(c + 1);
       hot_keys.push_back({3'(c), db, pick_row(3'(c), db, 3'(c))});
+      quiet[c][db] = 1;
     end
     enable_unit();
     gen_mode = GEN_RANDOM;
@@ -836,7 +907,7 @@ module rru_tb;
     win_end = win_start + WINDOW;
     tick(2 * WINDOW);
     gen_mode = GEN_NONE;
-    close_hot_rows();
+    close_gen_rows();
     drain();
     $display("FIGURE random_lookups_per_cycle %0.3f", real'(win_xreqs) / real'(WINDOW));
     $display("COVER random traffic with table writes, free pushes, STATUS, wrong-port CONFIG and illegal ops, latency %0d to %0d",
@@ -1420,8 +1491,8 @@ module rru_tb;
     drain();
   endtask
 
-  // COMMIT while the open row's last WRITE and its PRECHARGE wait for a credit. The ACTIVATE stays outstanding
-  // until the PRECHARGE has left, so DRAIN must last until then and the WRITE must still go to R, mirrored.
+  // COMMIT while the open row's last WRITE and its PRECHARGE wait for a credit. R stays open until the PRECHARGE
+  // is granted, so DRAIN must last until then and the WRITE must still go to R, mirrored.
   task automatic drain_behind_credits();
     int        k = 6;
     bit [2:0]  c = 3'd1, f = 3'd4;
@@ -1480,8 +1551,8 @@ module rru_tb;
       else tick(4);
       n++;
     end
-    check(done_grant > act.retire_edge, "done_after_activate_retire",
-          $sformatf("DONE seen at %0d, ACTIVATE retired %0d", done_grant, act.retire_edge));
+    check(done_grant > pre.retire_edge, "done_after_precharge",
+          $sformatf("DONE seen at %0d, PRECHARGE granted %0d and retired %0d", done_grant, pre.grant_edge, pre.retire_edge));
 
     // the row opened again reads the WRITE from S
     send(mk_open(c, db, r, "reopen"));
@@ -1490,6 +1561,92 @@ module rru_tb;
     send(mk(c, 3'd3, db, r, 0, "close"));
     wait_retired(rd);
     check(rd.got[1] && rd.got[49:35] == m.got[49:35], "drain_stalled_write_read_from_spare", show_x(rd.got));
+    drain();
+  endtask
+
+  // DRAIN while another row of R's channel and DRAM bank is open in the bank. The open-row map cannot tell it from
+  // R, so DONE must wait for its PRECHARGE, and a READ of R in the meantime keeps R. A PRECHARGE and an ACTIVATE of
+  // that pair refused with PARITY change no row: the first leaves the drain waiting, the second must not hold it.
+  task automatic drain_behind_other_row();
+    int        k = 4;
+    bit [2:0]  c = 3'd3;
+    bit [4:0]  db = 5'd20;
+    bit [14:0] r = pick_row(c, db, 3'(k));
+    bit [14:0] other = pick_row(c, db, 3'(k));
+    bit [14:0] refused = pick_row(c, db, 3'(k));
+    bit [7:0]  other_set, refused_set;
+    rru_req    q, m, act, rd, hold, pre, pre_again, refused_act;
+    longint    done_grant = -1;
+    int        n = 0;
+
+    while (hash_set(c, db, other) == hash_set(c, db, r)) other = pick_row(c, db, 3'(k));
+    while (hash_set(c, db, refused) == hash_set(c, db, r) || hash_set(c, db, refused) == hash_set(c, db, other))
+      refused = pick_row(c, db, 3'(k));
+    other_set = hash_set(c, db, other);
+    refused_set = hash_set(c, db, refused);
+    do_cfg(cfg_free_push(3'(k), c, db, 8'h5c), q);
+    do_cfg(cfg_migrate(c, db, r), m, 0, 0, "migrate");
+    expect_code(m, RESP_OK, "migrate_ok");
+    act = mk_open(c, db, other, "other_open");
+    send(act);
+    wait_state(k, ST_COPIED, 200);
+    do_cfg(cfg_simple(3'd3, 3'(k)), q, 0, 0, "commit");
+    expect_code(q, RESP_OK, "commit_ok");
+
+    rd = mk(c, 3'd0, db, r, 5'd4, "drain_read");
+    rd.retire_delay = 1;
+    send(rd);
+    wait_retired(rd);
+    tick(20);
+    for (int i = 0; i < 3; i++) begin
+      do_cfg(cfg_simple(3'd4, 3'(k)), q, 0, 0, "status");
+      check(q.got[49:47] == 3'(ST_DRAIN), "drain_waits_for_other_row",
+            $sformatf("STATUS %h with row %h of ch %0d bank %0d open, R %h", q.got[49:35], other, c, db, r));
+      tick(10);
+    end
+    check(!rd.got[1] && rd.got[49:35] == r, "drain_other_row_read_kept", show_x(rd.got));
+
+    // the first PRECHARGE meets a bad way in its set
+    do_cfg(cfg_table_write(3'(k), other_set, 2'd3, 1, 12'h000, 8'h00), q, 0, 0, "badparity");
+    pre = mk(c, 3'd3, db, other, 0, "other_close");
+    send(pre);
+    wait_x(pre);
+    expect_code(pre, RESP_PARITY, "drain_close_refused");
+    tick(10);
+    do_cfg(cfg_simple(3'd4, 3'(k)), q, 0, 0, "status");
+    check(q.got[49:47] == 3'(ST_DRAIN), "drain_waits_after_refused_close",
+          $sformatf("STATUS %h after the PRECHARGE of row %h was refused", q.got[49:35], other));
+
+    // a READ of R keeps the drain going while the row closes and a refused ACTIVATE of the pair goes by
+    hold = mk(c, 3'd0, db, r, 5'd5, "drain_hold");
+    hold.retire_hold = 1;
+    send(hold);
+    do_cfg(cfg_table_write(3'(k), other_set, 2'd3, 0, 12'h000, 8'h00), q, 0, 0, "repair");
+    pre_again = mk(c, 3'd3, db, other, 0, "other_close");
+    send(pre_again);
+    wait_x(pre_again);
+    expect_code(pre_again, RESP_OK, "drain_close_again");
+    do_cfg(cfg_table_write(3'(k), refused_set, 2'd3, 1, 12'h000, 8'h00), q, 0, 0, "badparity");
+    refused_act = mk(c, 3'd2, db, refused, 0, "refused_open");
+    send(refused_act);
+    wait_x(refused_act);
+    expect_code(refused_act, RESP_PARITY, "drain_open_refused");
+    tick(10);
+    hold.retire_hold = 0;
+    wait_retired(hold);
+
+    while (done_grant < 0 && n < 40) begin
+      do_cfg(cfg_simple(3'd4, 3'(k)), q, 0, 0, "status");
+      if (q.got[49:47] == 3'(ST_DONE)) done_grant = q.grant_edge;
+      else tick(2);
+      n++;
+    end
+    check(done_grant > pre_again.grant_edge && done_grant > hold.retire_edge, "done_after_other_row_closed",
+          $sformatf("DONE seen at %0d, PRECHARGE of row %h granted %0d, READ of R retired %0d", done_grant, other,
+                    pre_again.grant_edge, hold.retire_edge));
+    $display("COVER drain behind row %h of R's pair: refused PRECHARGE granted %0d, PRECHARGE granted %0d, refused ACTIVATE of row %h granted %0d, last READ of R retired %0d, DONE seen at %0d",
+             other, pre.grant_edge, pre_again.grant_edge, refused, refused_act.grant_edge, hold.retire_edge, done_grant);
+    do_cfg(cfg_table_write(3'(k), refused_set, 2'd3, 0, 12'h000, 8'h00), q, 0, 0, "repair");
     drain();
   endtask
 
@@ -1586,6 +1743,9 @@ module rru_tb;
 
     m_ch[0] = 3'd2; m_db[0] = 5'd9; m_bank[0] = 5; m_row[0] = pick_row(3'd2, 5'd9, 3'd5);
     m_ch[1] = 3'd6; m_db[1] = 5'd7; m_bank[1] = 1; m_row[1] = pick_row(3'd6, 5'd7, 3'd1);
+    // An open row of the generators in either pair would hold the drains as long as it stayed open.
+    quiet[m_ch[0]][m_db[0]] = 1;
+    quiet[m_ch[1]][m_db[1]] = 1;
 
     // free lists with entries that must not be used ahead of the right one
     do_cfg(cfg_free_push(3'd5, 3'd2, 5'd10, 8'h41), q);
@@ -1646,8 +1806,9 @@ module rru_tb;
     act2 = mk_open(m_ch[0], m_db[0], m_row[0], "reopen");
     send(pre); send(act2);
     wait_x(act2);
-    check(act2.got[49:35] == 15'h7f40 && act2.got[1] && act2.grant_edge > act.retire_edge, "drain_activate_held_to_spare",
-          $sformatf("{%s} granted %0d, open ACTIVATE retired %0d", show_x(act2.got), act2.grant_edge, act.retire_edge));
+    check(act2.got[49:35] == 15'h7f40 && act2.got[1] && act2.grant_edge > pre.retire_edge, "drain_activate_held_to_spare",
+          $sformatf("{%s} granted %0d, PRECHARGE of the open row granted %0d and retired %0d", show_x(act2.got),
+                    act2.grant_edge, pre.grant_edge, pre.retire_edge));
     check(act.retire_edge > pre.xreq_edge, "activate_retired_after_precharge",
           $sformatf("ACTIVATE retired %0d, its PRECHARGE left %0d", act.retire_edge, pre.xreq_edge));
     rd = mk(m_ch[0], 3'd0, m_db[0], m_row[0], 5'd3, "readopen");
@@ -1687,11 +1848,13 @@ module rru_tb;
     wait_retired(q);
     check(q.got[1] && q.got[49:35] == 15'h7f50, "final_reads_from_spare", show_x(q.got));
     gen_mode = GEN_NONE;
+    close_gen_rows();
     drain();
     $display("COVER migration: %0d mirrored writes, %0d held write cycles, %0d reads checked",
              model.writes_mirrored, model.writes_held, model.reads_checked);
     quiet_holds();
     drain_behind_credits();
+    drain_behind_other_row();
   endtask
 
   // TRACKER
@@ -1981,6 +2144,7 @@ module rru_tb;
       if (waiting[i].port == 0 && !waiting[i].is_cfg())
         expect_code(waiting[i], RESP_NOT_ENABLED, "waiting_read_not_enabled");
     end
+    close_gen_rows();
     drain();
 
     // reset in mid-copy, with late answers of the data path
@@ -2290,6 +2454,83 @@ module rru_tb;
                c, rchk[c].rest_cmds, rchk[c].rest_relaxed, rchk[c].rest_standard);
   endtask
 
+  // OPEN ROWS
+  // Request i of a port, counted from 0, in a list handed to the ports at edge t0 is on xreq by t0 + 8i + 18: two
+  // edges to its acceptance, two more to its first arbitration, at most eight cycles of round robin for it and for
+  // each request ahead of it in its port, and seven edges from grant to xreq. No request waits for a credit. An
+  // ACTIVATE takes none, and a PRECHARGE retired at the edge after its xreq frees its credit for a grant 14 edges
+  // after its own, so with one grant a cycle at most 14 of the 70 credits are ever taken.
+  function automatic longint leave_by(longint t0, int i);
+    return t0 + 8 * i + 18;
+  endfunction
+
+  task automatic leave_in_bound(ref rru_req list[$], input longint t0, output int late, output longint margin);
+    int rank[$];
+    int count[NUM_CH];
+    int most = 0;
+    late = 0;
+    margin = NEVER;
+    foreach (count[c]) count[c] = 0;
+    foreach (list[i]) begin
+      rank.push_back(count[list[i].port]);
+      count[list[i].port]++;
+      if (count[list[i].port] > most) most = count[list[i].port];
+    end
+    while (edge_now < leave_by(t0, most - 1)) tick();
+    foreach (list[i]) begin
+      rru_req q = list[i];
+      bit     ok = q.xreq_edge >= 0 && q.xreq_edge <= leave_by(t0, rank[i]);
+      late += !ok;
+      if (ok && leave_by(t0, rank[i]) - q.xreq_edge < margin) margin = leave_by(t0, rank[i]) - q.xreq_edge;
+      check(ok, "request_leaves", $sformatf("%0s on port %0d, number %0d of its port, due on xreq by %0d, left at %0d",
+                                            q.label, q.port, rank[i], leave_by(t0, rank[i]), q.xreq_edge));
+    end
+  endtask
+
+  // Every channel opens a row in each of its DRAM banks, all in bank k, and then closes them. Each ACTIVATE is
+  // retired only after the xreq of its PRECHARGE.
+  task automatic test_open_rows();
+    int     k = 0;
+    rru_req acts[$], pres[$];
+    longint t0;
+    int     late_acts, late_pres, early = 0;
+    longint margin_acts, margin_pres;
+
+    model.data_check = 0;
+    ret_min = 1; ret_max = 1;
+    // A request that never leaves is then counted once, by its bound, and not again by the stuck check.
+    stuck_limit = 4000;
+    bring_up();
+    enable_unit();
+
+    t0 = edge_now;
+    for (int c = 0; c < NUM_CH; c++)
+      for (int d = 0; d < 32; d++) begin
+        rru_req q = mk_open(c, 5'(d), pick_row(3'(c), 5'(d), 3'(k)), "open");
+        send(q);
+        acts.push_back(q);
+      end
+    leave_in_bound(acts, t0, late_acts, margin_acts);
+    check(model.open_count[k] == NUM_CH * 32, "open_rows_all_open",
+          $sformatf("bank %0d holds %0d open rows", k, model.open_count[k]));
+
+    t0 = edge_now;
+    foreach (acts[i]) begin
+      rru_req q = mk(acts[i].port, 3'd3, acts[i].dbank(), acts[i].row(), 0, "close");
+      send(q);
+      pres.push_back(q);
+    end
+    leave_in_bound(pres, t0, late_pres, margin_pres);
+    drain();
+    foreach (acts[i]) if (acts[i].retire_edge >= 0 && acts[i].retire_edge <= pres[i].xreq_edge) early++;
+    check(early == 0, "activate_retired_after_precharge", $sformatf("%0d ACTIVATEs retired before their PRECHARGE left", early));
+    $display("COVER open rows in bank %0d: at most %0d open at once; %0d of %0d ACTIVATEs and %0d of %0d PRECHARGEs late",
+             k, model.open_peak[k], late_acts, acts.size(), late_pres, pres.size());
+    if (late_acts < acts.size() && late_pres < pres.size())
+      $display("COVER open rows: least margin to the bound %0d edges for an ACTIVATE, %0d for a PRECHARGE",
+               margin_acts, margin_pres);
+  endtask
+
   // PASS-THROUGH
   task automatic test_passthrough();
     model.data_check = 0;
@@ -2303,6 +2544,7 @@ module rru_tb;
     rst_req = 0;
     while (port0_open < 0) tick();
     enable_unit();
+    close_gen_rows();
     drain();
     $display("COVER pass-through compared at %0d edges through a reset", pt_checks);
   endtask
@@ -2338,6 +2580,7 @@ module rru_tb;
   end
 
   task automatic run_test(string name);
+    foreach (quiet[c, d]) quiet[c][d] = 0;
     case (name)
       "workload":    test_workload();
       "random":      test_random();
@@ -2350,6 +2593,7 @@ module rru_tb;
       "refresh_mask": test_refresh_mask();
       "passthrough": test_passthrough();
       "bank_copies": test_bank_copies();
+      "open_rows":   test_open_rows();
       default:       fail("bench", {"unknown test ", name});
     endcase
   endtask
@@ -2364,6 +2608,7 @@ module rru_tb;
 
   function automatic void finish_run();
     foreach (passes[name]) $display("CHECK %s passed %0d", name, passes[name]);
+    foreach (fails[name]) $display("CHECK %s failed %0d", name, fails[name]);
     if (model.pushes_in_use > 0)
       $display("COVER %0d FREE_PUSHes of a spare already listed or in use, given out again as the unit does",
                model.pushes_in_use);
