@@ -11,7 +11,11 @@ constraints, flow scripts and run records against the requirements, added the
 cases marked R3. A fourth reading, of the plan for release 1.3's ECO (the relaxed
 channel mask on release 1.2's routed top), given the requirements, that plan, the
 record of the wiring-only attempts and the sign-off command's notes on frozen
-checks and ECOs, added the cases marked R4.
+checks and ECOs, added the cases marked R4; that ECO's scripts and sign-off
+configuration run at its commit 5a17b02. A fifth reading, of the plan's change
+to credits and the drain after open rows hashed to one bank hung the unit (case
+R5-1, from a failing bench test), given the requirements, the plan and the
+interface note, added the cases R5-2 to R5-7.
 
 The R2 cases were then run again on the design as it stands (runs/, review
 cases): each case's bench test passes on the RTL (``make review-cases``), each
@@ -304,7 +308,7 @@ held for the plan and are handled in the design; none needed an RTL change.
        every other wired net is a special net of its own shapes; their wiring
        is spliced back and compared with the start net by net
        (scripts/eco_scratch.py, eco_splice.py, eco_compare.py). The goal
-       ``nets_rerouted`` is the count, 433 (432 routed and the swept gate's
+       ``nets_rerouted`` is the count, 434 (433 routed and the swept gate's
        output, left without wires). Held clock wires keep their rule's spacing
        by scratch blockages (scripts/eco_violations.py sorts what the router
        reports against them).
@@ -315,9 +319,9 @@ held for the plan and are handled in the design; none needed an RTL change.
      - The own checks would read the frozen start, which is the ECO's start,
        and not the ECO's layout, netlist and parasitics.
      - serious
-     - ``TOP_RELEASE`` (eco by default) points every own check of the top at
-       the ECO's layout, its sign-off run and its hold table; each check
-       prints ``layout read:`` with the path and SHA-256 of the DEF it read.
+     - At release 1.3 a make switch pointed every own check of the top at the
+       ECO's layout, its sign-off run and its hold table. Each check prints
+       ``layout read:`` with the path and SHA-256 of the DEF it read.
      - The release run's excerpt (runs/release-1.3.txt), each checksum equal to
        the ECO's final DEF
    * - R4-4
@@ -333,7 +337,77 @@ held for the plan and are handled in the design; none needed an RTL change.
        patched RTL that the frozen tree no longer holds.
      - serious
      - The draw is not changed. Seven faults planted by hand in the mask logic
-       are ``[[fault]]`` entries of signoff/rru_top_eco.toml, kept in
-       tests/faults/, each built on the patched copy and tested by
-       ``refresh_mask`` run there.
-     - ``faults`` in the ECO's sign-off (7 of 7 found)
+       are ``[[fault]]`` entries, kept in tests/faults/ and tested by
+       ``refresh_mask``; at release 1.3 on the patched copy
+       (signoff/rru_top_eco.toml), now on rtl/ (signoff/rru_top.toml).
+     - ``faults`` in the ECO's sign-off (7 of 7 found); ``faults`` in the top's
+       sign-off
+   * - R5-1
+     - Open rows hashed to one bank took every credit: an ACTIVATE held its
+       credit until its retire, which came only after its row's PRECHARGE, and
+       the 71st open row's PRECHARGE waited for a credit for ever. A quadrant
+       can hold 256 open rows, a bank 70 credits.
+     - serious
+     - An ACTIVATE takes no credit and no tracker entry, and its retire is
+       ignored; a 256-bit open-row map in each bank, set and cleared at S6,
+       holds the drain in its place (plan, Credits and tracker; interface note,
+       Credits, Retire and Migration).
+     - ``open_rows`` (256 rows open in bank 0, then closed; fails on the RTL of
+       3c0b967 with ``request_leaves`` for the 186 ACTIVATEs after the 70th and
+       all 256 PRECHARGEs, passes now); ``open_row_credits`` model (the old rule
+       as a seed, found as a deadlock)
+   * - R5-2
+     - "Not refused" was open to a reading in which an ACTIVATE answered with
+       PARITY sets the bit. The decoder may then send an ACTIVATE of ``R``,
+       which is held, and the bit that holds DONE can be cleared only from
+       behind it.
+     - moderate
+     - The note defines executed as an ``xreq`` with ``error`` 0; a refused
+       ACTIVATE or PRECHARGE changes no row, and the decoder sends a refused
+       PRECHARGE again. The map takes its enables from the same rule.
+     - ``migration``: another row of ``R``'s pair open in DRAIN, its PRECHARGE
+       and a later ACTIVATE refused with PARITY (``drain_close_refused``,
+       ``drain_open_refused``, ``done_after_other_row_closed``)
+   * - R5-3
+     - The note's reset list did not name the map. A bit left set across a
+       reset would hold a later drain while the held ACTIVATE of ``R`` blocks
+       the only port that could clear it.
+     - moderate
+     - The map is on the partition's registered reset and the note names it.
+     - ``reset``: an open row across a reset, then a migration of another row
+       of that pair to DONE (``reset_clears_open_rows``); the reset-from-X check
+   * - R5-4
+     - The stall rule holds only at one retire to a bank a cycle. With eight
+       retires a cycle, a bank can refuse a credit at 23 outstanding requests,
+       while the requirement allows a stall only above ``TRACKER_DEPTH``.
+     - moderate
+     - None in the design: the condition predates this change and the note
+       states it. Meeting it at any retire rate needs ``TRACKER_DEPTH + 48``
+       credits and entries. Listed open in the README.
+     - ``tracker_full`` (both sides of the boundary at one retire a cycle)
+   * - R5-5
+     - The note counted a row as open from its grant, the map from S6, so a
+       model built from the note put DONE four edges late.
+     - minor
+     - The note counts a row as open from the fourth edge after the grant of
+       its ACTIVATE to the fourth edge after the grant of its PRECHARGE.
+     - reference model in ``migration`` (DONE after a PRECHARGE, STATUS each
+       edge around it); ``pipeline_close_at_grant`` seed of the pipeline model
+   * - R5-6
+     - The map's area (about 180 to 200 um2) was not in the outline figures and
+       could take most of the top's room above the 1.2:1 floor.
+     - moderate
+     - Measured: 54.2% of the same core at the routed partition (rru_bank-09),
+       inside the floorplan check's 51 to 55%, so the outlines stand; the plan's
+       RTL freeze gives the figures. ``TRACKER_DEPTH`` stays 64.
+     - ``make check-rru_bank`` and ``check-rru_top`` on the final layouts
+   * - R5-7
+     - DONE can now come before an ACTIVATE of ``R`` is retired, where the
+       requirement says the remap commits after every earlier request to the
+       row has retired.
+     - minor
+     - The note counts an ACTIVATE as retired at its ``xreq``, its open row
+       standing in for it until the PRECHARGE, which is retired before DONE.
+       This reading of the requirement is listed open in the README.
+     - ``migration`` (ACTIVATEs of ``R`` retired after DONE are ignored); the
+       message model

@@ -247,7 +247,8 @@ PRECHARGE that closes its row, and the unit ignores that retire. An ACTIVATE
 that is retired keeps its tag in use until its retire.
 
 An ACTIVATE or PRECHARGE is executed when its ``xreq`` has ``error`` 0. One
-refused for any reason, PARITY included, changes no row. A row is open at its
+refused for any reason, PARITY included, changes no row, so after a refused
+PRECHARGE the decoder keeps the row open and sends the PRECHARGE again. A row is open at its
 bank from the fourth edge after the grant of an executed ACTIVATE of it until
 the fourth edge after the grant of an executed PRECHARGE of it. A channel has at
 most one open row in each DRAM bank. For the drain and the commit, an ACTIVATE

@@ -665,4 +665,8 @@ The RTL is frozen at commit 806ec95. The outlines that follow from it are in
 the floorplan table above: the partition at 104.004 x 121.77 um, with 3,528 um2
 of cells and 2,961 um2 of SRAM in a core of 12,194 um2 at 53.55%, and the top at
 466.016 x 377.54 um. A later RTL change needs a reason from a report, a review or
-a failing test, and is listed above.
+a failing test, and is listed above. The open-row map came from a failing test
+(open rows of every DRAM bank hashed to one bank hung the unit), and with the
+channel mask it took the partition to 16,756 cells at synthesis and 3,649 um2 of
+cells in the same core, 54.2% at the routed layout (rru_bank-09), inside the
+floorplan check's 51 to 55%, so both outlines stand.
