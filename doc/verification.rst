@@ -99,7 +99,8 @@ Runs
      - reset in mid-traffic with every ``req_valid`` high, in mid-copy and between
        COMMIT and DONE, each followed by a READ waiting on port 0, a CONFIG behind
        it, an access on every port in its first open edge, stale retires and late
-       ``mig_in`` answers
+       ``mig_in`` answers, and a row left open by a reset followed by a migration
+       of another row of its pair in the same bank (see Open rows)
    * - ``+test=refresh``
      - default intervals, REFRESH settings including intervals below 2,
        one-edge deferrals, bank rotation, reset. On the ECO's patched copy the
@@ -275,6 +276,21 @@ the migration run on the sixth:
 Before the refused case was added, the fifth passed every run. None of the
 first five fails ``open_rows`` itself, which checks the credits and holds no
 drain.
+
+The fourth also has a case of its own in the reset run. A reset leaves a row
+of channel 6, DRAM bank 17 open in bank 5, and after the reload and ENABLE
+another row of that pair and bank is migrated and committed. A STATUS granted
+from the 10th edge after the COMMIT's grant must show DONE
+(``reset_clears_open_rows``), and the ACTIVATE of ``R`` sent after it must leave
+translated to ``S`` 9 edges after its acceptance
+(``reset_open_rows_activate_to_spare``). The hold on ACTIVATEs acts from the
+sixth edge after the COMMIT's grant, the drain is checked from the fifth edge
+after that and DONE follows two edges later, so with nothing to ``R``
+outstanding DONE comes by the 13th edge and a STATUS granted three edges
+earlier reports it. On the RTL the STATUS is granted at the 11th edge and shows
+DONE. With the map's reset taken out (tests/faults/open_rows_not_reset.patch)
+it shows DRAIN, the ACTIVATE never leaves, and the run fails on both checks
+before the older case fails on ``migration_state_reached``.
 
 With ``open_rows`` and the refused case in the bench, the bench, coverage and
 mutant checks alone on the RTL as last changed in commit f56d735 give:

@@ -110,3 +110,10 @@ name = "check_migration_commit"
 patch = "tests/faults/check_migration_commit.patch"
 command = "make review-case-config"
 says = "migration: commit outside COPIED"
+
+# A reset that leaves the open-row map set must fail the reset run's case of a row open across the reset.
+[[fault]]
+name = "open_rows_not_reset"
+patch = "tests/faults/open_rows_not_reset.patch"
+command = "make review-case-reset"
+says = "reset_clears_open_rows"

@@ -2272,6 +2272,59 @@ module rru_tb;
       drain();
     end
 
+    // a row left open by the reset, then a migration of another row of its pair in the same bank
+    begin
+      int        k = 5;
+      bit [2:0]  c = 3'd6;
+      bit [4:0]  db = 5'd17;
+      bit [14:0] other = pick_row(c, db, 3'(k));
+      bit [14:0] row = pick_row(c, db, 3'(k));
+      rru_req    act, cm, st, reopen;
+      longint    reset_at;
+      while (row == other) row = pick_row(c, db, 3'(k));
+      act = mk_open(c, db, other, "left_open");
+      send(act);
+      wait_x(act);
+      expect_code(act, RESP_OK, "left_open_executed");
+      tick(2);
+      rst_req = 1;
+      tick(8);
+      rst_req = 0;
+      reset_at = reset_first;
+      reopen_host(4);
+      host_wait_data_path();
+
+      do_cfg(cfg_free_push(3'(k), c, db, 8'd55), q);
+      do_cfg(cfg_migrate(c, db, row), m, 0, 0, "migrate");
+      expect_code(m, RESP_OK, "migrate_ok");
+      wait_state(k, ST_COPIED, 200);
+      do_cfg(cfg_simple(3'd3, 3'(k)), cm, 0, 0, "commit");
+      expect_code(cm, RESP_OK, "commit_ok");
+
+      // With nothing to R outstanding and the map clear, DONE comes by the 13th edge after the COMMIT's grant,
+      // so a STATUS granted from the 10th edge reports it.
+      st = mk_cfg(cfg_simple(3'd4, 3'(k)), 0, "status");
+      st.not_before = cm.grant_edge + 10 - ACCEPT_TO_G;
+      send(st);
+      wait_x(st);
+      check(st.got[49:47] == 3'(ST_DONE), "reset_clears_open_rows",
+            $sformatf("STATUS %h granted %0d edges after the COMMIT, row %h of ch %0d bank %0d was open at the reset at %0d",
+                      st.got[49:35], st.grant_edge - cm.grant_edge, other, c, db, reset_at));
+
+      // no hold is left after DONE, so the ACTIVATE of R meets no contention
+      reopen = mk_open(c, db, row, "reopen");
+      send(reopen);
+      wait_x(reopen, 40);
+      check(reopen.xreq_edge >= 0 && reopen.xreq_edge - reopen.accept_edge == 9 && !reopen.got[0] && reopen.got[1]
+            && reopen.got[49:35] == m.got[49:35], "reset_open_rows_activate_to_spare",
+            $sformatf("ACTIVATE of R accepted %0d left %0d {%s}, S %h", reopen.accept_edge, reopen.xreq_edge,
+                      show_x(reopen.got), m.got[49:35]));
+      $display("COVER row %h of ch %0d bank %0d open in bank %0d at the reset at %0d; COMMIT for row %h granted %0d, STATUS %h granted %0d, ACTIVATE of R granted %0d",
+               other, c, db, k, reset_at, row, cm.grant_edge, st.got[49:35], st.grant_edge, reopen.grant_edge);
+      send(mk(c, 3'd3, db, row, 0, "close"));
+      drain();
+    end
+
     // a WRITE that left before a reset and is executed late, then a new migration of its row
     begin
       int        k = 0;
