@@ -44,8 +44,11 @@ module rru_top
   // because rst_n is low for at least four edges and no request is accepted before running rises.
   // Each band's raw reset also has a buffer of its own at the input, so that even the inverter of rst_n is not
   // shared between the bands; one shared inverter in the south band still took the north paths there (-96 ps).
+  // The banks take their reset from a copy whose net reaches only their eight pins. On the shared net the channel
+  // mask's reset loads put u_bank3's rst_n 42 ps past its 600 ps budget (port budgets, routed top at SS).
   logic rst_n_q;
   logic rst_n_q_north;
+  logic rst_n_q_banks;
   logic running_north;
   logic rst_n_north;
   logic rst_n_south;
@@ -63,6 +66,7 @@ module rru_top
   always_ff @(posedge clk) begin
     rst_n_q       <= rst_n;
     rst_n_q_north <= rst_n;
+    rst_n_q_banks <= rst_n;
   end
 
   // INTERNAL BUSES
@@ -267,7 +271,7 @@ module rru_top
   // Banks 0 to 3 form the north row and 4 to 7 the south row.
   rru_bank u_bank0 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[1:0]),
     .scan_out      (scan_out[1:0]),
@@ -292,7 +296,7 @@ module rru_top
 
   rru_bank u_bank1 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:2]),
     .scan_out      (scan_out[3:2]),
@@ -317,7 +321,7 @@ module rru_top
 
   rru_bank u_bank2 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[5:4]),
     .scan_out      (scan_out[5:4]),
@@ -342,7 +346,7 @@ module rru_top
 
   rru_bank u_bank3 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:6]),
     .scan_out      (scan_out[7:6]),
@@ -367,7 +371,7 @@ module rru_top
 
   rru_bank u_bank4 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[9:8]),
     .scan_out      (scan_out[9:8]),
@@ -392,7 +396,7 @@ module rru_top
 
   rru_bank u_bank5 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:10]),
     .scan_out      (scan_out[11:10]),
@@ -417,7 +421,7 @@ module rru_top
 
   rru_bank u_bank6 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[13:12]),
     .scan_out      (scan_out[13:12]),
@@ -442,7 +446,7 @@ module rru_top
 
   rru_bank u_bank7 (
     .clk           (clk),
-    .rst_n         (rst_n_q),
+    .rst_n         (rst_n_q_banks),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:14]),
     .scan_out      (scan_out[15:14]),
