@@ -169,7 +169,10 @@ Measured on the routed top of rru_top-05 (``make port-budgets``), the top's side
 took up to 711 ps on the migration inputs, 738 ps on the migration outputs, 701 ps
 on the lookup results and 613 ps on the request and retire inputs, while the
 partition kept 87 to 173 ps of its 400 ps unused. The budgets were therefore split
-again by group:
+again by group. The lookup results had 720 ps until the first layouts with the
+channel mask in the RTL, where the top's side took 732.3 and then 722.1 ps on
+them; their outputs leave the partition's registers directly, so the partition
+gives the other 30 ps.
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +184,7 @@ again by group:
      - 750 ps
      - 3.0 ns
    * - ``lkr_*`` (out)
-     - 720 ps
+     - 750 ps
      - 3.0 ns
    * - ``lkq_*``, ``ret_*`` (in)
      - 650 ps
