@@ -168,13 +168,14 @@ $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/route.views.log 2>&1
 
 # HOLD, AND HOLD BUDGETS AT THE PARTITIONS' PINS
-# Three ECOs on the extracted routed top: hold cells where an endpoint is short of the margin, with both corners
+# Four ECOs on the extracted routed top: hold cells where an endpoint is short of the margin, with both corners
 # loaded; the slew ECO again, since hold cells load nets whose drivers it had left alone (8 pins up to 415 ps at SS on
-# the first run); then at the fast corner alone buffers on the top's side of each boundary pin whose top-side hold time
-# is short of the partition's budget. The new cells are routed after each.
+# the first run); faster thresholds on the paths that the hold cells left short of setup, with both corners; then at
+# the fast corner alone buffers on the top's side of each boundary pin whose top-side hold time is short of the
+# partition's budget. The new cells are routed after each but the threshold swaps, which keep every wire.
 $(RRU_TOP_BUILD)/eco.sum: $(RRU_TOP_BUILD)/route.def FORCE
 	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb flow/rru_top/eco_hold.tcl flow/rru_top/eco_slew.tcl \
-	  flow/rru_top/eco_budgets.tcl flow/rru_top/eco_margin.tcl \
+	  flow/rru_top/eco_budgets.tcl flow/rru_top/eco_margin.tcl flow/rru_top/eco_setup.tcl \
 	  flow/rru_top/eco_route.tcl scripts/budget_procs.tcl constraints/rru_bank.func.sdc $(RRU_TOP_BANK),\
 	  eco $(RRU_TOP_SYNTH_DONT_USE))
 
@@ -194,6 +195,12 @@ $(RRU_TOP_BUILD)/eco.def: $(RRU_TOP_BUILD)/eco.sum
 	grep -E '^slew eco: round|^worst slack' $(RRU_TOP_BUILD)/eco.slew.log
 	@violations=$$(grep -h 'Number of violations' $(RRU_TOP_BUILD)/eco.slew.log | tail -1 | awk '{print $$NF}' | tr -d .); \
 	  test -z "$$violations" || { echo "rru_top: $$violations violations after the slew ECO"; test "$$violations" -eq 0; }
+	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb RRU_SDC=$(RRU_TOP_SDC_FLOW) \
+	  RRU_SLOW_LIBS='$(RRU_TOP_LAYOUT_LIBS) $(abspath $(RRU_TOP_BANK_LIB))' \
+	  RRU_FAST_LIBS='$(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))' \
+	  PLATFORM_DIR=$(PLATFORM_DIR) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit flow/rru_top/eco_setup.tcl \
+	  > $(RRU_TOP_BUILD)/eco.setup.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/eco.setup.log; exit 1; }
+	grep -E '^setup eco|^worst slack' $(RRU_TOP_BUILD)/eco.setup.log
 	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb RRU_BANK_LIB=$(abspath $(RRU_TOP_BANK_FAST)) \
 	  RRU_BANK_SDC=constraints/rru_bank.func.sdc \
 	  $(RRU_TOP_LAYPNR_FAST) flow/rru_top/eco_budgets.tcl > $(RRU_TOP_BUILD)/eco.log 2>&1 \
