@@ -3,19 +3,19 @@ rru_bank,bench_latency_max_cycles,9
 rru_bank,bench_latency_min_cycles,9
 rru_bank,bench_lookups_per_cycle,8
 rru_bank,bench_port_bank_pairs,64
-rru_bank,bench_random_lookups_per_cycle,4.858
-rru_bank,cell_area_um2,3401.11
+rru_bank,bench_random_lookups_per_cycle,4.914
+rru_bank,cell_area_um2,3599.83
 rru_bank,core_area_um2,12194.5
 rru_bank,die_area_um2,12664.6
 rru_bank,excepted_endpoints,0
 rru_bank,exceptions,1
-rru_bank,hold_slack_ns,0.008951
+rru_bank,hold_slack_ns,0.009288
 rru_bank,period_ns,1
-rru_bank,power_mw,20.4056
-rru_bank,setup_slack_ns,0.012193
-rru_bank,synth_cells,15545
-rru_bank,timed_endpoints,23984
-rru_bank,wire_length_um,170167
+rru_bank,power_mw,20.9223
+rru_bank,setup_slack_ns,0.000202
+rru_bank,synth_cells,16756
+rru_bank,timed_endpoints,25402
+rru_bank,wire_length_um,175935
 rru_top,bench_latency_max_cycles,9
 rru_top,bench_latency_min_cycles,9
 rru_top,bench_lookups_per_cycle,8
