@@ -2,9 +2,10 @@
 # The hold ECO's buffers on an input can leave a path that sign-off reads a few ps short at SS, while this extraction
 # reads it met: on the third layout with the mask in the RTL, rst_n to the ports' req_ready met by 5.6 ps here and
 # missed by 3.7 ps at sign-off. Every cell on a path under the margin takes the next faster threshold (R, L, SLVT).
-# That keeps the footprint and the wires, so nothing is placed or routed again. Hold buffers and cells whose output
-# has less hold slack than the hold margin plus the step are left alone, and the stage fails if hold drops under the
-# hold margin.
+# That keeps the footprint and the wires, so nothing is placed or routed again. Kept cells and cells whose output has
+# less hold slack than the hold margin plus the step are left alone, and the stage fails if hold drops under the hold
+# margin. Hold buffers on a net's trunk count too: on that path two of them held every sink of rst_n back by 80 ps,
+# and with them left alone the path still missed by 1.2 ps at sign-off.
 foreach name {RRU_SLOW_LIBS RRU_FAST_LIBS RRU_DB RRU_SDC} {
   if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "setup eco: FAIL, \$$name is not set"
@@ -13,8 +14,8 @@ foreach name {RRU_SLOW_LIBS RRU_FAST_LIBS RRU_DB RRU_SDC} {
 }
 source [file join [file dirname [info script]] eco_margin.tcl]
 set hold_margin $::rru_eco_hold_margin
-# twice the largest gap seen between this extraction and sign-off's on that path
-set margin 20.0
+# twice the largest gap seen between this extraction and sign-off's on that path (12.5 ps)
+set margin 25.0
 # the most a swap took off a cell's hold slack here
 set step 15.0
 
@@ -45,7 +46,7 @@ for {set round 0} {$round < 4} {incr round} {
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
-      if {[string match hold* $name] || $name in $swapped} continue
+      if {$name in $swapped} continue
       set master [get_property $cell ref_name]
       if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} continue
       if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $base]} continue
