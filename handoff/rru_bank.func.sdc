@@ -24,8 +24,8 @@ set_load 10 [all_outputs]
 # Every signal port is registered at the pin, apart from mig_grant, the load enable of the migration output
 # registers, so the top takes most of the cycle for its long wires. The plan's even split (600 ps outside, 400 ps
 # inside) is kept where the top needs no more. The migration bus, fanned out from the hub at the north edge, and
-# the lookup results, gathered by the return crossbar, take 750 and 720 ps on the top, and the request and retire
-# inputs from the centre channel 650 ps, because all eight placements must keep one set of budgets. The scan
+# the lookup results, gathered by the return crossbar, take 750 ps on the top, and the request and retire inputs
+# from the centre channel 650 ps, because all eight placements must keep one set of budgets. The scan
 # connections run at 1 GHz here only because SE is held low; they get what the top's chain wiring needs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -37,6 +37,6 @@ set_input_delay {*}$outside -max 750 [get_ports {mig_in_valid mig_in_tag[*] mig_
 set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-set_output_delay {*}$outside -max 720 [get_ports {lkr_valid lkr_ch[*] lkr_data[*]}]
+set_output_delay {*}$outside -max 750 [get_ports {lkr_valid lkr_ch[*] lkr_data[*]}]
 set_output_delay {*}$outside -max 750 [get_ports {mig_out_valid mig_out_cmd[*] mig_out_data[*]}]
 set_output_delay {*}$outside -max 750 [get_ports {scan_out[*]}]
