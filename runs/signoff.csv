@@ -20,20 +20,20 @@ rru_top,bench_latency_max_cycles,9
 rru_top,bench_latency_min_cycles,9
 rru_top,bench_lookups_per_cycle,8
 rru_top,bench_port_bank_pairs,64
-rru_top,bench_random_lookups_per_cycle,4.858
-rru_top,cell_area_um2,5546.12
+rru_top,bench_random_lookups_per_cycle,4.914
+rru_top,cell_area_um2,5622.46
 rru_top,core_area_um2,174066
 rru_top,die_area_um2,175940
 rru_top,excepted_endpoints,0
 rru_top,exceptions,1
-rru_top,hold_slack_ns,0.004212
+rru_top,hold_slack_ns,0.010091
 rru_top,latency_spread_cycles,0
 rru_top,period_ns,1
-rru_top,power_mw,185.553
-rru_top,setup_slack_ns,0.012528
-rru_top,synth_cells,24154
+rru_top,power_mw,189.488
+rru_top,setup_slack_ns,0.024504
+rru_top,synth_cells,24963
 rru_top,timed_endpoints,37722
-rru_top,wire_length_um,1.40762e+06
+rru_top,wire_length_um,1.3871e+06
 rru_top_eco,bench_latency_max_cycles,9
 rru_top_eco,bench_latency_min_cycles,9
 rru_top_eco,bench_lookups_per_cycle,8
