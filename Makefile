@@ -27,14 +27,15 @@ SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_to
 SIGNOFF_ARGS ?= --release
 
 # A step named in SIGNOFF_WAIVED still runs and prints its verdict, but its failure does not stop the run. None is
-# waived: the boundary skew's one waived group is judged inside its own check (BOUNDARY_SKEW_WAIVER below).
+# waived.
 SIGNOFF_WAIVED ?=
 
 # BOUNDARY SKEW WAIVER
-# The lookup results (group lkr) missed the plan's 30 ps in every trunk layout (runs/rru_top-07-closure.rst) and are
-# judged against this bound instead, which lies near their figure on the layout of this tree; every other group, and
-# any error of the check, still fails. The README lists the waiver as open.
-BOUNDARY_SKEW_WAIVER ?= lkr:48
+# GROUP:BOUND pairs judge a group of the boundary skew check against a bound of its own instead of the plan's 30 ps,
+# while every other group and any error of the check still fail. None is waived: on rru_top-13 every group lies
+# within 30 ps, the lookup results at 20.1 ps at SS, which had missed in every trunk layout before
+# (runs/rru_top-07-closure.rst).
+BOUNDARY_SKEW_WAIVER ?=
 
 signoff:
 	@waived=0; for step in $(SIGNOFF_STEPS); do \
