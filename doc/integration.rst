@@ -152,19 +152,17 @@ Configuration).
 
 The pass-through station has no reset and keeps running through a reset.
 
-Release 1.3 gives REFRESH a second form for channels whose retention profile
+Release 1.3 gave REFRESH a second form for channels whose retention profile
 fails at burn-in (interface note, Refresh). With ``p[0]`` set, REFRESH writes a
 relaxed channel mask from ``p[8:1]`` and keeps the intervals and the relaxed
 enable. With ``p[0]`` clear it works as before and keeps the mask. The mask is
 all ones after reset, so a host that never writes it sees every channel follow
 the relaxed enable, as in release 1.2. Set ``p[0]`` to 0 in every REFRESH sent to
 release 1.2 or earlier, whose layouts ignore the bit and would take a mask write
-for new intervals. Release 1.3 is the handed-off block: release 1.2's layout
-with the mask added by an ECO, on the same outline, pins, pin order, clock tree,
-scan chains and power grid (runs/refresh-mask-eco.rst). Its hand-off views in
-handoff/ are written from the ECO layout; the eight mask flip-flops were spare
-flip-flops of release 1.2 and keep their places in the scan chains, so the scan
-description lists the same chains.
+for new intervals. The block to be handed off is release 1.4, a new layout of both
+levels with the mask in its RTL and the credit rule of the interface note, on
+the same outlines and pin placement as before. Its top-level sign-off has not
+yet passed, and the hand-off power note is still release 1.3's.
 
 Rules for the decoders and the host
 -----------------------------------
@@ -172,11 +170,15 @@ Rules for the decoders and the host
 The unit relies on its neighbours for these and checks none of them. Each is
 stated in full in the interface note, in the section named.
 
-- A decoder keeps a tag to one outstanding request per channel, retires every
-  non-CONFIG request exactly once, refused ones included, and retires an
-  ACTIVATE only after the ``xreq`` of the PRECHARGE that closes its row (Retire).
-  DONE of a migration waits for that retire, so an open row keeps its old
-  translation until it closes.
+- A decoder keeps a tag to one outstanding request per channel and retires
+  every READ, WRITE and PRECHARGE exactly once, refused ones included, without
+  waiting for a later request (Retire). An ACTIVATE takes no credit and needs no
+  retire; one that is retired keeps its tag until then, and the unit ignores
+  the retire. Each bank tracks its open rows itself, so an open row keeps its
+  old translation until its PRECHARGE, and a PRECHARGE refused with an error
+  must be sent again.
+- Any number of rows may be open at once, all 256 of a quadrant in one remap
+  bank included. Only READ, WRITE and PRECHARGE wait for a bank's credits.
 - After a reset, a decoder starts each row with an ACTIVATE and does not retire
   requests that had no ``xreq`` before the reset (Reset).
 - The host loads the table and then sends ENABLE (Reset). Until then port 0
@@ -210,16 +212,15 @@ not from the edge at the ``clk`` pin. The SDCs take this reference from
 neighbour's register that launches into the block or captures from it must
 therefore be clocked that long after the edge at ``clk`` for the budgets to hold
 as written. The clock note gives this alignment at each corner. On the hand-off
-of release 1.1 (layout rru_top-10) it is 454.1 ps at SS, 347.5 ps at TT and
-288.3 ps at FF (455.8, 347.1 and 286.5 ps in 1.0). A die-level run without the
+of release 1.4 (layout rru_top-13) it is 463.8 ps at SS, 354.5 ps at TT and 293.7 ps at FF. A die-level run without the
 sign-off tool can set the same delays against ``clk`` with the clock note's
 alignment as the neighbours' clock latency.
 
 Read flat with the partitions, the mean arrival takes in the partitions'
-registers as well, and came 17.7 ps earlier at FF than the top's own. Every
-input of release 1.1 therefore meets hold with 20 ps beyond its minimum delay, so
-the budgets also hold against that earlier reference (``make flat-timing``
-passes at SS and FF in both modes).
+registers as well, and comes earlier than the top's own. Every input therefore
+meets hold with 20 ps beyond its minimum delay, so the budgets also hold against
+that earlier reference (``make flat-timing`` passes at SS and FF in both modes
+on rru_top-13).
 
 Clock
 -----
@@ -249,8 +250,8 @@ The flops stand in the centre channel, in sixteen groups of 32. The layout place
 each group right under its pins, in eight rows of four about the channel's middle
 row, stepping past taps, and fixes them there (``flow/rru_top/station.tcl``), so
 that the wire on each side is half the block's height. The hand-off DEF gives
-each flop's place. In flat timing of both levels on the views of rru_top-06, the
-pass-through paths met their budgets by 36.1 ps or more at SS.
+each flop's place. In flat timing of both levels on rru_top-13, the pass-through
+paths met their budgets by 85.4 ps or more at SS and 29.5 ps at FF.
 
 Scan
 ----
@@ -272,7 +273,7 @@ frequency, which it reads from the shift SDC's clock.
   the pin table.
 - A chain inverts end to end exactly when it holds an odd number of inverting
   stages. The scan description says which chains do. On the layout with DEF
-  d9734abec54e, fifteen of the sixteen invert.
+  d7b33b5e53de, two of the sixteen invert.
 
 Power
 -----
@@ -299,7 +300,7 @@ than the assumption. The power note shows both parts for each SRAM.
 Open, waived and listed items
 -----------------------------
 
-These are the items open, waived or listed at release 1.1.
+These are the items open, waived or listed at release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -312,16 +313,23 @@ These are the items open, waived or listed at release 1.1.
      - The kit has no layout of its SRAM models (fakeram_256x64,
        fakeram7_64x256), so the GDS places them by name only. The die's GDS must
        take their layouts from the memory provider.
+   * - SRAM timing views
+     - open
+     - The SRAM models have one timing view (0.7 V, 25 C), which both levels'
+       SDCs time with a 0.90 and 1.10 derate at every corner, and the top's own
+       sign-off times the partitions through their abstracts. Every timing
+       figure of the block, the hand-off Liberty views included, is therefore
+       an estimate until the SRAM paths are timed with the memory provider's
+       corner views.
    * - clock latency
      - open
-     - The top's registers are clocked 441.8 to 467.5 ps after ``clk`` at SS,
-       454.1 ps on average (aim about 440 ps). The clock note gives it at each
-       corner.
-   * - boundary skew
-     - waived in ``make signoff``
-     - 31.8 ps at SS in flat timing against the plan's 30 ps (25.9 ps at FF), on
-       the lookup results; 40.9 ps in 1.0. Setup and hold are met across every
-       boundary (runs/rru_top-07-closure.rst, runs/hold-recovery.rst).
+     - The top's registers are clocked 450.2 to 479.1 ps, 463.8 ps on average, after ``clk`` at SS
+       (aim about 440 ps). The clock note gives it at each corner.
+   * - stall rule
+     - listed
+     - A bank never stalls while at most ``TRACKER_DEPTH`` requests to it are
+       outstanding, with at most one retire to it a cycle (interface note,
+       Credits). More retires a cycle can stall it earlier.
    * - unread partition inputs
      - waived
      - ``mig_in_tag[8:6]`` of the partition are unread: the hub decodes the

@@ -311,3 +311,28 @@ violations after detailed routing. Each run has its record beside this table.
        of 13, goals 11 of 11; every own check and self-test passed but the
        waived boundary-skew (45.4 ps); ECO DEF 69891856 as in the development
        build; release-1.3.txt
+   * - rru_bank-09
+     - rru_bank
+     - GDS, abstract, full sign-off with ``--release``; the open-row map and
+       the channel mask in the RTL, lookup results at 750 ps
+     - +0.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - SIGNOFF PASS (30 checks, record and faults 9 of 9 included); 16,756
+       cells at synthesis, 54.14% of the core; final DEF c3df3e60;
+       open-rows.rst, release-1.4.txt
+   * - rru_top-13
+     - rru_top
+     - GDS after two layouts that missed port budgets and two setup ECO
+       settings (open-rows.rst); full sign-off with ``--release``
+     - +24.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - sign-off with ``--release`` stopped after 24 checks passed, before
+       exceptions, clocks, constrained, sdc, goals, faults, levels and record
+       reported; every own check passed but the hand-off power note; final DEF
+       d7b33b5e; open-rows.rst, release-1.4.txt
