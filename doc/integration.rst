@@ -161,8 +161,8 @@ the relaxed enable, as in release 1.2. Set ``p[0]`` to 0 in every REFRESH sent t
 release 1.2 or earlier, whose layouts ignore the bit and would take a mask write
 for new intervals. The block to be handed off is release 1.4, a new layout of both
 levels with the mask in its RTL and the credit rule of the interface note, on
-the same outlines and pin placement as before. Its top-level sign-off has not
-yet passed, and the hand-off power note is still release 1.3's.
+the same outlines and pin placement as before, signed off at both levels with
+the release bars; every view and note of the hand-off set is release 1.4's.
 
 Rules for the decoders and the host
 -----------------------------------

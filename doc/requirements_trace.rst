@@ -21,14 +21,11 @@ Each row names the run that its figure comes from:
 
 - rru_bank-09, the partition's sign-off with ``--release`` in the development
   build (SIGNOFF PASS, 30 checks passed and four not applicable).
-- rru_top-13, the top's sign-off with ``--release`` in the development build.
-  The run was stopped at the end of the session, before it ended. The 24 checks
-  that had reported passed, among them ``slack``, ``bench``, ``coverage``, ``mutants``,
-  ``gatesim``, ``power``, ``ir``, ``routing``, ``lvs`` and ``drc``, and
-  ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``levels``, ``goals``,
-  ``faults`` and ``record`` had not (runs/release-1.4.txt). Its figures below are those of its checks, and
-  where a check had not reported, those recorded in runs/signoff.csv by the
-  earlier sign-off of the same layout with ``--record``.
+- rru_top-13, the top's sign-off with ``--release`` in the development build
+  (SIGNOFF PASS, 32 checks passed, with ``faults`` 13 of 13 and ``record`` 20
+  of 20, and two not applicable). Figures cited from runs/signoff.csv were
+  recorded by earlier ``--record`` runs of the same layouts, and the release
+  runs' ``record`` checks found each within its tolerance.
 - The own checks on the same final DEFs in the development build: ``make
   check-rru_top``, ``port-budgets``, ``hold-gap``, ``flat-timing``,
   ``boundary-skew``, ``grant-loop``, ``risks``, ``unit-figures``,
@@ -40,9 +37,11 @@ Each row names the run that its figure comes from:
   ``mutants`` checks of rru_bank-09 and rru_top-13, on the RTL and bench of
   this tree.
 
-These runs were started one by one, and the own checks ran while the top's
-sign-off was still going. ``make signoff`` from a clean clone, which runs the
-same steps in order, was not run for 1.4.
+These runs were started one by one, on the tree of 274c7a5, and the own checks
+ran after the top's sign-off, with ``make handoff`` first. ``make signoff`` from
+a clean clone, which runs the same steps in order, was not run to its end for
+1.4; a clean clone rebuilt both layouts and their views byte for byte
+(runs/release-1.4.txt).
 
 Release 1.3 made the channel mask as an ECO on release 1.2's routed top
 (rru_top_eco, commit 5a17b02). Its scripts run only at that commit, so the rows
@@ -84,8 +83,8 @@ Requirements
        sign-off ``equiv`` and ``rtl``
      - Partition 371 of 371 lines and 167 of 167 branches, 30 of 30 mutants and
        19 of 20 control mutants (survivor 96, ``in_burst_ok``), ``equiv`` and
-       ``rtl`` passed (rru_bank-09). Top 100% of lines and branches (no line or
-       branch left uncovered), 30 of 30 mutants and 20 of 20 control mutants,
+       ``rtl`` passed (rru_bank-09). Top 700 of 700 lines and 291 of 291
+       branches, 30 of 30 mutants and 20 of 20 control mutants,
        number 94 set aside by rule (rru_top-13)
    * - 2
      - Partition about 22,000 cells plus three SRAMs
@@ -131,17 +130,16 @@ Requirements
      - Flat timing: ``pt_in`` setup +99.0 ps, hold +68.1 ps at SS and +29.5 ps
        at FF, ``pt_out`` setup +85.4 ps, hold +136.1 ps at SS and +83.0 ps at
        FF (rru_top-13). The pass-through paths of ``make risks`` have at least
-       58.3 ps at SS and 42.1 ps at FF. The bench run passes at both levels and
-       the top's ``sdc`` check had not reported (see rru_top-13 above). Every bit is traced from
+       58.3 ps at SS and 42.1 ps at FF. The bench run and the ``sdc`` check
+       pass at both levels. Every bit is traced from
        ``pt_in`` through the station to ``pt_out``, none missing (``make
        risks`` on rru_top-13)
    * - 5
      - 1.0 GHz: setup at SS (0.63 V, 100 C), hold at FF, both modes
      - sign-off ``slack``, ``corners``, ``clocks``, ``sdc`` at both levels
      - Partition +0.2 ps and +9.3 ps (rru_bank-09), top +24.5 ps and +10.1 ps
-       (rru_top-13, runs/signoff.csv). ``corners``, ``clocks`` and ``sdc``
-       passed in the partition, and ``corners`` at the top, whose ``clocks``
-       and ``sdc`` had not reported
+       (rru_top-13). ``corners``, ``clocks`` and ``sdc`` passed at both
+       levels
    * - 5
      - Eight lookups a cycle
      - ``+test=workload``; sign-off ``goals`` (``bench_lookups_per_cycle``)
@@ -258,8 +256,8 @@ Requirements
        compare
      - The mask is part of the RTL and was laid out with the rest. The bench
        run passes at both levels (rru_bank-09, rru_top-13) and the review case
-       passes (own checks). The top's ``faults`` check, which plants the seven
-       mask faults, had not reported in rru_top-13. The ECO is
+       passes (own checks). The top's ``faults`` check finds the seven planted
+       mask faults among its 13 (rru_top-13). The ECO is
        release 1.3's: ``make signoff`` from a clean clone of 5a17b02 signed off
        rru_top_eco with frozen 13 of 13 items, 317 cells added, none moved,
        removed or resized, and 434 nets rerouted (runs/release-1.3.txt,
@@ -292,10 +290,10 @@ Exit criteria
        and waives no step (``SIGNOFF_WAIVED`` and ``BOUNDARY_SKEW_WAIVER`` are
        empty)
      - rru_bank-09: SIGNOFF PASS with the release bars, DRC, LVS and routing
-       clean, faults 9 of 9. rru_top-13: every check that had reported
-       passed, and the run had not ended (see the introduction). Both in the
-       development build, not from a clean clone. The own checks passed but
-       for the steps named under Open. Release 1.3: ``make signoff`` from a clean clone of
+       clean, faults 9 of 9. rru_top-13: SIGNOFF PASS with the release
+       bars, DRC, LVS and routing clean, faults 13 of 13. Both in the
+       development build, not from a clean clone. Every own check and
+       self-test passed on the same final DEFs. Release 1.3: ``make signoff`` from a clean clone of
        5a17b02 (runs/release-1.3.txt)
    * - The hand-off set
      - ``make handoff``, ``make handoff-compare`` and ``make
@@ -303,8 +301,8 @@ Exit criteria
      - The clock note of rru_top-13 asks for the neighbours to be clocked
        463.8 ps after ``clk`` at SS, 354.5 ps at TT and 293.7 ps at FF (449.9,
        343.9 and 285.2 ps in 1.3). The top's ``rebuilt`` check passed 18 of 18
-       (rru_top-13). ``make handoff`` wrote every view, the clock note and the
-       manifest and then stopped at the power note (see Open)
+       (rru_top-13). ``make handoff`` wrote every view and note, 189.5 mW in
+       the power note; ``handoff-compare`` and ``handoff-selftest`` passed
    * - The risk analyses
      - ``make risks`` and ``make risks-selftest`` (tools/risks.mk);
        runs/risk-round-trip.rst, runs/risk-pass-through.rst,
@@ -313,7 +311,7 @@ Exit criteria
        Round trip at least 83.6 ps setup (SS) and 18.9 ps hold (FF),
        pass-through paths at least 58.3 ps (SS) and 42.1 ps (FF) with no cut
        over its tracks, migration bus at least 65.2 ps setup (SS) and 39.8 ps
-       hold (FF) over both modes. ``risks-selftest`` did not run (see Open)
+       hold (FF) over both modes. ``risks-selftest`` passed
    * - The design review rows
      - doc/design_review.rst: rows 1 to 15 by their bench tests, R2-1 to R2-5
        by ``make review-cases``, ``make review-selftest`` and ``make
@@ -334,19 +332,10 @@ Exit criteria
 Open
 ----
 
-- Release 1.4 has no run of ``make signoff`` from a clean clone. Its figures
-  come from the two sign-offs and the own checks, each started by hand in the
-  development build, with the own checks running beside the top's sign-off.
-  That sign-off had not ended when this trace was written, so its verdict, its
-  ``exceptions``, ``clocks``, ``constrained``, ``sdc``, ``goals``, ``faults``
-  and ``record`` checks are not in it.
-- ``make handoff`` ran before the top's sign-off had written its report, so it
-  stopped at the power note and rru_top.power.txt was not made. For the same
-  reason ``handoff-selftest`` failed on its power case, and ``make selftests``
-  stopped there, so ``risks-selftest`` and ``spares-selftest`` did not run.
-  ``make handoff-commit`` copied the views and the manifest into handoff/
-  before it failed, so the ``handoff-compare`` that followed compared the
-  run's views with themselves.
+- Release 1.4 has no run of ``make signoff`` from a clean clone to its end.
+  Its figures come from the two sign-offs and the own checks, each started by
+  hand in the development build, on layouts that a clean clone rebuilt byte for
+  byte.
 - Timing that rests on the SRAMs' typical-only views (0.7 V, 25 C, derated 0.90
   and 1.10 by both levels' SDCs) and on the partition's abstract at the top is
   an estimate. Timing of the SRAM paths with the memory provider's corner views

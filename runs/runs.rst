@@ -332,7 +332,7 @@ violations after detailed routing. Each run has its record beside this table.
      - +10.1
      - 0
      - 0
-     - sign-off with ``--release`` stopped after 24 checks passed, before
-       exceptions, clocks, constrained, sdc, goals, faults, levels and record
-       reported; every own check passed but the hand-off power note; final DEF
-       d7b33b5e; open-rows.rst, release-1.4.txt
+     - SIGNOFF PASS with ``--release`` (32 checks, faults 13 of 13 and record
+       20 of 20 included; 2 h 20 min, the exceptions audit 2 h of it); make
+       handoff, every own check and self-test passed; final DEF d7b33b5e, the
+       same from a clean clone; open-rows.rst, release-1.4.txt
