@@ -38,10 +38,9 @@ Each row names the run that its figure comes from:
   this tree.
 
 These runs were started one by one, on the tree of 274c7a5, and the own checks
-ran after the top's sign-off, with ``make handoff`` first. ``make signoff`` from
-a clean clone, which runs the same steps in order, was not run to its end for
-1.4; a clean clone rebuilt both layouts and their views byte for byte
-(runs/release-1.4.txt).
+ran after the top's sign-off, with ``make handoff`` first. ``make signoff`` in a
+clean clone of 7ce699b, which runs the same steps in order, then passed every
+step on the same layouts, rebuilt there byte for byte (runs/release-1.4.txt).
 
 Release 1.3 made the channel mask as an ECO on release 1.2's routed top
 (rru_top_eco, commit 5a17b02). Its scripts run only at that commit, so the rows
@@ -292,8 +291,8 @@ Exit criteria
      - rru_bank-09: SIGNOFF PASS with the release bars, DRC, LVS and routing
        clean, faults 9 of 9. rru_top-13: SIGNOFF PASS with the release
        bars, DRC, LVS and routing clean, faults 13 of 13. Both in the
-       development build, not from a clean clone. Every own check and
-       self-test passed on the same final DEFs. Release 1.3: ``make signoff`` from a clean clone of
+       development build, and again by ``make signoff`` in a clean clone of
+       7ce699b. Every own check and self-test passed on the same final DEFs. Release 1.3: ``make signoff`` from a clean clone of
        5a17b02 (runs/release-1.3.txt)
    * - The hand-off set
      - ``make handoff``, ``make handoff-compare`` and ``make
@@ -332,10 +331,6 @@ Exit criteria
 Open
 ----
 
-- Release 1.4 has no run of ``make signoff`` from a clean clone to its end.
-  Its figures come from the two sign-offs and the own checks, each started by
-  hand in the development build, on layouts that a clean clone rebuilt byte for
-  byte.
 - Timing that rests on the SRAMs' typical-only views (0.7 V, 25 C, derated 0.90
   and 1.10 by both levels' SDCs) and on the partition's abstract at the top is
   an estimate. Timing of the SRAM paths with the memory provider's corner views

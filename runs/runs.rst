@@ -335,4 +335,5 @@ violations after detailed routing. Each run has its record beside this table.
      - SIGNOFF PASS with ``--release`` (32 checks, faults 13 of 13 and record
        20 of 20 included; 2 h 20 min, the exceptions audit 2 h of it); make
        handoff, every own check and self-test passed; final DEF d7b33b5e, the
-       same from a clean clone; open-rows.rst, release-1.4.txt
+       same in a clean clone, where make signoff passed too; open-rows.rst,
+       release-1.4.txt
