@@ -170,15 +170,16 @@ Rules for the decoders and the host
 The unit relies on its neighbours for these and checks none of them. Each is
 stated in full in the interface note, in the section named.
 
-- A decoder keeps a tag to one outstanding request per channel and retires
-  every READ, WRITE and PRECHARGE exactly once, refused ones included, without
-  waiting for a later request (Retire). An ACTIVATE takes no credit and needs no
-  retire; one that is retired keeps its tag until then, and the unit ignores
-  the retire. Each bank tracks its open rows itself, so an open row keeps its
-  old translation until its PRECHARGE, and a PRECHARGE refused with an error
-  must be sent again.
+- A decoder keeps a tag to one outstanding request per channel and retires every
+  READ, WRITE and PRECHARGE, and every request with an illegal op, exactly once,
+  refused ones included, without waiting for a later request (Retire). An
+  ACTIVATE takes no credit and needs no retire; one that is retired keeps its
+  tag until then, and the unit ignores the retire. Each bank tracks its open
+  rows itself, so an open row keeps its old translation until its PRECHARGE, and
+  a PRECHARGE refused with an error must be sent again.
 - Any number of rows may be open at once, all 256 of a quadrant in one remap
-  bank included. Only READ, WRITE and PRECHARGE wait for a bank's credits.
+  bank included. Every request but an ACTIVATE or a CONFIG waits for a
+  bank's credits.
 - After a reset, a decoder starts each row with an ACTIVATE and does not retire
   requests that had no ``xreq`` before the reset (Reset).
 - The host loads the table and then sends ENABLE (Reset). Until then port 0
