@@ -240,8 +240,8 @@ flat-timing-fast-clock:
 REVIEW_BUILD ?= $(CHECKS_BUILD)/review
 REVIEW_SEED  ?= 1
 REVIEW_TESTS := config migration reset refresh_mask
-# Bench tests outside the review cases, run alone by the partition's planted faults (signoff/rru_bank.toml)
-REVIEW_MORE_TESTS := tracker_full
+# Bench tests outside the review cases, run alone by planted faults (signoff/rru_bank.toml, signoff/rru_top.toml)
+REVIEW_MORE_TESTS := tracker_full retire_burst
 REVIEW_FILES ?= tb/rru_tb.f
 REVIEW_LOGS  ?= $(REVIEW_BUILD)/design
 # fault:test:check that must fail
