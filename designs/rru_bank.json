@@ -50,7 +50,7 @@
       "+test=random +seed=1",
       "+test=config",
       "+test=migration",
-      "+test=tracker_full,open_rows",
+      "+test=tracker_full,open_rows,retire_burst",
       "+test=parity",
       "+test=reset",
       "+test=refresh,refresh_mask",

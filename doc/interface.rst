@@ -215,20 +215,24 @@ for one bank is otherwise free.
 Credits and the stall rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each bank has ``TRACKER_DEPTH + 6`` credits (``TRACKER_DEPTH`` is 64 in package
-``rru_pkg``). A READ, WRITE or PRECHARGE, refused or not, and a request with an
-illegal op take one credit at their grant. A retire sampled at edge ``r`` gives
-its credit back so that a grant at edge ``r + 6`` can use it. A CONFIG or an
-ACTIVATE takes no credit. A head that takes a credit is granted only while its
-bank has one.
+Each bank has ``TRACKER_DEPTH + 41`` credits, 105 (``TRACKER_DEPTH`` is 64 in
+package ``rru_pkg``). A READ, WRITE or PRECHARGE, refused or not, and a request
+with an illegal op take one credit at their grant. A retire sampled at edge
+``r`` gives its credit back so that a grant at edge ``r + 6`` can use it. A
+CONFIG or an ACTIVATE takes no credit. A head that takes a credit is granted
+only while its bank has one.
 
-As a consequence, with at most one retire to a bank in any cycle, a bank never
-stalls while at most ``TRACKER_DEPTH`` requests to it are outstanding (accepted
-and not yet retired at the pin). With retires held back, a bank grants exactly
-``TRACKER_DEPTH + 6`` requests that take a credit, and the next one waits until
-a retire has been sampled six edges before its grant. Every credit is held by a
-request that the decoder retires without waiting for a later one, so a stall
-always ends, however many rows are open.
+At edge ``t``, a bank's credits in use are held by the requests granted before
+``t`` whose retires were not sampled before ``t``, and by those whose retires
+were sampled at edges ``t - 5`` to ``t - 1``, at most 40 with eight retire ports.
+As a consequence, a head never waits for a credit while at most
+``TRACKER_DEPTH`` of the requests granted to its bank before ``t`` are not yet
+retired, at any retire rate. Each of them is outstanding (Retire), so a bank
+stalls only when more than ``TRACKER_DEPTH`` requests are outstanding to it.
+With retires held back, a bank grants exactly 105 requests that take a credit,
+and the next one waits until a retire has been sampled six edges before its
+grant. Every credit is held by a request that the decoder retires without
+waiting for a later one, so a stall always ends, however many rows are open.
 
 Retire
 ~~~~~~

@@ -52,6 +52,14 @@ edge a request waited has a cause (another grant in its bank, the second slot, n
 credit, or a hold). A head that could go and loses eight times in a row fails the
 round-robin bound.
 
+The model gives each bank ``CREDITS`` = ``TRACKER_DEPTH + 1 + 8 x 5`` = 105
+credits. Every edge at which a head that takes a credit waits with no cause but
+the credit is also held to the requirement's stall rule (``stall_rule``). Its
+bank must then have more than ``TRACKER_DEPTH`` requests outstanding, counted as
+the grants of such requests before that edge less their retires sampled before
+it. This count does not use ``CREDITS``, so the check also fires at a wait that
+a wrong number of credits in the model would leave without a cause.
+
 Runs
 ----
 
@@ -84,14 +92,18 @@ Runs
        offsets of -2 to +5 edges around a burst completion, READs of ``R`` granted
        0 to 3 edges after the last open retire in DRAIN, a DRAIN behind another
        open row of ``R``'s channel and DRAM bank
-   * - ``+test=tracker_full,open_rows``
-     - ``tracker_full``: exactly ``TRACKER_DEPTH + 6`` grants with retires held
-       back, the next grant six edges after a retire, steady patterns at
-       ``TRACKER_DEPTH`` to ``TRACKER_DEPTH + 3`` outstanding; sixteen rounds
+   * - ``+test=tracker_full,open_rows,retire_burst``
+     - ``tracker_full``: exactly ``CREDITS`` grants with retires held back, the
+       next grant six edges after a retire, steady patterns on one channel at
+       ``TRACKER_DEPTH`` and at ``CREDITS - 6`` to ``CREDITS - 3`` outstanding
+       (see Credits and the stall rule); sixteen rounds
        that fill all eight banks with every entry on every channel and both
        values of each tag bit, each request behind two stale retires, then a
        reset with every entry in use. Then ``open_rows`` from its own reset:
-       256 open rows in bank 0, then all closed (see below)
+       256 open rows in bank 0, then all closed (see below). Then
+       ``retire_burst``: eight retires to one bank in every edge, from 70 and
+       from ``CREDITS`` outstanding, with a READ at every port head (see Credits
+       and the stall rule)
    * - ``+test=parity``
      - a bad way in each position, PARITY on hit and miss, STATUS parity bit,
        MIGRATE refused, repair by rewriting
@@ -136,11 +148,86 @@ gives it. The sign-off allows twelve runs, so ``refresh_mask`` runs behind
 before the mask (commit 91b9e43) it fails at the first mask write, which that
 RTL takes for a standard interval of 2.
 
-The twelve runs take about 13 s in Verilator after an 85 s build, and pass in the
-simulator and in Verilator alike. The workload run gives 8.000 lookups a cycle
-with a latency of 9 on all 64 port-bank pairs, and the random run 4.858 lookups a
-cycle since the bench's last change of its random stream (4.99 before). Figures
-for the current commit are in the README.
+With 105 credits a bank, the twelve runs pass in the simulator and in the
+sign-off's bench check (Verilator, ``--only bench``), where ``retire_burst``
+takes about 0.1 s. The workload run gives 8.000 lookups a cycle with a latency of 9 on
+all 64 port-bank pairs. The random run gives 4.914 lookups a cycle, as does the
+bench before this change on a copy with 70 credits, and none of its heads now
+waits for a credit. Figures for the current commit are in the README.
+
+Credits and the stall rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each channel retires on a port of its own, so up to eight retires to one bank
+are sampled at one edge. A grant at edge ``t`` can find the credits of the
+retires at ``t - 5`` to ``t - 1`` still on their way back, at most 40. With 105
+credits a head therefore waits for a credit only with at least 65 requests
+outstanding to its bank.
+
+The steady pattern of ``tracker_full`` sends 160 READs on channel 3 to bank 6,
+one accepted and one retired in every edge, each retired ``N`` edges after its
+acceptance. A request accepted at ``a`` is granted at ``a + 2``, so a grant finds
+``N - 2`` requests granted and not retired and five retires on their way back.
+That leaves ``CREDITS - 3 - N`` credits, and stalls start at ``N = 102``. The
+test runs ``N`` = 64, 99, 100, 101 and 102, and expects a wait only at 102.
+Tags are 12 bits, so one channel can hold 102 outstanding.
+
+``retire_burst`` runs after bring-up and ENABLE, with no migration. Every
+channel opens a row that hashes to bank 4 and sends all its READs to that row.
+The test has two rounds:
+
+- 70 READs, nine on each of channels 0 to 5 and eight on channels 6 and 7, are
+  granted with no retire. From edge ``r`` every channel retires one of them in
+  every edge. One more READ of each channel is accepted at ``r - 1``, so it is
+  first arbitrated at ``r + 1``, where 62 requests are outstanding. The first of
+  them must be granted at ``r + 1`` (``retire_burst_first_grant``).
+- ``CREDITS`` READs, fourteen on channel 0 and thirteen on each other channel,
+  take every credit, and one more READ waits at every port head. From ``r``
+  there are eight retires an edge, so ``105 - 8i`` are outstanding at ``r + i``.
+  The heads may wait up to ``r + 5``, where 65 are outstanding, and the first
+  must be granted at ``r + 6`` (``retire_burst_boundary_grant``), when the
+  credits of the retires at ``r`` come back.
+
+The test also checks that every held READ is granted before the retires start
+(``retire_burst_all_granted``) and retired at its own edge
+(``retire_burst_retire_edges``). Its COVER lines give the outstanding counts:
+
+.. code-block:: text
+
+   COVER 70 held: outstanding 62 at r + 1, first waiting READ granted at r + 1
+   COVER 105 held: outstanding at r to r + 6: 105 97 89 81 73 65 57; first waiting READ granted at r + 6
+   COVER 96 edges of waiting for a credit, at least 65 outstanding at each
+
+We ran ``retire_burst`` in the simulator on the current RTL and on a copy of
+it in the build folder whose ``rru_pkg`` has the old line,
+``TRACKER_ENTRIES = TRACKER_DEPTH + CREDIT_DELAY``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Credits a bank
+     - First grant, 70 held
+     - First grant, ``CREDITS`` held
+     - Failed checks
+   * - 105
+     - ``r + 1``
+     - ``r + 6``
+     - none
+   * - 70
+     - ``r + 6``
+     - not reached, 70 of 105 granted
+     - ``stall_rule`` 8, ``no_wait_without_contention`` 8,
+       ``retire_burst_first_grant``, then the second round's checks,
+       ``request_leaves`` and those that follow from it
+
+With 70 credits the first failure is
+``[stall_rule] bank 4 kept port 6 head#86 waiting at edge 387 with 62
+outstanding``. The wait loop stops at the first edge without a cause, so each
+head is counted once. The same old line is a planted fault of the top's
+sign-off (tests/faults/stall_rule_one_retire.patch), which ``make
+review-case-retire_burst`` must fail with ``stall_rule``. It was tried by
+applying the patch to a copy of the tree and running that target, which failed
+with ``stall_rule`` among its checks. The sign-off's faults check was not run.
 
 Open rows
 ~~~~~~~~~
@@ -162,7 +249,7 @@ edge ``t0``, the bound is ``t0 + 8i + 18``:
 
 No request of the test waits for a credit. An ACTIVATE takes none. A PRECHARGE
 retired at the edge after its ``xreq`` frees its credit for a grant 14 edges
-after its own, so with one grant a cycle at most 14 of the 70 credits are ever
+after its own, so with one grant a cycle at most 14 of the 105 credits are ever
 taken. The bound of a port's last request, ``t0 + 266``, is also the earliest
 edge at which the 256th request to one bank can leave, so the bank must grant
 in every cycle. On the current RTL both halves meet it with a least margin of

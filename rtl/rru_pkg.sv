@@ -5,8 +5,11 @@ package rru_pkg;
   localparam int NUM_CH          = 8;
   localparam int NUM_BANKS       = 8;
   localparam int TRACKER_DEPTH   = 64;                          // sizing parameter, accepted 32 to 64
-  localparam int CREDIT_DELAY    = 6;                           // cycles from a retire at the pin to its credit
-  localparam int TRACKER_ENTRIES = TRACKER_DEPTH + CREDIT_DELAY;
+  localparam int CREDIT_DELAY    = 6;                           // edges from a retire at the pin to the grant using its credit
+
+  // At a grant, every port may have retired to the bank at each of the last CREDIT_DELAY - 1 edges with its credit
+  // still on the way back. These entries keep one credit free while TRACKER_DEPTH requests are outstanding.
+  localparam int TRACKER_ENTRIES = TRACKER_DEPTH + 1 + NUM_CH * (CREDIT_DELAY - 1);
   localparam int CREDIT_W        = $clog2(TRACKER_ENTRIES + 1);
   localparam int QUEUE_DEPTH     = 4;                           // port queue at S1
   localparam int FREELIST_DEPTH  = 16;

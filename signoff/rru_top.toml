@@ -147,3 +147,10 @@ name = "refresh_mask_low_bits"
 patch = "tests/faults/refresh_mask_low_bits.patch"
 command = "make review-case-refresh_mask"
 says = "refresh_rest_spacing"
+
+# Each bank's old count of credits, enough for one retire a cycle, must fail the stall rule under eight retires a cycle.
+[[fault]]
+name = "stall_rule_one_retire"
+patch = "tests/faults/stall_rule_one_retire.patch"
+command = "make review-case-retire_burst"
+says = "stall_rule"

@@ -3,7 +3,9 @@ package rru_model_pkg;
 
   // RULES OF THE INTERFACE
   localparam int CREDIT_LAG   = 6;
-  localparam int CREDITS      = TRACKER_DEPTH + CREDIT_LAG;
+  // One credit stays free with TRACKER_DEPTH outstanding while every channel has retired to the bank at each of the
+  // CREDIT_LAG - 1 edges before a grant and those credits are still on their way back.
+  localparam int CREDITS      = TRACKER_DEPTH + 1 + NUM_CH * (CREDIT_LAG - 1);
   localparam int GRANT_TO_X   = 7;
   localparam int ACCEPT_TO_G  = 2;
   localparam int RR_LIMIT     = 8;
@@ -256,6 +258,8 @@ package rru_model_pkg;
     // coverage notes
     int          writes_mirrored, writes_held, drain_done_seen;
     int          pushes_in_use;   // FREE_PUSH of a spare already on a list, in the table or in a migration
+    int          stalls_seen;     // waiting edges put down to the credit, since the last reset
+    int          stall_least;     // fewest outstanding at such an edge, -1 before the first
 
     function new();
       clear();
@@ -284,6 +288,8 @@ package rru_model_pkg;
         open_count[k] = 0; open_peak[k] = 0;
         slot[k].delete(); grants[k].delete(); retires[k].delete();
       end
+      stalls_seen = 0;
+      stall_least = -1;
       for (int i = 0; i < 256; i++) begin row_open[i] = 0; open_row[i] = 0; end
       wild.delete();
       enabled = 0;
@@ -317,6 +323,23 @@ package rru_model_pkg;
 
     function int credit(int k, longint t);
       return CREDITS - count_below(grants[k], t) + count_below(retires[k], t - CREDIT_LAG + 1);
+    endfunction
+
+    // Requests that take a credit, granted before edge t and not retired at an edge before t
+    function int outstanding(int k, longint t);
+      return count_below(grants[k], t) - count_below(retires[k], t);
+    endfunction
+
+    // STALL RULE
+    // The requirement's own words, with no use of the credit count: a bank may keep a head waiting for a credit
+    // only while more than TRACKER_DEPTH requests to it are outstanding.
+    function void stall_rule(rru_req q, longint t);
+      int k = q.bank;
+      int n = outstanding(k, t);
+      stalls_seen++;
+      if (stall_least < 0 || n < stall_least) stall_least = n;
+      check(n > TRACKER_DEPTH, "stall_rule",
+            $sformatf("bank %0d kept port %0d %0s waiting at edge %0d with %0d outstanding", k, q.port, q.label, t, n));
     endfunction
 
     // MIGRATION STATE AT A GRANT
@@ -643,6 +666,11 @@ package rru_model_pkg;
       for (longint t = (q.accept_edge + ACCEPT_TO_G > prev_grant + 1) ? q.accept_edge + ACCEPT_TO_G : prev_grant + 1;
            t < g; t++) begin
         if (slot[k].exists(t - 1) && slot[k][t - 1] >= 2) begin streak = 0; continue; end
+
+        // A wait that nothing but the credit explains is a stall, whatever the model's count of credits says, so
+        // the rule is also checked where that count would leave the wait without a cause.
+        if (q.credited() && (credit(k, t) <= 0 || (!slot[k].exists(t) && !wild.exists(t) && !held(q, t))))
+          stall_rule(q, t);
         if (q.credited() && credit(k, t) <= 0) begin streak = 0; continue; end
         if (held(q, t)) begin writes_held++; streak = 0; continue; end
         if (slot[k].exists(t)) begin

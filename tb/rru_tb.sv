@@ -1911,6 +1911,7 @@ module rru_tb;
   task automatic test_tracker();
     rru_req q, list[$];
     int     k = 5, c = 2, n;
+    int     steady[$];
     model.data_check = 0;
     ret_min = 20; ret_max = 20;
     stuck_limit = 2000;
@@ -1920,7 +1921,7 @@ module rru_tb;
     // every entry with every channel and both values of each tag bit
     for (int r = 0; r < 2 * NUM_CH; r++) tracker_round(r, r >= NUM_CH);
 
-    // retires held back: exactly TRACKER_DEPTH + 6 grants
+    // retires held back: exactly CREDITS grants
     for (int i = 0; i < CREDITS + 4; i++) begin
       bit [4:0] db = 5'(rnd());
       q = mk(c, 3'd0, db, pick_row(3'(c), db, 3'(k)), 0, "full");
@@ -1945,12 +1946,15 @@ module rru_tb;
     foreach (list[i]) list[i].retire_hold = 0;
     drain();
 
-    // steady pattern: one acceptance and one retire a cycle with N outstanding
-    // The credit rule leaves TRACKER_DEPTH + 3 - N credits at each grant, so stalls start at N = TRACKER_DEPTH + 3.
-    for (int extra = 0; extra <= 3; extra++) begin
+    // steady pattern: one acceptance and one retire a cycle with N outstanding, all on one channel
+    // A request accepted at a is granted at a + 2 and retired at a + N. At a grant, N - 2 requests are granted and
+    // not retired and five retires are still on their way back, which leaves CREDITS - 3 - N credits, so stalls
+    // start at N = CREDITS - 3. Tags are 12 bits, so one channel can hold that many.
+    steady = '{TRACKER_DEPTH, CREDITS - 6, CREDITS - 5, CREDITS - 4, CREDITS - 3};
+    foreach (steady[j]) begin
       int stalls = 0;
       list.delete();
-      steady_n = TRACKER_DEPTH + extra;
+      steady_n = steady[j];
       for (int i = 0; i < 160; i++) begin
         bit [4:0] db = 5'(rnd());
         q = mk(3, 3'd0, db, pick_row(3'd3, db, 3'd6), 0, "steady");
@@ -1959,7 +1963,7 @@ module rru_tb;
       end
       foreach (list[i]) wait_x(list[i]);
       foreach (list[i]) if (list[i].xreq_edge - list[i].accept_edge != 9) stalls++;
-      if (extra < 3)
+      if (steady_n < CREDITS - 3)
         check(stalls == 0, "tracker_steady_no_stall",
               $sformatf("%0d stalls with %0d outstanding", stalls, steady_n));
       else
@@ -1998,6 +2002,93 @@ module rru_tb;
     end
     tick(10);
     for (int r = 0; r < 2; r++) tracker_round(r, r);
+  endtask
+
+  // RETIRE BURST
+  // Bank k grants count READs to the channels' open rows, spread over the channels and none retired. From edge r
+  // every channel retires one of them at each edge, while one more READ of each channel is at its port head. A
+  // late head is accepted at r - 1 and so first arbitrated at r + 1. Returns r and the first grant of a head.
+  task automatic retire_burst_round(int k, int count, bit late, bit [4:0] db[NUM_CH], bit [14:0] row[NUM_CH],
+                                    output longint r, output longint first);
+    rru_req held[NUM_CH][$], heads[$];
+    int     granted = 0, off_time = 0;
+    string  grants = "";
+
+    for (int i = 0; i < count; i++) begin
+      int     c = i % NUM_CH;
+      rru_req q = mk(c, 3'd0, db[c], row[c], 5'(i / NUM_CH), "held");
+      q.retire_hold = 1;
+      send(q);
+      held[c].push_back(q);
+    end
+    foreach (held[c]) if (held[c].size() > 0) wait_x(held[c][held[c].size() - 1], 400);
+    foreach (held[c, i]) granted += held[c][i].xreq_edge >= 0;
+    check(granted == count, "retire_burst_all_granted",
+          $sformatf("bank %0d granted %0d of %0d READs with no retire", k, granted, count));
+
+    r = edge_now + 10;
+    for (int c = 0; c < NUM_CH; c++) begin
+      rru_req q = mk(c, 3'd0, db[c], row[c], 5'd31, "head");
+      if (late) q.not_before = r - 1;
+      send(q);
+      heads.push_back(q);
+    end
+    foreach (held[c, i]) begin
+      held[c][i].retire_due = r + i;
+      held[c][i].retire_hold = 0;
+    end
+
+    first = NEVER;
+    foreach (heads[i]) begin
+      wait_x(heads[i], 400);
+      if (heads[i].grant_edge >= 0 && heads[i].grant_edge < first) first = heads[i].grant_edge;
+      grants = {grants, $sformatf(" %0d", heads[i].grant_edge - r)};
+    end
+    foreach (held[c]) if (held[c].size() > 0) wait_retired(held[c][held[c].size() - 1], 100);
+    foreach (held[c, i]) off_time += held[c][i].retire_edge != r + i;
+    check(off_time == 0, "retire_burst_retire_edges",
+          $sformatf("%0d of %0d held READs not retired at their edge", off_time, count));
+    foreach (heads[i]) wait_retired(heads[i], 100);
+    $display("COVER retire burst in bank %0d: %0d held, heads %0s, granted at r +%0s", k, count,
+             late ? "accepted at r - 1" : "waiting before r", grants);
+  endtask
+
+  task automatic test_retire_burst();
+    int        k = 4;
+    bit [4:0]  db[NUM_CH];
+    bit [14:0] row[NUM_CH];
+    longint    r, first;
+    string     counts = "";
+    model.data_check = 0;
+    ret_min = 1; ret_max = 1;
+    bring_up();
+    enable_unit();
+
+    for (int c = 0; c < NUM_CH; c++) begin
+      db[c] = 5'(rnd());
+      row[c] = pick_row(3'(c), db[c], 3'(k));
+      send(mk_open(c, db[c], row[c]));
+    end
+
+    // 70 held, so 62 outstanding at r + 1 with credits to spare
+    retire_burst_round(k, 70, 1, db, row, r, first);
+    check(first == r + 1, "retire_burst_first_grant",
+          $sformatf("retires from %0d, first waiting READ granted at %0d, due at %0d", r, first, r + 1));
+    $display("COVER 70 held: outstanding %0d at r + 1, first waiting READ granted at r + %0d", model.outstanding(k, r + 1),
+             first - r);
+
+    // every credit held, so the heads wait until the first retires' credits return at r + CREDIT_LAG
+    retire_burst_round(k, CREDITS, 0, db, row, r, first);
+    check(first == r + CREDIT_LAG, "retire_burst_boundary_grant",
+          $sformatf("retires from %0d, first waiting READ granted at %0d, due at %0d", r, first, r + CREDIT_LAG));
+    for (longint t = r; t <= r + CREDIT_LAG; t++) counts = {counts, $sformatf(" %0d", model.outstanding(k, t))};
+    $display("COVER %0d held: outstanding at r to r + %0d:%0s; first waiting READ granted at r + %0d", CREDITS,
+             CREDIT_LAG, counts, first - r);
+    $display("COVER %0d edges of waiting for a credit, at least %0d outstanding at each", model.stalls_seen,
+             model.stall_least);
+
+    for (int c = 0; c < NUM_CH; c++) send(mk(c, 3'd3, db[c], row[c], 0, "close"));
+    drain();
   endtask
 
   // PARITY
@@ -2366,7 +2457,7 @@ module rru_tb;
       drain();
     end
 
-    // credits after stale retires: still exactly TRACKER_DEPTH + 6
+    // credits after stale retires: still exactly CREDITS
     begin
       rru_req list[$];
       int     n = 0;
@@ -2512,7 +2603,7 @@ module rru_tb;
   // edges to its acceptance, two more to its first arbitration, at most eight cycles of round robin for it and for
   // each request ahead of it in its port, and seven edges from grant to xreq. No request waits for a credit. An
   // ACTIVATE takes none, and a PRECHARGE retired at the edge after its xreq frees its credit for a grant 14 edges
-  // after its own, so with one grant a cycle at most 14 of the 70 credits are ever taken.
+  // after its own, so with one grant a cycle at most 14 of the bank's CREDITS are ever taken.
   function automatic longint leave_by(longint t0, int i);
     return t0 + 8 * i + 18;
   endfunction
@@ -2640,6 +2731,7 @@ module rru_tb;
       "config":      test_config();
       "migration":   test_migration();
       "tracker_full": test_tracker();
+      "retire_burst": test_retire_burst();
       "parity":      test_parity();
       "reset":       test_reset();
       "refresh":     test_refresh();
