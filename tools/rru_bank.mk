@@ -22,7 +22,7 @@ write-views = RRU_DB=$(RRU_BANK_BUILD)/$1.odb RRU_OUT=$(RRU_BANK_BUILD)/$1 \
 restore = mkdir -p $(RRU_BANK_RESULTS) && cp $(RRU_BANK_BUILD)/$1.odb $(RRU_BANK_RESULTS)/$2.odb \
   && cp $(RRU_BANK_BUILD)/$1.sdc $(RRU_BANK_RESULTS)/$2.sdc
 
-.PHONY: synth-rru_bank floorplan-rru_bank gplace-rru_bank place-rru_bank cts-rru_bank route-rru_bank gds-rru_bank \
+.PHONY: synth-rru_bank floorplan-rru_bank gplace-rru_bank place-rru_bank cts-rru_bank route-rru_bank eco-rru_bank gds-rru_bank \
         abstract-rru_bank equiv-rru_bank early-rru_bank check-rru_bank image-rru_bank clean-rru_bank
 
 synth-rru_bank: $(RRU_BANK_BUILD)/synth.v
@@ -31,6 +31,7 @@ gplace-rru_bank: $(RRU_BANK_BUILD)/gplace.def
 place-rru_bank: $(RRU_BANK_BUILD)/place.def
 cts-rru_bank: $(RRU_BANK_BUILD)/cts.odb
 route-rru_bank: $(RRU_BANK_BUILD)/route.odb
+eco-rru_bank: $(RRU_BANK_BUILD)/eco.odb
 gds-rru_bank: $(RRU_BANK_BUILD)/final.gds
 abstract-rru_bank: $(RRU_BANK_BUILD)/abstract/rru_bank.lef
 
@@ -113,12 +114,29 @@ $(RRU_BANK_BUILD)/route.odb: $(RRU_BANK_BUILD)/route.sum
 	cp $(RRU_BANK_RESULTS)/5_route.sdc $(RRU_BANK_BUILD)/route.sdc
 	cp $(RRU_BANK_RESULTS)/5_route.odb $@
 
+# SETUP ECO ON THE ROUTED DATABASE
+$(RRU_BANK_BUILD)/eco.sum: $(RRU_BANK_BUILD)/route.odb FORCE
+	$(call content-stamp,$@,$< constraints/rru_bank.func.sdc scripts/eco_setup.tcl flow/rru_bank/eco_margin.tcl,\
+	  eco)
+
+$(RRU_BANK_BUILD)/eco.odb: $(RRU_BANK_BUILD)/eco.sum
+	cp $(RRU_BANK_BUILD)/route.odb $(RRU_BANK_BUILD)/eco.work.odb
+	cp $(RRU_BANK_BUILD)/route.sdc $(RRU_BANK_BUILD)/eco.sdc
+	RRU_DB=$(RRU_BANK_BUILD)/eco.work.odb RRU_SDC=constraints/rru_bank.func.sdc RRU_BANK_SDC_DIR=$(CURDIR)/constraints \
+	  RRU_ECO_MARGINS=flow/rru_bank/eco_margin.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RRU_SLOW_LIBS='$(call asap7-libs,SS,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)' \
+	  RRU_FAST_LIBS='$(call asap7-libs,FF,RVT LVT SLVT) $(RRU_BANK_MACRO_LIBS)' \
+	  $(LAYPNR) -threads $(RRU_BANK_THREADS) -exit scripts/eco_setup.tcl > $(RRU_BANK_BUILD)/eco.log 2>&1 \
+	  || { tail -20 $(RRU_BANK_BUILD)/eco.log; exit 1; }
+	grep -E '^setup eco' $(RRU_BANK_BUILD)/eco.log
+	mv $(RRU_BANK_BUILD)/eco.work.odb $@
+
 # FINAL DATABASE AND GDS
-$(RRU_BANK_BUILD)/final.sum: $(RRU_BANK_BUILD)/route.odb FORCE
+$(RRU_BANK_BUILD)/final.sum: $(RRU_BANK_BUILD)/eco.odb FORCE
 	$(call content-stamp,$@,$< $(RRU_BANK_CONFIG),$(RRU_BANK_THREADS))
 
 $(RRU_BANK_BUILD)/final.gds: $(RRU_BANK_BUILD)/final.sum
-	$(call restore,route,5_route)
+	$(call restore,eco,5_route)
 	$(call RRU_BANK_ORFS,do-finish do-gds)
 	cp $(RRU_BANK_RESULTS)/6_final.sdc $(RRU_BANK_BUILD)/final.sdc
 	cp $(RRU_BANK_RESULTS)/6_final.odb $(RRU_BANK_BUILD)/final.odb

@@ -175,7 +175,7 @@ $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 # partition's budget. The new cells are routed after each but the threshold swaps, which keep every wire.
 $(RRU_TOP_BUILD)/eco.sum: $(RRU_TOP_BUILD)/route.def FORCE
 	$(call content-stamp,$@,$(RRU_TOP_BUILD)/route.odb flow/rru_top/eco_hold.tcl flow/rru_top/eco_slew.tcl \
-	  flow/rru_top/eco_budgets.tcl flow/rru_top/eco_margin.tcl flow/rru_top/eco_setup.tcl \
+	  flow/rru_top/eco_budgets.tcl flow/rru_top/eco_margin.tcl scripts/eco_setup.tcl \
 	  flow/rru_top/eco_route.tcl scripts/budget_procs.tcl constraints/rru_bank.func.sdc $(RRU_TOP_BANK),\
 	  eco $(RRU_TOP_SYNTH_DONT_USE))
 
@@ -198,7 +198,8 @@ $(RRU_TOP_BUILD)/eco.def: $(RRU_TOP_BUILD)/eco.sum
 	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb RRU_SDC=$(RRU_TOP_SDC_FLOW) \
 	  RRU_SLOW_LIBS='$(RRU_TOP_LAYOUT_LIBS) $(abspath $(RRU_TOP_BANK_LIB))' \
 	  RRU_FAST_LIBS='$(call asap7-libs,FF,RVT LVT SLVT) $(abspath $(RRU_TOP_BANK_FAST))' \
-	  PLATFORM_DIR=$(PLATFORM_DIR) $(RRU_TOP_PIN) $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit flow/rru_top/eco_setup.tcl \
+	  RRU_ECO_MARGINS=flow/rru_top/eco_margin.tcl PLATFORM_DIR=$(PLATFORM_DIR) $(RRU_TOP_PIN) \
+	  $(LAYPNR) -threads $(RRU_TOP_THREADS) -exit scripts/eco_setup.tcl \
 	  > $(RRU_TOP_BUILD)/eco.setup.log 2>&1 || { tail -20 $(RRU_TOP_BUILD)/eco.setup.log; exit 1; }
 	grep -E '^setup eco|^worst slack' $(RRU_TOP_BUILD)/eco.setup.log
 	RRU_DB=$(RRU_TOP_BUILD)/eco.work.odb RRU_BANK_LIB=$(abspath $(RRU_TOP_BANK_FAST)) \
