@@ -99,8 +99,10 @@ $(RRU_TOP_BUILD)/floorplan.def: $(RRU_TOP_BUILD)/floorplan.sum
 	  $(RRU_TOP_LAYPNR) flow/rru_top/write_views.tcl > $(RRU_TOP_BUILD)/floorplan.views.log 2>&1
 
 # PLACEMENT OF THE TOP'S OWN LOGIC
+# Every stage from here times the partitions through their views, so a new partition view redoes it even when the
+# floorplan comes out the same.
 $(RRU_TOP_BUILD)/place.sum: $(RRU_TOP_BUILD)/floorplan.def FORCE
-	$(call content-stamp,$@,$(RRU_TOP_BUILD)/floorplan.odb $(RRU_TOP_PLACE_FLOW),place)
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/floorplan.odb $(RRU_TOP_PLACE_FLOW) $(RRU_TOP_BANK),place)
 
 $(RRU_TOP_BUILD)/place.def: $(RRU_TOP_BUILD)/place.sum
 	$(call rru_top_restore,floorplan,2_floorplan)
@@ -116,7 +118,7 @@ $(RRU_TOP_BUILD)/place.def: $(RRU_TOP_BUILD)/place.sum
 
 # GLOBAL ROUTE, CONGESTION AND CUTS OF THE CENTRE CHANNEL
 $(RRU_TOP_BUILD)/groute.sum: $(RRU_TOP_BUILD)/place.def FORCE
-	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb $(RRU_TOP_GROUTE_FLOW),groute)
+	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb $(RRU_TOP_GROUTE_FLOW) $(RRU_TOP_BANK),groute)
 
 $(RRU_TOP_BUILD)/groute.def: $(RRU_TOP_BUILD)/groute.sum
 	RRU_DB=$(RRU_TOP_BUILD)/place.odb RRU_OUT=$(RRU_TOP_BUILD)/groute \
@@ -130,7 +132,7 @@ $(RRU_TOP_BUILD)/groute.def: $(RRU_TOP_BUILD)/groute.sum
 # CLOCK TREE AND REPAIR
 $(RRU_TOP_BUILD)/cts.sum: $(RRU_TOP_BUILD)/place.def FORCE
 	$(call content-stamp,$@,$(RRU_TOP_BUILD)/place.odb flow/rru_top/clock_trunk.tcl flow/rru_top/post_cts.tcl \
-	  flow/rru_top/clock_taps.tcl flow/rru_top/scan_stitch.tcl,cts)
+	  flow/rru_top/clock_taps.tcl flow/rru_top/scan_stitch.tcl $(RRU_TOP_BANK),cts)
 
 $(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
 	$(call rru_top_restore,place,3_place)
@@ -146,7 +148,8 @@ $(RRU_TOP_BUILD)/cts.def: $(RRU_TOP_BUILD)/cts.sum
 # ROUTING
 $(RRU_TOP_BUILD)/route.sum: $(RRU_TOP_BUILD)/cts.def FORCE
 	$(call content-stamp,$@,$(RRU_TOP_BUILD)/cts.odb flow/rru_top/post_groute.tcl flow/rru_top/clock_taps.tcl \
-	  flow/rru_top/eco_slew.tcl flow/rru_top/eco_taps.tcl flow/rru_top/eco_route.tcl scripts/hold_table.tcl,route)
+	  flow/rru_top/eco_slew.tcl flow/rru_top/eco_taps.tcl flow/rru_top/eco_route.tcl scripts/hold_table.tcl \
+	  $(RRU_TOP_BANK),route)
 
 $(RRU_TOP_BUILD)/route.def: $(RRU_TOP_BUILD)/route.sum
 	$(call rru_top_restore,cts,4_cts)
