@@ -15,7 +15,10 @@ checks and ECOs, added the cases marked R4; that ECO's scripts and sign-off
 configuration run at its commit 5a17b02. A fifth reading, of the plan's change
 to credits and the drain after open rows hashed to one bank hung the unit (case
 R5-1, from a failing bench test), given the requirements, the plan and the
-interface note, added the cases R5-2 to R5-7.
+interface note, added the cases R5-2 to R5-7. A sixth reading, of the plan's
+change to the credit pool and tracker for eight retires a cycle (case R5-4),
+given the requirements, the plan and the interface note, added the cases R6-1 to
+R6-5.
 
 The R2 cases were then run again on the design as it stands (runs/, review
 cases): each case's bench test passes on the RTL (``make review-cases``), each
@@ -87,10 +90,10 @@ held for the plan and are handled in the design; none needed an RTL change.
      - The credit loop stalled a bank at 29 outstanding with depth 32, and the
        die measured 7.3 lookups a cycle.
      - serious
-     - Tracker and credit pool have ``TRACKER_DEPTH + 6`` entries, and the stall
-       rule is stated in edges.
-     - ``tracker_full``: exactly ``TRACKER_DEPTH`` and ``TRACKER_DEPTH + 1``
-       outstanding; ``workload`` figures
+     - Tracker and credit pool have ``TRACKER_DEPTH + 1 + 8 x 5`` entries (R5-4),
+       and the stall rule is stated in edges.
+     - ``tracker_full``: steady patterns at ``TRACKER_DEPTH`` and at 99 to 102
+       outstanding; ``retire_burst``; ``workload`` figures
    * - 8
      - Eight lookups a cycle need a conflict-free spread. Uniform random banks
        with in-order ports saturate near five.
@@ -381,10 +384,13 @@ held for the plan and are handled in the design; none needed an RTL change.
        retires a cycle, a bank can refuse a credit at 23 outstanding requests,
        while the requirement allows a stall only above ``TRACKER_DEPTH``.
      - moderate
-     - None in the design: the condition predates this change and the note
-       states it. Meeting it at any retire rate needs ``TRACKER_DEPTH + 48``
-       credits and entries. Listed open in the README.
-     - ``tracker_full`` (both sides of the boundary at one retire a cycle)
+     - The pool and the tracker have ``TRACKER_DEPTH + 1 + 8 x 5`` entries, 105,
+       which covers the credits of eight retires an edge still on their way
+       back at a grant, so the rule holds at any retire rate (plan, Credits and
+       tracker; interface note, Credits and the stall rule). Its area is R6-1.
+     - ``retire_burst`` (70 and 105 held, eight retires an edge; fails on the
+       old pool with ``stall_rule``); the model's ``stall_rule`` check in every
+       run; planted fault ``stall_rule_one_retire`` in the top's sign-off
    * - R5-5
      - The note counted a row as open from its grant, the map from S6, so a
        model built from the note put DONE four edges late.
@@ -398,8 +404,8 @@ held for the plan and are handled in the design; none needed an RTL change.
        could take most of the top's room above the 1.2:1 floor.
      - moderate
      - Measured: 54.2% of the same core at the routed partition (rru_bank-09),
-       inside the floorplan check's 51 to 55%, so the outlines stand; the plan's
-       RTL freeze gives the figures. ``TRACKER_DEPTH`` stays 64.
+       inside the floorplan check's 51 to 55%, so the outlines stood. The pool
+       of R5-4 then took the partition to 65.2% (R6-1).
      - ``make check-rru_bank`` and ``check-rru_top`` on the final layouts
    * - R5-7
      - DONE can now come before an ACTIVATE of ``R`` is retired, where the
@@ -411,3 +417,51 @@ held for the plan and are handled in the design; none needed an RTL change.
        This reading of the requirement is listed open in the README.
      - ``migration`` (ACTIVATEs of ``R`` retired after DONE are ignored); the
        message model
+   * - R6-1
+     - The 35 more entries take the partition to 7,950 um2 of cells, taps and
+       SRAMs in the frozen core of 12,194 um2, 65.2%, against the
+       requirement's 53%. Holding 53% would need a core of about 15,000 um2,
+       above the outline limit of 12,720 um2.
+     - serious
+     - None in the design: the outline is a limit and depth 64 keeps the rule
+       at 64 outstanding, so both stay, and the floorplan checks
+       still expect 51 to 55% and fail. 53% in this outline needs about 66
+       entries, a depth of about 25 with this credit path or about 33 with one
+       edge taken out of it. Listed open in the README.
+     - ``make check-rru_bank`` and ``check-rru_top`` on the final layouts
+       (FAIL on utilization alone)
+   * - R6-2
+     - The stall rule's count of outstanding requests (granted, retire not yet
+       sampled) differed from the Retire section's (from acceptance to
+       retire), and the plan's figure of 22 for the old pool used a six-edge
+       window where the path has five.
+     - moderate
+     - The Credits section counts the requests granted before an edge and not
+       retired before it, each of which is outstanding by the Retire section,
+       so "outstanding" has one meaning. The old pool's worst case is 30.
+     - the model's ``stall_rule`` check counts the same way, without the
+       credit count; ``retire_burst`` (62 outstanding at ``r + 1``)
+   * - R6-3
+     - The tracker's match and count stage, 840 tag comparisons, a 105-input
+       OR per port and a count of eight, has no budget in the plan, and grew by
+       half.
+     - minor
+     - Measured at sign-off on rru_bank-10: ``ret_tag_q`` to ``freed`` has
+       +64.1 ps at SS, the least of the tracker's paths.
+     - sign-off ``slack`` of the partition
+   * - R6-4
+     - Depth 64 is no longer the depth nearest the 22,000-cell estimate
+       (about 60 would be).
+     - minor
+     - The plan no longer claims it. Depth 64 stays, so the stall rule holds
+       at 64 outstanding, and the choice against utilization is R6-1.
+     - none
+   * - R6-5
+     - The utilization figures seemed to use different bases, and the
+       floorplan and levels tables disagree with the RTL freeze section.
+     - minor
+     - Every percentage counts cells, taps and SRAMs (scripts/utilization.py).
+       Only the freeze's 3,528 um2 leaves out 42 um2 of taps. The tables give
+       the freeze and the estimate, and the RTL freeze section gives the
+       layout as it now is.
+     - ``make check-rru_bank``

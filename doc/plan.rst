@@ -227,13 +227,23 @@ that count at ``r + 4`` and adds it to the bank's credit counter at ``r + 5``, s
 grant at ``r + 6`` can use the credit. A credit is taken at the grant, two cycles
 after acceptance.
 
-With at most one retire to a bank per cycle, the credits held at a grant are the
-granted and unretired requests plus the retires of the last five cycles. A pool
-of ``TRACKER_DEPTH + 6`` credits therefore never stalls a bank while at most
-``TRACKER_DEPTH`` requests are outstanding. The tracker has the same number of
-entries, because an entry is freed three cycles before its credit returns. The
-workload retires every request 20 cycles after its ``xreq``, which keeps about 29
-requests outstanding to each bank, well inside 64.
+Every channel has its own retire port, so all eight can retire requests to one
+bank at the same edge. At a grant at edge ``t``, the credits held are the granted
+and unretired requests plus those retired at edges ``t - 5`` to ``t - 1``, whose
+credits are still on their way back. These are at most eight a cycle, 40 in all.
+A pool of ``TRACKER_DEPTH + 1 + 8 x 5`` credits, 105 at depth 64, therefore never
+stalls a bank while at most ``TRACKER_DEPTH`` requests are outstanding, at any
+retire rate (``TRACKER_ENTRIES`` in ``rru_pkg``). The tracker has the same number
+of entries, because an entry is freed three cycles before its credit returns.
+The workload retires every request 20 cycles after its ``xreq``, which keeps
+about 29 requests outstanding to each bank, well inside 64.
+
+A shorter credit path would need fewer entries, eight for each edge taken out,
+but most of its registers carry the retire or the count across the centre
+channel or a partition boundary, so we keep the path and size the pool. The
+first pool, ``TRACKER_DEPTH + 6``, covered one retire a cycle only, and with
+eight a cycle a bank could refuse a credit with 30 granted requests not yet
+retired.
 
 Each tracker entry holds channel, tag, row key, burst and a write bit (42 bits).
 It matches eight retires a cycle and answers the migration sequencer whether a
@@ -242,9 +252,10 @@ request to a row, or a WRITE to one burst of it, is outstanding.
 An ACTIVATE takes neither a credit nor an entry. Its row stays open until the
 decoder sends the PRECHARGE, and a quadrant can hold an open row in each of its
 256 channel and DRAM bank pairs, all of them hashed to one bank, far more than
-any tracker depth. Had an open row held its ACTIVATE's credit, 70 open rows would
-have taken every credit of a bank, and the PRECHARGEs that close them would have
-waited for a credit that only their own grant could return. Every credit is now
+any tracker depth. Had an open row held its ACTIVATE's credit, as many open
+rows as credits would have taken every credit of a bank, and the PRECHARGEs that
+close them would have waited for a credit that only their own grant could
+return. Every credit is now
 held by a request that the decoder retires without waiting for a later one.
 The drain still needs to know whether ``R`` is open, so each bank keeps an
 open-row map of 256 bits, one for each channel and DRAM bank, set at S6 by an
@@ -262,8 +273,11 @@ The requirement plans a depth of 48 and accepts 32 to 64 after trial synthesis.
 At the first synthesis the partition came to 12,850 cells at depth 48 and 15,428
 at depth 64, both under the estimate of 22,000, because the clock-gated entries
 need no enable multiplexers. We set ``TRACKER_DEPTH`` to 64, the depth nearest to
-the estimate, which gives 70 tracker entries and credits per bank. Nothing was
-added or removed to reach a size.
+the estimate, which then gave 70 tracker entries and credits per bank. Nothing
+was added or removed to reach a size. With the pool sized for eight retires a
+cycle, depth 64 gives 105 entries and the partition 22,772 cells at synthesis.
+We keep depth 64, so the stall rule holds at 64 outstanding requests, and the
+area that costs is open (RTL freeze).
 
 Table
 -----
@@ -672,4 +686,12 @@ a failing test, and is listed above. The open-row map came from a failing test
 (open rows of every DRAM bank hashed to one bank hung the unit), and with the
 channel mask it took the partition to 16,756 cells at synthesis and 3,649 um2 of
 cells in the same core, 54.2% at the routed layout (rru_bank-09), inside the
-floorplan check's 51 to 55%, so both outlines stand.
+floorplan check's 51 to 55%, so both outlines stand. The credit pool sized for
+eight retires a cycle (Credits and tracker) came from a failing case of the
+stall rule. It took the partition to 22,772 cells at synthesis and 4,989 um2 of
+cells in the same core, 65.2% at the routed layout (rru_bank-10), counting
+cells, taps and SRAMs. The outline is a limit and stays, so the partition misses
+the requirement's 53% utilization, and the floorplan checks, still at 51 to 55%,
+fail on it. Meeting 53% in this outline needs about 66 entries: a tracker depth
+of about 25 with the present credit path, or about 33 with one edge taken out of
+it. That choice is open.
