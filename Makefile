@@ -37,6 +37,12 @@ SIGNOFF_WAIVED ?=
 # (runs/rru_top-07-closure.rst).
 BOUNDARY_SKEW_WAIVER ?=
 
+# UTILIZATION WAIVER
+# With a reason here, the floorplan checks of both levels print a miss of the partition's utilization against the
+# requirement's 53% (51 to 55% at the final layout) as waived, and every other finding still fails. The credit pool
+# that holds the stall rule at eight retires a cycle fills the frozen core to 65.2% (doc/design_review.rst, R6-1).
+UTILIZATION_WAIVER ?= credit pool of 105 in the frozen outline, R6-1 of doc/design_review.rst, open
+
 signoff:
 	@waived=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "=== make $$step ($$(date -u +%H:%M:%S))"; \

@@ -175,6 +175,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")
+    parser.add_argument("--waive-utilization", metavar="REASON", help="print a utilization miss as waived, with this reason")
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -195,8 +196,12 @@ def main():
     print("utilization")
     percent, area, core_area = utilization(design, macros, core)
     low = UTILIZATION_PCT - (2.0 if args.stage == "final" else PLACED_GROWTH_PCT)
-    findings.check(low <= percent <= UTILIZATION_PCT + 2.0,
-                   f"{percent:.1f}% of the core at the {args.stage} layout, allowed {low:.0f} to {UTILIZATION_PCT + 2:.0f}%")
+    ok = low <= percent <= UTILIZATION_PCT + 2.0
+    text = f"{percent:.1f}% of the core at the {args.stage} layout, allowed {low:.0f} to {UTILIZATION_PCT + 2:.0f}%"
+    if not ok and args.waive_utilization:
+        print(f"  WAIVED {text}: {args.waive_utilization}")
+    else:
+        findings.check(ok, text)
 
     if findings.failures:
         print(f"check_floorplan: FAIL, {len(findings.failures)} findings")

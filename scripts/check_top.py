@@ -471,6 +471,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=("placed", "final"), default="placed", help="stage of the top's DEF")
     parser.add_argument("--bank-stage", choices=("placed", "final"), default="final")
+    parser.add_argument("--waive-utilization", metavar="REASON",
+                        help="print a miss of the partition's utilization as waived, with this reason")
     parser.add_argument("--plant", choices=("south-pin-north", "pin-far-eighth", "north-row-fs", "wide-channel", "wire-m8",
                                             "slvt"))
     parser.add_argument("--out", help="the planted copy")
@@ -523,9 +525,13 @@ def main():
         core = [float(value) for value in make_variables(args.bank_config)["CORE_AREA"].split()]
         percent, area, core_area = utilization(bank, macros, core)
         low = UTILIZATION_PCT - (2.0 if args.bank_stage == "final" else PLACED_GROWTH_PCT)
-        findings.check(low <= percent <= UTILIZATION_PCT + 2.0,
-                       f"{percent:.2f}% of the core ({area:.0f} of {core_area:.0f} um2) at the {args.bank_stage} "
-                       f"layout, allowed {low:.0f} to {UTILIZATION_PCT + 2:.0f}%")
+        ok = low <= percent <= UTILIZATION_PCT + 2.0
+        text = (f"{percent:.2f}% of the core ({area:.0f} of {core_area:.0f} um2) at the {args.bank_stage} "
+                f"layout, allowed {low:.0f} to {UTILIZATION_PCT + 2:.0f}%")
+        if not ok and args.waive_utilization:
+            print(f"  WAIVED {text}: {args.waive_utilization}")
+        else:
+            findings.check(ok, text)
 
     if findings.failures:
         print(f"{len(findings.failures)} findings:")

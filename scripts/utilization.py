@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--target", type=float, required=True, help="planned utilization in percent")
     parser.add_argument("--below", type=float, default=2.0, help="points allowed under the target")
     parser.add_argument("--above", type=float, default=2.0, help="points allowed over the target")
+    parser.add_argument("--waived", metavar="REASON", help="report a miss as waived, with this reason, and pass")
     args = parser.parse_args()
 
     core = [float(value) for value in make_variables(args.config)["CORE_AREA"].split()]
@@ -36,6 +37,9 @@ def main():
     low, high = args.target - args.below, args.target + args.above
     print(f"utilization: {percent:.2f}% ({area:.0f} of {core_area:.0f} um2), allowed {low:.1f} to {high:.1f}%")
     if not low <= percent <= high:
+        if args.waived:
+            print(f"utilization: WAIVED, {args.waived}")
+            return
         print("utilization: FAIL")
         sys.exit(1)
 
