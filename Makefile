@@ -32,10 +32,11 @@ SIGNOFF_WAIVED ?=
 
 # BOUNDARY SKEW WAIVER
 # GROUP:BOUND pairs judge a group of the boundary skew check against a bound of its own instead of the plan's 30 ps,
-# while every other group and any error of the check still fail. None is waived: on rru_top-13 every group lies
-# within 30 ps, the lookup results at 20.1 ps at SS, which had missed in every trunk layout before
-# (runs/rru_top-07-closure.rst).
-BOUNDARY_SKEW_WAIVER ?=
+# while every other group and any error of the check still fail. On rru_top-14 two groups miss at SS, both at
+# u_bank7: the lookup results at 35.6 ps and the retires at 30.1 ps. The partition's own clock spread grew from 18.8
+# to 31.3 ps with the larger tracker (runs/retire-burst.rst). Flat timing and the port budgets still pass, and both
+# misses are listed open.
+BOUNDARY_SKEW_WAIVER ?= lkr:36 ret:31
 
 # UTILIZATION WAIVER
 # With a reason here, the floorplan checks of both levels print a miss of the partition's utilization against the
