@@ -220,7 +220,7 @@ flat-timing-fast-clock:
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/skew,$(FLAT_FAULT)/skew/func/SS.log,boundary skew SS: FAIL.*over 10 ps)
 	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/waiver \
-	  BOUNDARY_SKEW_WAIVER=lkr:10 || true
+	  BOUNDARY_SKEW_WAIVER='$(BOUNDARY_SKEW_WAIVER) lkr:10' || true
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/waiver,$(FLAT_FAULT)/waiver/func/SS.log,boundary skew SS: FAIL$(comma) 1 groups over 30 ps)
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
