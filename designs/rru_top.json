@@ -50,7 +50,7 @@
       "+test=config",
       "+test=migration",
       "+test=tracker_full,open_rows,retire_burst",
-      "+test=parity",
+      "+test=parity,query_entries",
       "+test=reset",
       "+test=refresh,refresh_mask",
       "+test=passthrough,bank_copies",

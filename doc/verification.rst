@@ -104,9 +104,12 @@ Runs
        ``retire_burst``: eight retires to one bank in every edge, from 70 and
        from ``CREDITS`` outstanding, with a READ at every port head (see Credits
        and the stall rule)
-   * - ``+test=parity``
-     - a bad way in each position, PARITY on hit and miss, STATUS parity bit,
-       MIGRATE refused, repair by rewriting
+   * - ``+test=parity,query_entries``
+     - ``parity``: a bad way in each position, PARITY on hit and miss, STATUS
+       parity bit, MIGRATE refused, repair by rewriting. Then
+       ``query_entries`` from its own reset: four copies of a channel-1 row in
+       every bank with every tracker entry full, which leave the only WRITE to
+       a held burst in each entry in turn (see Survivors of the sign-off draw)
    * - ``+test=reset``
      - reset in mid-traffic with every ``req_valid`` high, in mid-copy and between
        COMMIT and DONE, each followed by a READ waiting on port 0, a CONFIG behind
@@ -740,6 +743,68 @@ in the sign-off's Verilator build, of which ``passthrough,bank_copies`` takes
 The partition's default draw is unchanged: 30 of 30 and 19 of 20, with the
 ``in_burst_ok`` survivor argued above, and 100% of its lines (346) and branches
 (150).
+
+Survivors of the sign-off draw
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's sign-off draw of 150 mutants of the netlist left two survivors,
+number 29 among all modules and number 94 in the control logic.
+
+Mutant 29 inverts bit 1 of ``entry_ch[i] & query_ch_onehot`` in the hold
+query of one tracker entry of ``u_bank1`` (rtl/rru_bank_tracker.sv). With a
+channel-1 key, that entry no longer matches a channel-1 request it holds. With
+any other pair of channels, it matches a request of another channel with the
+same DRAM bank and row. The second half cannot be reached. The hash sends
+channel ``c``, DRAM bank ``d`` and row ``r`` to remap bank ``r[2:0] ^ c ^
+d[2:0]``, so the same DRAM bank and row of another channel always land in
+another remap bank and never in the tracker that holds the key.
+
+The first half is caught by ``query_entries``. It runs ``migrate_full_trackers``
+four times with ``R`` in channel 1 of every bank and the WRITEs to bursts 0 to
+31 in entries 0 to 31, 32 to 63, 64 to 95 and 73 to 104. Every other entry
+holds a READ of ``R``, so the held burst's WRITE is the only entry that the copy
+query can match. Before this, the test ran only with ``R`` in channel ``k + 1``
+of bank ``k`` and left entries 64 to 72 without a lone WRITE, so channel 1 was
+checked only in bank 0. All 840 requests of a round leave on port 1, and its
+retires take one edge each, so the round waits for every retire before the
+COMMIT. The test adds about 16,600 edges to the parity run.
+
+We planted the inversion by hand in copies of the RTL in the build folder. The
+tracker module is shared by the eight banks, so a copy cannot hold it in
+``u_bank1`` alone, and each copy has it in every bank:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entries mutated
+     - ``+test=parity,query_entries``
+     - First failing check
+   * - all 105
+     - FAIL, 1,854 errors
+     - ``copy_read_after_writes``, burst 0 of the first round
+   * - 0
+     - FAIL, 15 errors
+     - ``copy_read_after_writes``, burst 0 of the first round
+   * - 70
+     - FAIL, 14 errors
+     - ``copy_read_after_writes``, burst 6 of the third round
+   * - 104
+     - FAIL, 15 errors
+     - ``copy_read_after_writes``, burst 31 of the fourth round
+
+Each copy also fails ``copy_waits_for_open_writes``. On the RTL the run passes.
+The drain side (a channel-1 request to ``R`` left last in the entry) has no
+test of its own, because the copy side already reaches every entry.
+
+Mutant 94 holds the ``step == STEP_LOAD`` term of ``buffer_ce`` at 0 in
+``u_bank3`` (rtl/rru_bank_migseq.sv). It changes no output under inputs that
+the interface note allows, as argued under Coverage and mutants. The memory
+read in the load step only repeats the fetch's read, and beat 0 cannot leave
+in the first cycle of the write step because the hub grants from a register of
+the bank's valid. We checked this again with the mutant in every bank and a
+watch in the copy that prints every beat-0 transfer. In the twelve runs,
+``query_entries`` included, all 6,082 beat-0 transfers came two or more cycles
+into the write step with the buffer's output known, and all twelve runs pass.
 
 Migration models
 ----------------

@@ -1288,8 +1288,8 @@ module rru_tb;
   // HOLDS IN QUIET BANKS
   // Every tracker entry of every bank holds a request to that bank's R when the copies start: entries start to
   // start + 31 a WRITE to burst 0 to 31 each, the others a READ. The WRITE to a burst is retired only once the
-  // copies have waited a while at that burst.
-  task automatic migrate_full_trackers(bit invert, int start);
+  // copies have waited a while at that burst. R is in channel k + 1 of bank k, or in channel ch of every bank.
+  task automatic migrate_full_trackers(bit invert, int start, int ch = -1, bit [7:0] spare = 8'h30);
     rru_req    q, m[$], writes[NUM_BANKS][$];
     bit [2:0]  c[NUM_BANKS];
     bit [4:0]  db[NUM_BANKS];
@@ -1297,12 +1297,12 @@ module rru_tb;
     int        n = 0;
 
     for (int k = 0; k < NUM_BANKS; k++) begin
-      c[k] = 3'((k + 1) % NUM_CH);
+      c[k] = 3'(ch >= 0 ? ch : (k + 1) % NUM_CH);
       db[k] = 5'(rnd());
       row[k] = pick_row(c[k], db[k], 3'(k));
       if (row[k][14:8] == 0) row[k][14] = 1'b1;
       if (invert) begin db[k] = ~db[k]; row[k] = ~row[k]; end
-      do_cfg(cfg_free_push(3'(k), c[k], db[k], 8'(invert ? 8'hc0 + k : 8'h30 + k)), q);
+      do_cfg(cfg_free_push(3'(k), c[k], db[k], 8'(invert ? 8'hc0 + k : spare + k)), q);
     end
     for (int e = 0; e < CREDITS; e++)
       for (int k = 0; k < NUM_BANKS; k++) begin
@@ -1339,6 +1339,10 @@ module rru_tb;
     for (int k = 0; k < NUM_BANKS; k++) wait_state(k, ST_COPIED, 100);
     foreach (writes[k, i]) writes[k][i].retire_hold = 0;
     tick(40);
+
+    // With every bank on one channel, that channel's 840 retires take one edge each. Wait for them before the COMMIT,
+    // or DONE comes after the STATUS limit.
+    if (ch >= 0) foreach (writes[k, i]) wait_retired(writes[k][i]);
     for (int k = 0; k < NUM_BANKS; k++) begin
       do_cfg(cfg_simple(3'd3, 3'(k)), q, 0, 0, "commit");
       expect_code(q, RESP_OK, "commit_ok");
@@ -1855,6 +1859,23 @@ module rru_tb;
     quiet_holds();
     drain_behind_credits();
     drain_behind_other_row();
+  endtask
+
+  // CHANNEL 1 IN EVERY TRACKER ENTRY
+  // An entry's hold query compares its channel with the key's. Channel 1 is migrated in every bank, and the four
+  // rounds put the only WRITE to some burst of R in each of the 105 entries in turn.
+  task automatic test_query_entries();
+    int start[4] = '{0, 32, 64, CREDITS - 32};
+
+    model.data_check = 1;
+    model.rsp_delay_max = 4;
+    mig_ready_pct = 100;
+    bring_up();
+    enable_unit();
+    foreach (start[i]) migrate_full_trackers(0, start[i], 1, 8'(8'h40 + 8 * i));
+    $display("COVER query_entries: R in channel 1 of every bank, the WRITE to a held burst alone in each of entries 0 to %0d",
+             CREDITS - 1);
+    drain();
   endtask
 
   // TRACKER
@@ -2739,6 +2760,7 @@ module rru_tb;
       "passthrough": test_passthrough();
       "bank_copies": test_bank_copies();
       "open_rows":   test_open_rows();
+      "query_entries": test_query_entries();
       default:       fail("bench", {"unknown test ", name});
     endcase
   endtask
