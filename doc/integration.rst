@@ -159,10 +159,10 @@ enable. With ``p[0]`` clear it works as before and keeps the mask. The mask is
 all ones after reset, so a host that never writes it sees every channel follow
 the relaxed enable, as in release 1.2. Set ``p[0]`` to 0 in every REFRESH sent to
 release 1.2 or earlier, whose layouts ignore the bit and would take a mask write
-for new intervals. The block to be handed off is release 1.4, a new layout of both
-levels with the mask in its RTL and the credit rule of the interface note, on
-the same outlines and pin placement as before, signed off at both levels with
-the release bars; every view and note of the hand-off set is release 1.4's.
+for new intervals. The block to be handed off is release 1.5, a new layout of both
+levels with the credit pool of the interface note, on the same outlines and pin
+placement as before, signed off at both levels with the release bars; every view
+and note of the hand-off set is release 1.5's.
 
 Rules for the decoders and the host
 -----------------------------------
@@ -213,7 +213,7 @@ not from the edge at the ``clk`` pin. The SDCs take this reference from
 neighbour's register that launches into the block or captures from it must
 therefore be clocked that long after the edge at ``clk`` for the budgets to hold
 as written. The clock note gives this alignment at each corner. On the hand-off
-of release 1.4 (layout rru_top-13) it is 463.8 ps at SS, 354.5 ps at TT and 293.7 ps at FF. A die-level run without the
+of release 1.5 (layout rru_top-14) it is 472.3 ps at SS, 360.2 ps at TT and 297.6 ps at FF. A die-level run without the
 sign-off tool can set the same delays against ``clk`` with the clock note's
 alignment as the neighbours' clock latency.
 
@@ -221,7 +221,7 @@ Read flat with the partitions, the mean arrival takes in the partitions'
 registers as well, and comes earlier than the top's own. Every input therefore
 meets hold with 20 ps beyond its minimum delay, so the budgets also hold against
 that earlier reference (``make flat-timing`` passes at SS and FF in both modes
-on rru_top-13).
+on rru_top-14).
 
 Clock
 -----
@@ -251,8 +251,9 @@ The flops stand in the centre channel, in sixteen groups of 32. The layout place
 each group right under its pins, in eight rows of four about the channel's middle
 row, stepping past taps, and fixes them there (``flow/rru_top/station.tcl``), so
 that the wire on each side is half the block's height. The hand-off DEF gives
-each flop's place. In flat timing of both levels on rru_top-13, the pass-through
-paths met their budgets by 85.4 ps or more at SS and 29.5 ps at FF.
+each flop's place. In flat timing of both levels on rru_top-14, the pass-through
+paths met their budgets with setup slack of 80.1 ps or more at SS and hold slack
+of 33.9 ps or more at FF.
 
 Scan
 ----
@@ -274,7 +275,7 @@ frequency, which it reads from the shift SDC's clock.
   the pin table.
 - A chain inverts end to end exactly when it holds an odd number of inverting
   stages. The scan description says which chains do. On the layout with DEF
-  d7b33b5e53de, two of the sixteen invert.
+  46245a815daa, four of the sixteen invert.
 
 Power
 -----
@@ -301,7 +302,7 @@ than the assumption. The power note shows both parts for each SRAM.
 Open, waived and listed items
 -----------------------------
 
-These are the items open, waived or listed at release 1.4.
+These are the items open, waived or listed at release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -324,13 +325,24 @@ These are the items open, waived or listed at release 1.4.
        corner views.
    * - clock latency
      - open
-     - The top's registers are clocked 450.2 to 479.1 ps, 463.8 ps on average, after ``clk`` at SS
+     - The top's registers are clocked 459.0 to 490.7 ps, 472.3 ps on average, after ``clk`` at SS
        (aim about 440 ps). The clock note gives it at each corner.
    * - stall rule
      - listed
-     - A bank never stalls while at most ``TRACKER_DEPTH`` requests to it are
-       outstanding, with at most one retire to it a cycle (interface note,
-       Credits). More retires a cycle can stall it earlier.
+     - A head never waits for a credit while at most ``TRACKER_DEPTH`` requests
+       granted to its bank are not yet retired, at any retire rate. Each bank
+       has 105 credits (interface note, Credits and the stall rule).
+   * - partition utilization
+     - open, waived in the floorplan checks
+     - Each partition fills 65.19% of its core, against the requirement's 53%,
+       because its 105 credits and tracker entries, which hold the stall rule
+       at any retire rate, fill the frozen outline. The outline and pins are
+       those of earlier releases.
+   * - boundary skew
+     - open, waived in ``make boundary-skew``
+     - At SS the lookup results and the retires of ``u_bank7`` have 35.6 ps and
+       30.1 ps of clock skew across the boundary, against the plan's 30 ps.
+       The block's timing, flat and by budgets, is met.
    * - unread partition inputs
      - waived
      - ``mig_in_tag[8:6]`` of the partition are unread: the hub decodes the

@@ -275,7 +275,7 @@ at depth 64, both under the estimate of 22,000, because the clock-gated entries
 need no enable multiplexers. We set ``TRACKER_DEPTH`` to 64, the depth nearest to
 the estimate, which then gave 70 tracker entries and credits per bank. Nothing
 was added or removed to reach a size. With the pool sized for eight retires a
-cycle, depth 64 gives 105 entries and the partition 22,772 cells at synthesis.
+cycle, depth 64 gives 105 entries and the partition 22,769 cells at synthesis.
 We keep depth 64, so the stall rule holds at 64 outstanding requests, and the
 area that costs is open (RTL freeze).
 
@@ -688,7 +688,7 @@ channel mask it took the partition to 16,756 cells at synthesis and 3,649 um2 of
 cells in the same core, 54.2% at the routed layout (rru_bank-09), inside the
 floorplan check's 51 to 55%, so both outlines stand. The credit pool sized for
 eight retires a cycle (Credits and tracker) came from a failing case of the
-stall rule. It took the partition to 22,772 cells at synthesis and 4,989 um2 of
+stall rule. It took the partition to 22,769 cells at synthesis and 4,989 um2 of
 cells in the same core, 65.2% at the routed layout (rru_bank-10), counting
 cells, taps and SRAMs. The outline is a limit and stays, so the partition misses
 the requirement's 53% utilization. The floorplan checks still allow 51 to 55%

@@ -337,3 +337,28 @@ violations after detailed routing. Each run has its record beside this table.
        handoff, every own check and self-test passed; final DEF d7b33b5e, the
        same in a clean clone, where make signoff passed too; open-rows.rst,
        release-1.4.txt
+   * - rru_bank-10
+     - rru_bank
+     - GDS, abstract after a setup ECO on the routed database, full sign-off
+       with ``--release``; credit pool and tracker of 105
+     - +6.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - SIGNOFF PASS (30 checks, record 19 of 19 and faults 9 of 9 included);
+       22,769 cells at synthesis, 65.19% of the core against the requirement's
+       53%; -2.0 ps at SS before the ECO; final DEF 840d5067;
+       retire-burst.rst, release-1.5.txt
+   * - rru_top-14
+     - rru_top
+     - GDS on rru_bank-10's views; full sign-off with ``--release``
+     - +34.2
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - SIGNOFF PASS with ``--release`` (32 checks, faults 14 of 14 and record
+       20 of 20 included; 2 h 16 min); boundary skew 35.6 ps and 30.1 ps at SS
+       at u_bank7, waived; make handoff, every own check and self-test passed;
+       final DEF 46245a81; retire-burst.rst, release-1.5.txt
