@@ -89,9 +89,11 @@ Requirements
        The two survivors are number 29, bit 1 of ``entry_ch[i] &
        query_ch_onehot`` inverted in u_bank1 (rtl/rru_bank_tracker.sv:200), and
        number 94, ``step == STEP_LOAD`` stuck at 0 in the ``buffer_ce`` of
-       u_bank3 (rtl/rru_bank_migseq.sv:256). Both are listed open and are being
-       answered by better tests (doc/verification.rst). The figures are those
-       of the sign-off
+       u_bank3 (rtl/rru_bank_migseq.sv:256). With the bench test
+       ``query_entries`` added (f9924fb), the same checks run again with
+       ``--only`` caught 29 (30 of 30) and set 94 aside by the sign-off's rule
+       for a RAM's idle pins (control 20 of 20), with the same coverage
+       (doc/verification.rst)
    * - 2
      - Partition about 22,000 cells plus three SRAMs
      - sign-off ``size`` (signoff/rru_bank.limits.toml); ``make unit-figures``
@@ -392,11 +394,10 @@ Open
 - One control mutant survives in the partition (``in_tag[5:1] == burst`` stuck
   at 1). No input that the interface note allows reaches it
   (doc/verification.rst).
-- Two mutants survive in the top's sign-off: number 29 (bit 1 of
-  ``entry_ch[i] & query_ch_onehot`` inverted in u_bank1,
-  rtl/rru_bank_tracker.sv:200) and control number 94 (``step == STEP_LOAD``
-  stuck at 0 in the ``buffer_ce`` of u_bank3, rtl/rru_bank_migseq.sv:256).
-  Better tests are answering them (doc/verification.rst).
+- The top's release sign-off ran before ``query_entries`` was added, so its
+  own mutant figures (29 of 30, control 19 of 20) still show mutant 29 alive.
+  The check run again on f9924fb catches it, and the whole sign-off was not run
+  again.
 - CI took 42 minutes on 0b04ff8, against an aim of about 20.
 - Sign-off adds the assumed SRAM power to the kit Liberty's own internal power,
   so the power and the drop are overestimates (8.47 mW a partition from

@@ -793,6 +793,11 @@ tracker module is shared by the eight banks, so a copy cannot hold it in
      - ``copy_read_after_writes``, burst 31 of the fourth round
 
 Each copy also fails ``copy_waits_for_open_writes``. On the RTL the run passes.
+The sign-off's bench, coverage and mutant checks run again with ``--only`` on
+the tree with ``query_entries`` (commit f9924fb) caught mutant 29 in
+``parity,query_entries``: 30 of 30 at the top, and 20 of 20 in the control draw,
+where mutant 94 was set aside by the sign-off's own rule for a change of a RAM's
+idle pins and redrawn. The partition's draw stayed at 30 of 30 and 19 of 20.
 The drain side (a channel-1 request to ``R`` left last in the entry) has no
 test of its own, because the copy side already reaches every entry.
 
