@@ -105,7 +105,12 @@ ECO, because the floorplan came out the same.
 
 The partition's outline is a limit and was kept, so the partition misses the
 requirement's 53% utilization (doc/design_review.rst, R6-1). Its floorplan
-checks print that miss as waived and pass every other finding. The tracker's
+checks print that miss as waived and pass every other finding. Without the
+waiver, ``make check-rru_bank UTILIZATION_WAIVER=`` fails on it::
+
+  utilization
+    FAIL 65.2% of the core at the final layout, allowed 51 to 55%
+  check_floorplan: FAIL, 1 findings The tracker's
 match and count stage, ``ret_tag_q`` to ``freed``, has +64.1 ps at SS.
 
 The top's own RTL changed only in the credit counters' reset value. Its layout
