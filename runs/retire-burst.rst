@@ -110,8 +110,10 @@ waiver, ``make check-rru_bank UTILIZATION_WAIVER=`` fails on it::
 
   utilization
     FAIL 65.2% of the core at the final layout, allowed 51 to 55%
-  check_floorplan: FAIL, 1 findings The tracker's
-match and count stage, ``ret_tag_q`` to ``freed``, has +64.1 ps at SS.
+  check_floorplan: FAIL, 1 findings
+
+The tracker's match and count stage, ``ret_tag_q`` to ``freed``, has +64.1 ps
+at SS.
 
 The top's own RTL changed only in the credit counters' reset value. Its layout
 on the new partition views:
