@@ -26,45 +26,52 @@ SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_to
   "scan-shift-rru_top" "review-cases" "selftests"
 SIGNOFF_ARGS ?= --release
 
-# A step named in SIGNOFF_WAIVED still runs and prints its verdict, but its failure does not stop the run. None is
-# waived.
-SIGNOFF_WAIVED ?=
+# With SIGNOFF_KEEP_GOING set, a step that fails does not stop the run, which still fails at its end.
+SIGNOFF_KEEP_GOING ?=
 
-# BOUNDARY SKEW WAIVER
-# GROUP:BOUND pairs judge a group of the boundary skew check against a bound of its own instead of the plan's 30 ps,
-# while every other group and any error of the check still fail. On rru_top-14 two groups miss at SS, both at
-# u_bank7: the lookup results at 35.6 ps and the retires at 30.1 ps. The partition's own clock spread grew from 18.8
-# to 31.3 ps with the larger tracker (runs/retire-burst.rst). Flat timing and the port budgets still pass, and both
-# misses are listed open.
-BOUNDARY_SKEW_WAIVER ?= lkr:36 ret:31
-
-# UTILIZATION WAIVER
-# With a reason here, the floorplan checks of both levels print a miss of the partition's utilization against the
-# requirement's 53% (51 to 55% at the final layout) as waived, and every other finding still fails. The credit pool
-# that holds the stall rule at eight retires a cycle fills the frozen core to 65.2% (doc/design_review.rst, R6-1).
-UTILIZATION_WAIVER ?= credit pool of 105 in the frozen outline, R6-1 of doc/design_review.rst, open
+# PENDING LIST
+# A miss that is not met yet stands in signoff/pending, a row each with its figure and cause. Rows whose key has a
+# colon are the installed sign-off's; the others are the own checks' (scripts/pending.py). An own check passes a miss
+# only where its key is listed and the figure it reads is no worse than the listed one, and prints it as PENDING; a
+# listed row under which the check finds no miss fails. Each listed miss that a step of make signoff passes is written
+# to SIGNOFF_PENDING_STOOD, and the run then ends OPEN, not signed off.
+PENDING_LIST ?= signoff/pending
+SIGNOFF_PENDING_STOOD ?= $(BUILD)/signoff-pending-stood.txt
 
 signoff:
-	@waived=0; for step in $(SIGNOFF_STEPS); do \
+	@mkdir -p $(dir $(SIGNOFF_PENDING_STOOD)) && : > $(SIGNOFF_PENDING_STOOD); failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== make $$step ($$(date -u +%H:%M:%S))"; \
-	  if $(MAKE) --no-print-directory $$step; then continue; fi; \
-	  case " $(SIGNOFF_WAIVED) " in *" $$step "*) echo "=== make $$step: FAIL, waived"; waived=$$((waived + 1));; \
-	    *) echo "=== make $$step: FAIL"; exit 1;; esac; \
-	done; echo "=== make signoff: no step failed but those waived ($$waived) ($$(date -u +%H:%M:%S))"
+	  if PENDING_STOOD=$(abspath $(SIGNOFF_PENDING_STOOD)) $(MAKE) --no-print-directory $$step; then continue; fi; \
+	  echo "=== make $$step: FAIL"; failed="$$failed $$step"; \
+	  [ -n "$(SIGNOFF_KEEP_GOING)" ] || break; \
+	done; \
+	stood=$$(sort -u $(SIGNOFF_PENDING_STOOD) | tr '\n' ' '); \
+	if [ -n "$$failed" ]; then echo "=== make signoff: FAIL, not signed off; failed:$$failed ($$(date -u +%H:%M:%S))"; exit 1; \
+	elif [ -n "$$stood" ]; then \
+	  echo "=== make signoff: OPEN, not signed off; listed misses stood: $$stood($$(date -u +%H:%M:%S))"; \
+	else echo "=== make signoff: PASS, every level SIGNOFF PASS and every own check passed ($$(date -u +%H:%M:%S))"; fi
 
 # Each own check must fail on its planted bad inputs.
 SELFTESTS := xcheck-selftest scan-shift-selftest flat-timing-selftest grant-loop-selftest review-selftest \
   check-rru_top-selftest port-budgets-selftest unit-figures-selftest cell-kinds-selftest \
-  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest spares-selftest
+  hold-gap-selftest clock-spread-selftest handoff-selftest risks-selftest spares-selftest pending-selftest
 .PHONY: selftests
 selftests:
 	@for step in $(SELFTESTS); do \
 	  echo "=== make $$step"; $(MAKE) --no-print-directory $$step || { echo "=== make $$step: FAIL"; exit 1; }; \
 	done
 
+# A verdict of SIGNOFF OPEN, which exits 0, counts as a listed miss that stood.
 .PHONY: signoff-rru_bank signoff-rru_top
 signoff-rru_bank signoff-rru_top: signoff-%:
-	$(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS)
+	@mkdir -p $(BUILD)/signoff
+	{ $(SIGNOFF) run signoff/$*.toml $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff/$*.status; } 2>&1 \
+	  | tee $(BUILD)/signoff/$*.log
+	@status=$$(cat $(BUILD)/signoff/$*.status); \
+	if [ "$$status" -eq 0 ] && tail -n 1 $(BUILD)/signoff/$*.log | grep -q '^SIGNOFF OPEN'; then \
+	  echo "$*:signoff OPEN"; [ -z "$$PENDING_STOOD" ] || echo "$*:signoff" >> "$$PENDING_STOOD"; fi; \
+	exit $$status
 
 # MIGRATION MODELS
 # Run outside CI; each model must finish within five minutes.

@@ -3,6 +3,7 @@ import re
 import sys
 
 from layout_files import Def, lef_macros, make_variables
+import pending as pending_rows
 from utilization import utilization
 
 # PLAN
@@ -15,6 +16,8 @@ SCAN_CHAINS = 2
 UTILIZATION_PCT = 53.0
 # Clock tree, hold buffers and repair still come after placement, so a placed layout may lie this far below.
 PLACED_GROWTH_PCT = 8.0
+# The key under which a utilization miss may stand in the pending list.
+UTILIZATION_KEY = "rru_bank.utilization"
 
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
 
@@ -27,6 +30,14 @@ class Findings:
         print(f"  {'ok  ' if ok else 'FAIL'} {text}")
         if not ok:
             self.failures.append(text)
+
+    def judge(self, key, ok, figure, target, text, pending):
+        """An item whose miss may stand in the pending list under key."""
+        verdict, why = pending_rows.judge(key, ok, figure, target, pending)
+        print(f"  {verdict if verdict != 'ok' else 'ok  '} {text}{': ' + why if why else ''}")
+        if verdict == "FAIL":
+            self.failures.append(text + (": " + why if why else ""))
+        return verdict
 
 
 def check_pins(design, findings):
@@ -175,7 +186,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--stage", choices=("placed", "final"), default="placed")
-    parser.add_argument("--waive-utilization", metavar="REASON", help="print a utilization miss as waived, with this reason")
+    parser.add_argument("--pending", default=pending_rows.DEFAULT,
+                        help="the pending list, where a utilization miss may stand as " + UTILIZATION_KEY)
     args = parser.parse_args()
 
     design = Def(args.def_file)
@@ -198,14 +210,14 @@ def main():
     low = UTILIZATION_PCT - (2.0 if args.stage == "final" else PLACED_GROWTH_PCT)
     ok = low <= percent <= UTILIZATION_PCT + 2.0
     text = f"{percent:.1f}% of the core at the {args.stage} layout, allowed {low:.0f} to {UTILIZATION_PCT + 2:.0f}%"
-    if not ok and args.waive_utilization:
-        print(f"  WAIVED {text}: {args.waive_utilization}")
-    else:
-        findings.check(ok, text)
+    verdict = findings.judge(UTILIZATION_KEY, ok, percent, UTILIZATION_PCT, text, args.pending)
 
     if findings.failures:
         print(f"check_floorplan: FAIL, {len(findings.failures)} findings")
         sys.exit(1)
+    if verdict == "PENDING":
+        print("check_floorplan: PENDING, a listed miss stands")
+        return
     print("check_floorplan: pass")
 
 

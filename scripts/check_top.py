@@ -7,6 +7,7 @@ import re
 import sys
 
 from layout_files import Def, lef_macros, make_variables
+import pending as pending_rows
 from slvt_share import PHYSICAL_ONLY
 from utilization import utilization
 
@@ -26,6 +27,8 @@ PARTITION_LAYER = 6
 SLVT_LIMIT_PCT = 32.0
 UTILIZATION_PCT = 53.0
 PLACED_GROWTH_PCT = 8.0
+# The key under which a miss of the partition's utilization may stand in the pending list.
+UTILIZATION_KEY = "rru_bank.utilization"
 
 PIN_EDGES = {
     "south": lambda base: base.startswith(("req_", "ret_")) or base == "pt_out",
@@ -46,6 +49,14 @@ class Findings:
         print(f"  {'ok  ' if ok else 'FAIL'} {text}")
         if not ok:
             self.failures.append(text)
+
+    def judge(self, key, ok, figure, target, text, pending):
+        """An item whose miss may stand in the pending list under key."""
+        verdict, why = pending_rows.judge(key, ok, figure, target, pending)
+        print(f"  {verdict if verdict != 'ok' else 'ok  '} {text}{': ' + why if why else ''}")
+        if verdict == "FAIL":
+            self.failures.append(text + (": " + why if why else ""))
+        return verdict
 
     def note(self, text):
         print(f"  note {text}")
@@ -471,8 +482,9 @@ def main():
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--stage", choices=("placed", "final"), default="placed", help="stage of the top's DEF")
     parser.add_argument("--bank-stage", choices=("placed", "final"), default="final")
-    parser.add_argument("--waive-utilization", metavar="REASON",
-                        help="print a miss of the partition's utilization as waived, with this reason")
+    parser.add_argument("--pending", default=pending_rows.DEFAULT,
+                        help="the pending list, where a miss of the partition's utilization may stand as "
+                             + UTILIZATION_KEY)
     parser.add_argument("--plant", choices=("south-pin-north", "pin-far-eighth", "north-row-fs", "wide-channel", "wire-m8",
                                             "slvt"))
     parser.add_argument("--out", help="the planted copy")
@@ -519,6 +531,7 @@ def main():
     check_slvt(top, bank, findings)
 
     print("partition utilization")
+    verdict = "ok"
     if not args.bank_config:
         findings.check(False, "no --bank-config for the partition's core")
     else:
@@ -528,10 +541,7 @@ def main():
         ok = low <= percent <= UTILIZATION_PCT + 2.0
         text = (f"{percent:.2f}% of the core ({area:.0f} of {core_area:.0f} um2) at the {args.bank_stage} "
                 f"layout, allowed {low:.0f} to {UTILIZATION_PCT + 2:.0f}%")
-        if not ok and args.waive_utilization:
-            print(f"  WAIVED {text}: {args.waive_utilization}")
-        else:
-            findings.check(ok, text)
+        verdict = findings.judge(UTILIZATION_KEY, ok, percent, UTILIZATION_PCT, text, args.pending)
 
     if findings.failures:
         print(f"{len(findings.failures)} findings:")
@@ -539,6 +549,9 @@ def main():
             print(f"  {failure}")
         print("check rru_top: FAIL")
         sys.exit(1)
+    if verdict == "PENDING":
+        print("check rru_top: PENDING, a listed miss stands")
+        return
     print("check rru_top: PASS")
 
 

@@ -29,16 +29,25 @@ set out $::env(FLAT_OUT)
 file mkdir $out
 set banks [expr {[info exists ::env(FLAT_BANKS)] ? $::env(FLAT_BANKS) : {u_bank0 u_bank1 u_bank2 u_bank3 u_bank4 u_bank5 u_bank6 u_bank7}}]
 set skew_limit [expr {[info exists ::env(FLAT_SKEW_LIMIT)] ? $::env(FLAT_SKEW_LIMIT) : 30.0}]
-# GROUP:BOUND pairs: a waived group is judged against its own bound in place of the limit.
-set skew_waiver {}
-if {[info exists ::env(FLAT_SKEW_WAIVER)]} {
-  foreach item $::env(FLAT_SKEW_WAIVER) {
-    if {![regexp {^([a-z_]+):([0-9.]+)$} $item -> group bound]} {
-      puts "flat timing: FAIL, waiver '$item' is not GROUP:BOUND"
+# A group over the limit may stand in the pending list (FLAT_PENDING) under rru_top.boundary_skew.GROUP, whose reason
+# starts with the figure it was listed at in ps; a group worse than that figure fails. The boundary-skew make target
+# fails on a listed group that no mode and corner found over the limit.
+set skew_pending {}
+if {[info exists ::env(FLAT_PENDING)] && $::env(FLAT_PENDING) ne ""} {
+  if {![file readable $::env(FLAT_PENDING)]} {
+    puts "flat timing: FAIL, no pending list $::env(FLAT_PENDING)"
+    exit 1
+  }
+  set handle [open $::env(FLAT_PENDING)]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^rru_top\.boundary_skew\.(\S+)\s+(.*)$} [string trim $line] -> group reason]} { continue }
+    if {![regexp {^(-?[0-9]+(\.[0-9]+)?) ps} $reason -> figure]} {
+      puts "flat timing: FAIL, row rru_top.boundary_skew.$group does not start with its figure in ps"
       exit 1
     }
-    dict set skew_waiver $group $bound
+    dict set skew_pending $group $figure
   }
+  close $handle
 }
 
 # DESIGN
@@ -247,7 +256,7 @@ proc clock_latency {pin} {
 }
 set unclocked {}
 set gate_pairs 0
-set skew_waived {}
+set skew_listed {}
 set skew_report [open [file join $out skew.txt] w]
 puts $skew_report [format "%-10s %-8s %6s %8s  %s" group bank pairs "skew ps" "launch > capture"]
 dict for {group patterns} $groups {
@@ -312,21 +321,26 @@ dict for {group patterns} $groups {
     set group_low 0.0
     set group_high 0.0
   }
-  if {[dict exists $skew_waiver $group]} {
-    set bound [dict get $skew_waiver $group]
-    set limit_text [format "waived to %.0f, plan %.0f" $bound $skew_limit]
-    if {abs($worst_skew) > $skew_limit} { lappend skew_waived $group }
-  } else {
-    set bound $skew_limit
-    set limit_text [format "limit %.0f" $skew_limit]
+  set over [expr {abs($worst_skew) > $skew_limit}]
+  set failed $over
+  set limit_text [format "limit %.0f" $skew_limit]
+  if {$over && [dict exists $skew_pending $group]} {
+    set listed [dict get $skew_pending $group]
+    if {abs($worst_skew) <= abs($listed) + 0.05} {
+      set failed 0
+      lappend skew_listed $group
+      set limit_text [format "limit %.0f, pending rru_top.boundary_skew.%s at %.1f" $skew_limit $group $listed]
+    } else {
+      set limit_text [format "limit %.0f, worse than the %.1f listed as pending" $skew_limit $listed]
+    }
   }
   skew_result [format "skew %-9s %5d pairs, worst %7.1f ps (%s, from %.1f to %.1f)  %s" $group $total_pairs \
-    $worst_skew $limit_text $group_low $group_high $worst_text] [expr {abs($worst_skew) > $bound}]
+    $worst_skew $limit_text $group_low $group_high $worst_text] $failed
 }
-foreach group [dict keys $skew_waiver] {
+foreach group [dict keys $skew_pending] {
   if {![dict exists $groups $group]} {
-    result "skew: waived group $group does not exist" 1
-    lappend skew_failures "waiver $group"
+    result "skew: pending row rru_top.boundary_skew.$group names no group" 1
+    lappend skew_failures "pending $group"
   }
 }
 close $skew_report
@@ -370,8 +384,8 @@ if {![llength $enable]} {
 # VERDICT
 if {[llength $skew_failures]} {
   puts "boundary skew $corner: FAIL, [llength $skew_failures] groups over [format %.0f $skew_limit] ps"
-} elseif {[llength $skew_waived]} {
-  puts "boundary skew $corner: PASS, waived over [format %.0f $skew_limit] ps: [join $skew_waived { }]"
+} elseif {[llength $skew_listed]} {
+  puts "boundary skew $corner: PENDING, listed over [format %.0f $skew_limit] ps: [join $skew_listed { }]"
 } else {
   puts "boundary skew $corner: PASS"
 }

@@ -2,6 +2,7 @@ import argparse
 import sys
 
 from layout_files import Def, lef_macros, make_variables
+import pending as pending_rows
 
 PHYSICAL_ONLY = ("FILLER", "DECAP")
 
@@ -29,18 +30,21 @@ def main():
     parser.add_argument("--target", type=float, required=True, help="planned utilization in percent")
     parser.add_argument("--below", type=float, default=2.0, help="points allowed under the target")
     parser.add_argument("--above", type=float, default=2.0, help="points allowed over the target")
-    parser.add_argument("--waived", metavar="REASON", help="report a miss as waived, with this reason, and pass")
+    parser.add_argument("--key", help="the key under which a miss may stand in the pending list")
+    parser.add_argument("--pending", default=pending_rows.DEFAULT)
     args = parser.parse_args()
 
     core = [float(value) for value in make_variables(args.config)["CORE_AREA"].split()]
     percent, area, core_area = utilization(Def(args.def_file), lef_macros(args.lef), core)
     low, high = args.target - args.below, args.target + args.above
     print(f"utilization: {percent:.2f}% ({area:.0f} of {core_area:.0f} um2), allowed {low:.1f} to {high:.1f}%")
-    if not low <= percent <= high:
-        if args.waived:
-            print(f"utilization: WAIVED, {args.waived}")
-            return
-        print("utilization: FAIL")
+    ok = low <= percent <= high
+    if args.key:
+        verdict, why = pending_rows.judge(args.key, ok, percent, args.target, args.pending)
+    else:
+        verdict, why = ("ok" if ok else "FAIL"), ""
+    print(f"utilization: {verdict.upper() if verdict != 'ok' else 'pass'}{', ' + why if why else ''}")
+    if verdict == "FAIL":
         sys.exit(1)
 
 
