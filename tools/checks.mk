@@ -147,7 +147,7 @@ flat-timing:
 	  { $(call layout-read,$(FLAT_TOP_DEF)); } > $(FLAT_BUILD)/$$mode/$$corner.log; \
 	  case $$mode in func) sdc=$(FLAT_SDC_func);; shift) sdc=$(FLAT_SDC_shift);; *) echo "flat timing: no mode $$mode"; exit 1;; esac; \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(FLAT_BUILD)/$$mode/$$corner FLAT_SDC=$$sdc FLAT_TRIAL=$(FLAT_TRIAL) \
-	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_SKEW_WAIVER='$(BOUNDARY_SKEW_WAIVER)' \
+	  FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) FLAT_PENDING=$(PENDING_LIST) \
 	  FLAT_LIBS="$$(echo '$(FLAT_LIBS)' | sed s/CORNER/$$corner/g)" \
 	  FLAT_PHYSICAL_VERILOG=$(PLATFORM_DIR)/verilog/stdcell/empty.v \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
@@ -163,12 +163,13 @@ flat-timing:
 # BOUNDARY SKEW
 # The plan's target for registers on the two sides of every partition boundary, read from the last flat timing run
 # of each mode and corner. A log without its verdict line fails, and so does a log of another layout than the one
-# under check.
+# under check. A group over the target passes only as a row of the pending list that no run found worse than its
+# figure, and a row of rru_top.boundary_skew that no mode and corner found over the target fails.
 .PHONY: boundary-skew
 boundary-skew:
 	@$(call layout-read,$(FLAT_TOP_DEF))
 	@current=$$($(call layout-read,$(FLAT_TOP_DEF)) | sed -n 's/.* sha256 \([0-9a-f]*\).*/\1/p'); \
-	status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
+	listed=""; status=0; for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do \
 	  log=$(FLAT_BUILD)/$$mode/$$corner.log; \
 	  logged=$$(grep -h -m1 '^layout read: ' $$log 2>/dev/null | sed -n 's/.* sha256 \([0-9a-f]*\).*/\1/p'); \
 	  test -n "$$current" && test "$$logged" = "$$current" || \
@@ -177,8 +178,11 @@ boundary-skew:
 	  line=$$(grep -h "^boundary skew $$corner: " $$log 2>/dev/null); \
 	  test -n "$$line" || { echo "boundary skew $$mode $$corner: FAIL, no verdict in $$log"; status=1; continue; }; \
 	  echo "$$mode: $$line"; grep '^flat timing .*: skew ' $$log | sed "s/^/$$mode: /"; \
-	  case "$$line" in *": PASS"|*": PASS, waived over "*) ;; *) status=1;; esac; \
-	done; done; exit $$status
+	  case "$$line" in *": PASS") ;; *": PENDING, listed over "*) listed="$$listed $${line#*ps: }";; *) status=1;; esac; \
+	done; done; [ $$status -ne 0 ] || \
+	$(PYTHON) scripts/pending.py stood --pending $(PENDING_LIST) --prefix rru_top.boundary_skew. \
+	  $$(for group in $$listed; do echo rru_top.boundary_skew.$$group; done | sort -u) || status=1; \
+	exit $$status
 
 # A try of the script on the views that exist before routing, with parasitics of one level or none, and never a pass.
 FLAT_TRIAL_TOP  ?= $(call newest-file,$(addprefix $(TOP_LAYOUT)/,floorplan.v place.v final.v))
@@ -192,8 +196,9 @@ flat-timing-trial:
 	  FLAT_TOP_NETLIST=$(FLAT_TRIAL_TOP) FLAT_BANK_NETLIST=$(FLAT_TRIAL_BANK)
 
 # A missing view must fail, with the others present. So must, once the routed views exist, a partition read with a
-# parasitics file that holds one net, a clock of 300 ps in a copy of the constraints, a skew limit of 10 ps, and the
-# waived group's bound set to 10 ps.
+# parasitics file that holds one net, a clock of 300 ps in a copy of the constraints, a skew limit of 10 ps, copies of
+# the pending list with a group's figure set to 10 ps and another group's row taken out, and a copy with a row for a
+# group that meets the target.
 FLAT_FAULT := $(FLAT_BUILD)/selftest
 
 flat-timing-selftest:
@@ -219,10 +224,23 @@ flat-timing-fast-clock:
 	  FLAT_SKEW_LIMIT=10 || true
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/skew,$(FLAT_FAULT)/skew/func/SS.log,boundary skew SS: FAIL.*over 10 ps)
-	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/waiver \
-	  BOUNDARY_SKEW_WAIVER='$(BOUNDARY_SKEW_WAIVER) lkr:10' || true
+	sed -e '/^rru_top\.boundary_skew\.ret /d' -e 's/^\(rru_top\.boundary_skew\.lkr  *\)[0-9.]* ps/\110.0 ps/' \
+	  $(PENDING_LIST) > $(FLAT_FAULT)/pending_short
+	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/listed \
+	  PENDING_LIST=$(FLAT_FAULT)/pending_short || true
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
-	  FLAT_BUILD=$(FLAT_FAULT)/waiver,$(FLAT_FAULT)/waiver/func/SS.log,boundary skew SS: FAIL$(comma) 1 groups over 30 ps)
+	  FLAT_BUILD=$(FLAT_FAULT)/listed PENDING_LIST=$(FLAT_FAULT)/pending_short,\
+	  $(FLAT_FAULT)/listed/func/SS.log,boundary skew SS: FAIL$(comma) 2 groups over 30 ps)
+	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_BUILD=$(FLAT_FAULT)/listed PENDING_LIST=$(FLAT_FAULT)/pending_short,\
+	  $(FLAT_FAULT)/listed/func/SS.log,skew lkr .*worse than the 10.0 listed as pending)
+	{ cat $(PENDING_LIST); echo "rru_top.boundary_skew.hold  26.0 ps, a row under which nothing fails"; } \
+	  > $(FLAT_FAULT)/pending_stale
+	$(MAKE) --no-print-directory flat-timing FLAT_MODES=func FLAT_CORNERS=SS FLAT_BUILD=$(FLAT_FAULT)/stale \
+	  PENDING_LIST=$(FLAT_FAULT)/pending_stale || true
+	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
+	  FLAT_BUILD=$(FLAT_FAULT)/stale PENDING_LIST=$(FLAT_FAULT)/pending_stale > $(FLAT_FAULT)/stale.log 2>&1,\
+	  $(FLAT_FAULT)/stale.log,lists rru_top.boundary_skew.hold$(comma) but nothing fails under it)
 	$(call expect-failure,$(MAKE) --no-print-directory boundary-skew FLAT_MODES=func FLAT_CORNERS=SS \
 	  FLAT_BUILD=$(FLAT_FAULT)/skew FLAT_TOP_DEF=$(FLAT_BANK_DEF) > $(FLAT_FAULT)/other_layout.log 2>&1,\
 	  $(FLAT_FAULT)/other_layout.log,boundary skew func SS: FAIL$(comma) .* is of another layout)
@@ -318,3 +336,31 @@ grant-loop-selftest:
 	  LOOP_MAX_WIRE=100,$(LOOP_OUT)/selftest/wire/SS.log,um of wire in the loop$(comma) over 100 um)
 	$(call expect-failure,$(MAKE) --no-print-directory grant-loop LOOP_OUT=$(LOOP_OUT)/selftest/missing \
 	  LOOP_SPEF=$(LOOP_OUT)/selftest/none.spef,$(LOOP_OUT)/selftest/missing/SS.log,FAIL$(comma) missing $(LOOP_OUT)/selftest/none.spef)
+
+# PENDING LIST
+# The own checks that read the pending list must fail on copies of it: without the partition's utilization row, with
+# that row's figure set below the one the layout has, with a row whose reason does not start with its figure, and, on a
+# copy of the partition's configuration whose core is large enough to meet the target, with the row left in.
+PENDING_FAULT := $(CHECKS_BUILD)/pending/selftest
+PENDING_BANK_DEF ?= $(BUILD)/rru_bank/final.def
+
+.PHONY: pending-selftest
+pending-selftest:
+	rm -rf $(PENDING_FAULT) && mkdir -p $(PENDING_FAULT)
+	grep -v '^rru_bank\.utilization ' $(PENDING_LIST) > $(PENDING_FAULT)/unlisted
+	sed 's/^\(rru_bank\.utilization  *\)[0-9.]*%/\160.00%/' $(PENDING_LIST) > $(PENDING_FAULT)/lower
+	sed 's/^\(rru_bank\.utilization  *\)[0-9.]*%/\1about two thirds,/' $(PENDING_LIST) > $(PENDING_FAULT)/no_figure
+	$(call expect-failure,$(MAKE) --no-print-directory check-rru_bank PENDING_LIST=$(PENDING_FAULT)/unlisted \
+	  > $(PENDING_FAULT)/unlisted.log 2>&1,$(PENDING_FAULT)/unlisted.log,FAIL 65.2% of the core at the final layout)
+	$(call expect-failure,$(MAKE) --no-print-directory check-rru_bank PENDING_LIST=$(PENDING_FAULT)/lower \
+	  > $(PENDING_FAULT)/lower.log 2>&1,$(PENDING_FAULT)/lower.log,worse than the 60 that .* lists under rru_bank.utilization)
+	$(call expect-failure,$(MAKE) --no-print-directory check-rru_bank PENDING_LIST=$(PENDING_FAULT)/no_figure \
+	  > $(PENDING_FAULT)/no_figure.log 2>&1,$(PENDING_FAULT)/no_figure.log,reason does not start with its figure)
+	$(call expect-failure,$(MAKE) --no-print-directory check-rru_top RRU_TOP_CHECKED=final \
+	  PENDING_LIST=$(PENDING_FAULT)/unlisted > $(PENDING_FAULT)/top_unlisted.log 2>&1,\
+	  $(PENDING_FAULT)/top_unlisted.log,FAIL 65.[0-9]*% of the core .* at the final layout)
+	awk '/^export CORE_AREA/ { $$NF = sprintf("%.3f", $$NF * 65.19 / 53.0) } { print }' flow/rru_bank/config.mk \
+	  > $(PENDING_FAULT)/large_core.mk
+	$(call expect-failure,$(PYTHON) scripts/utilization.py --def $(PENDING_BANK_DEF) --config $(PENDING_FAULT)/large_core.mk \
+	  $(foreach lef,$(RRU_BANK_LEFS),--lef $(lef)) --target 53 --key rru_bank.utilization --pending $(PENDING_LIST) \
+	  > $(PENDING_FAULT)/stale.log 2>&1,$(PENDING_FAULT)/stale.log,lists rru_bank.utilization$(comma) but nothing fails under it)

@@ -190,10 +190,10 @@ early-rru_bank: $(RRU_BANK_BUILD)/$(RRU_BANK_EARLY).def
 check-rru_bank: $(RRU_BANK_BUILD)/$(RRU_BANK_CHECKED).def
 	$(PYTHON) scripts/check_floorplan.py --def $< --config flow/rru_bank/config.mk \
 	  $(foreach lef,$(RRU_BANK_LEFS),--lef $(lef)) --stage $(if $(filter final,$(RRU_BANK_CHECKED)),final,placed) \
-	  $(if $(UTILIZATION_WAIVER),--waive-utilization '$(UTILIZATION_WAIVER)')
+	  --pending $(PENDING_LIST)
 	$(PYTHON) scripts/slvt_share.py $<
 	$(PYTHON) scripts/utilization.py --def $< --config flow/rru_bank/config.mk $(foreach lef,$(RRU_BANK_LEFS),--lef $(lef)) \
-	  --target 53 $(if $(filter final,$(RRU_BANK_CHECKED)),,--below 8) $(if $(UTILIZATION_WAIVER),--waived '$(UTILIZATION_WAIVER)')
+	  --target 53 $(if $(filter final,$(RRU_BANK_CHECKED)),,--below 8) --key rru_bank.utilization --pending $(PENDING_LIST)
 
 image-rru_bank: $(RRU_BANK_BUILD)/$(RRU_BANK_CHECKED).def
 	QT_QPA_PLATFORM=offscreen RRU_DEF=$< RRU_PNG=$(abspath $(RRU_BANK_BUILD)/$(RRU_BANK_CHECKED).png) \

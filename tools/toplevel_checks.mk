@@ -21,8 +21,7 @@ TOP_CHECK_ARGS      = --bank-def $(TOP_CHECK_BANK_DEF) --bank-config flow/rru_ba
 check-rru_top:
 	@$(call layout-read,$(TOP_CHECK_DEF))
 	$(TOP_CHECKS_PIN) $(PYTHON) scripts/check_top.py --def $(TOP_CHECK_DEF) $(TOP_CHECK_ARGS) \
-	  --stage $(if $(filter final,$(RRU_TOP_CHECKED)),final,placed) \
-	  $(if $(UTILIZATION_WAIVER),--waive-utilization '$(UTILIZATION_WAIVER)')
+	  --stage $(if $(filter final,$(RRU_TOP_CHECKED)),final,placed) --pending $(PENDING_LIST)
 
 # Copies of the final top, each with one fact against the plan, must each fail with the check's words for it.
 TOP_FAULT     := $(TOP_CHECKS_BUILD)/selftest
