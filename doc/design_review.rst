@@ -425,11 +425,11 @@ held for the plan and are handled in the design; none needed an RTL change.
      - serious
      - None in the design: the outline is a limit and depth 64 keeps the rule
        at 64 outstanding, so both stay. The floorplan checks still allow 51
-       to 55% and print the miss as waived (``UTILIZATION_WAIVER``). 53% in this outline needs about 66
+       to 55%, and the miss stands in signoff/pending as ``rru_bank.utilization``. 53% in this outline needs about 66
        entries, a depth of about 25 with this credit path or about 33 with one
        edge taken out of it. Listed open in the README.
      - ``make check-rru_bank`` and ``check-rru_top`` on the final layouts
-       (utilization printed as waived, no other finding)
+       (utilization printed as PENDING, no other finding; runs/pending-list.txt)
    * - R6-2
      - The stall rule's count of outstanding requests (granted, retire not yet
        sampled) differed from the Retire section's (from acceptance to

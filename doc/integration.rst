@@ -161,8 +161,11 @@ the relaxed enable, as in release 1.2. Set ``p[0]`` to 0 in every REFRESH sent t
 release 1.2 or earlier, whose layouts ignore the bit and would take a mask write
 for new intervals. The block to be handed off is release 1.5, a new layout of both
 levels with the credit pool of the interface note, on the same outlines and pin
-placement as before, signed off at both levels with the release bars; every view
-and note of the hand-off set is release 1.5's.
+placement as before; every view and note of the hand-off set is release 1.5's.
+Release 1.5 is not signed off: each level's sign-off passed with the release
+bars, but the partition's utilization and two boundary-skew groups miss their
+targets and stand as pending items (below), and no ``make signoff`` from a clean
+checkout has run on it.
 
 Rules for the decoders and the host
 -----------------------------------
@@ -299,10 +302,12 @@ full rate, and sign-off is told these figures (``power.macro_mw`` in
 model's own Liberty view gives at the workload, so each SRAM is counted at more
 than the assumption. The power note shows both parts for each SRAM.
 
-Open, waived and listed items
------------------------------
+Open, pending, waived and listed items
+--------------------------------------
 
-These are the items open, waived or listed at release 1.5.
+These are the items open, pending, waived or listed at release 1.5. A pending
+item is a miss of a target that stands in the project's pending list with its
+figure and cause; while one stands, the block is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -333,13 +338,13 @@ These are the items open, waived or listed at release 1.5.
        granted to its bank are not yet retired, at any retire rate. Each bank
        has 105 credits (interface note, Credits and the stall rule).
    * - partition utilization
-     - open, waived in the floorplan checks
+     - pending (``rru_bank.utilization``)
      - Each partition fills 65.19% of its core, against the requirement's 53%,
        because its 105 credits and tracker entries, which hold the stall rule
        at any retire rate, fill the frozen outline. The outline and pins are
        those of earlier releases.
    * - boundary skew
-     - open, waived in ``make boundary-skew``
+     - pending (``rru_top.boundary_skew.lkr``, ``.ret``)
      - At SS the lookup results and the retires of ``u_bank7`` have 35.6 ps and
        30.1 ps of clock skew across the boundary, against the plan's 30 ps.
        The block's timing, flat and by budgets, is met.

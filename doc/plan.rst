@@ -691,8 +691,7 @@ eight retires a cycle (Credits and tracker) came from a failing case of the
 stall rule. It took the partition to 22,769 cells at synthesis and 4,989 um2 of
 cells in the same core, 65.2% at the routed layout (rru_bank-10), counting
 cells, taps and SRAMs. The outline is a limit and stays, so the partition misses
-the requirement's 53% utilization. The floorplan checks still allow 51 to 55%
-and print the miss as waived, with its reason (``UTILIZATION_WAIVER`` in the
-Makefile). Meeting 53% in this outline needs about 66 entries: a tracker depth
+the requirement's 53% utilization. The floorplan checks still allow 51 to 55%,
+and the miss stands in signoff/pending as ``rru_bank.utilization``. Meeting 53% in this outline needs about 66 entries: a tracker depth
 of about 25 with the present credit path, or about 33 with one edge taken out of
 it. That choice is open.

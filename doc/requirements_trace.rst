@@ -177,11 +177,10 @@ Requirements
    * - 5
      - Partition utilization 53%
      - ``make check-rru_bank`` (scripts/utilization.py, target 53); ``make
-       check-rru_top`` (51 to 55%); ``UTILIZATION_WAIVER``
+       check-rru_top`` (51 to 55%); signoff/pending
      - 65.19% of the core, 7,949 of 12,194 um2 (rru_bank-10, 54.14% in 1.4),
-       which misses the 53%. Both floorplan checks print it as waived
-       (``UTILIZATION_WAIVER``), and it is listed open (doc/design_review.rst,
-       R6-1)
+       which misses the 53%. Pending as ``rru_bank.utilization``
+       (doc/design_review.rst, R6-1)
    * - 5
      - Power
      - sign-off ``power`` on the sign-off workload at SS; ``make
@@ -235,13 +234,12 @@ Requirements
      - Flat timing across both levels
      - ``make flat-timing`` (scripts/flat_timing.tcl) with the skew at each
        partition boundary (``make boundary-skew``, every group held to the
-       plan's 30 ps unless ``BOUNDARY_SKEW_WAIVER`` names it); the clock
+       plan's 30 ps, or to the figure of its row in signoff/pending); the clock
        report (scripts/clock_report.tcl); ``make clock-spread``
      - Least over both modes: setup +27.2 ps at SS, hold +26.8 ps at SS and
        +13.8 ps at FF. Boundary skew misses 30 ps at SS in two groups at
-       u_bank7, the lookup results at 35.6 ps and the retires at 30.1 ps.
-       ``make boundary-skew`` judges these two against 36 and 31 ps
-       (``BOUNDARY_SKEW_WAIVER``), and both are listed open. Every other group
+       u_bank7, the lookup results at 35.6 ps and the retires at 30.1 ps,
+       pending as ``rru_top.boundary_skew.lkr`` and ``.ret``. Every other group
        is within 30 ps at SS, and every group is within 18.5 ps at FF. Clock at
        SS: top registers 459.0 to 490.7 ps after ``clk``, mean 472.3 ps (clock
        note of ``make handoff``), and the partition's flip-flops 280.9 to 312.2
@@ -270,8 +268,8 @@ Requirements
        run passes at both levels (rru_bank-10, rru_top-14) and the review case
        passes (own checks). The top's ``faults`` check finds the seven planted
        mask faults among its 14 (rru_top-14). The ECO is
-       release 1.3's: ``make signoff`` from a clean clone of 5a17b02 signed off
-       rru_top_eco with frozen 13 of 13 items, 317 cells added, none moved,
+       release 1.3's: in ``make signoff`` from a clean clone of 5a17b02 the
+       sign-off of rru_top_eco passed with frozen 13 of 13 items, 317 cells added, none moved,
        removed or resized, and 434 nets rerouted (runs/release-1.3.txt,
        runs/refresh-mask-eco.rst)
    * - 1.4
@@ -313,18 +311,18 @@ Exit criteria
      - Figure (run)
    * - Both levels signed off
      - ``signoff run signoff/rru_bank.toml`` and ``signoff/rru_top.toml`` with
-       ``--release``, then the own checks. ``make signoff`` runs them in order.
-       ``UTILIZATION_WAIVER`` holds the partition's utilization and
-       ``BOUNDARY_SKEW_WAIVER`` the two boundary groups of u_bank7
-     - rru_bank-10: SIGNOFF PASS with the release bars, DRC, LVS and routing
-       clean, faults 9 of 9, record 19 of 19. rru_top-14: SIGNOFF PASS with
-       the release bars, DRC, LVS and routing clean, faults 14 of 14, record
-       20 of 20. Both in the development build. The own checks passed on the
-       same final DEFs, ``check-rru_top`` and ``boundary-skew`` with the
-       waivers they print. No ``make signoff`` from a clean clone was run for
-       1.5. CI on 0b04ff8 passed 19 of 19 steps in a fresh clone
-       (runs/ci.txt). Release 1.3: ``make signoff`` from a clean clone of
-       5a17b02 (runs/release-1.3.txt)
+       ``--release``, then the own checks. ``make signoff`` runs them in order
+       and ends PASS only with no miss standing in signoff/pending
+     - Not met: release 1.5 is not signed off. The partition's utilization and
+       two boundary-skew groups of u_bank7 stand in signoff/pending, and no
+       ``make signoff`` from a clean checkout has run on it. rru_bank-10:
+       SIGNOFF PASS with the release bars, DRC, LVS and routing clean, faults 9
+       of 9, record 19 of 19. rru_top-14: SIGNOFF PASS with the release bars,
+       DRC, LVS and routing clean, faults 14 of 14, record 20 of 20. Both in
+       the development build. The own checks passed on the same final DEFs but
+       for the two pending misses. CI on 0b04ff8 passed 19 of 19 steps in a fresh clone
+       (runs/ci.txt). Release 1.4 is the one release signed off by ``make
+       signoff`` from a clean clone (runs/release-1.4.txt)
    * - The hand-off set
      - ``make handoff``, ``make handoff-compare`` and ``make
        handoff-selftest``; sign-off ``rebuilt`` against handoff/
@@ -370,14 +368,13 @@ Open
   and 1.10 by both levels' SDCs) and on the partition's abstract at the top is
   an estimate. Timing of the SRAM paths with the memory provider's corner views
   is open.
-- Partition utilization is 65.19% against the requirement's 53%, a miss that
-  both floorplan checks print as waived (``UTILIZATION_WAIVER``). The pool of
-  105 credits fills the outline, which is a limit and was kept
-  (doc/design_review.rst, R6-1).
+- Partition utilization is 65.19% against the requirement's 53%, pending as
+  ``rru_bank.utilization``. The pool of 105 credits fills the outline, which is
+  a limit and was kept (doc/design_review.rst, R6-1).
 - Boundary skew at SS misses the plan's 30 ps in two groups at u_bank7, the
-  lookup results at 35.6 ps and the retires at 30.1 ps. ``BOUNDARY_SKEW_WAIVER``
-  judges them against 36 and 31 ps. The partition's own clock spread is now
-  31.3 ps (``make clock-spread``), and nothing has been tried against it.
+  lookup results at 35.6 ps and the retires at 30.1 ps, pending as
+  ``rru_top.boundary_skew.lkr`` and ``.ret``. The partition's own clock spread
+  is now 31.3 ps (``make clock-spread``), and nothing has been tried against it.
 - The drain counts an ACTIVATE as retired at its ``xreq``, its open row standing
   in until the PRECHARGE, so DONE can come before a late retire of that
   ACTIVATE. This reading of the requirement's commit rule is not confirmed

@@ -848,6 +848,15 @@ was seen to fail once on a damaged input.
        its own clock pin
      - a missing partition SPEF, a partition SPEF of one net, a 300 ps clock, a
        10 ps skew limit
+   * - ``boundary-skew``
+     - the boundary skew verdict of every mode and corner of the last
+       ``flat-timing`` run, of the layout under check; a group over 30 ps passes
+       only as its row of signoff/pending (``rru_top.boundary_skew.GROUP``) at no
+       more than the row's figure, and a row that no mode and corner found over
+       30 ps fails
+     - a log of another layout; copies of the pending list with the lookup
+       results' figure at 10 ps and the retires' row taken out, and with a row
+       for the hold group, which meets 30 ps (``flat-timing-selftest``)
    * - ``review-cases``, ``review-selftest``
      - the bench runs that show the design review's R2 cases (config, migration,
        reset) pass on the RTL, and each case is found again when its fix is taken
@@ -873,3 +882,12 @@ was seen to fail once on a damaged input.
    * - SLVT share, utilization
      - at most 32% SLVT cells; 53% of the core
      - all cells renamed to SLVT; a memory removed
+   * - the pending list (scripts/pending.py), read by ``check-rru_bank``,
+       ``check-rru_top`` and the utilization script
+     - a miss of the partition's utilization passes only as the row
+       ``rru_bank.utilization`` at no more than the row's figure; a row under
+       which no miss is found fails; a reason must start with its figure
+     - copies of the list without the row, with its figure at 60%, and with a
+       reason that does not start with a figure; the row left in on a copy of
+       the partition's configuration whose core holds the cells at 52.9%
+       (``pending-selftest``)

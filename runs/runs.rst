@@ -362,3 +362,9 @@ violations after detailed routing. Each run has its record beside this table.
        20 of 20 included; 2 h 16 min); boundary skew 35.6 ps and 30.1 ps at SS
        at u_bank7, waived; make handoff, every own check and self-test passed;
        final DEF 46245a81; retire-burst.rst, release-1.5.txt
+
+Records of checks on layouts above, with no layout of their own: ci.txt (CI in a
+fresh clone on 0b04ff8) and pending-list.txt (the own checks and self-tests of
+``make signoff`` and the partition's sign-off with ``--release`` on release 1.5's
+final DEFs, on the tree of c643b23, with the two misses standing in
+signoff/pending).
