@@ -20,7 +20,7 @@ ci-flow: place-rru_bank
 # From a clean checkout: each level to GDS and its views, the installed sign-off at each level with the release bars,
 # then the own checks and their self-tests. It stops at the first step that fails.
 SIGNOFF_STEPS := "gds-rru_bank abstract-rru_bank" "signoff-rru_bank" "gds-rru_top" "handoff-views" "signoff-rru_top" \
-  "handoff" "handoff-compare" "check-rru_top RRU_TOP_CHECKED=final" "port-budgets" "hold-gap" "flat-timing" "boundary-skew" \
+  "handoff" "handoff-compare" "check-rru_bank" "check-rru_top RRU_TOP_CHECKED=final" "port-budgets" "hold-gap" "flat-timing" "boundary-skew" \
   "grant-loop" \
   "risks RISKS_RECORDS=" "unit-figures" "cell-kinds" "spares" "clock-spread" "xcheck" "scan-shift-rru_bank" \
   "scan-shift-rru_top" "review-cases" "selftests"
