@@ -321,8 +321,11 @@ Exit criteria
        DRC, LVS and routing clean, faults 14 of 14, record 20 of 20. Both in
        the development build. The own checks passed on the same final DEFs but
        for the two pending misses. CI on 0b04ff8 passed 19 of 19 steps in a fresh clone
-       (runs/ci.txt). Release 1.4 is the one release signed off by ``make
-       signoff`` from a clean clone (runs/release-1.4.txt)
+       (runs/ci.txt). ``make signoff`` from a clean clone of 9106a29, on the
+       same layouts, ended OPEN with the three listed misses, both levels
+       SIGNOFF PASS (runs/clean-signoff-9106a29.txt). Release 1.4 is the one
+       release signed off by ``make signoff`` from a clean clone
+       (runs/release-1.4.txt)
    * - The hand-off set
      - ``make handoff``, ``make handoff-compare`` and ``make
        handoff-selftest``; sign-off ``rebuilt`` against handoff/

@@ -367,4 +367,5 @@ Records of checks on layouts above, with no layout of their own: ci.txt (CI in a
 fresh clone on 0b04ff8) and pending-list.txt (the own checks and self-tests of
 ``make signoff`` and the partition's sign-off with ``--release`` on release 1.5's
 final DEFs, on the tree of c643b23, with the two misses standing in
-signoff/pending).
+signoff/pending), and clean-signoff-9106a29.txt (make signoff from a clean clone
+of 9106a29, on the same layouts, ending OPEN with the three listed misses).
